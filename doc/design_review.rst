@@ -1,0 +1,159 @@
+=========================================
+Fuqing-LDPC decoder: design review
+=========================================
+
+1. Review
+=========
+
+The plan of the decoder (the specification) was reviewed before design work by reviewers who had no
+part in it and had only the requirements and the plan. Each reviewer worked concrete cases through
+the plan and reported only faults that a failing case shows. The plan was then fixed. Findings R1
+to R11 come from the review of the first plan, and S1 to S5 from a second review of the fixed plan.
+
+Each finding is listed in this table with its failing case, its severity, the fix now in the
+specification (or the reason for none) and the testbench run, assertion or sign-off run that covers
+it. Runs named as ``runs/`` records have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Layer l+1 reads a block that layer l-1 wrote last and layer l does not use, four cycles
+       before layer l-1 writes it back. With row weights 16 then 15, layer l+2 can also overtake
+       layer l. Stale LLRs and a wrong stored rotation follow.
+     - high
+     - A 69-bit pending-write scoreboard, set at a block's phase-1 read and cleared when its second
+       word is written back, stalls every read of a pending block (specification, section 5.5).
+     - RTL assertion (no read of a pending block) in every bench run, and the workload run
+       bit-exact against the model. The stand-in table's schedule never reaches the stall
+       (smallest margin 18 cycles), so the stall path itself is not exercised. Open.
+   * - R2
+     - In one cycle phase 2 of layer l needs layer l's final minima while phase 1 of layer l+1
+       builds new minima and needs layer l+1's old state. A single state per row group is
+       overwritten.
+     - high
+     - Three 15-bit row-state banks per row group, with edge signs streamed from the check-node
+       and V2C memories. The engine estimate rises to 30,000 to 35,000 cells (section 5.2).
+     - Workload run bit-exact at full rate. Cell count of the first synthesis in ``runs/``.
+   * - R3
+     - The stored rotation follows the schedule position, not the block. In the first iteration a
+       block first read by layer 3 still holds the load alignment. A cap-0 or aborted codeword
+       unloads blocks with the wrong rotation.
+     - high
+     - A 69-entry rotation table, cleared at load and updated at write-back. The read shift is the
+       layer's shift less the recorded rotation, and unload uses the recorded rotation
+       (section 5.4).
+     - Runs rotation (first iteration, cap-0 unload) and flush (mid-iteration), checked against
+       the model.
+   * - R4
+     - One codeword in 17 at 20 iterations and the rest at 3 (mean 4.0): in-order retirement with
+       eight slots idles three engines, 11.7 Gb/s. One in 60 at a cap of 63 gives 9.6 to
+       10.6 Gb/s.
+     - high
+     - The cap is limited to 1 to 16. Buffer pressure stops the oldest codeword when the channel
+       buffer is full and input waits. Throughput is measured on a spread of iterations with a
+       mean of four that includes codewords that never converge (sections 6.2 and 7.4).
+     - Workload run, ``FIGURE throughput_gbps`` against the goal of 12.5 Gb/s. Pressure run.
+   * - R5
+     - Codeword 8 has stopped with a zero syndrome and waits for codeword 7. A flush reports 8 as
+       failed, and with ``dec_ready`` low all eight good codewords would be failed.
+     - high
+     - Only codewords that have not stopped are failed. Stopped ones keep their status, a running
+       load finishes before the unload, and a second marker flushes only what came after the
+       first (section 7.5).
+     - Flush run in each state: partly received, waiting, loading, iterating, stopped but not
+       retired, output stalled, two markers in a row.
+   * - R6
+     - APP = -32 with C2V = +1 gives V2C = -33, stored in 6 bits as +31. C2V = 0 and APP = -32
+       give a magnitude of 32 in a 5-bit minimum field, stored as 0.
+     - high
+     - V2C and APP are saturated to -31 to +31 before storage and before the minimum update. Since
+       S1 neither saturation can act (section 3.3).
+     - Saturation run. Model self-test (all -7 word against a plain decoder).
+   * - R7
+     - ``rst_ds_n`` asserted alone for 8 cycles with ``ds_in_valid`` high: both stages keep
+       passing beats, and the unused synchroniser is swept, leaving an unread input.
+     - medium
+     - The valid bit of both stages is cleared by the synchronised ``rst_ds_n``. Data and parity
+       have no reset. The minimum length covers the synchroniser and both stages (sections 7.8
+       and 8.2).
+     - Run reset_ds. Sign-off structure and crossings checks of the top's netlist.
+   * - R8
+     - Without macro powers in the engine's limits, its IR run takes about 0.13 mW a macro from
+       the Liberty, 2 mW an engine instead of 62 mW.
+     - high
+     - The engine's limits carry 5.0 mW for each 256x128 and 2.0 mW for each 64x64, and the top's
+       8.0 mW for each 256x256 (section 11).
+     - Power and IR checks of the engine and top sign-off runs, in ``runs/``.
+   * - R9
+     - 320 mW of macros on 0.21 mm2 is 1.5 W/mm2. With one source point a bump at 50 um the top
+       drops about 2.5% before logic.
+     - high
+     - Bumps as pad-sized patches of points on wide M9 straps, at 40 um or less per rail, about
+       1.2% expected in the top. The split stays 0.8% in the engine and 1.7% in the top
+       (section 11).
+     - IR check of the top sign-off run with the bump map. ``runs/`` record of the grid design.
+   * - R10
+     - Macro inputs need 50 ps of hold at every corner. About five buffers an input over 2,232
+       inputs adds some 11,000 cells to an engine.
+     - medium
+     - Macros are clocked a few tens of picoseconds ahead of their driving registers, delay cells
+       do the rest, and hold cells count in the cell budget (section 10.3).
+     - Routed hold at the fast corner with the cell count, in ``runs/``.
+   * - R11
+     - The locked cell limits are twice the planned sizes, so the size check allows 78,000 cells
+       an engine and 39,000 at the top.
+     - medium
+     - No change. The planned sizes are estimates that synthesis settings alone move by half, and
+       R2 already raises the engine's. The lock is a ceiling. The placed total is tracked against
+       117,000 cells, and the planned size is corrected, never padded or cut.
+     - Cell counts at first synthesis and at placement, in ``runs/``.
+   * - S1
+     - An APP value clipped to +31 has lost the excess, so subtracting the C2V that was added to it
+       leaves a V2C below the true one. Over later iterations this erodes reliable bits until a
+       correct bit can flip.
+     - high
+     - C2V magnitudes are clipped to 8, column degree is at most 3 and channel LLRs at most 7, so
+       every APP value stays within 31 and is never clipped. The table generator refuses a table
+       that breaks the bound (section 3.3).
+     - Saturation run. Model self-test (all -7 word with offset 0). The table generator's
+       sizing check.
+   * - S2
+     - The early-stop rule needs each APP sign as read in phase 1, but by phase 2 the value read
+       and its old row state are gone, so a sign change cannot be seen.
+     - high
+     - The old APP signs of phase 1 are written to words 192 to 207 of the check-node memory, in
+       two sets for alternate layers, and read back in phase 2 (sections 4.1 and 5.3).
+     - Workload run (early stops and iteration counts against the model). Rotation run
+       (first-iteration stops).
+   * - S3
+     - After a cap or pressure stop the checks seen during the last iteration were read before
+       later layers changed the APP values, so they do not tell whether the output word is a
+       codeword.
+     - high
+     - A read-only syndrome pass of 4E = 768 cycles after a cap or pressure stop gives the
+       decoded bit (section 4.2).
+     - Workload run (capped codewords). Pressure run.
+   * - S4
+     - A reset input asserted asynchronously reaches synchronous-reset flops at any point of the
+       cycle, so some flops reset a cycle later than others or go metastable, and a pipeline or
+       handshake is left half reset.
+     - high
+     - Reset synchronisers with no asynchronous clear, so both edges of the internal reset are
+       synchronous and timed, with a minimum length for each reset in every clock (section 8.2).
+     - Runs reset_core, reset_ds, reset_cfg and reset_all. Sign-off crossings check.
+   * - S5
+     - A flush that stops the engine at once can cut phase 2 between the two words of a block, so
+       the block holds two rotations and unloads wrongly.
+     - high
+     - A stop or flush starts no new phase-1 read. Every layer whose reads have all started is
+       written back completely, and a phase 1 cut short is discarded with its pending-write bits
+       (section 4.2).
+     - Flush run (iterating state) and pressure run, checked against the model's outcome for every
+       number of complete layers.
