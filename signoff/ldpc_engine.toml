@@ -1,0 +1,51 @@
+# ============================================================================
+# ldpc_engine.toml
+# Sign-off configuration of the engine partition
+# ============================================================================
+
+include = "signoff/ldpc_engine.limits.toml"
+design  = "designs/ldpc_engine.json"
+patience = 4
+
+[files]
+synth = "build/flow/ldpc_engine/results/1_synth.v"
+odb   = "build/flow/ldpc_engine/results/6_final.odb"
+gds   = "build/flow/ldpc_engine/results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# the top's buffers, for the bench that tests the engine where it stands
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ldpc_engine.sdc"]
+vars = { LDPC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ldpc_engine.sdc"]
+vars = { LDPC_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
