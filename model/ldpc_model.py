@@ -182,7 +182,13 @@ def decode(code, llr, cap, offset, history=False):
 
 
 def stopped_status(result, layers, kind):
-    """Status of a job cut after a number of complete layers by job_stop or job_abort."""
+    """Status of a job cut after a number of complete layers by job_stop or job_abort.
+
+    A layer counts once the read of its last circulant has been issued, and a
+    stop seen before that discards it. Once a stop or abort has been seen the
+    job ends neither early nor at the cap, so the status carries the pressure
+    or the flushed bit alone.
+    """
     iterations = layers // lc.LAYERS
     if kind == "flush":
         return iterations | STATUS_FLUSHED

@@ -34,9 +34,13 @@ HEADER_TAG      = 0xC0DE
 HEADER_DATA     = 1 << 31
 END_WORD        = 0xFFFF_FFFF_FFFF_FFFF
 
+# status bits [9:6], exactly one of which is set
+ENDINGS         = lm.STATUS_EARLY | lm.STATUS_CAPPED | lm.STATUS_PRESSURE | lm.STATUS_FLUSHED
+
 
 def clamp_cap(value):
-    return min(max(value & 0x1F, 1), 16)
+    # the whole 32-bit value is clamped, so 32 stores 16 and 0 stores 1
+    return min(max(value & 0xFFFF_FFFF, 1), 16)
 
 
 class Codeword:
@@ -176,6 +180,11 @@ class TopModel:
                     found.append((lm.stopped_status(result, k, "flush") | sequence, beats))
                 if codeword.pressure:
                     found.append((lm.stopped_status(result, k, "pressure") | sequence, beats))
+
+        for status, _ in found:
+            if bin(status & ENDINGS).count("1") != 1:
+                raise ValueError("codeword %d: status 0x%04x has no single ending"
+                                 % (codeword.index, status))
         return found
 
     def candidates(self, codeword):

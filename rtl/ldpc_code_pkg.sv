@@ -16,8 +16,4 @@ package ldpc_code_pkg;
   localparam int UNLOAD_BEATS     = 228;
   localparam int C2V_MAX          = 8;
 
-  // first schedule index and row weight of each layer
-  localparam int LAYER_START [LAYERS] = '{0, 16, 32, 48, 64, 80, 96, 112, 128, 144, 160, 176};
-  localparam int LAYER_WEIGHT [LAYERS] = '{16, 16, 16, 16, 16, 16, 16, 16, 16, 16, 16, 16};
-
 endpackage

@@ -663,8 +663,10 @@ module ldpc_dec_tb;
     end
     ack_before   = cfg_ack;
     req_before   = cfg_req;
-    write_before = cfg_write;
     rdata_before = cfg_rdata;
+    if (cfg_req) begin
+      write_before = cfg_write;
+    end
 
     reset_now = (cfg_samples >= 2) && !cfg_sync_2;
     if (reset_now) begin
@@ -752,6 +754,13 @@ module ldpc_dec_tb;
     end
   endfunction
 
+  // The master holds the fields only while the request is high.
+  function automatic void scramble_fields();
+    cfg_write = 1'($urandom);
+    cfg_addr  = 8'($urandom);
+    cfg_wdata = $urandom;
+  endfunction
+
   // One four-phase transfer, from a clk_cfg falling edge. The caller holds
   // the lock. With started set, the request is already high. A reset of the
   // port abandons the transfer.
@@ -771,14 +780,12 @@ module ldpc_dec_tb;
           fail("register port did not become idle");
         end
       end
+      // The fields may change on the edge that raises the request, so
+      // they are driven together with it.
       cfg_write = write;
       cfg_addr  = addr;
       cfg_wdata = data;
-      @(negedge clk_cfg);
-      if (!rst_cfg_n) begin
-        return;
-      end
-      cfg_req = 1'b1;
+      cfg_req   = 1'b1;
     end
     take_snapshot_low();
     if (write) begin
@@ -810,6 +817,7 @@ module ldpc_dec_tb;
     repeat (hold) @(negedge clk_cfg);
     take_snapshot_high();
     cfg_req = 1'b0;
+    scramble_fields();
 
     waited = 0;
     do begin
@@ -1045,6 +1053,7 @@ module ldpc_dec_tb;
               check_read(addr, cfg_rdata, 1'b0);
             end
             cfg_req = 1'b0;
+            scramble_fields();
             phase   = 2;
           end
         end
@@ -1286,7 +1295,7 @@ module ldpc_dec_tb;
     end
   endtask
 
-  // register reads meeting traffic
+  // register accesses meeting traffic
   logic poll_stop;
 
   task automatic poll_registers();
@@ -1310,12 +1319,10 @@ module ldpc_dec_tb;
   // ==========================================================================
   function automatic void scan_script();
     logic [67:0] word;
-    int          full;
 
-    script_length    = 0;
-    script_beats     = 0;
-    script_cycles    = 0;
-    full             = 0;
+    script_length = 0;
+    script_beats  = 0;
+    script_cycles = 0;
     for (int pc = 0; pc < STIM_DEPTH; pc++) begin
       word = stim_mem[pc];
       script_length = pc + 1;
@@ -1323,12 +1330,8 @@ module ldpc_dec_tb;
         4'h0: begin
           script_beats  = script_beats + 1;
           script_cycles = script_cycles + 1;
-          full          = full + 1;
         end
-        4'h1: begin
-          script_cycles = script_cycles + 1;
-          full          = 0;
-        end
+        4'h1: script_cycles = script_cycles + 1;
         4'h2: script_cycles = script_cycles + longint'(word[31:0]);
         4'h3: script_cycles = script_cycles + 200;
         4'h5: script_cycles = script_cycles + longint'(word[47:16]);
@@ -1534,12 +1537,22 @@ module ldpc_dec_tb;
         fail($sformatf("no steady state of %0d codewords before the input ends (held off from codeword %0d, %0d in all)",
                        WINDOW_MIN, input_held_off ? holdoff_codeword : window_first, script_codewords));
       end else begin
+        real accepted_gbps;
+        real retired_gbps;
+        accepted_gbps = 16.0 * real'(window_end_beats - window_start_beats) / (window_end_ns - window_start_ns);
+        retired_gbps  = 17280.0 * real'(retired_in_window) / (window_end_ns - window_start_ns);
         $display("throughput window: codewords %0d to %0d, %0.0f to %0.0f ns, input %s held off",
                  window_first, window_last, window_start_ns, window_end_ns, input_held_off ? "first" : "never");
-        $display("FIGURE throughput_gbps %0.3f",
-                 16.0 * real'(window_end_beats - window_start_beats) / (window_end_ns - window_start_ns));
-        $display("FIGURE retired_gbps %0.3f",
-                 17280.0 * real'(retired_in_window) / (window_end_ns - window_start_ns));
+
+        // An input that was never held off shows a steady state only if the
+        // decoder kept up with it.
+        if (!input_held_off && retired_gbps < 0.8 * accepted_gbps) begin
+          fail($sformatf("no steady state: input never held off, %0.3f Gb/s accepted but %0.3f Gb/s retired",
+                         accepted_gbps, retired_gbps));
+        end else begin
+          $display("FIGURE throughput_gbps %0.3f", accepted_gbps);
+          $display("FIGURE retired_gbps %0.3f", retired_gbps);
+        end
       end
       if (retired == 0) begin
         fail("no codeword retired");

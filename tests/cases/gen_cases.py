@@ -211,13 +211,18 @@ def alternating(first):
 WORKLOAD_ITERATIONS = [3, 4, 2, 3, 3, 5, 3, 2, 2, 3, 4, 3,
                        NEVER, 3, 2, 3, 3, 2, 3, 4, NEVER, 3, 2, 2]
 
+# The buffers fill by about the 25th codeword, so the mix is repeated to give
+# the throughput window two whole periods of it after the input is held off.
+WORKLOAD_CODEWORDS = 74
+
 
 def workload(code):
     source = Source(code, 101)
     script = Script()
     script.flags(True)
     script.write(top.REG_ITER_CAP, 16)
-    for target in WORKLOAD_ITERATIONS:
+    for index in range(WORKLOAD_CODEWORDS):
+        target = WORKLOAD_ITERATIONS[index % len(WORKLOAD_ITERATIONS)]
         script.codeword(source.failing() if target == NEVER else source.with_iterations(target))
     script.drain()
     return script
@@ -350,6 +355,8 @@ def registers(code):
     script.drain()
     script.write(top.REG_ITER_CAP, 17)
     script.write(top.REG_ITER_CAP, 31)
+    script.write(top.REG_ITER_CAP, 0x8000_0003)
+    script.write(top.REG_ITER_CAP, 32)
     script.codeword(source.failing())
     script.drain()
 
