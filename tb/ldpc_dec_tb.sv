@@ -1301,15 +1301,15 @@ module ldpc_dec_tb;
   task automatic poll_registers();
     logic [7:0] counter;
     while (!poll_stop && errors == 0) begin
-      repeat (40) @(negedge clk_cfg);
+      repeat (150) @(negedge clk_cfg);
       if (poll_stop) begin
         break;
       end
       counter = REG_DECODED + 8'($urandom_range(1, 0));
       cfg_acquire();
       cfg_read(REG_STATUS, 1'b0);
-      cfg_write_reg(counter, 32'h0, 100);
-      cfg_read(counter, 1'b0, 30);
+      cfg_write_reg(counter, 32'h0, 60);
+      cfg_read(counter, 1'b0, 20);
       cfg_release();
     end
   endtask
