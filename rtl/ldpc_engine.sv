@@ -42,8 +42,13 @@ module ldpc_engine
   logic clk;
   logic rst_n;
 
-  assign clk   = clk_core;
-  assign rst_n = rst_core_n;
+  assign clk = clk_core;
+
+  // The reset port is registered like every other port, so the engine
+  // enters and leaves reset one cycle after it.
+  always_ff @(posedge clk) begin
+    rst_n <= rst_core_n;
+  end
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -123,13 +128,13 @@ module ldpc_engine
   logic [7:0]   read_address;
   logic         capture_low;
   logic         capture_block;
-  logic [7:0]   funnel_distance;
+  logic [7:0]   funnel_next_distance;
   read_token_t  funnel_token;
+  read_token_t  funnel_next_token;
   read_token_t  v2c_token;
   read_token_t  update_token;
   read_token_t  after_update_token;
   read_token_t  sign_token;
-  read_token_t  sign_write_token;
   logic         write_back_update;
   logic [6:0]   write_back_block;
   logic [7:0]   write_back_shift;
@@ -170,13 +175,13 @@ module ldpc_engine
     .last_read          (last_read),
     .capture_low        (capture_low),
     .capture_block      (capture_block),
-    .funnel_distance    (funnel_distance),
+    .funnel_next_token    (funnel_next_token),
+    .funnel_next_distance (funnel_next_distance),
     .funnel_token       (funnel_token),
     .v2c_token          (v2c_token),
     .update_token       (update_token),
     .after_update_token (after_update_token),
     .sign_token         (sign_token),
-    .sign_write_token   (sign_write_token),
     .write_back_update  (write_back_update),
     .write_back_block   (write_back_block),
     .write_back_shift   (write_back_shift),
@@ -197,6 +202,7 @@ module ldpc_engine
   // --------------------------------------------------------------------------
 
   logic          load_write;
+  logic          loading;
   logic [7:0]    load_address;
   logic [767:0]  load_word;
   logic          back_write;
@@ -206,13 +212,15 @@ module ldpc_engine
   logic [383:0]  window;
   logic [63:0]   window_signs;
 
+  // No write-back runs while a codeword loads, so the load flag (a flop)
+  // selects the write source.
   ldpc_engine_app_memory u_app_memory (
     .clk           (clk),
     .read_valid    (read_valid),
     .read_address  (read_address),
     .write_valid   (load_write || back_write),
-    .write_address (load_write ? load_address : back_address),
-    .write_data    (load_write ? load_word : back_word),
+    .write_address (loading ? load_address : back_address),
+    .write_data    (loading ? load_word : back_word),
     .capture_low   (capture_low),
     .capture_block (capture_block),
     .test_mode     (test_mode),
@@ -220,11 +228,11 @@ module ldpc_engine
   );
 
   ldpc_engine_funnel u_funnel (
-    .clk      (clk),
-    .block    (block),
-    .distance (funnel_distance),
-    .group    (funnel_token.group),
-    .window   (window)
+    .clk           (clk),
+    .block         (block),
+    .next_distance (funnel_next_distance),
+    .next_group    (funnel_next_token.group),
+    .window        (window)
   );
 
   for (genvar k = 0; k < 64; k++) begin : g_sign
@@ -238,6 +246,7 @@ module ldpc_engine
     .load_valid    (load_valid_q),
     .load_data     (load_data_q),
     .write_valid   (load_write),
+    .loading       (loading),
     .write_address (load_address),
     .write_data    (load_word),
     .load_done     (load_done),
@@ -260,16 +269,18 @@ module ldpc_engine
   write_token_t       sum_token;
   write_token_t       write_token;
   logic [6*LANES-1:0] app_new;
-  logic               app_sign_read;
-  logic               state_store;
-  logic [2:0]         memory_word;
-  logic [3:0]         memory_layer;
+  logic               next_app_sign_read;
+  logic               next_state_store;
+  logic [2:0]         next_memory_word;
+  logic [3:0]         next_memory_layer;
+  logic [7:0]         store_select;
 
   ldpc_engine_write_back #(
     .LANES (LANES)
   ) u_write_back (
     .clk             (clk),
     .rst_n           (rst_n),
+    .funnel_token    (funnel_token),
     .v2c_token       (v2c_token),
     .app_new         (app_new),
     .v2c_read        (v2c_read),
@@ -283,10 +294,11 @@ module ldpc_engine
     .update          (write_back_update),
     .update_block    (write_back_block),
     .update_shift    (write_back_shift),
-    .app_sign_read   (app_sign_read),
-    .state_store     (state_store),
-    .memory_word     (memory_word),
-    .memory_layer    (memory_layer),
+    .next_app_sign_read (next_app_sign_read),
+    .next_state_store   (next_state_store),
+    .next_memory_word   (next_memory_word),
+    .next_memory_layer  (next_memory_layer),
+    .store_select       (store_select),
     .busy            (write_back_busy)
   );
 
@@ -325,18 +337,18 @@ module ldpc_engine
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
-    .funnel_token       (funnel_token),
+    .funnel_next_token  (funnel_next_token),
+    .v2c_token          (v2c_token),
     .update_token       (update_token),
     .after_update_token (after_update_token),
     .sign_token         (sign_token),
-    .sign_write_token   (sign_write_token),
     .hard               (hard),
     .v2c_sign           (v2c_sign),
     .edge_signs         (edge_signs),
-    .app_sign_read      (app_sign_read),
-    .state_store        (state_store),
-    .write_back_word    (memory_word),
-    .write_back_layer   (memory_layer),
+    .next_app_sign_read    (next_app_sign_read),
+    .next_state_store      (next_state_store),
+    .next_write_back_word  (next_memory_word),
+    .next_write_back_layer (next_memory_layer),
     .store_data         (store_data),
     .app_signs          (app_signs),
     .commit             (commit),
@@ -352,15 +364,26 @@ module ldpc_engine
   // Lanes
   // --------------------------------------------------------------------------
 
-  logic update_valid;
-  logic update_first;
-  logic update_last;
-  logic update_load_final;
+  // Lane controls are decoded one stage early and registered, because each
+  // one reaches every lane.
+  logic       update_valid;
+  logic       update_first;
+  logic       update_last;
+  logic       update_load_final;
+  logic [7:0] edge_select;
 
-  assign update_valid      = update_token.valid && (update_token.normal || update_token.syndrome);
-  assign update_first      = update_token.index == 4'd0;
-  assign update_last       = update_token.index == 4'd15;
-  assign update_load_final = update_token.valid && update_token.normal && update_last;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid      <= 1'b0;
+      update_load_final <= 1'b0;
+    end else begin
+      update_valid      <= v2c_token.valid && (v2c_token.normal || v2c_token.syndrome);
+      update_load_final <= v2c_token.valid && v2c_token.normal && (v2c_token.index == 4'd15);
+    end
+    update_first <= v2c_token.index == 4'd0;
+    update_last  <= v2c_token.index == 4'd15;
+    edge_select  <= 8'b1 << {funnel_token.index[0], funnel_token.group};
+  end
 
   // row-state bank clocks
   logic       building_clk;
@@ -402,7 +425,7 @@ module ldpc_engine
       .funnel_use_old    (funnel_token.use_old),
       .app               (window[6*k +: 6]),
       .edge_signs        (edge_signs[8*k +: 8]),
-      .edge_select       ({v2c_token.index[0], v2c_token.group}),
+      .edge_select       (edge_select),
       .v2c               (v2c[6*k +: 6]),
       .hard              (hard[k]),
       .update_valid      (update_valid),
@@ -419,7 +442,7 @@ module ldpc_engine
       .app_select        ({sum_token.index[0], sum_token.group}),
       .app_new           (app_new[6*k +: 6]),
       .sign_change       (sign_change[k]),
-      .store_word        (memory_word),
+      .store_select      (store_select),
       .store_byte        (store_data[8*k +: 8])
     );
     assign v2c_sign[k] = v2c[6*k + 5];
@@ -449,8 +472,18 @@ module ldpc_engine
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks start after the first reset, because the synchronised reset
+  // is itself unknown for the first two edges of a simulation.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // reads and write-backs use alternate cycles of the APP port
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_valid && (back_write || load_write)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(read_valid && (back_write || load_write)));
 
   // A layer's first write-back follows its last APP read by at most 10
   // cycles (9 by construction).
@@ -469,6 +502,6 @@ module ldpc_engine
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !first_write || (since_last_read <= 4'd10));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !first_write || (since_last_read <= 4'd10));
 
 endmodule

@@ -7,12 +7,14 @@
 // 64g + d .. 64g + d + 63 (cyclic). The shifter works on whole LLRs in four
 // radix-4 stages (steps of 64, 16, 4 and 1), each an AND-OR of one-hot
 // selects, and each stage keeps only the LLRs that later stages can still
-// reach (127, 79, 67, then 64).
+// reach (127, 79, 67, then 64). The selects are decoded from the distance
+// and row group of the next cycle and registered, so that their wide fanout
+// starts at a flop.
 module ldpc_engine_funnel (
   input  logic          clk,
   input  logic [1535:0] block,
-  input  logic [7:0]    distance,
-  input  logic [1:0]    group,
+  input  logic [7:0]    next_distance,
+  input  logic [1:0]    next_group,
   output logic [383:0]  window
 );
 
@@ -39,11 +41,14 @@ module ldpc_engine_funnel (
   logic [5:0]   stage_4  [67];
   logic [383:0] selected;
 
-  assign start     = {distance[7:6] + group, distance[5:0]};
-  assign select_64 = one_hot(start[7:6]);
-  assign select_16 = one_hot(start[5:4]);
-  assign select_4  = one_hot(start[3:2]);
-  assign select_1  = one_hot(start[1:0]);
+  assign start = {next_distance[7:6] + next_group, next_distance[5:0]};
+
+  always_ff @(posedge clk) begin
+    select_64 <= one_hot(start[7:6]);
+    select_16 <= one_hot(start[5:4]);
+    select_4  <= one_hot(start[3:2]);
+    select_1  <= one_hot(start[1:0]);
+  end
 
   for (genvar i = 0; i < 127; i++) begin : g_stage_64
     assign stage_64[i] = pick(select_64,

@@ -18,7 +18,7 @@ module ldpc_engine_lane (
   // variable-to-check stage
   input  logic [5:0] app,
   input  logic [7:0] edge_signs,
-  input  logic [2:0] edge_select,
+  input  logic [7:0] edge_select,
   output logic [5:0] v2c,
   output logic       hard,
 
@@ -45,7 +45,7 @@ module ldpc_engine_lane (
   output logic       sign_change,
 
   // state store
-  input  logic [2:0] store_word,
+  input  logic [7:0] store_select,
   output logic [7:0] store_byte
 );
 
@@ -56,7 +56,7 @@ module ldpc_engine_lane (
   logic [4:0]  magnitude;
   logic        update_parity;
   logic [14:0] final_head;
-  logic [14:0] old_state;
+  logic [59:0] old_states;
 
   ldpc_engine_row_state u_row_state (
     .building_clk      (building_clk),
@@ -70,31 +70,39 @@ module ldpc_engine_lane (
     .update_hard       (hard),
     .update_parity     (update_parity),
     .final_head        (final_head),
-    .store_word        (store_word),
+    .store_select      (store_select),
     .store_byte        (store_byte),
     .old_byte          (old_byte),
-    .old_group         (funnel_group),
-    .old_state         (old_state)
+    .old_states        (old_states)
   );
 
   // --------------------------------------------------------------------------
   // Check-to-variable magnitude from a row state
   // --------------------------------------------------------------------------
 
-  function automatic logic [3:0] c2v_magnitude(input logic [14:0] state,
-                                               input logic [3:0]  index,
-                                               input logic [2:0]  beta);
-    logic [4:0] chosen;
-    logic [5:0] reduced;
-    chosen  = (state[13:10] == index) ? state[9:5] : state[4:0];
-    reduced = {1'b0, chosen} - {3'd0, beta};
-    if (reduced[5]) begin
+  // The clip limits are compared in parallel with the subtraction.
+  function automatic logic [3:0] clip(input logic [4:0] chosen,
+                                      input logic [2:0] beta);
+    logic [4:0] reduced;
+    reduced = chosen - {2'd0, beta};
+    if (chosen <= {2'd0, beta}) begin
       return 4'd0;
-    end else if (reduced[4:0] > 5'd8) begin
+    end else if (chosen > {2'b01, beta}) begin
       return 4'd8;
     end else begin
       return reduced[3:0];
     end
+  endfunction
+
+  function automatic logic [4:0] choose(input logic [14:0] state,
+                                        input logic [3:0]  index);
+    return (state[13:10] == index) ? state[9:5] : state[4:0];
+  endfunction
+
+  function automatic logic [3:0] c2v_magnitude(input logic [14:0] state,
+                                               input logic [3:0]  index,
+                                               input logic [2:0]  beta);
+    return clip(choose(state, index), beta);
   endfunction
 
   function automatic logic [5:0] sat31(input logic [6:0] value);
@@ -111,35 +119,53 @@ module ldpc_engine_lane (
   // Funnel stage
   // --------------------------------------------------------------------------
 
+  // The minimum of every row group is chosen before the row-group select,
+  // so the select fans out to five bits instead of fifteen.
   logic [3:0] old_magnitude;
   logic       old_sign_product;
+  logic [4:0] old_chosen [4];
+  logic [4:0] old_minimum;
+
+  for (genvar g = 0; g < 4; g++) begin : g_old_choose
+    assign old_chosen[g] = choose(old_states[15*g +: 15], funnel_index);
+  end
+
+  assign old_minimum = old_chosen[funnel_group];
 
   always_ff @(posedge clk) begin
-    old_magnitude    <= funnel_use_old ? c2v_magnitude(old_state, funnel_index, offset) : 4'd0;
-    old_sign_product <= old_state[14];
+    old_magnitude    <= funnel_use_old ? clip(old_minimum, offset) : 4'd0;
+    old_sign_product <= old_states[15*funnel_group + 14];
   end
 
   // --------------------------------------------------------------------------
   // Variable-to-check stage
   // --------------------------------------------------------------------------
 
+  // Both signs of the old message are worked out ahead of the edge-sign
+  // select, which arrives late from its one-hot register.
   logic       old_negative;
   logic [6:0] app_wide;
-  logic [6:0] c2v_wide;
-  logic [6:0] difference;
-  logic [5:0] v2c_next;
-  logic [5:0] v2c_negated;
+  logic [6:0] magnitude_wide;
+  logic [5:0] v2c_plus;
+  logic [5:0] v2c_minus;
+  logic [5:0] plus_negated;
+  logic [5:0] minus_negated;
+  logic [4:0] magnitude_plus;
+  logic [4:0] magnitude_minus;
 
-  assign old_negative = old_sign_product ^ edge_signs[edge_select];
-  assign app_wide     = {app[5], app};
-  assign c2v_wide     = old_negative ? -{3'd0, old_magnitude} : {3'd0, old_magnitude};
-  assign difference   = app_wide - c2v_wide;
-  assign v2c_next     = sat31(difference);
-  assign v2c_negated  = -v2c_next;
+  assign old_negative    = old_sign_product ^ (|(edge_signs & edge_select));
+  assign app_wide        = {app[5], app};
+  assign magnitude_wide  = {3'd0, old_magnitude};
+  assign v2c_plus        = sat31(app_wide + magnitude_wide);
+  assign v2c_minus       = sat31(app_wide - magnitude_wide);
+  assign plus_negated    = -v2c_plus;
+  assign minus_negated   = -v2c_minus;
+  assign magnitude_plus  = v2c_plus[5] ? plus_negated[4:0] : v2c_plus[4:0];
+  assign magnitude_minus = v2c_minus[5] ? minus_negated[4:0] : v2c_minus[4:0];
 
   always_ff @(posedge clk) begin
-    v2c       <= v2c_next;
-    magnitude <= v2c_next[5] ? v2c_negated[4:0] : v2c_next[4:0];
+    v2c       <= old_negative ? v2c_plus : v2c_minus;
+    magnitude <= old_negative ? magnitude_plus : magnitude_minus;
     hard      <= app[5];
   end
 

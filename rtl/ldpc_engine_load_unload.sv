@@ -17,6 +17,7 @@ module ldpc_engine_load_unload
   input  logic         load_valid,
   input  logic [255:0] load_data,
   output logic         write_valid,
+  output logic         loading,
   output logic [7:0]   write_address,
   output logic [767:0] write_data,
   output logic         load_done,
@@ -35,7 +36,6 @@ module ldpc_engine_load_unload
   // Load
   // --------------------------------------------------------------------------
 
-  logic         loading;
   logic [8:0]   beat_count;
   logic [1:0]   zero_count;
   logic [255:0] even_slice;
@@ -102,14 +102,19 @@ module ldpc_engine_load_unload
   // Unload
   // --------------------------------------------------------------------------
 
-  logic [7:0] unload_count;
+  // Two register stages, so that the output flops can sit at the pins.
+  logic [7:0]  unload_count;
+  logic        staged_valid;
+  logic [63:0] staged_bits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      staged_valid <= 1'b0;
       ul_valid     <= 1'b0;
       unload_count <= 8'd0;
     end else begin
-      ul_valid <= unload_valid;
+      staged_valid <= unload_valid;
+      ul_valid     <= staged_valid;
       if (unload_start) begin
         unload_count <= 8'd0;
       end else if (ul_valid) begin
@@ -119,7 +124,8 @@ module ldpc_engine_load_unload
   end
 
   always_ff @(posedge clk) begin
-    ul_data <= unload_bits;
+    staged_bits <= unload_bits;
+    ul_data     <= staged_bits;
   end
 
   assign unload_last = ul_valid && (unload_count == 8'(UNLOAD_BEATS - 1));

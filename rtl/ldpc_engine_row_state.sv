@@ -25,13 +25,12 @@ module ldpc_engine_row_state (
 
   // final bank
   output logic [14:0] final_head,
-  input  logic [2:0]  store_word,
+  input  logic [7:0]  store_select,
   output logic [7:0]  store_byte,
 
   // old bank
   input  logic [7:0]  old_byte,
-  input  logic [1:0]  old_group,
-  output logic [14:0] old_state
+  output logic [59:0] old_states
 );
 
   logic [14:0] building [4];
@@ -85,12 +84,19 @@ module ldpc_engine_row_state (
 
   assign final_head = final_bank[3];
 
-  // Stores are issued when row group 0 is at the head, so the bank holds
-  // row groups 1, 2, 3 at positions 0, 1, 2.
+  // Stores reach the memory when row group 0 is at the head. The store byte
+  // is registered one cycle earlier, one rotation before, when the bank
+  // holds row groups 0 to 3 in order.
   logic [63:0] final_packed;
 
-  assign final_packed = {4'd0, final_bank[2], final_bank[1], final_bank[0], final_bank[3]};
-  assign store_byte   = final_packed[8*store_word +: 8];
+  assign final_packed = {4'd0, final_bank[3], final_bank[2], final_bank[1], final_bank[0]};
+
+  always_comb begin
+    store_byte = 8'd0;
+    for (int w = 0; w < 8; w++) begin
+      store_byte = store_byte | (final_packed[8*w +: 8] & {8{store_select[w]}});
+    end
+  end
 
   // old bank, written a byte at a time from the check-node memory
   for (genvar w = 0; w < 7; w++) begin : g_old_byte
@@ -111,6 +117,6 @@ module ldpc_engine_row_state (
 
   assign old_bank[59:56] = old_top;
 
-  assign old_state = old_bank[15*old_group +: 15];
+  assign old_states = old_bank;
 
 endmodule

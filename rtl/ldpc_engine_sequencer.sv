@@ -37,7 +37,8 @@ module ldpc_engine_sequencer
   output logic        last_read,
   output logic        capture_low,
   output logic        capture_block,
-  output logic [7:0]  funnel_distance,
+  output read_token_t funnel_next_token,
+  output logic [7:0]  funnel_next_distance,
 
   // read pipeline tokens by stage
   output read_token_t funnel_token,
@@ -45,7 +46,6 @@ module ldpc_engine_sequencer
   output read_token_t update_token,
   output read_token_t after_update_token,
   output read_token_t sign_token,
-  output read_token_t sign_write_token,
 
   // write-back
   input  logic        write_back_update,
@@ -235,17 +235,36 @@ module ldpc_engine_sequencer
   assign last_read     = stage_2_token.valid && stage_2_token.normal && (stage_2_token.index == 4'd15);
   assign capture_block = stage_4_token.valid;
 
-  // four row groups from one block read
+  // Four row groups come from one block read. The funnel token of the next
+  // cycle is also given out, so that its users can register decoded selects.
+  read_token_t next_token;
+  logic        next_active;
+  logic [1:0]  next_group;
+  logic [7:0]  next_distance;
+
+  always_comb begin
+    next_token    = current_token;
+    next_active   = funnel_active;
+    next_group    = funnel_group;
+    next_distance = current_distance;
+    if (stage_4_token.valid) begin
+      next_token    = stage_4_token;
+      next_active   = 1'b1;
+      next_group    = 2'd0;
+      next_distance = stage_4_distance;
+    end else if (funnel_active) begin
+      next_active = funnel_group != 2'd3;
+      next_group  = funnel_group + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       funnel_active <= 1'b0;
       funnel_group  <= 2'd0;
-    end else if (stage_4_token.valid) begin
-      funnel_active <= 1'b1;
-      funnel_group  <= 2'd0;
-    end else if (funnel_active) begin
-      funnel_active <= funnel_group != 2'd3;
-      funnel_group  <= funnel_group + 2'd1;
+    end else begin
+      funnel_active <= next_active;
+      funnel_group  <= next_group;
     end
   end
 
@@ -262,9 +281,17 @@ module ldpc_engine_sequencer
     funnel_token.group = funnel_group;
   end
 
-  assign funnel_distance = current_distance;
+  always_comb begin
+    funnel_next_token       = next_token;
+    funnel_next_token.valid = next_active && rst_n;
+    funnel_next_token.group = next_group;
+  end
+
+  assign funnel_next_distance = next_distance;
 
   // row-group tokens behind the funnel
+  read_token_t sign_write_token;
+
   always_ff @(posedge clk) begin
     v2c_token          <= funnel_token;
     update_token       <= v2c_token;
@@ -587,7 +614,17 @@ module ldpc_engine_sequencer
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks start after the first reset, because the synchronised reset
+  // is itself unknown for the first two edges of a simulation.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // no phase-1 read of a block with a write-back pending
-  assert property (@(posedge clk) disable iff (!rst_n) !decide_normal || !scoreboard[rom_block]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !decide_normal || !scoreboard[rom_block]);
 
 endmodule
