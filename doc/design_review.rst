@@ -32,7 +32,9 @@ it. Runs named as ``runs/`` records have not been made yet.
        word is written back, stalls every read of a pending block (specification, section 5.5).
      - RTL assertion (no read of a pending block) in every bench run, and the workload run
        bit-exact against the model. The stand-in table's schedule never reaches the stall
-       (smallest margin 18 cycles), so the stall path itself is not exercised. Open.
+       (smallest margin 18 cycles), so ``tests/run_hazard.sh`` runs the workload and rotation
+       runs with the in-layer order reversed, which stalls on the scoreboard, and requires them
+       to pass bit-exact and to take longer.
    * - R2
      - In one cycle phase 2 of layer l needs layer l's final minima while phase 1 of layer l+1
        builds new minima and needs layer l+1's old state. A single state per row group is
@@ -147,7 +149,8 @@ it. Runs named as ``runs/`` records have not been made yet.
      - high
      - Reset synchronisers with no asynchronous clear, so both edges of the internal reset are
        synchronous and timed, with a minimum length for each reset in every clock (section 8.2).
-     - Runs reset_core, reset_ds, reset_cfg and reset_all. Sign-off crossings check.
+     - Runs reset_core, reset_ds, reset_cfg and reset_all, and ``tests/four_state.sh``. The
+       sign-off crossings check needs the final netlist and has not run yet.
    * - S5
      - A flush that stops the engine at once can cut phase 2 between the two words of a block, so
        the block holds two rotations and unloads wrongly.

@@ -15,11 +15,14 @@ pass-through bus of the line card. It instantiates four copies of the hardened p
 ``ldpc_engine`` (``u_engine_0`` to ``u_engine_3``), each of which decodes one codeword at a time.
 Iterations vary per codeword, and codewords leave in the order in which they arrived.
 
-The planned size is 26,000 cells in each partition and 13,000 cells of the top's own logic,
-117,000 placed cells in all, with 73 SRAM macros. The row-state registers of section 5.2 raise the
-engine's estimate to 30,000 to 35,000 cells. The first synthesis replaces these estimates, and the
-planned size is then corrected here rather than cutting function. The lane count ``LANES`` is 64
-(section 6.3).
+The plan put 26,000 cells in each partition and 13,000 cells in the top's own logic, 117,000
+placed cells in all, with 73 SRAM macros. The first synthesis (run R01) gave 86,599 cells an
+engine, 67,273 of them other than buffers, with 22,189 flops, and 16,774 cells at the top (13,123
+other than buffers). The engine is larger than planned because of its flops, of which the
+row-state banks of section 5.2 alone hold 11,776, and because its 64 lanes hold about 680 cells
+each. The planned size is therefore corrected to about 87,000 cells an engine at synthesis and
+about 370,000 placed cells for the decoder, within the size limit of each level, and no function is
+cut. The lane count ``LANES`` is 64 (section 6.3).
 
 The ports and registers, and every rule that a transfer at a port obeys, are given in the interface
 specification (``doc/interface.rst``). Integration notes are in ``doc/integration.rst``.
@@ -61,7 +64,7 @@ encoded words have a zero syndrome, and writes ``rtl/ldpc_code_pkg.sv`` and
 The generator also fixes the schedule order, the order of the circulants inside each layer. Blocks
 shared with the next layer are placed early and blocks shared with the previous layer late, and
 pairwise swaps are kept while they reduce stalls. A layer's edges are contiguous in schedule order,
-and edge e of layer l has the schedule index LAYER_START[l] + e. The ROM gives, a cycle after its
+and with every row weight 16, edge e of layer l has the schedule index 16 l + e. The ROM gives, a cycle after its
 index, the block (7 bits), the shift (8 bits) and first- and last-in-layer flags.
 
 The main figures of the code are listed in this table.
@@ -335,8 +338,9 @@ The cycle count of one codeword on an engine is
 where 276 is the load (270 slices plus six written as zero), I the number of iterations, S the
 stall cycles of one iteration, 64 the drain of the last layer's phase 2, 228 the unload, P = 768
 for the syndrome pass after a cap or pressure stop (0 after an early stop) and H a few cycles of
-hand-over. The figures below are derived from the schedule by the table generator and are not
-measurements. The workload run of the testbench (section 13.1) replaces them.
+hand-over. The derived figures below come from the schedule by the table generator. The measured
+ones come from the RTL: the cycle counts from a unit run of one engine, and the throughput from the
+workload run of the testbench (section 13.1), in which 2 of every 24 codewords never converge.
 
 =============================================  =================  ===========================
 Quantity                                       Value              Status
@@ -346,6 +350,9 @@ S, per iteration                               120 cycles         derived (plann
 C at I = 4, early stop                         4,120 + H cycles   derived (planned)
 C at I = 16, cap and syndrome pass             15,544 + H cycles  derived (planned)
 Four engines at I = 4                          16.8 bits/cycle    derived (planned)
+Later iteration, RTL                           892 cycles         measured
+C at I = 4, early stop, RTL                    4,041 cycles       measured
+Steady-state intake, workload (3.82 iter.)     13.26 Gb/s         measured
 Soft-bit input limit                           16 bits/cycle      by the port width
 Requirement                                    12.5 Gb/s          the requirements, item 1
 =============================================  =================  ===========================

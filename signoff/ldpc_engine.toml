@@ -42,6 +42,27 @@ sdc  = ["constraints/ldpc_engine.sdc"]
 vars = { LDPC_MODE = "shift" }
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The engine's pin-to-flop and flop-to-pin paths take at most 35% of the
+# period and the top takes the rest, so 65% stands outside every port.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

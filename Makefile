@@ -1,0 +1,228 @@
+# ============================================================================
+# Makefile
+# Fuqing-LDPC implementation flow for both levels
+# ============================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export TMPDIR ?= /tmp
+
+WORK_HOME := $(CURDIR)/build/flow
+TECH_DIR  := $(CURDIR)/build/tech
+STAMPS    := $(WORK_HOME)/stamps
+TECH_MK   := $(TECH_DIR)/tech.mk
+
+-include $(TECH_MK)
+
+# One ORFS invocation for a level: $(call orfs,LEVEL) TARGETS
+# Each level keeps its results, logs, reports and objects under build/flow/LEVEL.
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+         PROJECT_DIR=$(CURDIR) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+         RESULTS_DIR=$(WORK_HOME)/$(1)/results LOG_DIR=$(WORK_HOME)/$(1)/logs \
+         REPORTS_DIR=$(WORK_HOME)/$(1)/reports OBJECTS_DIR=$(WORK_HOME)/$(1)/objects \
+         DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)'
+
+# An OpenROAD script of the project in a level's flow set-up:
+# $(call orfs_run,LEVEL,SCRIPT,LOG_NAME) followed by NAME=VALUE settings
+orfs_run = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) run
+
+results = $(WORK_HOME)/$(1)/results
+
+# The synthesised netlist under the name that the sign-off configuration reads.
+synth_netlist = cp $(call results,$(1))/1_2_yosys.v $(call results,$(1))/1_synth.v
+elapsed = echo "$(1) $(2) $$(( $$(date +%s) - start )) s" >> $(WORK_HOME)/stage_times.txt
+
+SYNTH_FLOW   := flow/common/config.mk flow/common/synth.tcl flow/common/clock_gate_map.v
+FLOOR_FLOW   := flow/common/scan_swap.tcl
+PLACE_FLOW   := flow/common/scan_stitch.tcl flow/common/supplies.tcl
+CTS_FLOW     := flow/common/post_cts.tcl
+RTL          := $(wildcard rtl/*.sv) $(wildcard designs/*.json)
+
+.PHONY: help tech
+help:
+	@echo "Levels: engine (ldpc_engine) and top (ldpc_dec); each stage saves its database."
+	@echo "  make synth-engine floorplan-engine place-engine cts-engine route-engine final-engine"
+	@echo "  make views-engine   abstract and per-corner Liberty of the engine for the top"
+	@echo "  make synth-top    floorplan-top    place-top    cts-top    route-top    final-top"
+	@echo "  make bumps          bump feed points of the top for the drop analysis"
+	@echo "  make eco-engine eco-top   one ECO round on the routed database"
+	@echo "  make check-engine check-top   floorplan and scan targets on the placed level"
+	@echo "  make check-floorplan-case     the checker must reject the planted faults"
+	@echo "  make ci-flow        the engine through placement with the CI checks"
+	@echo "  make images         layout pictures of the placed levels"
+
+tech: $(TECH_MK)
+
+$(TECH_MK): tools/setup_tech.tcl signoff/ldpc_engine.limits.toml signoff/ldpc_dec.limits.toml
+	tclsh tools/setup_tech.tcl $(TECH_DIR)
+
+# ============================================================================
+# Stage rules
+# ============================================================================
+#
+# Each stage leaves its databases under build/flow/LEVEL/results, its figures
+# in build/flow/LEVEL/reports/ldpc_STAGE.txt and a stamp. A stage reruns when
+# its own inputs or the stage before it changed; ORFS then redoes only that
+# stage's steps.
+
+# $(call stage,LEVEL,STAGE,PREVIOUS_STAMP_OR_INPUTS,ORFS_TARGETS,REPORT_DB[,AFTER])
+define stage
+$(STAMPS)/$(1).$(2): $(3) $(TECH_MK)
+	@mkdir -p $(STAMPS)
+	start=$$$$(date +%s); \
+	$$(call orfs,$(1)) $(4); \
+	$$(call elapsed,$(1),$(2))
+	$(6)
+	$$(call orfs_run,$(1),flow/common/report.tcl,report_$(2)) ODB_FILE=$(call results,$(1))/$(5) STAGE=$(2)
+	touch $$@
+endef
+
+ENGINE_SYNTH_INPUTS := $(RTL) constraints/ldpc_engine.sdc $(SYNTH_FLOW) flow/ldpc_engine/config.mk
+ENGINE_FLOOR_INPUTS := $(STAMPS)/ldpc_engine.synth $(FLOOR_FLOW) $(addprefix flow/ldpc_engine/,floorplan.tcl pins.tcl pdn.tcl)
+ENGINE_PLACE_INPUTS := $(STAMPS)/ldpc_engine.floorplan $(PLACE_FLOW)
+ENGINE_CTS_INPUTS   := $(STAMPS)/ldpc_engine.place $(CTS_FLOW) flow/ldpc_engine/clock.tcl
+
+$(eval $(call stage,ldpc_engine,synth,$(ENGINE_SYNTH_INPUTS),clean_synth synth,1_synth.odb,$(call synth_netlist,ldpc_engine)))
+$(eval $(call stage,ldpc_engine,floorplan,$(ENGINE_FLOOR_INPUTS),clean_floorplan floorplan,2_floorplan.odb))
+$(eval $(call stage,ldpc_engine,place,$(ENGINE_PLACE_INPUTS),clean_place place,3_place.odb))
+$(eval $(call stage,ldpc_engine,cts,$(ENGINE_CTS_INPUTS),clean_cts cts,4_cts.odb))
+$(eval $(call stage,ldpc_engine,route,$(STAMPS)/ldpc_engine.cts,clean_route route,5_route.odb))
+$(eval $(call stage,ldpc_engine,final,$(STAMPS)/ldpc_engine.route,finish,6_final.odb))
+
+.PHONY: synth-engine floorplan-engine place-engine cts-engine route-engine final-engine
+synth-engine:     $(STAMPS)/ldpc_engine.synth
+floorplan-engine: $(STAMPS)/ldpc_engine.floorplan
+place-engine:     $(STAMPS)/ldpc_engine.place
+cts-engine:       $(STAMPS)/ldpc_engine.cts
+route-engine:     $(STAMPS)/ldpc_engine.route
+final-engine:     $(STAMPS)/ldpc_engine.final
+
+# ============================================================================
+# Engine views for the top
+# ============================================================================
+#
+# The top reads the engine by its abstract and one Liberty per corner. Each
+# corner is written in a session of its own, because with both corners
+# loaded every view gets the slow clock-to-output. ENGINE_VIEW_STAGE picks
+# the database (3_place now, 6_final once the engine is routed).
+
+ENGINE_VIEW_STAGE ?= 3_place
+ENGINE_VIEWS      := $(WORK_HOME)/ldpc_engine/views
+
+$(ENGINE_VIEWS)/ldpc_engine.lef: $(STAMPS)/ldpc_engine.place flow/common/views.tcl
+	@mkdir -p $(ENGINE_VIEWS)
+	for corner in slow fast; do \
+	  $(call orfs_run,ldpc_engine,flow/common/views.tcl,views_$$corner) \
+	    VIEW_STAGE=$(ENGINE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS); \
+	done
+
+.PHONY: views-engine
+views-engine: $(ENGINE_VIEWS)/ldpc_engine.lef
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+DEC_SYNTH_INPUTS := $(RTL) constraints/ldpc_dec.sdc $(SYNTH_FLOW) flow/ldpc_dec/config.mk $(ENGINE_VIEWS)/ldpc_engine.lef
+DEC_FLOOR_INPUTS := $(STAMPS)/ldpc_dec.synth $(FLOOR_FLOW) $(addprefix flow/ldpc_dec/,floorplan.tcl tapcell.tcl pins.tcl pdn.tcl)
+DEC_PLACE_INPUTS := $(STAMPS)/ldpc_dec.floorplan $(PLACE_FLOW)
+DEC_CTS_INPUTS   := $(STAMPS)/ldpc_dec.place $(CTS_FLOW) flow/ldpc_dec/clock.tcl
+
+$(eval $(call stage,ldpc_dec,synth,$(DEC_SYNTH_INPUTS),clean_synth synth,1_synth.odb,$(call synth_netlist,ldpc_dec)))
+$(eval $(call stage,ldpc_dec,floorplan,$(DEC_FLOOR_INPUTS),clean_floorplan floorplan,2_floorplan.odb))
+$(eval $(call stage,ldpc_dec,place,$(DEC_PLACE_INPUTS),clean_place place,3_place.odb))
+$(eval $(call stage,ldpc_dec,cts,$(DEC_CTS_INPUTS),clean_cts cts,4_cts.odb))
+$(eval $(call stage,ldpc_dec,route,$(STAMPS)/ldpc_dec.cts,clean_route route,5_route.odb))
+$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route,finish,6_final.odb))
+
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
+synth-top:     $(STAMPS)/ldpc_dec.synth
+floorplan-top: $(STAMPS)/ldpc_dec.floorplan
+place-top:     $(STAMPS)/ldpc_dec.place
+cts-top:       $(STAMPS)/ldpc_dec.cts
+route-top:     $(STAMPS)/ldpc_dec.route
+final-top:     $(STAMPS)/ldpc_dec.final
+
+.PHONY: bumps
+bumps: $(STAMPS)/ldpc_dec.floorplan
+	$(call orfs_run,ldpc_dec,flow/ldpc_dec/bumps.tcl,bumps) \
+	  ODB_FILE=$(call results,ldpc_dec)/2_floorplan.odb BUMP_FILE=$(WORK_HOME)/ldpc_dec/bumps.toml
+
+# ============================================================================
+# ECO rounds
+# ============================================================================
+#
+# One round on the routed database with the sign-off parasitics of each
+# corner (build/signoff/LEVEL/parasitics); the level's edits are in
+# flow/LEVEL/eco.tcl. The result is 7_eco.odb beside 6_final.odb.
+
+.PHONY: eco-engine eco-top
+eco-engine: $(STAMPS)/ldpc_engine.final
+	$(call orfs_run,ldpc_engine,flow/common/eco.tcl,eco) \
+	  ECO_START=$(call results,ldpc_engine)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/ldpc_engine/parasitics
+
+eco-top: $(STAMPS)/ldpc_dec.final
+	$(call orfs_run,ldpc_dec,flow/common/eco.tcl,eco) \
+	  ECO_START=$(call results,ldpc_dec)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/ldpc_dec/parasitics
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+CHECK_FLOORPLAN = $(call orfs_run,$(1),tools/check_floorplan.tcl,check_floorplan) \
+                  ODB_FILE=$(2) CHECK_LEVEL=$(1)
+
+.PHONY: check-engine check-top check-floorplan-case ci-flow
+check-engine: $(STAMPS)/ldpc_engine.place
+	$(call CHECK_FLOORPLAN,ldpc_engine,$(call results,ldpc_engine)/3_place.odb)
+
+check-top: $(STAMPS)/ldpc_dec.place
+	$(call CHECK_FLOORPLAN,ldpc_dec,$(call results,ldpc_dec)/3_place.odb)
+
+# The bad floorplan must be rejected, and for each of its three planted
+# faults: the recipe fails unless the checker reports all of them.
+check-floorplan-case: $(STAMPS)/ldpc_engine.place
+	@mkdir -p $(WORK_HOME)/cases
+	$(call orfs_run,ldpc_engine,tests/cases/floorplan_bad.tcl,floorplan_bad) \
+	  ODB_FILE=$(call results,ldpc_engine)/3_place.odb BAD_ODB=$(WORK_HOME)/cases/floorplan_bad.odb
+	if $(call CHECK_FLOORPLAN,ldpc_engine,$(WORK_HOME)/cases/floorplan_bad.odb) > $(WORK_HOME)/cases/floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-case: the bad floorplan was accepted"; exit 1; \
+	fi
+	grep -E "^MISS" $(WORK_HOME)/cases/floorplan_bad.log
+	grep -q "^MISS  SRAM macros R0 or MY" $(WORK_HOME)/cases/floorplan_bad.log
+	grep -q "^MISS  .* on the east edge" $(WORK_HOME)/cases/floorplan_bad.log
+	grep -q "^MISS  keep-outs" $(WORK_HOME)/cases/floorplan_bad.log
+	@echo "check-floorplan-case: the bad floorplan was rejected for all three faults"
+
+# CI: the engine through placement, then the log and database checks.
+ci-flow: $(STAMPS)/ldpc_engine.place
+	$(call orfs_run,ldpc_engine,flow/common/ci_checks.tcl,ci_checks) \
+	  ODB_FILE=$(call results,ldpc_engine)/3_place.odb
+	$(call CHECK_FLOORPLAN,ldpc_engine,$(call results,ldpc_engine)/3_place.odb)
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+IMAGES := $(WORK_HOME)/images
+
+# $(call image,LEVEL,STAGE_DB)
+image = mkdir -p $(IMAGES) && QT_QPA_PLATFORM=offscreen ODB_FILE=$(call results,$(1))/$(2).odb \
+        IMAGE_FILE=$(IMAGES)/$(1)_$(2).png openroad -threads 1 -no_splash flow/common/image.tcl
+
+.PHONY: images
+images:
+	$(call image,ldpc_engine,3_place)
+	$(call image,ldpc_dec,3_place)
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(WORK_HOME) $(TECH_DIR)

@@ -1,0 +1,111 @@
+# ============================================================================
+# report.tcl
+# Cell counts, utilization and slack of one stage
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set stage  $::env(STAGE)
+set odb    [file tail $::env(ODB_FILE)]
+set sdc    [string map {.odb .sdc} $odb]
+if {![file exists $::env(RESULTS_DIR)/$sdc]} {
+  set sdc 2_floorplan.sdc
+}
+load_design $odb $sdc
+
+set block [ord::get_db_block]
+set lines {}
+proc note {format args} {
+  upvar lines lines
+  set line [format $format {*}$args]
+  puts $line
+  lappend lines $line
+}
+
+# ============================================================================
+# Cells
+# ============================================================================
+
+set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 buffers 0 slvt 0 taps 0 macros 0]
+set area   [dict create cells 0.0 taps 0.0 macros 0.0]
+set dbu    [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  set size   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    dict incr counts macros
+    dict set area macros [expr {[dict get $area macros] + $size}]
+    continue
+  }
+  if {[string match TAPCELL* $name]} {
+    dict incr counts taps
+    dict set area taps [expr {[dict get $area taps] + $size}]
+    continue
+  }
+  if {[regexp {^(FILLER|DECAP)} $name]} {
+    continue
+  }
+  dict incr counts cells
+  dict set area cells [expr {[dict get $area cells] + $size}]
+  if {[regexp {^(DFF|SDF)} $name]} {
+    dict incr counts flops
+  }
+  if {[string match SDF* $name]} {
+    dict incr counts scan_flops
+  }
+  if {[string match ICG* $name]} {
+    dict incr counts clock_gates
+  }
+  if {[regexp {^(BUF|INV|HB)} $name]} {
+    dict incr counts buffers
+  }
+  if {[string match *_ASAP7_75t_SL $name]} {
+    dict incr counts slvt
+  }
+}
+
+set core      [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set used      [expr {[dict get $area cells] + [dict get $area taps] + [dict get $area macros]}]
+
+note "stage              %s" $stage
+note "cells              %d" [dict get $counts cells]
+note "flops              %d (scan %d)" [dict get $counts flops] [dict get $counts scan_flops]
+note "clock gates        %d" [dict get $counts clock_gates]
+note "buffers            %d" [dict get $counts buffers]
+note "SLVT cells         %d (%.1f%%)" [dict get $counts slvt] \
+  [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]
+note "taps               %d" [dict get $counts taps]
+note "macros             %d" [dict get $counts macros]
+note "cell area          %.0f um2" [dict get $area cells]
+note "macro area         %.0f um2" [dict get $area macros]
+if {$core_area > 0} {
+  note "core               %.2f x %.2f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]
+  note "utilization        %.1f%%" [expr {100.0 * $used / $core_area}]
+}
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+# Before placement the scan enable (22,000 loads at the engine) has no
+# buffer tree yet, so slack is reported from synthesis (no wires) and from
+# placement on.
+if {$stage ne "floorplan"} {
+  if {$stage ne "synth"} {
+    estimate_parasitics -placement
+  }
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    note "setup WNS %-8s %.1f ps" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    note "setup TNS %-8s %.1f ps" $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+  }
+  note "hold WNS           %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  report_checks -path_delay max -group_path_count 5 -format end -scenes slow
+  report_checks -path_delay max -fields {slew cap fanout} -scenes slow
+}
+
+set channel [open $::env(REPORTS_DIR)/ldpc_$stage.txt w]
+puts $channel [join $lines \n]
+close $channel

@@ -1,0 +1,67 @@
+# ============================================================================
+# config.mk
+# Decoder top-level settings
+# ============================================================================
+
+export DESIGN_NAME     = ldpc_dec
+export DESIGN_NICKNAME = ldpc_dec
+export BLOCK_DIR       = $(PROJECT_DIR)/flow/ldpc_dec
+
+include $(PROJECT_DIR)/flow/common/config.mk
+
+# The engine is read from its Liberty view, so its own RTL stays out of the
+# top's synthesis, except the packages and the wrappers that both share.
+# (Parsed as a black box, its generate variables would reach the instances
+# as parameters that the view does not have.)
+ENGINE_ONLY_FILES      = $(filter-out %_pkg.sv %/ldpc_reset_sync.sv %/ldpc_sync2.sv %/ldpc_clock_gate.sv, \
+                           $(call design_files,ldpc_engine))
+export VERILOG_FILES   = $(filter-out $(ENGINE_ONLY_FILES),$(call design_files,ldpc_dec))
+export SDC_FILE        = $(PROJECT_DIR)/constraints/ldpc_dec.sdc
+export LDPC_SDC        = $(SDC_FILE)
+
+# The engine is a hardened block: its abstract and one Liberty per corner.
+# Its RTL stays in the file list and is read as a black box.
+export ENGINE_VIEWS    = $(WORK_HOME)/ldpc_engine/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(ENGINE_VIEWS)/ldpc_engine.lef
+export MACRO_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export SLOW_BLOCK_LIBS = $(ENGINE_VIEWS)/ldpc_engine_slow.lib
+export FAST_BLOCK_LIBS = $(ENGINE_VIEWS)/ldpc_engine_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# 2:1 outline: two engines of 296.46 x 198.48 um stacked on each side with an
+# 8.04 um channel between them, and 8.04 um channels to the centre column.
+# Core 810.0 x 405.0 um, so the column is 201.0 um wide. The channel makes
+# the core a whole number of rows and is an odd number of half M4 tracks,
+# which puts the pins of both the R0 and the MX copies on track.
+export DIE_AREA            = 0 0 812.16 407.16
+export CORE_AREA           = 1.08 1.08 811.08 406.08
+export LDPC_CHANNEL        = 8.04
+export MAX_ROUTING_LAYER   = $(TECH_MAX_ROUTING_ldpc_dec)
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export TAPCELL_TCL         = $(BLOCK_DIR)/tapcell.tcl
+export IO_CONSTRAINTS      = $(BLOCK_DIR)/pins.tcl
+export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M5 M7
+export PLACE_PINS_ARGS     = -min_distance 1 -min_distance_in_tracks
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY = 0.60
+
+# Own chains: 0 to 11 on clk_core, 12 to 14 on clk_ds, 15 on clk_cfg.
+export LDPC_CHAINS   = clk_core {0 11} clk_ds {12 14} clk_cfg {15 15}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export PRE_CTS_TCL  = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl

@@ -1,0 +1,42 @@
+# ============================================================================
+# pdn.tcl
+# Top power grid: rails, M5 to M7 straps and the M8/M9 mesh
+# ============================================================================
+
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The column and channels get the partition's rails and M5/M6 straps. M7
+# straps run over everything and land on the engines' M6 pins. The M8/M9
+# mesh carries the bumps: each rail has an M9 strap every 8 um, so a 16 um
+# pad covers two of its own.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default V6 cuts stand 34 nm apart where the deck wants 45, and
+# its V8 arrays break the GDS rules: both get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The 256x256 SRAMs have M4 supply stripes, joined from the M5 straps.
+define_pdn_grid -name srams -voltage_domains CORE -macro -orient {R0 MY} \
+  -cells fakeram7_256x256 -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# Each engine's supply pins are its M6 straps, reached from the M7 straps.
+define_pdn_grid -name engines -voltage_domains CORE -macro -orient {R0 MX MY R180} \
+  -cells ldpc_engine -grid_over_boundary
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}

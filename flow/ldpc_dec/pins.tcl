@@ -1,0 +1,46 @@
+# ============================================================================
+# pins.tcl
+# Top ports by interface and edge
+# ============================================================================
+
+# The soft-bit input and decoded output enter through the west channel
+# between u_engine_0 and u_engine_1, the register port through the east
+# channel between u_engine_2 and u_engine_3. The pass-through bus enters
+# north and leaves south at the centre column, with the scan, clock, reset
+# and test pins beside it, since only M7 crosses a partition.
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set core    [$block getCoreArea]
+set channel $::env(LDPC_CHANNEL)
+set engine_width  [expr {double([[[$block findInst u_engine_0] getMaster] getWidth]) / $dbu}]
+set engine_height [expr {double([[[$block findInst u_engine_0] getMaster] getHeight]) / $dbu}]
+set core_left   [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right  [expr {double([$core xMax]) / $dbu}]
+
+set channel_bottom [expr {$core_bottom + $engine_height}]
+set channel_top    [expr {$channel_bottom + $channel}]
+set column_left    [expr {$core_left + $engine_width + $channel}]
+set column_right   [expr {$core_right - $engine_width - $channel}]
+
+proc ports_matching {block patterns} {
+  set names {}
+  foreach port [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$port getName]]} {
+        lappend names [$port getName]
+      }
+    }
+  }
+  return $names
+}
+
+set_io_pin_constraint -region left:$channel_bottom-$channel_top \
+  -pin_names [ports_matching $block {sb_* dec_*}]
+set_io_pin_constraint -region right:$channel_bottom-$channel_top \
+  -pin_names [ports_matching $block {cfg_*}]
+set_io_pin_constraint -region top:$column_left-$column_right \
+  -pin_names [ports_matching $block {ds_in_* scan_in* clk_* rst_* scan_en test_mode}]
+set_io_pin_constraint -region bottom:$column_left-$column_right \
+  -pin_names [ports_matching $block {ds_out_* scan_out*}]
