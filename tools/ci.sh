@@ -46,7 +46,8 @@ signoff_check() {
 # ----------------------------------------------------------------------------
 
 generated_code_matches() {
-  python3 tools/gen_code.py --rtl "$CI_DIR/gen" > "$CI_DIR/gen.txt" &&
+  mkdir -p "$CI_DIR/gen" &&
+    python3 tools/gen_code.py --rtl "$CI_DIR/gen" > "$CI_DIR/gen.txt" &&
     diff -q "$CI_DIR/gen/ldpc_code_pkg.sv" rtl/ldpc_code_pkg.sv &&
     diff -q "$CI_DIR/gen/ldpc_schedule_rom.sv" rtl/ldpc_schedule_rom.sv
 }
