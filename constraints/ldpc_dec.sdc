@@ -115,7 +115,8 @@ port_budget set_output_delay $ds_outside 600.0 [get_ports {ds_out_data[*] ds_out
 port_budget set_input_delay  $core_outside 0.0 [get_ports {scan_en test_mode}]
 
 # Chains 0 to 11 and every engine chain shift on clk_core, 12 to 14 on clk_ds
-# and 15 on clk_cfg. Half a period is left outside.
+# and 15 on clk_cfg. While shifting half a period is left outside. In the
+# other modes the chain ports carry no data and get the whole period.
 set core_chains {}
 set ds_chains   {}
 for {set chain 0} {$chain < 272} {incr chain} {
@@ -132,12 +133,13 @@ proc chain_ports {direction chains} {
   }
   return [get_ports $names]
 }
-port_budget set_input_delay  $core_outside [expr {0.5 * $core_period}] [chain_ports scan_in $core_chains]
-port_budget set_output_delay $core_outside [expr {0.5 * $core_period}] [chain_ports scan_out $core_chains]
-port_budget set_input_delay  $ds_outside [expr {0.5 * $ds_period}] [chain_ports scan_in $ds_chains]
-port_budget set_output_delay $ds_outside [expr {0.5 * $ds_period}] [chain_ports scan_out $ds_chains]
-port_budget set_input_delay  $cfg_outside [expr {0.5 * $cfg_period}] [get_ports {scan_in[15]}]
-port_budget set_output_delay $cfg_outside [expr {0.5 * $cfg_period}] [get_ports {scan_out[15]}]
+set chain_share [expr {$mode eq "shift" ? 0.5 : 0.0}]
+port_budget set_input_delay  $core_outside [expr {$chain_share * $core_period}] [chain_ports scan_in $core_chains]
+port_budget set_output_delay $core_outside [expr {$chain_share * $core_period}] [chain_ports scan_out $core_chains]
+port_budget set_input_delay  $ds_outside   [expr {$chain_share * $ds_period}]   [chain_ports scan_in $ds_chains]
+port_budget set_output_delay $ds_outside   [expr {$chain_share * $ds_period}]   [chain_ports scan_out $ds_chains]
+port_budget set_input_delay  $cfg_outside  [expr {$chain_share * $cfg_period}]  [get_ports {scan_in[15]}]
+port_budget set_output_delay $cfg_outside  [expr {$chain_share * $cfg_period}]  [get_ports {scan_out[15]}]
 
 # ============================================================================
 # Resets

@@ -104,5 +104,10 @@ port_budget set_input_delay  $outside $budget [get_ports rst_core_n]
 # scan_en and test_mode are held constant in both modes and reach every
 # flop and clock gate, so the flow may spend the whole period on their trees.
 port_budget set_input_delay  $outside 0.0     [get_ports {scan_en test_mode}]
-port_budget set_input_delay  $outside $budget [get_ports {scan_in[*]}]
-port_budget set_output_delay $outside $budget [get_ports {scan_out[*]}]
+
+# The chain ports carry data only while shifting. In the other modes they
+# get the whole period, since the chain ends lie wherever placement puts
+# the last flop.
+set chain_budget [expr {$mode eq "shift" ? $budget : 0.0}]
+port_budget set_input_delay  $outside $chain_budget [get_ports {scan_in[*]}]
+port_budget set_output_delay $outside $chain_budget [get_ports {scan_out[*]}]

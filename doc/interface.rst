@@ -12,8 +12,9 @@ specification (``doc/specification.rst``).
 
 A transfer happens on a rising edge of the interface's clock. Signals are active high unless the
 name ends in ``_n``. Every top port is registered right at the port (a flop behind each input and
-ahead of each output), except the clocks, the resets and the test pins. Every engine port is
-registered inside the engine. Bit 0 of a bus is its least significant bit, and LLRs are 4-bit two's
+ahead of each output), except the clocks, the resets, the test pins and ``dec_ready``, which
+drives the load enables of the output registers directly so that a beat can change on the edge
+that takes it. Every engine port, the reset included, is registered inside the engine. Bit 0 of a bus is its least significant bit, and LLRs are 4-bit two's
 complement values.
 
 2. Top-level ports

@@ -6,6 +6,8 @@
 # Rows are removed from each engine's box grown by the channel width, so the
 # channels between engines and towards the column hold no cell and stay
 # plain routing space. The column's own rows start at the channel's edge.
+# A placement blockage over the same box keeps global placement out of the
+# channels too, where the legaliser would find no row to put a cell on.
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -39,11 +41,12 @@ proc cut_rows_in {block x0 y0 x1 y1} {
 foreach inst [$block getInsts] {
   if {![string match u_engine_* [$inst getName]]} continue
   set box [$inst getBBox]
-  cut_rows_in $block \
-    [expr {max([$box xMin] - $channel, [$core xMin])}] \
-    [expr {max([$box yMin] - $channel, [$core yMin])}] \
-    [expr {min([$box xMax] + $channel, [$core xMax])}] \
-    [expr {min([$box yMax] + $channel, [$core yMax])}]
+  set x0 [expr {max([$box xMin] - $channel, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $channel, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $channel, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $channel, [$core yMax])}]
+  cut_rows_in $block $x0 $y0 $x1 $y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 
 source $::env(PLATFORM_DIR)/openRoad/tapcell.tcl
