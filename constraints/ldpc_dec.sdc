@@ -37,7 +37,8 @@ create_clock -name clk_ds   -period $ds_period   [get_ports clk_ds]
 create_clock -name clk_cfg  -period $cfg_period  [get_ports clk_cfg]
 
 set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
-set_clock_uncertainty -setup [expr {0.03 * $ds_period}]   [get_clocks clk_ds]
+# 3% of 1,286 ps is 38.58 ps, rounded up to the specification's 38.6 ps.
+set_clock_uncertainty -setup [expr {ceil(0.3 * $ds_period) / 10.0}] [get_clocks clk_ds]
 set_clock_uncertainty -setup [expr {0.03 * $cfg_period}]  [get_clocks clk_cfg]
 set_clock_uncertainty -hold  8.0 [get_clocks {clk_core clk_ds clk_cfg}]
 
@@ -116,7 +117,7 @@ port_budget set_input_delay  $core_outside 0.0 [get_ports {scan_en test_mode}]
 
 # Chains 0 to 11 and every engine chain shift on clk_core, 12 to 14 on clk_ds
 # and 15 on clk_cfg. While shifting half a period is left outside. In the
-# other modes the chain ports carry no data and get the whole period.
+# other modes the chain ports carry no data and get 10% of the period.
 set core_chains {}
 set ds_chains   {}
 for {set chain 0} {$chain < 272} {incr chain} {
@@ -133,7 +134,7 @@ proc chain_ports {direction chains} {
   }
   return [get_ports $names]
 }
-set chain_share [expr {$mode eq "shift" ? 0.5 : 0.0}]
+set chain_share [expr {$mode eq "shift" ? 0.5 : 0.1}]
 port_budget set_input_delay  $core_outside [expr {$chain_share * $core_period}] [chain_ports scan_in $core_chains]
 port_budget set_output_delay $core_outside [expr {$chain_share * $core_period}] [chain_ports scan_out $core_chains]
 port_budget set_input_delay  $ds_outside   [expr {$chain_share * $ds_period}]   [chain_ports scan_in $ds_chains]

@@ -15,6 +15,13 @@ gds   = "build/flow/ldpc_dec/results/6_final.gds"
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The hardened engine by its abstract. Its Liberty views join once the flow
+# writes a typical view beside the slow and fast ones.
+[[macro]]
+name  = "ldpc_engine"
+lef   = "build/flow/ldpc_engine/views/ldpc_engine.lef"
+gds   = "build/flow/ldpc_engine/results/6_final.gds"
+
 [[macro]]
 name  = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.sv"]
@@ -39,6 +46,44 @@ vars = { LDPC_MODE = "func" }
 name = "shift"
 sdc  = ["constraints/ldpc_dec.sdc"]
 vars = { LDPC_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+# The locked entries bind the functional budgets of the interfaces. These
+# add the opposite direction of the two handshake returns, the test, clock
+# and reset pins, and every port in shift mode.
+[[timing.port]]
+name      = "dec_ready"
+modes     = ["func"]
+input_ns  = [0.0, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "sb_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# In functional mode the chain ports carry no data, so the SDC leaves 10% of
+# the period outside them.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
 
 # ----------------------------------------------------------------------------
 # Scan

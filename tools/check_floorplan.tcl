@@ -136,15 +136,17 @@ result [expr {![llength $intruders]}] \
 # Pin sides
 # ============================================================================
 
-# Edge of a port: the die edge that its first pin box touches.
+# Edge of a port and the position of its pin's centre along that edge.
 proc edge_of {port} {
   global die
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
-      if {[$box xMin] <= [$die xMin]} { return [list west [$box yMin]] }
-      if {[$box xMax] >= [$die xMax]} { return [list east [$box yMin]] }
-      if {[$box yMax] >= [$die yMax]} { return [list north [$box xMin]] }
-      if {[$box yMin] <= [$die yMin]} { return [list south [$box xMin]] }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box xMin] <= [$die xMin]} { return [list west $y] }
+      if {[$box xMax] >= [$die xMax]} { return [list east $y] }
+      if {[$box yMax] >= [$die yMax]} { return [list north $x] }
+      if {[$box yMin] <= [$die yMin]} { return [list south $x] }
     }
   }
   return {none 0}
@@ -154,7 +156,7 @@ set rules {}
 if {$level eq "ldpc_engine"} {
   lappend rules {* east {}}
 } else {
-  set engine {}
+  array unset engine
   foreach index {0 1 2 3} {
     set box [[$block findInst u_engine_$index] getBBox]
     set engine($index) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
