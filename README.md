@@ -18,12 +18,13 @@ between them and the ports on the east edge.
 ## Status
 
 The design is not signed off. The RTL, testbench, model and constraints are complete and the
-engine is placed; the top is being placed. No level is routed yet, so the timing, layout,
+engine is placed. The top is synthesised and its floorplan is being brought up; it has no placed
+result yet. No level is routed yet, so the timing, layout,
 deck, power and IR checks of `signoff` have not been run. The open items are listed in
 `signoff/pending` and in the table below.
 
-Figures come from commit `HEAD` of this README unless a run is named; runs are described in
-`runs/`. Figures that rest on the fakeram macros' typical-only Liberty are estimates.
+The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
+commit b2d7837 (the RTL has not changed since); the layout figures name their run in `runs/`. Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -81,5 +82,5 @@ The test command runs the model's cross-check, the generated-file check, `signof
 checks (lock, design, bench, mutants) of both levels, the four-state reset check, the
 scoreboard hazard check, the engine flow through global placement with its constraint, macro and
 supply checks, the floorplan target check and its bad case, and `signoff --early` on both
-levels. It takes about 45 minutes on 15 cores, over the 20 minutes aimed at, mainly for the
-mutants of both levels and the engine's placement.
+levels. It took 32 minutes on this machine's 15 cores, over the 20 minutes aimed at, mainly
+for the mutants of both levels (16 and 7 minutes) while the engine's placement ran beside them.
