@@ -105,9 +105,10 @@ port_budget set_input_delay  $outside $budget [get_ports rst_core_n]
 # flop and clock gate, so the flow may spend the whole period on their trees.
 port_budget set_input_delay  $outside 0.0     [get_ports {scan_en test_mode}]
 
-# The chain ports carry data only while shifting. In the other modes they
-# get the whole period, since the chain ends lie wherever placement puts
-# the last flop.
-set chain_budget [expr {$mode eq "shift" ? $budget : 0.0}]
+# The chain ports carry data only while shifting, with 65% of the shift
+# period outside. In the other modes they carry no data and keep 10% of the
+# period outside, as the top's chain ports do: the stitch ends each chain on
+# the flop nearest its port, and the flow's timing repair buffers the rest.
+set chain_budget [expr {$mode eq "shift" ? $budget : 0.1 * $core_period}]
 port_budget set_input_delay  $outside $chain_budget [get_ports {scan_in[*]}]
 port_budget set_output_delay $outside $chain_budget [get_ports {scan_out[*]}]

@@ -93,6 +93,7 @@
   "spec": "doc/specification.rst",
   "model": "model/ldpc_model.py",
   "macros": [
+    "ldpc_engine",
     "fakeram7_256x256",
     "fakeram_256x128",
     "fakeregfile_64x64"

@@ -45,12 +45,46 @@ vars = { LDPC_MODE = "shift" }
 # Port budgets
 # ----------------------------------------------------------------------------
 # The engine's pin-to-flop and flop-to-pin paths take at most 35% of the
-# period and the top takes the rest, so 65% stands outside every port.
+# period and the top takes the rest, so 65% stands outside every functional
+# port. The first entry that matches a port binds it.
 [[timing.port]]
-name      = "*"
+name      = "job_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.65]
 output_ns = [0.0, 0.65]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "ld_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "ul_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "rst_core_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# The chain ports carry no data in functional mode. They get 10% of the
+# period outside, as the top's chain ports do; scan_en and test_mode are
+# held by case analysis.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 

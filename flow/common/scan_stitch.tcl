@@ -85,6 +85,48 @@ proc drive_port {block port net} {
   }
 }
 
+# Centre of a port's first pin, in database units.
+proc port_location {block name} {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  set box [$port getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Index of the stage nearest a point, by Manhattan distance.
+proc nearest_stage {stages point} {
+  lassign $point px py
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach inst $stages {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Move the stage nearest scan_out to the end of the chain and the stage
+# nearest scan_in to its start.
+proc ends_near_ports {block stages port} {
+  set last [nearest_stage $stages [port_location $block "scan_out\[$port\]"]]
+  set tail [lindex $stages $last]
+  set stages [lreplace $stages $last $last]
+  if {[llength $stages]} {
+    set first [nearest_stage $stages [port_location $block "scan_in\[$port\]"]]
+    set head [lindex $stages $first]
+    set stages [linsert [lreplace $stages $first $first] 0 $head]
+  }
+  return [linsert $stages end $tail]
+}
+
 # ============================================================================
 # Flops by clock
 # ============================================================================
@@ -125,12 +167,23 @@ dict for {clock range} $::env(LDPC_CHAINS) {
 
   set total  [llength $ordered]
   set length [expr {($total + $count - 1) / $count}]
+  # The segments run from south to north, so they take the clock's ports in
+  # the order of their scan_out pins from south to north.
+  set by_height {}
+  for {set port $first} {$port <= $last} {incr port} {
+    lappend by_height [list $port [lindex [port_location $block "scan_out\[$port\]"] 1]]
+  }
+  set ports [lmap entry [lsort -integer -index 1 $by_height] {lindex $entry 0}]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set port   [expr {$first + $chain}]
+    set port   [lindex $ports $chain]
     set stages [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
     if {![llength $stages]} {
       error "scan_stitch: chain $port on $clock is empty"
     }
+    # The chain starts on the stage nearest its scan_in port and ends on the
+    # stage nearest its scan_out port; the two hops that this adds inside the
+    # chain are shift paths with the whole 10 ns shift period.
+    set stages [ends_near_ports $block $stages $port]
     set previous [net_of $block [$block findBTerm "scan_in\[$port\]"] scan_in_$port]
     foreach inst $stages {
       [$inst findITerm SI] connect $previous
