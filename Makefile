@@ -38,16 +38,19 @@ elapsed = echo "$(1) $(2) $$(( $$(date +%s) - start )) s" >> $(WORK_HOME)/stage_
 
 SYNTH_FLOW   := flow/common/config.mk flow/common/synth.tcl flow/common/clock_gate_map.v
 FLOOR_FLOW   := flow/common/scan_swap.tcl
-PLACE_FLOW   := flow/common/scan_stitch.tcl flow/common/supplies.tcl
-CTS_FLOW     := flow/common/post_cts.tcl
+PLACE_FLOW   := flow/common/scan_stitch.tcl flow/common/supplies.tcl flow/common/layer_rc.tcl
+CTS_FLOW     := flow/common/post_cts.tcl flow/common/macro_clock.tcl flow/common/layer_rc.tcl flow/common/route.mk
+GRT_FLOW     := flow/common/route.mk flow/common/layer_rc.tcl
+ROUTE_FLOW   := flow/common/route.mk
+FINAL_FLOW   := flow/common/route.mk
 RTL          := $(wildcard rtl/*.sv) $(wildcard designs/*.json)
 
 .PHONY: help tech
 help:
 	@echo "Levels: engine (ldpc_engine) and top (ldpc_dec); each stage saves its database."
-	@echo "  make synth-engine floorplan-engine place-engine cts-engine route-engine final-engine"
+	@echo "  make synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine"
 	@echo "  make views-engine   abstract and per-corner Liberty of the engine for the top"
-	@echo "  make synth-top    floorplan-top    place-top    cts-top    route-top    final-top"
+	@echo "  make synth-top    floorplan-top    place-top    cts-top    grt-top    route-top    final-top"
 	@echo "  make bumps          bump feed points of the top for the drop analysis"
 	@echo "  make eco-engine eco-top   one ECO round on the routed database"
 	@echo "  make check-engine check-top   floorplan and scan targets on the placed level"
@@ -57,7 +60,28 @@ help:
 
 tech: $(TECH_MK)
 
-$(TECH_MK): tools/setup_tech.tcl signoff/ldpc_engine.limits.toml signoff/ldpc_dec.limits.toml
+# ============================================================================
+# Input digests
+# ============================================================================
+#
+# A stage reruns when the content of its inputs changes, not their dates, so
+# a fresh checkout over an old build/ redoes nothing that is still valid.
+# Each digest file is rewritten only when the content changes.
+
+.PHONY: FORCE
+FORCE:
+
+# $(call digest,NAME,FILES)
+define digest
+$(STAMPS)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+$(eval $(call digest,tech,tools/setup_tech.tcl signoff/ldpc_engine.limits.toml signoff/ldpc_dec.limits.toml))
+
+$(TECH_MK): $(STAMPS)/tech.inputs
 	tclsh tools/setup_tech.tcl $(TECH_DIR)
 
 # ============================================================================
@@ -66,38 +90,64 @@ $(TECH_MK): tools/setup_tech.tcl signoff/ldpc_engine.limits.toml signoff/ldpc_de
 #
 # Each stage leaves its databases under build/flow/LEVEL/results, its figures
 # in build/flow/LEVEL/reports/ldpc_STAGE.txt and a stamp. A stage reruns when
-# its own inputs or the stage before it changed; ORFS then redoes only that
-# stage's steps.
+# the content of its own inputs or the stage before it changed; ORFS then
+# redoes only that stage's steps.
 
-# $(call stage,LEVEL,STAGE,PREVIOUS_STAMP_OR_INPUTS,ORFS_TARGETS,REPORT_DB[,AFTER])
+# $(call stage,LEVEL,STAGE,PREVIOUS_STAMP,INPUT_FILES,ORFS_TARGETS,REPORT_DB[,BEFORE[,AFTER]])
 define stage
-$(STAMPS)/$(1).$(2): $(3) $(TECH_MK)
+$(call digest,$(1).$(2),$(4))
+
+$(STAMPS)/$(1).$(2): $(3) $(STAMPS)/$(1).$(2).inputs $(TECH_MK)
 	@mkdir -p $(STAMPS)
+	$(7)
 	start=$$$$(date +%s); \
-	$$(call orfs,$(1)) $(4); \
+	$$(call orfs,$(1)) $(5) $$(call keep_previous,$(1),$(2)); \
 	$$(call elapsed,$(1),$(2))
-	$(6)
-	$$(call orfs_run,$(1),flow/common/report.tcl,report_$(2)) ODB_FILE=$(call results,$(1))/$(5) STAGE=$(2)
+	$(8)
+	$$(call orfs_run,$(1),flow/common/report.tcl,report_$(2)) ODB_FILE=$(call results,$(1))/$(6) STAGE=$(2)
 	touch $$@
 endef
 
-ENGINE_SYNTH_INPUTS := $(RTL) constraints/ldpc_engine.sdc $(SYNTH_FLOW) flow/ldpc_engine/config.mk
-ENGINE_FLOOR_INPUTS := $(STAMPS)/ldpc_engine.synth $(FLOOR_FLOW) $(addprefix flow/ldpc_engine/,floorplan.tcl pins.tcl pdn.tcl)
-ENGINE_PLACE_INPUTS := $(STAMPS)/ldpc_engine.floorplan $(PLACE_FLOW)
-ENGINE_CTS_INPUTS   := $(STAMPS)/ldpc_engine.place $(CTS_FLOW) flow/ldpc_engine/clock.tcl
+# ORFS judges its own steps by date: the previous stage's database is
+# marked old, so that a stage never redoes the ones before it.
+previous_db.floorplan = 1_synth
+previous_db.place     = 2_floorplan
+previous_db.cts       = 3_place
+previous_db.grt       = 4_cts
+previous_db.route     = 5_1_grt
+previous_db.final     = 5_route
+keep_previous = $(if $(previous_db.$(2)),-o $(call results,$(1))/$(previous_db.$(2)).odb -o $(call results,$(1))/$(previous_db.$(2)).sdc)
 
-$(eval $(call stage,ldpc_engine,synth,$(ENGINE_SYNTH_INPUTS),clean_synth synth,1_synth.odb,$(call synth_netlist,ldpc_engine)))
-$(eval $(call stage,ldpc_engine,floorplan,$(ENGINE_FLOOR_INPUTS),clean_floorplan floorplan,2_floorplan.odb))
-$(eval $(call stage,ldpc_engine,place,$(ENGINE_PLACE_INPUTS),clean_place place,3_place.odb))
-$(eval $(call stage,ldpc_engine,cts,$(ENGINE_CTS_INPUTS),clean_cts cts,4_cts.odb))
-$(eval $(call stage,ldpc_engine,route,$(STAMPS)/ldpc_engine.cts,clean_route route,5_route.odb))
-$(eval $(call stage,ldpc_engine,final,$(STAMPS)/ldpc_engine.route,finish,6_final.odb))
+# The SDC is an input of the floorplan: synthesis does not read it (the
+# period for ABC is set in the flow), so it is copied in as the synthesised
+# database's constraints and a change reruns the flow from the floorplan.
+use_sdc = cp constraints/$(1).sdc $(call results,$(1))/1_synth.sdc
 
-.PHONY: synth-engine floorplan-engine place-engine cts-engine route-engine final-engine
+# Detailed routing starts again from the saved global route.
+clean_detail = rm -f $(call results,$(1))/5_2_* $(call results,$(1))/5_3_* $(call results,$(1))/5_route.*
+
+ENGINE_SYNTH_INPUTS := $(RTL) $(SYNTH_FLOW) flow/ldpc_engine/config.mk
+ENGINE_FLOOR_INPUTS := constraints/ldpc_engine.sdc $(FLOOR_FLOW) $(addprefix flow/ldpc_engine/,floorplan.tcl pins.tcl pdn.tcl)
+ENGINE_PLACE_INPUTS := $(PLACE_FLOW)
+ENGINE_CTS_INPUTS   := $(CTS_FLOW) flow/ldpc_engine/clock.tcl
+ENGINE_GRT_INPUTS   := $(GRT_FLOW)
+ENGINE_ROUTE_INPUTS := $(ROUTE_FLOW)
+ENGINE_FINAL_INPUTS := $(FINAL_FLOW)
+
+$(eval $(call stage,ldpc_engine,synth,,$(ENGINE_SYNTH_INPUTS),clean_synth synth,1_synth.odb,,$(call synth_netlist,ldpc_engine)))
+$(eval $(call stage,ldpc_engine,floorplan,$(STAMPS)/ldpc_engine.synth,$(ENGINE_FLOOR_INPUTS),clean_floorplan floorplan,2_floorplan.odb,$(call use_sdc,ldpc_engine)))
+$(eval $(call stage,ldpc_engine,place,$(STAMPS)/ldpc_engine.floorplan,$(ENGINE_PLACE_INPUTS),clean_place place,3_place.odb))
+$(eval $(call stage,ldpc_engine,cts,$(STAMPS)/ldpc_engine.place,$(ENGINE_CTS_INPUTS),clean_cts cts,4_cts.odb))
+$(eval $(call stage,ldpc_engine,grt,$(STAMPS)/ldpc_engine.cts,$(ENGINE_GRT_INPUTS),clean_route grt,5_1_grt.odb))
+$(eval $(call stage,ldpc_engine,route,$(STAMPS)/ldpc_engine.grt,$(ENGINE_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_engine)))
+$(eval $(call stage,ldpc_engine,final,$(STAMPS)/ldpc_engine.route,$(ENGINE_FINAL_INPUTS),finish,6_final.odb))
+
+.PHONY: synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine
 synth-engine:     $(STAMPS)/ldpc_engine.synth
 floorplan-engine: $(STAMPS)/ldpc_engine.floorplan
 place-engine:     $(STAMPS)/ldpc_engine.place
 cts-engine:       $(STAMPS)/ldpc_engine.cts
+grt-engine:       $(STAMPS)/ldpc_engine.grt
 route-engine:     $(STAMPS)/ldpc_engine.route
 final-engine:     $(STAMPS)/ldpc_engine.final
 
@@ -108,14 +158,22 @@ final-engine:     $(STAMPS)/ldpc_engine.final
 # The top reads the engine by its abstract and one Liberty per corner. Each
 # corner is written in a session of its own, because with both corners
 # loaded every view gets the slow clock-to-output. ENGINE_VIEW_STAGE picks
-# the database (3_place now, 6_final once the engine is routed).
+# the database: 6_final for the hand-off and the routed top, 3_place to
+# bring the top up while the engine is not routed yet.
 
-ENGINE_VIEW_STAGE ?= 3_place
+ENGINE_VIEW_STAGE ?= 6_final
 ENGINE_VIEWS      := $(WORK_HOME)/ldpc_engine/views
+VIEW_SOURCE       := $(if $(filter 3_place,$(ENGINE_VIEW_STAGE)),place,final)
 
-$(ENGINE_VIEWS)/ldpc_engine.lef: $(STAMPS)/ldpc_engine.place flow/common/views.tcl
+# The digest also holds the stage, so that a change of stage writes the views again.
+$(STAMPS)/ldpc_engine.views.inputs: flow/common/views.tcl flow/common/route.mk constraints/ldpc_engine.sdc FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo "stage $(ENGINE_VIEW_STAGE)"; sha1sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the engine views changed"; fi
+
+$(ENGINE_VIEWS)/ldpc_engine.lef: $(STAMPS)/ldpc_engine.$(VIEW_SOURCE) $(STAMPS)/ldpc_engine.views.inputs
 	@mkdir -p $(ENGINE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(call orfs_run,ldpc_engine,flow/common/views.tcl,views_$$corner) \
 	    VIEW_STAGE=$(ENGINE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS); \
 	done
@@ -127,23 +185,28 @@ views-engine: $(ENGINE_VIEWS)/ldpc_engine.lef
 # Top level
 # ============================================================================
 
-DEC_SYNTH_INPUTS := $(RTL) constraints/ldpc_dec.sdc $(SYNTH_FLOW) flow/ldpc_dec/config.mk $(ENGINE_VIEWS)/ldpc_engine.lef
-DEC_FLOOR_INPUTS := $(STAMPS)/ldpc_dec.synth $(FLOOR_FLOW) $(addprefix flow/ldpc_dec/,floorplan.tcl tapcell.tcl pins.tcl pdn.tcl)
-DEC_PLACE_INPUTS := $(STAMPS)/ldpc_dec.floorplan $(PLACE_FLOW)
-DEC_CTS_INPUTS   := $(STAMPS)/ldpc_dec.place $(CTS_FLOW) flow/ldpc_dec/clock.tcl
+DEC_SYNTH_INPUTS := $(RTL) $(SYNTH_FLOW) flow/ldpc_dec/config.mk $(ENGINE_VIEWS)/ldpc_engine.lef
+DEC_FLOOR_INPUTS := constraints/ldpc_dec.sdc $(FLOOR_FLOW) $(addprefix flow/ldpc_dec/,floorplan.tcl tapcell.tcl pins.tcl pdn.tcl)
+DEC_PLACE_INPUTS := $(PLACE_FLOW) $(addprefix flow/ldpc_dec/,port_registers.tcl place_repair.tcl)
+DEC_CTS_INPUTS   := $(CTS_FLOW) flow/ldpc_dec/clock.tcl
+DEC_GRT_INPUTS   := $(GRT_FLOW)
+DEC_ROUTE_INPUTS := $(ROUTE_FLOW)
+DEC_FINAL_INPUTS := $(FINAL_FLOW)
 
-$(eval $(call stage,ldpc_dec,synth,$(DEC_SYNTH_INPUTS),clean_synth synth,1_synth.odb,$(call synth_netlist,ldpc_dec)))
-$(eval $(call stage,ldpc_dec,floorplan,$(DEC_FLOOR_INPUTS),clean_floorplan floorplan,2_floorplan.odb))
-$(eval $(call stage,ldpc_dec,place,$(DEC_PLACE_INPUTS),clean_place place,3_place.odb))
-$(eval $(call stage,ldpc_dec,cts,$(DEC_CTS_INPUTS),clean_cts cts,4_cts.odb))
-$(eval $(call stage,ldpc_dec,route,$(STAMPS)/ldpc_dec.cts,clean_route route,5_route.odb))
-$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route,finish,6_final.odb))
+$(eval $(call stage,ldpc_dec,synth,,$(DEC_SYNTH_INPUTS),clean_synth synth,1_synth.odb,,$(call synth_netlist,ldpc_dec)))
+$(eval $(call stage,ldpc_dec,floorplan,$(STAMPS)/ldpc_dec.synth,$(DEC_FLOOR_INPUTS),clean_floorplan floorplan,2_floorplan.odb,$(call use_sdc,ldpc_dec)))
+$(eval $(call stage,ldpc_dec,place,$(STAMPS)/ldpc_dec.floorplan,$(DEC_PLACE_INPUTS),clean_place place,3_place.odb))
+$(eval $(call stage,ldpc_dec,cts,$(STAMPS)/ldpc_dec.place,$(DEC_CTS_INPUTS),clean_cts cts,4_cts.odb))
+$(eval $(call stage,ldpc_dec,grt,$(STAMPS)/ldpc_dec.cts,$(DEC_GRT_INPUTS),clean_route grt,5_1_grt.odb))
+$(eval $(call stage,ldpc_dec,route,$(STAMPS)/ldpc_dec.grt,$(DEC_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_dec)))
+$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route,$(DEC_FINAL_INPUTS),finish,6_final.odb))
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top
 synth-top:     $(STAMPS)/ldpc_dec.synth
 floorplan-top: $(STAMPS)/ldpc_dec.floorplan
 place-top:     $(STAMPS)/ldpc_dec.place
 cts-top:       $(STAMPS)/ldpc_dec.cts
+grt-top:       $(STAMPS)/ldpc_dec.grt
 route-top:     $(STAMPS)/ldpc_dec.route
 final-top:     $(STAMPS)/ldpc_dec.final
 

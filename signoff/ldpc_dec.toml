@@ -15,12 +15,12 @@ gds   = "build/flow/ldpc_dec/results/6_final.gds"
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The hardened engine by its abstract. Its Liberty views join once the flow
-# writes a typical view beside the slow and fast ones.
+# The hardened engine by its abstract and its Liberty of each corner.
 [[macro]]
 name  = "ldpc_engine"
 lef   = "build/flow/ldpc_engine/views/ldpc_engine.lef"
 gds   = "build/flow/ldpc_engine/results/6_final.gds"
+lib   = { slow = "build/flow/ldpc_engine/views/ldpc_engine_slow.lib", typical = "build/flow/ldpc_engine/views/ldpc_engine_typical.lib", fast = "build/flow/ldpc_engine/views/ldpc_engine_fast.lib" }
 
 [[macro]]
 name  = "fakeram7_256x256"

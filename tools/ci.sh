@@ -56,10 +56,11 @@ check generated_code generated_code_matches
 check model_selftest python3 -m model.selftest
 
 # ----------------------------------------------------------------------------
-# Engine through global placement and top synthesis, in the background
+# Engine through global placement and top synthesis on the placed engine's
+# views, in the background
 # ----------------------------------------------------------------------------
 
-make ci-flow synth-top NUM_CORES="$FLOW_CORES" > "$CI_DIR/flow.log" 2>&1 &
+make ci-flow synth-top NUM_CORES="$FLOW_CORES" ENGINE_VIEW_STAGE=3_place > "$CI_DIR/flow.log" 2>&1 &
 flow_pid=$!
 
 # ----------------------------------------------------------------------------
@@ -86,6 +87,8 @@ flow_result() {
 
 check flow_engine_place flow_result
 check floorplan_bad_case make check-floorplan-case
+check scan_shift_engine bash tests/scan_shift.sh ldpc_engine
+check scan_shift_bad_case bash tests/cases/scan_bad_links.sh
 check early_engine signoff_check signoff/ldpc_engine.toml "$CI_DIR/early_engine" \
   --early build/flow/ldpc_engine/results/3_place.odb
 check early_dec signoff_check signoff/ldpc_dec.toml "$CI_DIR/early_dec" \

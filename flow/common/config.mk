@@ -77,3 +77,5 @@ export CTS_BUF_LIST           = $(TECH_CLOCK_BUFFERS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
+
+include $(PROJECT_DIR)/flow/common/route.mk

@@ -3,6 +3,11 @@
 # Port budgets against the built tree, then timing repair
 # ============================================================================
 
+# Macros onto the built tree
+if {[llength [info procs hang_macro_clocks]]} {
+  hang_macro_clocks
+}
+
 # The SDC is read again once the tree exists, so that at_mean_arrival gives
 # each port budget its reference register. The flow's own repair after CTS
 # is skipped (SKIP_CTS_REPAIR_TIMING) and done here instead.

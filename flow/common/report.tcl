@@ -26,7 +26,7 @@ proc note {format args} {
 # Cells
 # ============================================================================
 
-set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 buffers 0 slvt 0 taps 0 macros 0]
+set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 buffers 0 hold_buffers 0 clock_buffers 0 slvt 0 taps 0 macros 0]
 set area   [dict create cells 0.0 taps 0.0 macros 0.0]
 set dbu    [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -60,6 +60,12 @@ foreach inst [$block getInsts] {
   if {[regexp {^(BUF|INV|HB)} $name]} {
     dict incr counts buffers
   }
+  if {[string match hold* [$inst getName]]} {
+    dict incr counts hold_buffers
+  }
+  if {[string match clkbuf* [$inst getName]]} {
+    dict incr counts clock_buffers
+  }
   if {[string match *_ASAP7_75t_SL $name]} {
     dict incr counts slvt
   }
@@ -74,6 +80,8 @@ note "cells              %d" [dict get $counts cells]
 note "flops              %d (scan %d)" [dict get $counts flops] [dict get $counts scan_flops]
 note "clock gates        %d" [dict get $counts clock_gates]
 note "buffers            %d" [dict get $counts buffers]
+note "hold buffers       %d" [dict get $counts hold_buffers]
+note "clock buffers      %d" [dict get $counts clock_buffers]
 note "SLVT cells         %d (%.1f%%)" [dict get $counts slvt] \
   [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]
 note "taps               %d" [dict get $counts taps]
@@ -93,8 +101,15 @@ if {$core_area > 0} {
 # buffer tree yet, so slack is reported from synthesis (no wires) and from
 # placement on.
 if {$stage ne "floorplan"} {
-  if {$stage ne "synth"} {
+  # Parasitics as the stage sees them: placement estimate up to the tree,
+  # global-route estimate from the saved guides, extraction once routed.
+  if {$stage in {place cts}} {
     estimate_parasitics -placement
+  } elseif {$stage eq "grt"} {
+    read_guides $::env(RESULTS_DIR)/route.guide
+    estimate_parasitics -global_routing
+  } elseif {$stage in {route final}} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
   }
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]

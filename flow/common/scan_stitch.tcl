@@ -128,25 +128,48 @@ proc ends_near_ports {block stages port} {
 }
 
 # ============================================================================
-# Flops by clock
+# Flops by clock and by clock net
 # ============================================================================
 
+# A chain link between two flops of one clock net sees no skew in shift,
+# so each clock domain is walked one clock net (free-running or behind one
+# clock gate) at a time. Links between clock nets are then few, and only
+# those need hold buffers once the tree is built.
 set flops [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock [clock_of [$inst findITerm CLK]]
+  set clock_pin [$inst findITerm CLK]
+  set clock [clock_of $clock_pin]
   if {$clock eq ""} {
     error "scan_stitch: no clock found for [$inst getName]"
   }
   lassign [$inst getLocation] x y
-  dict lappend flops $clock [list $inst $x $y]
+  set net [[$clock_pin getNet] getName]
+  dict set flops $clock $net 1
+  lappend members($clock,$net) [list $inst $x $y]
+}
+
+# Serpentine order over bands of 10.8 um
+set row_pitch [expr {10.8 * $dbu}]
+proc serpentine_key {x y row_pitch} {
+  set band [expr {int($y / $row_pitch)}]
+  return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
+proc serpentine {entries row_pitch} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    lappend keyed [list {*}[serpentine_key $x $y $row_pitch] $inst]
+  }
+  set keyed [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
+  return [lmap entry $keyed {lindex $entry 2}]
 }
 
 # ============================================================================
 # Chains
 # ============================================================================
 
-set row_pitch [expr {10.8 * $dbu}]
 set report {}
 dict for {clock range} $::env(LDPC_CHAINS) {
   lassign $range first last
@@ -155,31 +178,50 @@ dict for {clock range} $::env(LDPC_CHAINS) {
     error "scan_stitch: no scan flops on $clock"
   }
 
-  # serpentine order over bands of 10.8 um
-  set ordered {}
-  foreach entry [dict get $flops $clock] {
-    lassign $entry inst x y
-    set band [expr {int($y / $row_pitch)}]
-    set key  [expr {$band % 2 ? -$x : $x}]
-    lappend ordered [list $band $key $inst]
+  # clock nets in the serpentine order of their centres, each walked alone
+  set groups {}
+  foreach net [dict keys [dict get $flops $clock]] {
+    set entries $members($clock,$net)
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $entries {
+      lassign $entry inst x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set size [llength $entries]
+    lappend groups [list {*}[serpentine_key [expr {$sum_x / $size}] [expr {$sum_y / $size}] $row_pitch] $entries]
   }
-  set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $ordered]] {lindex $entry 2}]
+  set ordered {}
+  foreach group [lsort -real -index 1 [lsort -integer -index 0 $groups]] {
+    lappend ordered {*}[serpentine [lindex $group 2] $row_pitch]
+  }
 
   set total  [llength $ordered]
   set length [expr {($total + $count - 1) / $count}]
-  # The segments run from south to north, so they take the clock's ports in
-  # the order of their scan_out pins from south to north.
+  set segments {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set stages [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    if {![llength $stages]} {
+      error "scan_stitch: chain $chain on $clock is empty"
+    }
+    set sum_y 0.0
+    foreach inst $stages {
+      set sum_y [expr {$sum_y + [lindex [$inst getLocation] 1]}]
+    }
+    lappend segments [list [expr {$sum_y / [llength $stages]}] $stages]
+  }
+
+  # Segments take the clock's ports in the order of their mean height and
+  # of the scan_out pins, both from south to north.
   set by_height {}
   for {set port $first} {$port <= $last} {incr port} {
     lappend by_height [list $port [lindex [port_location $block "scan_out\[$port\]"] 1]]
   }
-  set ports [lmap entry [lsort -integer -index 1 $by_height] {lindex $entry 0}]
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set port   [lindex $ports $chain]
-    set stages [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-    if {![llength $stages]} {
-      error "scan_stitch: chain $port on $clock is empty"
-    }
+  set ports    [lmap entry [lsort -integer -index 1 $by_height] {lindex $entry 0}]
+  set segments [lmap entry [lsort -real -index 0 $segments] {lindex $entry 1}]
+
+  foreach port $ports stages $segments {
     # The chain starts on the stage nearest its scan_in port and ends on the
     # stage nearest its scan_out port; the two hops that this adds inside the
     # chain are shift paths with the whole 10 ns shift period.
@@ -192,7 +234,7 @@ dict for {clock range} $::env(LDPC_CHAINS) {
     drive_port $block "scan_out\[$port\]" $previous
     lappend report "$port $clock [llength $stages] [[lindex $stages 0] getName] [[lindex $stages end] getName]"
   }
-  utl::info FLW 902 "Scan stitch: $total flops on $clock in $count chains of at most $length."
+  utl::info FLW 902 "Scan stitch: $total flops on $clock in $count chains of at most $length, [dict size [dict get $flops $clock]] clock nets."
 }
 
 set channel [open $::env(RESULTS_DIR)/scan_chains.txt w]

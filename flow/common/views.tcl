@@ -25,7 +25,7 @@ if {$built} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(LDPC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef

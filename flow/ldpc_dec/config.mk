@@ -27,6 +27,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
 export MACRO_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 export SLOW_BLOCK_LIBS = $(ENGINE_VIEWS)/ldpc_engine_slow.lib
 export FAST_BLOCK_LIBS = $(ENGINE_VIEWS)/ldpc_engine_fast.lib
+export TYPICAL_BLOCK_LIBS = $(ENGINE_VIEWS)/ldpc_engine_typical.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # ============================================================================
@@ -58,6 +59,11 @@ export PLACE_DENSITY = 0.60
 
 # Own chains: 0 to 11 on clk_core, 12 to 14 on clk_ds, 15 on clk_cfg.
 export LDPC_CHAINS   = clk_core {0 11} clk_ds {12 14} clk_cfg {15 15}
+
+# West port registers go to the channel mouth ahead of the scan stitch, and
+# the port paths get a setup repair on the legal placement.
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/port_registers.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_repair.tcl
 
 # ============================================================================
 # Clock tree

@@ -3,6 +3,8 @@
 # Engine clock tree settings
 # ============================================================================
 
-# The tree is routed from M4 up, so its wires are estimated on M5 (about
-# 19 ohm/um) rather than the platform's mean of 51 ohm/um.
-set_wire_rc -clock -layer M5
+# The ten 256x128 SRAMs and six register files join the tree after it is
+# built (post_cts.tcl), one level ahead of their registers.
+source $::env(FLOW_COMMON)/macro_clock.tcl
+detach_macro_clocks {fakeram_256x128 fakeregfile_64x64} {clk wclk rclk}
+

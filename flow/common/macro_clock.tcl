@@ -1,0 +1,102 @@
+# ============================================================================
+# macro_clock.tcl
+# Macros clocked one tree level ahead of their registers
+# ============================================================================
+#
+# The SRAM inputs need 50 ps of hold at every corner. The macros' clock pins
+# are taken off the clock net before the tree is built, so that the tree
+# balances the registers alone, and are then hung on the input net of the
+# leaf buffer nearest each macro. The macro then sees its clock one buffer
+# stage before the registers around it, which pays part of the hold at its
+# inputs and gives its read data the same time back.
+
+set ::ldpc_macro_clocks {}
+
+# Each instance of the masters must have at least one of the clock pins.
+proc detach_macro_clocks {masters pins} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    set found 0
+    foreach pin $pins {
+      if {[[$inst getMaster] findMTerm $pin] eq "NULL"} continue
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        error "macro_clock: [$inst getName] has no $pin net"
+      }
+      lappend ::ldpc_macro_clocks [list [$inst getName] $pin [[$iterm getNet] getName]]
+      $iterm disconnect
+      incr found
+    }
+    if {!$found} {
+      error "macro_clock: [$inst getName] has none of the clock pins $pins"
+    }
+  }
+  utl::info FLW 910 "Macro clocks: [llength $::ldpc_macro_clocks] clock pins taken off the tree."
+}
+
+# Leaf buffers of the free-running tree below a net: the walk follows the
+# tree's buffers (tree, delay and repair buffers) and never a clock gate,
+# and a buffer is a leaf when its output reaches a register's clock pin.
+proc leaf_buffers {block root_name} {
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "macro_clock: no net $root_name"
+  }
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set inst [$sink getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set output [$iterm getNet]
+        lappend nets $output
+        foreach load [$output getITerms] {
+          set master [[[$load getInst] getMaster] getName]
+          if {[regexp {^(SDF|DFF)} $master] && [[$load getMTerm] getName] eq "CLK"} {
+            lassign [$inst getLocation] x y
+            lappend leaves [list $x $y $net]
+            break
+          }
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc hang_macro_clocks {} {
+  if {![llength $::ldpc_macro_clocks]} return
+  set block [ord::get_db_block]
+  set trees [dict create]
+  foreach entry $::ldpc_macro_clocks {
+    lassign $entry name pin net_name
+    if {![dict exists $trees $net_name]} {
+      dict set trees $net_name [leaf_buffers $block $net_name]
+    }
+    set leaves [dict get $trees $net_name]
+    if {![llength $leaves]} {
+      error "macro_clock: the tree of $net_name has no leaf buffers"
+    }
+    set inst  [$block findInst $name]
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found px py
+    set best ""
+    set best_distance -1
+    foreach leaf $leaves {
+      lassign $leaf x y net
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    utl::info FLW 911 "Macro clock: $name/$pin on [$best getName]."
+  }
+}
