@@ -114,6 +114,13 @@ port_budget set_output_delay $ds_outside 600.0 [get_ports {ds_out_data[*] ds_out
 # test control, held constant in both modes, so the flow may spend the
 # whole period on the trees to every flop and clock gate
 port_budget set_input_delay  $core_outside 0.0 [get_ports {scan_en test_mode}]
+if {$mode eq "flow"} {
+  # Both pins change only in test, where every clock runs at 10 ns, and the
+  # flow mode leaves them free only so that the shift paths get hold repair.
+  # Their setup is bounded by the shift period: at 1 ns the engine's own
+  # enable tree (about 820 ps) would leave the top 180 ps across the die.
+  set_max_delay 10000.0 -from [get_ports {scan_en test_mode}]
+}
 
 # Chains 0 to 11 and every engine chain shift on clk_core, 12 to 14 on clk_ds
 # and 15 on clk_cfg. While shifting half a period is left outside. In the

@@ -247,10 +247,11 @@ foreach inst $cells {
     incr scan_flops
   }
 }
-# The flop whose SI hangs on a net, through buffers that repair added.
+# The flop whose SI hangs on a net, through buffers that repair added. At
+# the top a stage's QN can reach the next SI behind a dozen wire repeaters.
 proc next_stage {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {

@@ -5,10 +5,11 @@
 #
 # The SRAM inputs need 50 ps of hold at every corner. The macros' clock pins
 # are taken off the clock net before the tree is built, so that the tree
-# balances the registers alone, and are then hung on the input net of the
-# leaf buffer nearest each macro. The macro then sees its clock one buffer
-# stage before the registers around it, which pays part of the hold at its
-# inputs and gives its read data the same time back.
+# balances the registers alone. Each pin then gets a buffer of its own,
+# driven from two levels above the leaf buffer nearest the macro, so that
+# the macro sees its clock about one stage before the registers around it.
+# That pays part of the hold at its inputs and gives its read data the same
+# time back.
 
 set ::ldpc_macro_clocks {}
 
@@ -70,10 +71,35 @@ proc leaf_buffers {block root_name} {
   return $leaves
 }
 
+# Input net of the buffer that drives a net, or the net itself when its
+# driver is not a buffer.
+proc net_above {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set input [$inst findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      return [$input getNet]
+    }
+  }
+  return $net
+}
+
+# Each macro clock pin gets a buffer of its own beside the pin, fed from
+# two levels above the nearest leaf buffer. Hung on the leaf level itself,
+# the long wire to the pin on the west edge of the macro made the macros
+# 100 ps later than their registers at SS.
 proc hang_macro_clocks {} {
   if {![llength $::ldpc_macro_clocks]} return
-  set block [ord::get_db_block]
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(LDPC_MACRO_CLOCK_BUFFER)]
+  if {$master eq "NULL"} {
+    error "macro_clock: no master $::env(LDPC_MACRO_CLOCK_BUFFER)"
+  }
   set trees [dict create]
+  set index 0
   foreach entry $::ldpc_macro_clocks {
     lassign $entry name pin net_name
     if {![dict exists $trees $net_name]} {
@@ -96,7 +122,25 @@ proc hang_macro_clocks {} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    utl::info FLW 911 "Macro clock: $name/$pin on [$best getName]."
+    set source [net_above $best]
+
+    # the buffer stands 2 um outside the macro's pin edge
+    set box    [$inst getBBox]
+    set offset [expr {2 * $dbu}]
+    if {abs($px - [$box xMin]) < abs($px - [$box xMax])} {
+      set bx [expr {[$box xMin] - $offset - [$master getWidth]}]
+    } else {
+      set bx [expr {[$box xMax] + $offset}]
+    }
+    set buffer [odb::dbInst_create $block $master macro_clkbuf_$index]
+    set output [odb::dbNet_create $block macro_clknet_$index]
+    $output setSigType CLOCK
+    $buffer setLocation $bx $py
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    utl::info FLW 911 "Macro clock: $name/$pin by macro_clkbuf_$index from [$source getName]."
+    incr index
   }
 }

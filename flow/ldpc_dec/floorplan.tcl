@@ -65,23 +65,31 @@ if {[llength $buffer] != 7 || [llength $decoded] != 2} {
 
 # Each tier is a facing pair on the column's west side and a third SRAM on
 # its east side facing the logic band between them. The channel buffer
-# fills the north and middle tiers and the first south place; the decoded
-# data sit south, next to the decoded output's path to the west channel.
+# fills the north and south tiers, next to the engines' load ports, and its
+# seventh SRAM stands in the middle tier beside the decoded data, which
+# collect the unload ports of all four engines.
 set sram_width   33.25
 set sram_height  84.0
 set pair_channel 12.96
 proc on_row {core_bottom y} {
   return [expr {$core_bottom + floor(($y - $core_bottom) / 0.27) * 0.27}]
 }
+
+# The middle tier faces the mouth of the west channel, where the soft-bit
+# and decoded-output ports enter 300 um of wire that cannot be buffered.
+# Its pair stands back from the column edge by a band of rows, so that the
+# port registers sit at the mouth rather than behind an SRAM.
+set port_band 30.0
 set tiers [list \
-  [list [on_row $core_bottom [expr {$core_top - $sram_height}]] {*}[lrange $buffer 0 2]] \
-  [list [on_row $core_bottom [expr {($core_top + $core_bottom - $sram_height) / 2}]] {*}[lrange $buffer 3 5]] \
-  [list $core_bottom [lindex $buffer 6] {*}$decoded]]
+  [list [on_row $core_bottom [expr {$core_top - $sram_height}]] 0.0 {*}[lrange $buffer 0 2]] \
+  [list [on_row $core_bottom [expr {($core_top + $core_bottom - $sram_height) / 2}]] $port_band {*}$decoded [lindex $buffer 6]] \
+  [list $core_bottom 0.0 {*}[lrange $buffer 3 5]]]
 foreach tier $tiers {
-  lassign $tier bottom west east single
-  place_macro -macro_name $west -orientation MY -location [list $column_left $bottom]
+  lassign $tier bottom shift west east single
+  set pair_left [expr {$column_left + $shift}]
+  place_macro -macro_name $west -orientation MY -location [list $pair_left $bottom]
   place_macro -macro_name $east -orientation R0 \
-    -location [list [expr {$column_left + $sram_width + $pair_channel}] $bottom]
+    -location [list [expr {$pair_left + $sram_width + $pair_channel}] $bottom]
   place_macro -macro_name $single -orientation R0 \
     -location [list [expr {$column_right - $sram_width}] $bottom]
 }
