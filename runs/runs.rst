@@ -17,12 +17,22 @@ R02     ldpc_engine  placement    89,737     -206.0      -89.7       -12.6      
 R03     ldpc_dec     synthesis    16,774     +145.1      0.0         -17.9      n/a       n/a    2,605 um2
 R04     ldpc_engine  placement    82,250     -88.6       -5.5        -12.3      n/a       n/a    n/a
 R05     ldpc_engine  placement    82,629     -120.9      -1.6        -12.6      n/a       n/a    14,124 um2
+R06     ldpc_engine  placement    82,644     -66.2       -3.3        -13.3      n/a       n/a    14,116 um2
+R07     ldpc_engine  clock tree   101,554    -16.3       -0.6        -133.5     n/a       n/a    16,053 um2
+R08     ldpc_engine  placement    82,551     -38.7       -1.8        -13.1      n/a       n/a    14,096 um2
+R08     ldpc_engine  clock tree   104,819    -76.8       -3.1        -182.0     n/a       n/a    16,273 um2
+R09     ldpc_engine  clock tree   104,819    -45.6       -0.5        -175.6     n/a       n/a    16,273 um2
+R10     ldpc_engine  clock tree   95,898     -73.3       -3.1        -2.5       n/a       n/a    15,625 um2
+R11     ldpc_dec     placement    30,257     -43.9       -2.6        -10.1      n/a       n/a    4,751 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
 
 * ``r01_engine_first_synthesis.rst``: first synthesis, the cell count and the lane count
 * ``r05_engine_rtl_timing.rst``: RTL changes for the placed engine's long paths
+* ``r06_engine_scan_and_clock_tree.rst``: scan outputs, chains by clock net and the engine's
+  clock tree with the macro clocks (R06 to R10)
+* ``r11_top_placement.rst``: the top's floorplan and placement
 
 R02 and R04 were placements of the same RTL as R01 with changes to the flow's synthesis and
 placement settings, and are listed for their figures only. R05 was placed in a separate work
