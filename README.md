@@ -17,28 +17,31 @@ between them and the ports on the east edge.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, model and constraints are complete and the
-engine is placed. The top is synthesised and its floorplan is being brought up; it has no placed
-result yet. No level is routed yet, so the timing, layout,
-deck, power and IR checks of `signoff` have not been run. The open items are listed in
-`signoff/pending` and in the table below.
+The design is not signed off. The RTL, testbench, model and constraints are complete. Both levels
+are placed within 5% of the period: the engine at -38.7 ps (run R08) and the top at -43.9 ps
+(run R11), each at SS with OCV and uncertainty on the placement estimate. The engine has a clock
+tree (run R10); no level is routed yet, so the timing, layout, deck, power and IR checks of
+`signoff` have not been run. The open items are listed in `signoff/pending` and in the table below.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
-commit b2d7837 (the RTL has not changed since); the layout figures name their run in `runs/`. Figures that rest on the fakeram macros' typical-only Liberty are estimates.
+commit b2d7837 (the RTL has not changed since); the layout figures name their run in `runs/`.
+Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, steady state, mean about 4 iterations | at least 12.5 Gb/s | 13.26 Gb/s (3.82 iterations) | testbench workload, `signoff --only bench` |
 | Bit-exact decoding | equal to the model | 10 of 10 runs pass | `signoff --only bench`, both levels |
 | Mutants | 85% of 30, 70% of 20 control | passed | `signoff --only mutants` |
-| Engine cells | 26,000 planned (lock 52,000) | 86,599 at synthesis (67,273 without buffers, run R01), 82,629 placed (run R05) | runs R01, R05 |
-| Placed cells, whole decoder | about 117,000 planned | about 347,000 expected (4 x 82,629 placed plus the top's 16,774 at synthesis); the top is not placed yet | runs R03, R05 |
+| Engine cells | 26,000 planned (lock 52,000) | 86,599 at synthesis (67,273 without buffers, run R01), 82,551 placed (run R08), 95,898 after the clock tree with 10,446 hold buffers (run R10) | runs R01, R08, R10 |
+| Placed cells, whole decoder | about 117,000 planned | 360,461 (4 x 82,551 engine cells placed in R08 and 30,257 top cells placed in R11) | runs R08, R11 |
 | Top cells of its own at synthesis | 13,000 planned (lock 26,000) | 16,774 (13,123 without buffers) | run R03 |
-| Engine outline | 1:1.5 at 52% | 294.3 x 196.3 um, 51.6% | run R05 |
-| Engine setup WNS at placement, SS, OCV | at least -50 ps this round, 0 at sign-off | -120.9 ps on the scan outputs, -33.7 ps without them (TNS -1.6 ns) | run R05 |
-| Engine hold at placement, FF | 0 | -12.6 ps (before hold repair) | run R05 |
-| SLVT share | at most 35% a level | engine 13.2% | run R05 |
-| Scan chains | at most 400 flops | engine 64 chains, longest 347 flops (run R02) | `tools/check_floorplan.tcl` |
+| Engine outline | 1:1.5 at 52% | 294.3 x 196.3 um, 51.5% placed, 54.2% after the clock tree | runs R08, R10 |
+| Top outline | 2:1, channels at most 10 um | 810 x 405 um, channels 8.04 to 8.05 um | run R11, `make check-top` |
+| Engine setup WNS at placement, SS, OCV | at least -50 ps this round, 0 at sign-off | -38.7 ps, scan ports included (TNS -1.8 ns) | run R08 |
+| Top setup WNS at placement, SS, OCV | at least -50 ps this round, 0 at sign-off | -43.9 ps, all on `dec_ready` (TNS -2.6 ns) | run R11 |
+| Engine after the clock tree, SS and FF | 0 | setup -73.3 ps on the `ld_data` inputs, hold -2.5 ps | run R10 |
+| SLVT share | at most 35% a level | engine 11.4% (R10), top 4.6% (R11) | runs R10, R11 |
+| Scan chains | at most 400 flops | engine 64 chains, longest 355; top 16 own chains, longest 366; every engine chain shifts in simulation | `make check-engine`, `make check-top`, `tests/scan_shift.sh` |
 | Routing, DRC, LVS, IR drop, power | sign-off | not run | |
 
 ## Layout of the repository
@@ -71,7 +74,9 @@ off.
 | Command | What it does |
 |---|---|
 | `make place-engine` | synthesis, floorplan and global placement of the engine |
-| `make views-engine place-top` | the engine's views, then the top through placement |
+| `make cts-engine grt-engine route-engine final-engine` | the engine's clock tree, global and detailed routing, and GDS |
+| `make views-engine place-top` | the engine's views (from 6_final, or `ENGINE_VIEW_STAGE=3_place`), then the top through placement |
+| `bash tests/scan_shift.sh ldpc_engine` | flushes a pattern through every chain of the placed engine |
 | `make check-engine` | floorplan and scan targets of the placed engine |
 | `python3 tests/cases/gen_cases.py` | regenerates the case files from the model |
 | `signoff run signoff/ldpc_dec.toml --only lock,design,bench` | testbench on the RTL |
