@@ -268,6 +268,125 @@ ci-flow: $(STAMPS)/ldpc_engine.place
 	$(call CHECK_FLOORPLAN,ldpc_engine,$(call results,ldpc_engine)/3_place.odb)
 
 # ============================================================================
+# Timing methodology
+# ============================================================================
+#
+# Flat timing of the decoder with its engines, the layer RC fit on the
+# routed engine and the stage margins. Logs and reports go to build/timing.
+
+TIMING_DIR   := $(CURDIR)/build/timing
+TIMING_CORES := 4
+STA_EXE      := $(shell command -v sta)
+
+# A project script in a level's flow set-up, with its log under build/timing:
+# $(call timing_run,LEVEL,SCRIPT,LOG_NAME[,EXECUTABLE]) followed by NAME=VALUE settings
+timing_run = $(call orfs,$(1)) NUM_CORES=$(TIMING_CORES) $(if $(4),OPENROAD_EXE=$(4)) \
+               LOG_DIR=$(TIMING_DIR)/logs REPORTS_DIR=$(TIMING_DIR) OBJECTS_DIR=$(TIMING_DIR)/objects \
+               RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) run
+
+# FLAT_STAGE=final reads both levels' 6_final.v and SPEF; FLAT_STAGE=place
+# reads netlists written from 3_place.odb, without parasitics, and
+# FLAT_DESIGN=ldpc_engine times the engine alone. The SPEF of a corner is
+# signoff's extraction once a full run has made it, else the flow's, which
+# serves both corners because ASAP7 has one set of extraction rules.
+FLAT_STAGE  ?= final
+FLAT_DESIGN ?= ldpc_dec
+FLAT_DIR    := $(TIMING_DIR)/flat
+FLAT_LEVELS := $(if $(filter ldpc_dec,$(FLAT_DESIGN)),ldpc_engine ldpc_dec,ldpc_engine)
+FLAT_CASES  := $(FLAT_DIR)/cases
+
+flat_netlist = $(if $(filter final,$(FLAT_STAGE)),$(call results,$(1))/6_final.v,$(FLAT_DIR)/$(1)_3_place.v)
+flat_spef    = $(firstword $(wildcard $(CURDIR)/build/signoff/$(1)/parasitics/$(2).spef) $(call results,$(1))/6_final.spef)
+
+# $(call flat_corner,CORNER,DESIGN,NETLISTS,TOP_SPEF,LOG_NAME)
+flat_corner = $(call timing_run,ldpc_engine,tools/flat_timing.tcl,$(5),$(STA_EXE)) \
+                FLAT_CORNER=$(1) FLAT_STAGE=$(FLAT_STAGE) FLAT_DESIGN=$(2) \
+                FLAT_SDC=$(CURDIR)/constraints/$(2).sdc FLAT_NETLISTS="$(3)" \
+                FLAT_ENGINES="$(if $(filter ldpc_dec,$(2)),u_engine_0 u_engine_1 u_engine_2 u_engine_3)" \
+                FLAT_EXTRA_LIBS=$(PLATFORM_LIB_DIR)/fakeram7_256x256.lib \
+                FLAT_TOP_SPEF=$(4) FLAT_ENGINE_SPEF=$(call flat_spef,ldpc_engine,$(1)) \
+                FLAT_REPORT=$(FLAT_DIR)/$(2)_$(FLAT_STAGE)_$(1).txt
+
+PLATFORM_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+$(FLAT_DIR)/%_3_place.v: $(STAMPS)/%.place
+	@mkdir -p $(FLAT_DIR)
+	echo "read_db $(call results,$*)/3_place.odb; write_verilog $@" | openroad -no_init -no_splash -threads 1
+	test -s $@
+
+.PHONY: flat-timing flat-timing-case
+flat-timing: $(if $(filter place,$(FLAT_STAGE)),$(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level))))
+	@mkdir -p $(FLAT_DIR)
+	$(call flat_corner,slow,$(FLAT_DESIGN),$(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level))),$(call flat_spef,$(FLAT_DESIGN),slow),flat_slow)
+	$(call flat_corner,fast,$(FLAT_DESIGN),$(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level))),$(call flat_spef,$(FLAT_DESIGN),fast),flat_fast)
+
+# The engine alone, once with a cell that no library holds and, when routed,
+# once with a net cut from its SPEF: each run must fail for its fault.
+flat-timing-case: $(call flat_netlist,ldpc_engine)
+	tests/cases/timing_bad_inputs.sh $< $(if $(filter final,$(FLAT_STAGE)),$(call flat_spef,ldpc_engine,slow),-) $(FLAT_CASES)
+	if $(call flat_corner,slow,ldpc_engine,$(FLAT_CASES)/unlinked.v,$(call flat_spef,ldpc_engine,slow),flat_case_unlinked) \
+	     > $(FLAT_CASES)/unlinked.log 2>&1; then \
+	  echo "flat-timing-case: an unlinked cell was accepted"; exit 1; \
+	fi
+	grep "^FLAT FAIL: 1 unlinked instances" $(FLAT_CASES)/unlinked.log
+	if [ $(FLAT_STAGE) = final ]; then \
+	  if $(call flat_corner,slow,ldpc_engine,$<,$(FLAT_CASES)/cut.spef,flat_case_cut) > $(FLAT_CASES)/cut.log 2>&1; then \
+	    echo "flat-timing-case: a net without parasitics was accepted"; exit 1; \
+	  fi; \
+	  grep "^FLAT FAIL: 1 loaded drivers without parasitics" $(FLAT_CASES)/cut.log; \
+	fi
+
+# The fit takes the estimate from the flow's global route (5_1_grt.odb) and
+# the reference from extraction of the routed engine, which has the same
+# netlist. It writes flow/common/layer_rc.tcl, and fails while the RC in use
+# misses requirement 4 (the file is written anyway).
+RC_FIT_DIR  := $(TIMING_DIR)/rc_fit
+RC_FIT_SPEF := $(RC_FIT_DIR)/5_route.spef
+
+$(RC_FIT_SPEF): $(STAMPS)/ldpc_engine.route
+	@mkdir -p $(RC_FIT_DIR)
+	echo "read_db $(call results,ldpc_engine)/5_route.odb; define_process_corner -ext_model_index 0 X; \
+	      extract_parasitics -ext_model_file $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules; write_spef $@" \
+	  | openroad -no_init -no_splash -threads $(TIMING_CORES)
+	test -s $@
+
+.PHONY: rc-fit rc-fit-case
+rc-fit: $(RC_FIT_SPEF)
+	$(call timing_run,ldpc_engine,tools/rc_fit.tcl,rc_fit) \
+	  RC_FIT_ODB=$(call results,ldpc_engine)/5_1_grt.odb RC_FIT_SPEF=$(RC_FIT_SPEF) \
+	  RC_FIT_DIR=$(RC_FIT_DIR) RC_FIT_LAYER_FILE=$(CURDIR)/flow/common/layer_rc_fitted.tcl
+
+# The fit must refuse layer RC without the engine's layers, and a SPEF that
+# leaves a net of the database without parasitics.
+rc-fit-case: $(RC_FIT_SPEF)
+	@mkdir -p $(RC_FIT_DIR)/cases
+	tests/cases/timing_bad_inputs.sh - $(RC_FIT_SPEF) $(RC_FIT_DIR)/cases
+	if $(call timing_run,ldpc_engine,tools/rc_fit.tcl,rc_fit_case_layers) \
+	     LAYER_PARASITICS_FILE=$(CURDIR)/tests/cases/rc_fit_bad_layer_rc.tcl \
+	     RC_FIT_ODB=$(call results,ldpc_engine)/5_1_grt.odb RC_FIT_SPEF=$(RC_FIT_SPEF) \
+	     RC_FIT_DIR=$(RC_FIT_DIR)/cases RC_FIT_LAYER_FILE=$(RC_FIT_DIR)/cases/layer_rc.tcl \
+	     > $(RC_FIT_DIR)/cases/layers.log 2>&1; then \
+	  echo "rc-fit-case: layer RC without M4 to M6 was accepted"; exit 1; \
+	fi
+	grep "^RC FIT FAIL: .* lacks the layers" $(RC_FIT_DIR)/cases/layers.log
+	if $(call timing_run,ldpc_engine,tools/rc_fit.tcl,rc_fit_case_spef) \
+	     RC_FIT_ODB=$(call results,ldpc_engine)/5_1_grt.odb RC_FIT_SPEF=$(RC_FIT_DIR)/cases/cut.spef \
+	     RC_FIT_DIR=$(RC_FIT_DIR)/cases RC_FIT_LAYER_FILE=$(RC_FIT_DIR)/cases/layer_rc.tcl \
+	     > $(RC_FIT_DIR)/cases/spef.log 2>&1; then \
+	  echo "rc-fit-case: a SPEF with a net missing was accepted"; exit 1; \
+	fi
+	grep "^RC FIT FAIL: .* drivers of 5_1_grt.odb without parasitics" $(RC_FIT_DIR)/cases/spef.log
+
+# Requirement 5 on the engine: each stage's WNS less its margin against
+# the sign-off slack of build/signoff/ldpc_engine.
+.PHONY: stage-margins stage-margins-case
+stage-margins:
+	python3 tools/stage_margins.py --level ldpc_engine
+
+stage-margins-case:
+	tests/cases/stage_margins_bad.sh
+
+# ============================================================================
 # Pictures
 # ============================================================================
 

@@ -728,27 +728,46 @@ Ports                   Clock       Edge    Direction    External delay
 Inside the hierarchy the engine's pin-to-flop and flop-to-pin paths take at most 35% of the period
 (350 ps) and the top takes the rest. These budgets are the project's own and are not locked.
 
-12.2 Stage margins
-------------------
+12.2 Stage margins and layer RC
+-------------------------------
 
-Each stage of the flow has a written setup margin, subtracted from the stage's worst slack so that
-the result is never more optimistic than the extracted sign-off slack. The margins are set from the
-first routed run of each level, as the largest difference between the stage's estimate and the
-extracted slack over the same endpoints, rounded up, and are recorded in ``runs/``. They are not
-set yet.
+Each stage of the flow reports its worst setup slack at SS, and each has a written setup margin.
+The stage's slack less its margin must not be above the extracted sign-off slack of the same level
+(the requirements, item 5). The margins are kept in ``flow/common/stage_margins.toml`` with a reason
+for each, and ``make stage-margins`` compares them with the stage reports and the sign-off slack
+(``setup_slack_func_slow_ns``, else ``setup_slack_ns``). A missing figure fails the check. The
+engine's margins are given in this table.
 
-==================  =========================  =========================
-Stage               Engine margin              Top margin
-==================  =========================  =========================
-Synthesis           not set yet                not set yet
-Placement           not set yet                not set yet
-Clock tree          not set yet                not set yet
-Global route        not set yet                not set yet
-==================  =========================  =========================
+==================  ======================================  ==========  ==========
+Stage               Estimate in the stage report            Engine      Top
+==================  ======================================  ==========  ==========
+Synthesis           no wires, ideal clocks                  280 ps      not set
+Placement           placement estimate, ideal clocks        60 ps       not set
+Clock tree          placement estimate, built tree          50 ps       not set
+Global route        global-route estimate, routed database  50 ps       not set
+==================  ======================================  ==========  ==========
 
-The layer RC of the placement and global-route estimates is fitted to extraction of the partition.
-On the final routed partition, 95% of the 500 worst setup paths estimated from global routing must
-be within 5% of the extracted delay, with a mean bias under 2% (the requirements, item 4).
+Placement lowers the engine's WNS by 222 to 249 ps from synthesis. On the same netlist after the
+clock tree, the global-route estimate reads 50 ps worse than the placement estimate (-123.4 against
+-73.3 ps). These are first values. They are set again from the first routed run as the largest
+difference between the stage's slack and the extracted slack, rounded up to 10 ps, and the top's
+margins are set the same way from its own run.
+
+The layer RC of the placement and global-route estimates is fitted to extraction of the engine by
+``make rc-fit``. The 500 worst setup paths of the routed engine at SS are timed again, pin for pin,
+with each estimate. Scale factors for the resistance and capacitance of M2 to M6, and for the wire
+RC of the placement estimate, come from least squares on the stage delays of those paths (a driving
+cell and its net), and are written to ``flow/common/layer_rc_fitted.tcl``, which the layer RC of both
+levels reads once it is committed. Until the first fit the platform's values stand. M1 and M7 keep the platform's values, since the engine routes neither. On the final routed
+engine, 95% of those paths estimated from global routing must be within 5% of the extracted delay,
+with a mean bias under 2% (the requirements, item 4). The delay of a path runs from the launching
+clock's arrival at its register to the endpoint, so the clock tree's own error is left out of it.
+
+Flat timing (``make flat-timing``) reads the final netlists and SPEF of both levels in one OpenSTA
+session for each corner, with the engine's parasitics under each of ``u_engine_0`` to ``u_engine_3``,
+and the top's constraints in functional mode. It reports setup and hold of every clock and the
+worst paths through each engine's boundary, and fails on a missing input, an unlinked cell or a
+loaded driver without parasitics.
 
 12.3 Exceptions
 ---------------
