@@ -604,6 +604,19 @@ partition routes M1 to M6, and its M6 power straps are its supply pins. Its 486 
 interface 30, load port 257, unload port 67, scan and test 130, clock and reset 2) stand on the east
 edge on M4 and M6, about three pins a micron.
 
+The first synthesis replaced the estimate (86,599 cells, 67,273 without buffers, 12,345 um2 of
+cells), and the outline was fixed at RTL freeze as measured in this table on the placed database
+with scan flops (run R08).
+
+==============================  ===================================
+Item                            At RTL freeze
+==============================  ===================================
+Die                             296.46 x 198.48 um
+Core                            294.30 x 196.29 um (1.50:1)
+Placed cells                    82,551 (14,096 um2), 7,969 taps
+Utilization                     51.5% placed, 54.2% after the tree
+==============================  ===================================
+
 10.2 Top
 --------
 
@@ -656,6 +669,20 @@ South        pass-through output, in the centre column; scan ports of ``u_engine
 
 The pins on the west and east edges use the horizontal layers M4 and M6, and those on the north
 and south edges the vertical layers M5 and M7.
+
+With the partition outline of RTL freeze, the top was fixed as measured in this table on its placed
+database (run R11). The middle SRAM tier stands 30 um back from the column's west edge, so that the
+west port registers can stand at the mouth of their channel.
+
+==============================  ===================================
+Item                            At RTL freeze
+==============================  ===================================
+Die                             812.16 x 407.16 um
+Core                            810.00 x 405.00 um (2.00:1)
+Channels                        8.04 to 8.05 um, six
+Centre column                   201.0 um wide
+Placed cells of its own         30,257 (4,751 um2)
+==============================  ===================================
 
 10.3 Hold on macro inputs
 -------------------------
@@ -874,11 +901,12 @@ such run passes at every level and the own scripts pass. Until then each miss is
 15. Open items
 ==============
 
-The following items are open:
+The RTL is frozen at the state of its last change (the engine's register stages for the placed
+long paths). Later changes need a failing test or a report that calls for them, and are recorded
+with that reason. The following items are open:
 
 * conformance to the standard's base matrix, for which a stand-in of the same shape is used;
-* every cycle and throughput figure of section 6, which is derived and awaits the workload run;
-* the cell counts and outlines of section 10, which await the first synthesis;
-* the stage margins of section 12.2, which await the first routed run of each level;
+* the stage margins of section 12.2, which are first values until the first routed run of each
+  level;
 * the stall path of the pending-write scoreboard, which the stand-in table's schedule does not reach
   (section 5.5).

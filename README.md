@@ -17,7 +17,8 @@ between them and the ports on the east edge.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, model and constraints are complete. Both levels
+The design is not signed off. The RTL, testbench, model and constraints are complete, and the RTL
+is frozen (specification, section 15): it has not changed since commit b2d7837. Both levels
 are placed within 5% of the period: the engine at -38.7 ps (run R08) and the top at -43.9 ps
 (run R11), each at SS with OCV and uncertainty on the placement estimate. The engine has a clock
 tree (run R10); no level is routed yet, so the timing, layout, deck, power and IR checks of
