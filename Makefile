@@ -51,7 +51,7 @@ help:
 	@echo "  make synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine"
 	@echo "  make views-engine   abstract and per-corner Liberty of the engine for the top"
 	@echo "  make synth-top    floorplan-top    place-top    cts-top    grt-top    route-top    final-top"
-	@echo "  make bumps          bump feed points of the top for the drop analysis"
+	@echo "  make bumps          bump feed points of the top for the drop analysis (signoff/ldpc_dec.bumps.toml)"
 	@echo "  make eco-engine eco-top   one ECO round on the routed database"
 	@echo "  make check-engine check-top   floorplan and scan targets on the placed level"
 	@echo "  make check-floorplan-case     the checker must reject the planted faults"
@@ -189,9 +189,9 @@ DEC_SYNTH_INPUTS := $(RTL) $(SYNTH_FLOW) flow/ldpc_dec/config.mk $(ENGINE_VIEWS)
 DEC_FLOOR_INPUTS := constraints/ldpc_dec.sdc $(FLOOR_FLOW) $(addprefix flow/ldpc_dec/,floorplan.tcl tapcell.tcl pins.tcl pdn.tcl)
 DEC_PLACE_INPUTS := $(PLACE_FLOW) $(addprefix flow/ldpc_dec/,port_registers.tcl place_repair.tcl)
 DEC_CTS_INPUTS   := $(CTS_FLOW) flow/ldpc_dec/clock.tcl
-DEC_GRT_INPUTS   := $(GRT_FLOW)
+DEC_GRT_INPUTS   := $(GRT_FLOW) flow/ldpc_dec/global_route.tcl
 DEC_ROUTE_INPUTS := $(ROUTE_FLOW)
-DEC_FINAL_INPUTS := $(FINAL_FLOW)
+DEC_FINAL_INPUTS := $(FINAL_FLOW) flow/ldpc_dec/final_report.tcl
 
 $(eval $(call stage,ldpc_dec,synth,,$(DEC_SYNTH_INPUTS),clean_synth synth,1_synth.odb,,$(call synth_netlist,ldpc_dec)))
 $(eval $(call stage,ldpc_dec,floorplan,$(STAMPS)/ldpc_dec.synth,$(DEC_FLOOR_INPUTS),clean_floorplan floorplan,2_floorplan.odb,$(call use_sdc,ldpc_dec)))
@@ -213,7 +213,7 @@ final-top:     $(STAMPS)/ldpc_dec.final
 .PHONY: bumps
 bumps: $(STAMPS)/ldpc_dec.floorplan
 	$(call orfs_run,ldpc_dec,flow/ldpc_dec/bumps.tcl,bumps) \
-	  ODB_FILE=$(call results,ldpc_dec)/2_floorplan.odb BUMP_FILE=$(WORK_HOME)/ldpc_dec/bumps.toml
+	  ODB_FILE=$(call results,ldpc_dec)/2_floorplan.odb BUMP_FILE=$(CURDIR)/signoff/ldpc_dec.bumps.toml
 
 # ============================================================================
 # ECO rounds

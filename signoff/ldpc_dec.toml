@@ -3,7 +3,8 @@
 # Sign-off configuration of the decoder top level
 # ============================================================================
 
-include = "signoff/ldpc_dec.limits.toml"
+# The bump map (R9) is generated from the floorplan by make bumps.
+include = ["signoff/ldpc_dec.limits.toml", "signoff/ldpc_dec.bumps.toml"]
 design  = "designs/ldpc_dec.json"
 patience = 6
 

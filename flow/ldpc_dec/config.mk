@@ -71,3 +71,15 @@ export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_repair.tcl
 
 export PRE_CTS_TCL  = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl
