@@ -101,15 +101,15 @@ if {$core_area > 0} {
 # buffer tree yet, so slack is reported from synthesis (no wires) and from
 # placement on.
 if {$stage ne "floorplan"} {
-  # Parasitics as the stage sees them: placement estimate up to the tree,
-  # global-route estimate from the saved guides, extraction once routed.
-  if {$stage in {place cts}} {
+  # Parasitics: the placement estimate up to global routing, whose saved
+  # guides allow no estimate in a later session (GRT-0008), and extraction
+  # once routed. The global-route estimate is in the stage's own log.
+  if {$stage in {place cts grt}} {
     estimate_parasitics -placement
-  } elseif {$stage eq "grt"} {
-    read_guides $::env(RESULTS_DIR)/route.guide
-    estimate_parasitics -global_routing
+    note "parasitics         placement estimate"
   } elseif {$stage in {route final}} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    note "parasitics         extracted"
   }
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]

@@ -85,8 +85,9 @@ off.
 Test command: `bash tools/ci.sh`
 
 The test command runs the model's cross-check, the generated-file check, `signoff` function
-checks (lock, design, bench, mutants) of both levels, the four-state reset check, the
+checks (lock, design, bench, coverage, mutants) of both levels, the four-state reset check, the
 scoreboard hazard check, the engine flow through global placement with its constraint, macro and
-supply checks, the floorplan target check and its bad case, and `signoff --early` on both
-levels. It took 32 minutes on this machine's 15 cores, over the 20 minutes aimed at, mainly
-for the mutants of both levels (16 and 7 minutes) while the engine's placement ran beside them.
+supply checks, the floorplan target check and its bad case, the scan shift simulation of every
+engine chain and its bad case, and `signoff --early` on both levels. In a clean clone with four
+flow and four check threads it passed 12 of 12 in 34 minutes (commit f7e3864), over the 20
+minutes aimed at, mainly for the mutants of the top (18 minutes at four threads).
