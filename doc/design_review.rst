@@ -12,7 +12,8 @@ to R11 come from the review of the first plan, and S1 to S5 from a second review
 
 Each finding is listed in this table with its failing case, its severity, the fix now in the
 specification (or the reason for none) and the testbench run, assertion or sign-off run that covers
-it. Runs named as ``runs/`` records have not been made yet.
+it. Where the covering sign-off run has not been made yet, the entry says so, and the check is
+listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +93,8 @@ it. Runs named as ``runs/`` records have not been made yet.
      - high
      - The engine's limits carry 5.0 mW for each 256x128 and 2.0 mW for each 64x64, and the top's
        8.0 mW for each 256x256 (section 11).
-     - Power and IR checks of the engine and top sign-off runs, in ``runs/``.
+     - Power and IR checks of the engine and top sign-off runs. Open: no level has had a whole
+       sign-off run yet.
    * - R9
      - 320 mW of macros on 0.21 mm2 is 1.5 W/mm2. With one source point a bump at 50 um the top
        drops about 2.5% before logic.
@@ -100,14 +102,18 @@ it. Runs named as ``runs/`` records have not been made yet.
      - Bumps as pad-sized patches of points on wide M9 straps, at 40 um or less per rail, about
        1.2% expected in the top. The split stays 0.8% in the engine and 1.7% in the top
        (section 11).
-     - IR check of the top sign-off run with the bump map. ``runs/`` record of the grid design.
+     - IR check of the top sign-off run with the bump map, which ``make bumps`` writes from the
+       floorplan into ``signoff/ldpc_dec.bumps.toml`` (200 VDD and 180 VSS bumps, 40 um pitch a
+       rail). Open: the top has had no whole sign-off run yet.
    * - R10
      - Macro inputs need 50 ps of hold at every corner. About five buffers an input over 2,232
        inputs adds some 11,000 cells to an engine.
      - medium
      - Macros are clocked a few tens of picoseconds ahead of their driving registers, delay cells
        do the rest, and hold cells count in the cell budget (section 10.3).
-     - Routed hold at the fast corner with the cell count, in ``runs/``.
+     - Hold at the fast corner with the hold-buffer count after the engine's clock tree: 10,446
+       buffers, -2.5 ps (run R10, ``runs/r06_engine_scan_and_clock_tree.rst``). Routed hold is
+       open.
    * - R11
      - The locked cell limits are twice the planned sizes, so the size check allows 78,000 cells
        an engine and 39,000 at the top.
@@ -115,7 +121,7 @@ it. Runs named as ``runs/`` records have not been made yet.
      - No change. The planned sizes are estimates that synthesis settings alone move by half, and
        R2 already raises the engine's. The lock is a ceiling. The placed total is tracked against
        117,000 cells, and the planned size is corrected, never padded or cut.
-     - Cell counts at first synthesis and at placement, in ``runs/``.
+     - Cell counts at first synthesis (runs R01, R03) and at placement (runs R08, R11).
    * - S1
      - An APP value clipped to +31 has lost the excess, so subtracting the C2V that was added to it
        leaves a V2C below the true one. Over later iterations this erodes reliable bits until a
