@@ -24,6 +24,7 @@ R08     ldpc_engine  clock tree   104,819    -76.8       -3.1        -182.0     
 R09     ldpc_engine  clock tree   104,819    -45.6       -0.5        -175.6     n/a       n/a    16,273 um2
 R10     ldpc_engine  clock tree   95,898     -73.3       -3.1        -2.5       n/a       n/a    15,625 um2
 R11     ldpc_dec     placement    30,257     -43.9       -2.6        -10.1      n/a       n/a    4,751 um2
+R12     ldpc_engine  global rt.   95,898     n/a         n/a         n/a        0         n/a    15,625 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -33,6 +34,8 @@ Records:
 * ``r06_engine_scan_and_clock_tree.rst``: scan outputs, chains by clock net and the engine's
   clock tree with the macro clocks (R06 to R10)
 * ``r11_top_placement.rst``: the top's floorplan and placement
+* ``r12_engine_routing.rst``: the engine's global and detailed route, and a trial detailed route
+  of the top
 
 R02 and R04 were placements of the same RTL as R01 with changes to the flow's synthesis and
 placement settings, and are listed for their figures only. R05 was placed in a separate work
