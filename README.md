@@ -9,11 +9,13 @@ and four hardened engine partitions `ldpc_engine` with 64 check-node lanes each.
 SRAM macros. The code table is a stand-in of the standard's shape, so conformance to the
 standard is open.
 
-![Engine partition after global placement](runs/img/engine_place.png)
+![Engine partition after its clock tree](runs/img/engine_cts.png)
 
-The picture shows the engine partition after placement (run R05): the ten 256x128 macros
-along the north edge in facing pairs, the six register files along the south edge, the lanes
-between them and the ports on the east edge.
+The picture shows the engine partition after its clock tree (run R10), drawn by
+`flow/common/image.tcl` and reduced to 600 pixels: the ten 256x128 macros along the north edge in
+facing pairs, the six register files along the south edge and the ports on the east edge. The
+lanes fill a band of about half the core under the macros, and the strip above the register files
+is nearly empty; the detailed route's violations (run R12) are expected in that band.
 
 ## Status
 
@@ -21,8 +23,9 @@ The design is not signed off. The RTL, testbench, model and constraints are comp
 is frozen (specification, section 15): it has not changed since commit b2d7837. Both levels
 are placed within 5% of the period: the engine at -38.7 ps (run R08) and the top at -43.9 ps
 (run R11), each at SS with OCV and uncertainty on the placement estimate. The engine has a clock
-tree (run R10); no level is routed yet, so the timing, layout, deck, power and IR checks of
-`signoff` have not been run. The open items are listed in `signoff/pending` and in the table below.
+tree (run R10) and a global route without overflow (run R12); its detailed routing had 45,047
+violations after the first pass and had not finished when the session ended. No level has a routed
+database yet, so the timing, layout, deck, power and IR checks of `signoff` have not been run. The open items are listed in `signoff/pending` and in the table below.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
 commit b2d7837 (the RTL has not changed since); the layout figures name their run in `runs/`.
@@ -43,6 +46,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine after the clock tree, SS and FF | 0 | setup -73.3 ps on the `ld_data` inputs, hold -2.5 ps | run R10 |
 | SLVT share | at most 35% a level | engine 11.4% (R10), top 4.6% (R11) | runs R10, R11 |
 | Scan chains | at most 400 flops | engine 64 chains, longest 355; top 16 own chains, longest 366; every engine chain shifts in simulation | `make check-engine`, `make check-top`, `tests/scan_shift.sh` |
+| Engine global route | no overflow | 0 overflow, M3 at 46.7% of its tracks, 1.37 m of wire | run R12 |
 | Routing, DRC, LVS, IR drop, power | sign-off | not run | |
 
 ## Layout of the repository
