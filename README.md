@@ -15,7 +15,8 @@ The picture shows the engine partition after its clock tree (run R10), drawn by
 `flow/common/image.tcl` and reduced to 600 pixels: the ten 256x128 macros along the north edge in
 facing pairs, the six register files along the south edge and the ports on the east edge. The
 lanes fill a band of about half the core under the macros, and the strip above the register files
-is nearly empty; the detailed route's violations (run R12) are expected in that band.
+is nearly empty. That band's density is the first suspect for the 45,047 violations after the
+detailed route's first pass (run R12); where the violations lie has not been checked yet.
 
 ## Status
 
