@@ -688,9 +688,18 @@ Placed cells of its own         30,257 (4,751 um2)
 -------------------------
 
 The macro inputs need 50 ps of hold (55 ps derated) at every corner, on 2,232 inputs an engine and
-2,394 at the top. Hold there is met by clocking the macros a few tens of picoseconds ahead of their
-driving registers and by the kit's delay cells, not by strings of buffers. The hold cells count in
-the cell budget.
+2,394 at the top. Hold there is met by clocking the macros ahead of their driving registers. The
+macros' clock pins are taken off the clock net before the tree is built, so that the tree balances
+the registers alone, and each pin then gets a buffer of its own beside the macro, fed two levels
+above the leaf buffer of the free-running tree nearest the macro (``flow/common/macro_clock.tcl``).
+The kit's delay cells are barred by its own don't-use list, which the technology set-up only
+tightens, so the hold repair that remains uses buffers. The hold cells count in the cell budget.
+
+After the engine's tree the repair left 10,446 hold buffers and a hold slack of -2.5 ps (run R10).
+Clocking a macro early takes the same time from the hold of its read data: at the global-route
+estimate the APP read data into ``low_word``, whose clock passes a clock gate, missed hold by up to
+93.7 ps (run R12). The macro clocks must therefore also be set against the registers that capture
+the read data, which is open.
 
 11. Power
 =========
