@@ -1,6 +1,6 @@
-=================================================
-R12 and R13: routing the engine, a trial at the top
-=================================================
+============================================
+R12: routing the engine, a trial at the top
+============================================
 
 The engine of run R10 was routed globally and in detail. The figures after the clock tree are
 those of R10; the global route adds no cells.
@@ -33,6 +33,29 @@ database. R12b, in 7 minutes of routing:
    M6              953907        216190           22.66%             0 /  0 /  0
    Total          5942329       2043908           34.40%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 1371446 um
+
+Detailed route
+==============
+
+The detailed route of R12b ran on eight threads at up to 42.8 GB. It was stopped after its second
+pass, when the session's time for runs was up, with no routed database written:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 45047.     first pass, 26.6 minutes
+   [INFO DRT-0199]   Number of violations = 6843.      second pass, 31.2 minutes
+
+   after the second pass:
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    152      0     47      0      6      0
+   EOL                  0    447      0    159      0     66      0      5      0      2
+   Metal Spacing       65    124      0   1159      0     97      0      4      0      2
+   Recheck             24    554      0    362      0     41      0      0      0      0
+   Short                0    309      6    261      0     78      0      8      0      0
+   eolKeepOut           0   2022      0    495      0    315      0     27      0      6
+
+The count fell by a factor of 6.6 in the second pass, mostly end-of-line keep-outs on M2 and
+spacing on M3. Where the violations lie was not read.
 
 Top trial
 =========

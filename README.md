@@ -15,8 +15,8 @@ The picture shows the engine partition after its clock tree (run R10), drawn by
 `flow/common/image.tcl` and reduced to 600 pixels: the ten 256x128 macros along the north edge in
 facing pairs, the six register files along the south edge and the ports on the east edge. The
 lanes fill a band of about half the core under the macros, and the strip above the register files
-is nearly empty. That band's density is the first suspect for the 45,047 violations after the
-detailed route's first pass (run R12); where the violations lie has not been checked yet.
+is nearly empty. That band's density is the first suspect for the violations of the detailed
+route (run R12); where they lie has not been checked yet.
 
 ## Status
 
@@ -24,8 +24,8 @@ The design is not signed off. The RTL, testbench, model and constraints are comp
 is frozen (specification, section 15): it has not changed since commit b2d7837. Both levels
 are placed within 5% of the period: the engine at -38.7 ps (run R08) and the top at -43.9 ps
 (run R11), each at SS with OCV and uncertainty on the placement estimate. The engine has a clock
-tree (run R10) and a global route without overflow (run R12); its detailed routing had 45,047
-violations after the first pass and had not finished when the session ended. No level has a routed
+tree (run R10) and a global route without overflow (run R12); its detailed routing was stopped
+after its second pass with 6,843 violations (45,047 after the first). No level has a routed
 database yet, so the timing, layout, deck, power and IR checks of `signoff` have not been run. The open items are listed in `signoff/pending` and in the table below.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
