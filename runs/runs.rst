@@ -24,7 +24,7 @@ R08     ldpc_engine  clock tree   104,819    -76.8       -3.1        -182.0     
 R09     ldpc_engine  clock tree   104,819    -45.6       -0.5        -175.6     n/a       n/a    16,273 um2
 R10     ldpc_engine  clock tree   95,898     -73.3       -3.1        -2.5       n/a       n/a    15,625 um2
 R11     ldpc_dec     placement    30,257     -43.9       -2.6        -10.1      n/a       n/a    4,751 um2
-R12     ldpc_engine  global rt.   95,898     n/a         n/a         n/a        0         n/a    15,625 um2
+R12     ldpc_engine  global rt.   95,898     n/a         n/a         n/a        0         6,843  15,625 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -36,6 +36,8 @@ Records:
 * ``r11_top_placement.rst``: the top's floorplan and placement
 * ``r12_engine_routing.rst``: the engine's global and detailed route, and a trial detailed route
   of the top
+
+R12's DRC count is the detailed route's after its second pass, where that run was stopped.
 
 R02 and R04 were placements of the same RTL as R01 with changes to the flow's synthesis and
 placement settings, and are listed for their figures only. R05 was placed in a separate work
