@@ -93,6 +93,7 @@ The test command runs the model's cross-check, the generated-file check, `signof
 checks (lock, design, bench, coverage, mutants) of both levels, the four-state reset check, the
 scoreboard hazard check, the engine flow through global placement with its constraint, macro and
 supply checks, the floorplan target check and its bad case, the scan shift simulation of every
-engine chain and its bad case, and `signoff --early` on both levels. In a clean clone with four
-flow and four check threads it passed 12 of 12 in 34 minutes (commit f7e3864), over the 20
-minutes aimed at, mainly for the mutants of the top (18 minutes at four threads).
+engine chain and its bad case, and `signoff --early` on both levels. In a clean clone with its
+default eight flow and six check threads it passed 12 of 12 in 28 minutes (commit 610066a), over
+the 20 minutes aimed at, mainly for the function checks of the top with its mutants (13.5
+minutes).
