@@ -43,7 +43,7 @@ CTS_FLOW     := flow/common/post_cts.tcl flow/common/macro_clock.tcl flow/common
 GRT_FLOW     := flow/common/route.mk flow/common/layer_rc.tcl
 ROUTE_FLOW   := flow/common/route.mk
 FINAL_FLOW   := flow/common/route.mk
-RTL          := $(wildcard rtl/*.sv) $(wildcard designs/*.json)
+RTL          := $(wildcard rtl/*.sv) $(STAMPS)/design_files.txt
 
 .PHONY: help tech
 help:
@@ -80,6 +80,13 @@ $(STAMPS)/$(1).inputs: $(2) FORCE
 	@sha1sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
 endef
+
+# Synthesis reads only the file lists of the design descriptions, so a
+# change to their bench sections does not rerun the flow.
+$(STAMPS)/design_files.txt: $(wildcard designs/*.json) FORCE
+	@mkdir -p $(STAMPS)
+	@python3 -c "import json,sys; [print(f, *json.load(open(f))['files']) for f in sys.argv[1:]]" $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "design file lists changed"; fi
 
 $(eval $(call digest,tech,tools/setup_tech.tcl signoff/ldpc_engine.limits.toml signoff/ldpc_dec.limits.toml))
 
@@ -160,12 +167,21 @@ final-engine:     $(STAMPS)/ldpc_engine.final
 # The top reads the engine by its abstract and one Liberty per corner. Each
 # corner is written in a session of its own, because with both corners
 # loaded every view gets the slow clock-to-output. ENGINE_VIEW_STAGE picks
-# the database: 6_final for the hand-off and the routed top, 3_place to
-# bring the top up while the engine is not routed yet.
+# the database: 6_final for the hand-off and the routed top, 3_place or
+# 5_1_grt to bring the top up while the engine is not routed yet. The
+# abstract blocks M1 to M6 whole from placement on, so only the Liberty
+# differs between stages.
 
 ENGINE_VIEW_STAGE ?= 6_final
 ENGINE_VIEWS      := $(WORK_HOME)/ldpc_engine/views
-VIEW_SOURCE       := $(if $(filter 3_place,$(ENGINE_VIEW_STAGE)),place,final)
+view_source.3_place = place
+view_source.4_cts   = cts
+view_source.5_1_grt = grt
+view_source.6_final = final
+VIEW_SOURCE       := $(view_source.$(ENGINE_VIEW_STAGE))
+ifeq ($(VIEW_SOURCE),)
+$(error ENGINE_VIEW_STAGE must be 3_place, 4_cts, 5_1_grt or 6_final)
+endif
 
 # The digest also holds the stage, so that a change of stage writes the views again.
 $(STAMPS)/ldpc_engine.views.inputs: flow/common/views.tcl flow/common/route.mk constraints/ldpc_engine.sdc FORCE
@@ -183,13 +199,16 @@ $(ENGINE_VIEWS)/ldpc_engine.lef: $(STAMPS)/ldpc_engine.$(VIEW_SOURCE) $(STAMPS)/
 .PHONY: views-engine
 views-engine: $(ENGINE_VIEWS)/ldpc_engine.lef
 
+$(ENGINE_VIEWS)/ldpc_engine_%.lib: $(ENGINE_VIEWS)/ldpc_engine.lef ;
+
 # ============================================================================
 # Top level
 # ============================================================================
 
 DEC_SYNTH_INPUTS := $(RTL) $(SYNTH_FLOW) flow/ldpc_dec/config.mk $(ENGINE_VIEWS)/ldpc_engine.lef
 DEC_FLOOR_INPUTS := constraints/ldpc_dec.sdc $(FLOOR_FLOW) $(addprefix flow/ldpc_dec/,floorplan.tcl tapcell.tcl pins.tcl pdn.tcl)
-DEC_PLACE_INPUTS := $(PLACE_FLOW) $(addprefix flow/ldpc_dec/,port_registers.tcl place_repair.tcl)
+DEC_PLACE_INPUTS := $(PLACE_FLOW) $(addprefix flow/ldpc_dec/,port_registers.tcl place_repair.tcl) \
+                    $(addprefix $(ENGINE_VIEWS)/ldpc_engine_,slow.lib typical.lib fast.lib)
 DEC_CTS_INPUTS   := $(CTS_FLOW) flow/ldpc_dec/clock.tcl
 DEC_GRT_INPUTS   := $(GRT_FLOW) flow/ldpc_dec/global_route.tcl
 DEC_ROUTE_INPUTS := $(ROUTE_FLOW)

@@ -5,8 +5,8 @@ Fuqing-LDPC runs
 Every run of the flow that decided something is listed below, failed ones too. Timing is at the
 SS corner with 5% OCV and 3% setup uncertainty, on the placement estimate of parasitics (setRC
 layer values of the platform, not yet fitted to extraction). Hold is at the FF corner before hold
-repair. Figures that rest on the fakeram macros' typical-only Liberty are estimates. Overflow and
-DRC counts need global and detailed routing, which no run has reached yet.
+repair. Figures that rest on the fakeram macros' typical-only Liberty are estimates. The DRC
+count is the detailed router's own.
 
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 Run     Level        Stage        Cells      WNS (ps)    TNS (ns)    Hold (ps)  Overflow  DRC    Cell area
@@ -25,6 +25,9 @@ R09     ldpc_engine  clock tree   104,819    -45.6       -0.5        -175.6     
 R10     ldpc_engine  clock tree   95,898     -73.3       -3.1        -2.5       n/a       n/a    15,625 um2
 R11     ldpc_dec     placement    30,257     -43.9       -2.6        -10.1      n/a       n/a    4,751 um2
 R12     ldpc_engine  global rt.   95,898     n/a         n/a         n/a        0         6,843  15,625 um2
+R13     ldpc_engine  det. route   95,898     +67.7       0.0         -85.1      0         0      15,625 um2
+R14     ldpc_dec     clock tree   30,230     -127.2      -8.8        +10.0      n/a       n/a    4,790 um2
+R14     ldpc_dec     global rt.   30,230     n/a         n/a         n/a        0         n/a    4,790 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -36,8 +39,11 @@ Records:
 * ``r11_top_placement.rst``: the top's floorplan and placement
 * ``r12_engine_routing.rst``: the engine's global and detailed route, and a trial detailed route
   of the top
+* ``r13_engine_route_and_top_early.rst``: the engine routed without violations (R13), and the
+  top's clock tree and global route on the engine's global-route views (R14)
 
-R12's DRC count is the detailed route's after its second pass, where that run was stopped.
+R12's DRC count is the detailed route's after its second pass, where that run was stopped. R13's
+timing is the stage report's on extracted parasitics, and its hold is before any hold repair.
 
 R02 and R04 were placements of the same RTL as R01 with changes to the flow's synthesis and
 placement settings, and are listed for their figures only. R05 was placed in a separate work

@@ -21,12 +21,12 @@ route (run R12); where they lie has not been checked yet.
 ## Status
 
 The design is not signed off. The RTL, testbench, model and constraints are complete, and the RTL
-is frozen (specification, section 15): it has not changed since commit b2d7837. Both levels
-are placed within 5% of the period: the engine at -38.7 ps (run R08) and the top at -43.9 ps
-(run R11), each at SS with OCV and uncertainty on the placement estimate. The engine has a clock
-tree (run R10) and a global route without overflow (run R12); its detailed routing was stopped
-after its second pass with 6,843 violations (45,047 after the first). No level has a routed
-database yet, so the timing, layout, deck, power and IR checks of `signoff` have not been run. The open items are listed in `signoff/pending` and in the table below.
+is frozen (specification, section 15): it has not changed since commit b2d7837. The engine is routed in detail with no violations
+of the router and no antenna violations (run R13), with setup met at SS (+67.7 ps) and hold
+missed at FF (-85.1 ps, no hold repair after routing yet). The top has a clock tree and a global
+route without overflow on views of the engine from its global route (run R14); its setup misses
+by 127.2 ps on `dec_ready`. Neither level has had a whole `signoff` run yet, so the layout,
+deck, power and IR checks have not been run. The open items are listed in `signoff/pending` and in the table below.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
 commit b2d7837 (the RTL has not changed since); the layout figures name their run in `runs/`.
@@ -48,7 +48,9 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | SLVT share | at most 35% a level | engine 11.4% (R10), top 4.6% (R11) | runs R10, R11 |
 | Scan chains | at most 400 flops | engine 64 chains, longest 355; top 16 own chains, longest 366; every engine chain shifts in simulation | `make check-engine`, `make check-top`, `tests/scan_shift.sh` |
 | Engine global route | no overflow | 0 overflow, M3 at 46.7% of its tracks, 1.37 m of wire | run R12 |
-| Routing, DRC, LVS, IR drop, power | sign-off | not run | |
+| Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup +67.7 ps at SS, hold -85.1 ps at FF on extracted parasitics (stage report, not `signoff`) | run R13 |
+| Top after its clock tree | 0 | setup -127.2 ps (TNS -8.8 ns) on `dec_ready`, hold +10.0 ps, on the engine's global-route views; global route 0 overflow | run R14 |
+| DRC, LVS, IR drop, power, routed top | sign-off | not run | |
 
 ## Layout of the repository
 
@@ -81,7 +83,7 @@ off.
 |---|---|
 | `make place-engine` | synthesis, floorplan and global placement of the engine |
 | `make cts-engine grt-engine route-engine final-engine` | the engine's clock tree, global and detailed routing, and GDS |
-| `make views-engine place-top` | the engine's views (from 6_final, or `ENGINE_VIEW_STAGE=3_place`), then the top through placement |
+| `make views-engine place-top` | the engine's views (from 6_final, or `ENGINE_VIEW_STAGE=3_place`, `4_cts` or `5_1_grt` before the engine is routed; give the same setting to every later make call of the top), then the top through placement |
 | `bash tests/scan_shift.sh ldpc_engine` | flushes a pattern through every chain of the placed engine |
 | `make check-engine` | floorplan and scan targets of the placed engine |
 | `python3 tests/cases/gen_cases.py` | regenerates the case files from the model |
