@@ -28,6 +28,7 @@ R12     ldpc_engine  global rt.   95,898     n/a         n/a         n/a        
 R13     ldpc_engine  det. route   95,898     +67.7       0.0         -85.1      0         0      15,625 um2
 R14     ldpc_dec     clock tree   30,230     -127.2      -8.8        +10.0      n/a       n/a    4,790 um2
 R14     ldpc_dec     global rt.   30,230     n/a         n/a         n/a        0         n/a    4,790 um2
+R15     ldpc_engine  sign-off     95,898     -170.9      -32.0       -94.9      0         0      15,625 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -41,6 +42,7 @@ Records:
   of the top
 * ``r13_engine_route_and_top_early.rst``: the engine routed without violations (R13), and the
   top's clock tree and global route on the engine's global-route views (R14)
+* ``r15_engine_signoff.rst``: the engine's first whole sign-off run and its ECO round (R15)
 
 R12's DRC count is the detailed route's after its second pass, where that run was stopped. R13's
 timing is the stage report's on extracted parasitics, and its hold is before any hold repair.

@@ -104,3 +104,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["job_status[10]", "job_status[11]", "job_status[12]", "job_status[13]", "job_status[14]", "job_status[15]"]
+reason = "bits 10 to 15 of the job status are defined as 0 (interface specification, engine ports)"

@@ -10,8 +10,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_START)] [file rootname [file tail $::env(ECO_START)]].sdc
+# Sign-off names its extractions by process corner.
+set spef_name [dict create slow SS typical TT fast FF]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get $spef_name $corner].spef
 }
 
 set block [ord::get_db_block]

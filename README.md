@@ -15,18 +15,21 @@ The picture shows the engine partition after its clock tree (run R10), drawn by
 `flow/common/image.tcl` and reduced to 600 pixels: the ten 256x128 macros along the north edge in
 facing pairs, the six register files along the south edge and the ports on the east edge. The
 lanes fill a band of about half the core under the macros, and the strip above the register files
-is nearly empty. That band's density is the first suspect for the violations of the detailed
-route (run R12); where they lie has not been checked yet.
+is nearly empty. The detailed route of this placement converged to no violations in seven
+passes (run R13); the routed engine after fill is drawn in `runs/img/engine_route.png`, where
+the fill cells hide the logic.
 
 ## Status
 
 The design is not signed off. The RTL, testbench, model and constraints are complete, and the RTL
 is frozen (specification, section 15): it has not changed since commit b2d7837. The engine is routed in detail with no violations
-of the router and no antenna violations (run R13), with setup met at SS (+67.7 ps) and hold
-missed at FF (-85.1 ps, no hold repair after routing yet). The top has a clock tree and a global
-route without overflow on views of the engine from its global route (run R14); its setup misses
-by 127.2 ps on `dec_ready`. Neither level has had a whole `signoff` run yet, so the layout,
-deck, power and IR checks have not been run. The open items are listed in `signoff/pending` and in the table below.
+of the router and no antenna violations (run R13), and has had its first whole `signoff` run
+(run R15): routing, DRC and LVS of the GDS, equivalence, crossings, power and the SDC pass,
+and the misses are setup (-170.9 ps at SS), hold (-94.9 ps at FF), slew and capacitance, port
+skew and clock slew, and IR drop (1.68% against 0.8%). An ECO round on the sign-off parasitics
+repaired slew, setup and hold in the database (R15), and its routing had not finished. The top has a clock tree and a global route without
+overflow on views of the engine from its global route (run R14), setup misses by 127.2 ps on
+`dec_ready`, and its detailed route ran out of memory beside the engine's sign-off run. The open items are listed in `signoff/pending` and in the table below.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
 commit b2d7837 (the RTL has not changed since); the layout figures name their run in `runs/`.
@@ -50,7 +53,9 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine global route | no overflow | 0 overflow, M3 at 46.7% of its tracks, 1.37 m of wire | run R12 |
 | Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup +67.7 ps at SS, hold -85.1 ps at FF on extracted parasitics (stage report, not `signoff`) | run R13 |
 | Top after its clock tree | 0 | setup -127.2 ps (TNS -8.8 ns) on `dec_ready`, hold +10.0 ps, on the engine's global-route views; global route 0 overflow | run R14 |
-| DRC, LVS, IR drop, power, routed top | sign-off | not run | |
+| Engine sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (1.68%), structure (now allowed), and a bench run rewritten during the run; 7 checks pass and 13 more pass on their own items | run R15 |
+| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on the global-route netlists | `SCAN_STAGE=5_1_grt bash tests/scan_shift.sh ldpc_dec` |
+| Top routing, GDS, top sign-off | sign-off | not run | |
 
 ## Layout of the repository
 
