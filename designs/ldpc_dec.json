@@ -87,7 +87,8 @@
       "+test=reset_core",
       "+test=reset_ds",
       "+test=reset_cfg",
-      "+test=reset_all +seed=3"
+      "+test=reset_all +seed=3",
+      "+test=termination"
     ]
   },
   "spec": "doc/specification.rst",

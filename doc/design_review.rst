@@ -131,7 +131,8 @@ listed in ``signoff/pending``.
        every APP value stays within 31 and is never clipped. The table generator refuses a table
        that breaks the bound (section 3.3).
      - Saturation run. Model self-test (all -7 word with offset 0). The table generator's
-       sizing check.
+       sizing check. ``tests/model_rules.py`` finds the model equal to one with unsaturated APP
+       values on 63 noisy codewords and on this case, which a C2V limit of 31 breaks.
    * - S2
      - The early-stop rule needs each APP sign as read in phase 1, but by phase 2 the value read
        and its old row state are gone, so a sign change cannot be seen.
@@ -139,7 +140,8 @@ listed in ``signoff/pending``.
      - The old APP signs of phase 1 are written to words 192 to 207 of the check-node memory, in
        two sets for alternate layers, and read back in phase 2 (sections 4.1 and 5.3).
      - Workload run (early stops and iteration counts against the model). Rotation run
-       (first-iteration stops).
+       (first-iteration stops). Termination run: a codeword that stops early at iteration 2 but
+       would run to the cap of 2 under the V2C-sign rule.
    * - S3
      - After a cap or pressure stop the checks seen during the last iteration were read before
        later layers changed the APP values, so they do not tell whether the output word is a
@@ -147,7 +149,11 @@ listed in ``signoff/pending``.
      - high
      - A read-only syndrome pass of 4E = 768 cycles after a cap or pressure stop gives the
        decoded bit (section 4.2).
-     - Workload run (capped codewords). Pressure run.
+     - Workload run (capped codewords). Pressure run. Termination run: at a cap of 2, a codeword
+       whose second iteration still fails 43 checks and changes 28 signs but ends as a codeword,
+       which a status without the syndrome pass reports failed. ``tests/model_rules.py`` has a
+       pressure stop after 118 layers that the latest checks would report decoded, which the
+       bench cannot place on that layer.
    * - S4
      - A reset input asserted asynchronously reaches synchronous-reset flops at any point of the
        cycle, so some flops reset a cycle later than others or go metastable, and a pipeline or
@@ -155,8 +161,13 @@ listed in ``signoff/pending``.
      - high
      - Reset synchronisers with no asynchronous clear, so both edges of the internal reset are
        synchronous and timed, with a minimum length for each reset in every clock (section 8.2).
-     - Runs reset_core, reset_ds, reset_cfg and reset_all, and ``tests/four_state.sh``. The
-       sign-off crossings check needs the final netlist and has not run yet.
+     - Runs reset_core (asserted at a random point of the cycle, the next beat offered
+       throughout), reset_ds, reset_cfg and reset_all, and ``tests/four_state.sh``.
+       ``tests/reset_edges.sh`` repeats the four runs with a checker on every synchroniser and
+       engine reset register, and ``tests/reset_structure.py`` finds no asynchronous clear or set
+       in either synthesised netlist. A synchroniser with an asynchronous clear fails both, but
+       passes the port checks of the bench. The sign-off crossings check passed on the routed
+       engine (run R15); the top's has not run yet.
    * - S5
      - A flush that stops the engine at once can cut phase 2 between the two words of a block, so
        the block holds two rotations and unloads wrongly.
@@ -165,4 +176,6 @@ listed in ``signoff/pending``.
        written back completely, and a phase 1 cut short is discarded with its pending-write bits
        (section 4.2).
      - Flush run (iterating state) and pressure run, checked against the model's outcome for every
-       number of complete layers.
+       number of complete layers. Termination run: the marker moved one cycle a step over every
+       cycle of layer 0's write-back. ``tests/model_rules.py`` shows that no state with a block
+       half written is an admissible outcome.

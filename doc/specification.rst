@@ -841,13 +841,18 @@ saturation      all +7, all -7, -8 inputs, zeros, alternating signs; offsets 0 a
 rotation        cap 1, stops in the first iteration, the unload rotation of a cap-0 job
 registers       every register, cap clamping, counters and their clear, ``ID``, unmapped
                 addresses, register writes meeting traffic
-reset_core      ``rst_core_n`` alone in mid-traffic at its minimum length, an access in the first
-                cycle after it ends
+reset_core      ``rst_core_n`` alone in mid-codeword at its minimum length, asserted and released at
+                a random point of the ``clk_core`` cycle with the next beat offered throughout,
+                an access in the first cycle after it ends
 reset_ds        ``rst_ds_n`` alone in mid-traffic on the pass-through bus, the first beat after
                 the release
 reset_cfg       ``rst_cfg_n`` alone, in each cycle of a register transfer between clocks
 reset_all       all three resets together from a random start state at minimum length, then
                 traffic
+termination     cap 2, codewords whose status would differ with a sign change taken against the
+                V2C sign or a cap status taken without the syndrome pass, then a codeword
+                flushed in its first iteration in each of 65 steps, the marker one cycle later
+                a step, which covers every cycle of layer 0's phase 2
 ==============  ===========================================================================
 
 For stops whose timing the model cannot predict (pressure and flush), the model lists every
@@ -875,6 +880,10 @@ File                          Contents
 The self-test compares the two decoders on a noisy codeword with offset 1, an all -7 word with
 offset 0 and a noisier codeword with offset 7, in APP values, row states, edge signs and status.
 
+For the checks of section 13.4 the decoder also takes rules other than the specified ones: a sign
+change taken against the V2C sign, a cap or pressure status taken without the syndrome pass, another
+C2V limit and APP values without saturation. The defaults are the specified rules.
+
 13.3 Assertions
 ---------------
 
@@ -894,6 +903,32 @@ The project's own scripts cover what the sign-off command does not measure: a sc
 through every chain, a short four-state simulation in which no control output is unknown after
 reset, flat timing across the hierarchy, utilization, channel widths, the SLVT share (at most 35% of
 cells per level), chain length, port skew, the RC fit and the stage margins.
+
+The checks of the arithmetic, termination, flush and reset rules are listed in this table. Each has
+a bad case, also run in CI, that passes only when the check rejects its input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script and bad case
+     - Checks
+   * - ``tests/model_rules.py``, with ``--bad``
+     - The model equals one with unsaturated APP values on 63 noisy codewords and on a region of
+       correct bits at +7 kept iterating for 8 iterations. The termination run's codewords end
+       otherwise under the V2C-sign rule or a cap status without the syndrome pass, and a pressure
+       stop after 118 layers ends otherwise under the latest checks. No state with an information
+       block half written in layer 0 is an admissible flush outcome. The bad case uses a C2V limit
+       of 31, a clean codeword, a stop after 12 layers and admissible states.
+   * - ``tests/reset_edges.sh``, ``tests/cases/reset_edges_bad.sh``
+     - Runs reset_core, reset_ds, reset_cfg and reset_all with a checker bound to every reset
+       synchroniser and engine reset register, which fails when one changes other than in the time
+       step of its clock edge. The bad case uses a synchroniser with an asynchronous clear
+       (``tests/cases/reset_sync_async_bad.sv``).
+   * - ``tests/reset_structure.py``, ``tests/cases/reset_structure_bad.py``
+     - No flop of either synthesised netlist has an asynchronous clear or set that is not tied off,
+       and one driven from a reset port is named with the port. The bad case is the top's netlist
+       with the core synchroniser replaced by the asynchronous one, mapped to the kit's flops.
 
 14. Sign-off flow
 =================

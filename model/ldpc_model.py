@@ -47,9 +47,11 @@ class LayeredDecoder:
     engine holds column (p + rotation[j]) mod 256.
     """
 
-    def __init__(self, code, offset=1):
+    def __init__(self, code, offset=1, c2v_limit=C2V_MAX, saturate=True):
         self.code = code
         self.offset = offset
+        self.c2v_limit = c2v_limit
+        self.saturate = saturate
         self.layers_done = 0
 
     def load(self, llr):
@@ -72,9 +74,12 @@ class LayeredDecoder:
         edges = np.arange(len(self.code.order[layer]))[:, None]
         chosen = np.where(edges == self.index[layer][None, :],
                           self.min2[layer][None, :], self.min1[layer][None, :])
-        magnitude = np.clip(chosen - self.offset, 0, C2V_MAX)
+        magnitude = np.clip(chosen - self.offset, 0, self.c2v_limit)
         negative = self.sign_product[layer][None, :] ^ signs
         return np.where(negative, -magnitude, magnitude)
+
+    def limit(self, values):
+        return sat31(values) if self.saturate else values
 
     def stored_app(self, block):
         """The 256 APP values of a block in the engine's stored order."""
@@ -89,7 +94,7 @@ class LayeredDecoder:
             c2v_old = self.c2v(layer, self.edge_sign[layer])
         else:
             c2v_old = np.zeros_like(read)
-        v2c = sat31(read - c2v_old)
+        v2c = self.limit(read - c2v_old)
         magnitude = np.abs(v2c)
         self.min1[layer] = magnitude.min(axis=0)
         self.min2[layer] = np.partition(magnitude, 1, axis=0)[1]
@@ -101,7 +106,7 @@ class LayeredDecoder:
 
         # phase 2
         c2v_new = self.c2v(layer, signs)
-        app_new = sat31(v2c + c2v_new)
+        app_new = self.limit(v2c + c2v_new)
         for e, (block, shift) in enumerate(code.order[layer]):
             self.app[block] = np.roll(app_new[e], shift)
             self.rotation[block] = shift
@@ -129,27 +134,49 @@ class LayeredDecoder:
 class Result:
     """Outcome of one job: engine status, hard decisions, layer history."""
 
-    def __init__(self, status, hard, layers, history):
+    def __init__(self, status, hard, layers, history, checks=None):
         self.status = status
         self.hard = hard
         self.layers = layers
         self.history = history
+        self.checks = checks or []
 
     @property
     def iterations(self):
         return self.status & 0x1F
 
 
-def decode(code, llr, cap, offset, history=False):
+# Rules other than the specified ones, used only by tests to show that a case
+# tells them apart: a sign change taken against s(V2C) instead of the APP sign
+# read in phase 1, and a cap status taken from the early-stop test ("early")
+# or from the latest check of every layer ("latest") instead of a syndrome pass.
+CHANGE_RULES = ("read", "v2c")
+CAP_RULES = ("syndrome", "early", "latest")
+
+
+def latest_checks_met(checks, layers):
+    """True when the latest check of every layer within the first layers runs was met."""
+    count = lc.LAYERS
+    if layers < count:
+        return False
+    return not any(checks[layers - count:layers])
+
+
+def decode(code, llr, cap, offset, history=False, change_rule="read", cap_rule="syndrome",
+           c2v_limit=C2V_MAX, saturate=True):
     """Uninterrupted job with iteration cap 0..16 and offset 0..7.
 
     With history, result.history[k] holds (info hard decisions, syndrome
     satisfied) after k complete layers, for k = 0 .. result.layers.
+    result.checks[i] is True when a check failed in the i-th layer run.
     """
-    decoder = LayeredDecoder(code, offset)
+    if change_rule not in CHANGE_RULES or cap_rule not in CAP_RULES:
+        raise ValueError("unknown rule %s or %s" % (change_rule, cap_rule))
+    decoder = LayeredDecoder(code, offset, c2v_limit, saturate)
     decoder.load(llr)
     count = len(code.order)
     snapshots = []
+    checks = []
 
     def snapshot():
         hard = decoder.hard()
@@ -158,30 +185,42 @@ def decode(code, llr, cap, offset, history=False):
     if history:
         snapshot()
     if cap == 0:
-        return Result(0, decoder.hard(), 0, snapshots)
+        return Result(0, decoder.hard(), 0, snapshots, checks)
 
     for iteration in range(1, cap + 1):
         satisfied = True
         unchanged = True
         for layer in range(count):
             trace = decoder.run_layer(layer)
-            satisfied &= not trace.check_failed.any()
-            unchanged &= not trace.sign_changed.any()
+            failed = bool(trace.check_failed.any())
+            checks.append(failed)
+            if change_rule == "v2c":
+                changed = ((trace.app_new < 0) != (trace.v2c < 0)).any()
+            else:
+                changed = trace.sign_changed.any()
+            satisfied &= not failed
+            unchanged &= not changed
             if history:
                 snapshot()
         if satisfied and unchanged:
             status = iteration | STATUS_DECODED | STATUS_EARLY
-            return Result(status, decoder.hard(), decoder.layers_done, snapshots)
+            return Result(status, decoder.hard(), decoder.layers_done, snapshots, checks)
 
     # syndrome pass after the cap
     hard = decoder.hard()
     status = cap | STATUS_CAPPED
-    if not code.syndrome(hard).any():
+    if cap_rule == "latest":
+        decoded = latest_checks_met(checks, len(checks))
+    elif cap_rule == "early":
+        decoded = False
+    else:
+        decoded = not code.syndrome(hard).any()
+    if decoded:
         status |= STATUS_DECODED
-    return Result(status, hard, decoder.layers_done, snapshots)
+    return Result(status, hard, decoder.layers_done, snapshots, checks)
 
 
-def stopped_status(result, layers, kind):
+def stopped_status(result, layers, kind, cap_rule="syndrome"):
     """Status of a job cut after a number of complete layers by job_stop or job_abort.
 
     A layer counts once the read of its last circulant has been issued, and a
@@ -192,7 +231,10 @@ def stopped_status(result, layers, kind):
     iterations = layers // lc.LAYERS
     if kind == "flush":
         return iterations | STATUS_FLUSHED
-    satisfied = result.history[layers][1]
+    if cap_rule == "latest":
+        satisfied = latest_checks_met(result.checks, layers)
+    else:
+        satisfied = result.history[layers][1]
     return iterations | STATUS_PRESSURE | (STATUS_DECODED if satisfied else 0)
 
 

@@ -450,7 +450,9 @@ module ldpc_dec_tb;
         matched = i;
       end
     end
-    if (matched < 0) begin
+    if (matched >= 0) begin
+      $display("codeword %0d matched candidate %0d of %0d, status %h", header[30:0], matched, count, out_status);
+    end else begin
       logic [63:0] first;
       first = exp_mem[exp_ptr + 1];
       fail($sformatf("codeword %0d (output %0d): status %h crc %h match none of %0d candidates (first: status %h mask %h crc %h%s)",
@@ -955,21 +957,25 @@ module ldpc_dec_tb;
     end
   endtask
 
-  // Core reset in mid-traffic, alone or with the other two. The input is
-  // quiet for the first three edges, because a beat taken there may be lost
-  // by the reset. From then on the next beat is offered, so it is there in
-  // the first cycle after the reset ends.
+  // Core reset in mid-traffic, alone or with the other two, asserted and
+  // released at a random point of the clk_core cycle. The next beat is offered
+  // throughout, so beats taken before the internal reset are dropped with
+  // everything else and the beat is there in the first cycle after the reset.
   task automatic reset_core(input int pc, input logic all);
+    real asserted_ns;
+
     sb_valid = 1'b0;
     sb_flush = 1'b0;
     if (all) begin
       repeat ($urandom_range(1500, 0)) @(negedge clk_core);
       cfg_acquire();
-      @(negedge clk_core);
-      while (!clear_of_edges()) begin
-        @(negedge clk_core);
-      end
     end
+    do begin
+      @(posedge clk_core);
+      #(core_period * real'($urandom_range(95, 5)) / 100.0);
+    end while (all && !clear_of_edges());
+    offer_next(pc);
+    asserted_ns  = $realtime;
     drop_pending = 1'b1;
     rst_core_n   = 1'b0;
     if (all) begin
@@ -986,7 +992,6 @@ module ldpc_dec_tb;
     end
     repeat (3) @(posedge clk_core);
     @(negedge clk_core);
-    offer_next(pc);
     if (!all) begin
       // a register request during the core reset waits and is served after it
       active_hooks = active_hooks + 1;
@@ -1000,8 +1005,9 @@ module ldpc_dec_tb;
         end
       join_none
     end
-    repeat (CORE_RESET_CYCLES - 3) @(posedge clk_core);
-    @(negedge clk_core);
+
+    // minimum length, so the release falls at the same point of the cycle
+    #(asserted_ns + real'(CORE_RESET_CYCLES) * core_period - $realtime);
     rst_core_n = 1'b1;
     core_hooks = core_hooks + 1;
   endtask

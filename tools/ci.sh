@@ -54,6 +54,8 @@ generated_code_matches() {
 
 check generated_code generated_code_matches
 check model_selftest python3 -m model.selftest
+check model_rules python3 tests/model_rules.py
+check model_rules_bad_case python3 tests/model_rules.py --bad
 
 # ----------------------------------------------------------------------------
 # Engine through global placement and top synthesis on the placed engine's
@@ -73,6 +75,8 @@ check signoff_engine_function signoff_check signoff/ldpc_engine.toml "$CI_DIR/so
   --only lock,design,bench,coverage,mutants
 check four_state bash tests/four_state.sh
 check hazard bash tests/run_hazard.sh
+check reset_edges bash tests/reset_edges.sh
+check reset_edges_bad_case bash tests/cases/reset_edges_bad.sh
 
 # ----------------------------------------------------------------------------
 # Flow results, floorplan targets and early sign-off
@@ -86,6 +90,8 @@ flow_result() {
 }
 
 check flow_engine_place flow_result
+check reset_structure python3 tests/reset_structure.py
+check reset_structure_bad_case python3 tests/cases/reset_structure_bad.py
 check floorplan_bad_case make check-floorplan-case
 check scan_shift_engine bash tests/scan_shift.sh ldpc_engine
 check scan_shift_bad_case bash tests/cases/scan_bad_links.sh

@@ -143,6 +143,10 @@ class Source:
     def noisy(self, sigma):
         return lm.channel(self.code, self.rng(), sigma)[1]
 
+    def noisy_at(self, count, sigma):
+        """The noisy codeword that noisy() returns as the count-th draw."""
+        return lm.channel(self.code, np.random.default_rng([self.seed, count]), sigma)[1]
+
     def with_iterations(self, target, cap=16, offset=1):
         """A codeword that stops early after exactly target iterations."""
         sigma = SIGMA_FOR[target]
@@ -390,9 +394,10 @@ def reset_core(code):
     script.flags(False)
     script.write(top.REG_ITER_CAP, 5)
 
-    # in mid-traffic, then a beat and a write right after
+    # in mid-codeword, then a beat and a write right after
     for target in (3, 4, 2, 3):
         script.codeword(source.with_iterations(target))
+    script.beats(lm.line_beats(source.noisy(0.3))[:400])
     script.reset(top.RESET_CORE)
     script.codeword(source.with_iterations(7))
     script.write(0x04, 0)
@@ -458,6 +463,65 @@ def reset_all(code):
     return script
 
 
+# Codewords of seed 201 that the early-stop and cap rules act on at a cap of 2,
+# with the draw and noise found by a search of the model, and the rule of
+# ldpc_model.decode that each must tell apart from the specified one.
+TERMINATION_CAP = 2
+TERMINATION_CASES = [
+    (5, 0.40, "cap_rule", "early"),
+    (5, 0.40, "cap_rule", "latest"),
+    (5, 0.35, "change_rule", "v2c"),
+]
+
+
+def termination_codewords(code):
+    """[(line, cap, variant, value)] of the termination run."""
+    source = Source(code, 201)
+    found = []
+    for count, sigma, variant, value in TERMINATION_CASES:
+        found.append((source.noisy_at(count, sigma), TERMINATION_CAP, variant, value))
+    return found
+
+
+# A codeword flushed in its first iteration, with the marker swept one cycle a
+# step. The engine writes layer 0 back from 350 to 412 cycles after the last
+# beat (abort register against the first and last APP write-back), so the
+# sweep takes every cycle of that phase 2 and one on each side. The pad after
+# each marker starts every codeword on the same cycle modulo four, because
+# without it every fourth cycle of the sweep is skipped.
+SWEEP_FIRST = 349
+SWEEP_POINTS = 65
+
+
+def flush_sweep(script, source, first=SWEEP_FIRST, points=SWEEP_POINTS):
+    for gap in range(first, first + points):
+        script.codeword(source.noisy(SIGMA_FAIL))
+        script.idle(gap)
+        script.marker()
+        pad = -(gap + 1) % 4
+        if pad:
+            script.idle(pad)
+
+
+def termination(code):
+    script = Script()
+    script.flags(False)
+    script.write(top.REG_ITER_CAP, TERMINATION_CAP)
+
+    # early stop and status at the cap
+    written = []
+    for line, _, _, _ in termination_codewords(code):
+        if not any(np.array_equal(line, other) for other in written):
+            written.append(line)
+            script.codeword(line)
+    script.drain()
+
+    # flush over layer 0's write-back
+    flush_sweep(script, Source(code, 112))
+    script.drain()
+    return script
+
+
 RUNS = [
     ("workload", workload),
     ("pressure", pressure),
@@ -469,6 +533,7 @@ RUNS = [
     ("reset_ds", reset_ds),
     ("reset_cfg", reset_cfg),
     ("reset_all", reset_all),
+    ("termination", termination),
 ]
 
 
