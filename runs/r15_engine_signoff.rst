@@ -71,3 +71,18 @@ setup repair and hold repair with a 10 ps margin on the routed database:
 
 The hold repair at FF on the sign-off parasitics started from -94.9 ps, which equals
 sign-off's figure, so the round works on the same timing as the sign-off command.
+
+The round then legalised the 4,139 new and resized cells (largest move 18.8 um) and entered the
+incremental global route of the touched nets, which was still in maze routing after 50 minutes
+on eight threads and was stopped there, so no ECO database was written and the sign-off figures
+above stand. The global route of the whole engine took 13 minutes (R12b), so the next round
+should destroy every wire, keep the placement, and route the engine again from a fresh global
+route rather than incrementally.
+
+Not checked
+===========
+
+The routed ECO, its GDS and a second sign-off run. The RC fit (``make rc-fit``) read the
+routed engine's extraction and had found first layer scales (for example R 0.89 and C 1.18 on
+M2, R 1.69 and C 0.98 on M4) when its 20-minute limit stopped it; no fitted file was written, so
+the flow still uses the platform's layer RC.

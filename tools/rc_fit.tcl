@@ -111,12 +111,37 @@ set code [catch {
   proc read_rc {path} {
     upvar layer_rc layer_rc via_rc via_rc wire_rc wire_rc
     set channel [open [need_file $path]]
+    # The choice between a fitted file and the platform's, as layer_rc.tcl
+    # writes it: 'skip' drops the branch that the flow does not take.
+    set branch none
+    set fitted ""
     while {[gets $channel line] >= 0} {
       set line [string trim $line]
       if {$line eq "" || [string index $line 0] eq "#"} {
         continue
       }
-      if {[regexp {^source\s+(\S+)$} $line -> file]} {
+      if {[regexp {^set\s+fitted\s+\[file join \$::env\(FLOW_COMMON\) (\S+)\]$} $line -> name]} {
+        set fitted [file join $::env(FLOW_COMMON) $name]
+        continue
+      }
+      if {$fitted ne "" && $line eq "if \{\[file exists \$fitted\]\} \{"} {
+        set branch [expr {[file exists $fitted] ? "take" : "skip"}]
+        continue
+      }
+      if {$branch ne "none" && $line eq "\} else \{"} {
+        set branch [expr {$branch eq "take" ? "skip" : "take"}]
+        continue
+      }
+      if {$branch ne "none" && $line eq "\}"} {
+        set branch none
+        continue
+      }
+      if {$branch eq "skip"} {
+        continue
+      }
+      if {$line eq "source \$fitted" && $fitted ne ""} {
+        read_rc $fitted
+      } elseif {[regexp {^source\s+(\S+)$} $line -> file]} {
         read_rc [subst -nocommands -nobackslashes $file]
       } elseif {[regexp {^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)$} $line -> layer r c]} {
         dict set layer_rc $layer [list $r $c]

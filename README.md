@@ -27,7 +27,8 @@ of the router and no antenna violations (run R13), and has had its first whole `
 (run R15): routing, DRC and LVS of the GDS, equivalence, crossings, power and the SDC pass,
 and the misses are setup (-170.9 ps at SS), hold (-94.9 ps at FF), slew and capacitance, port
 skew and clock slew, and IR drop (1.68% against 0.8%). An ECO round on the sign-off parasitics
-repaired slew, setup and hold in the database (R15), and its routing had not finished. The top has a clock tree and a global route without
+repaired slew, setup and hold in the database (R15), but its incremental global route did not
+finish and was stopped, so the sign-off figures stand. The top has a clock tree and a global route without
 overflow on views of the engine from its global route (run R14), setup misses by 127.2 ps on
 `dec_ready`, and its detailed route ran out of memory beside the engine's sign-off run. The open items are listed in `signoff/pending` and in the table below.
 
@@ -100,7 +101,11 @@ The test command runs the model's cross-check, the generated-file check, `signof
 checks (lock, design, bench, coverage, mutants) of both levels, the four-state reset check, the
 scoreboard hazard check, the engine flow through global placement with its constraint, macro and
 supply checks, the floorplan target check and its bad case, the scan shift simulation of every
-engine chain and its bad case, and `signoff --early` on both levels. In a clean clone with its
-default eight flow and six check threads it passed 12 of 12 in 28 minutes (commit 610066a), over
-the 20 minutes aimed at, mainly for the function checks of the top with its mutants (13.5
-minutes).
+engine chain and its bad case, `signoff --early` on both levels, and the checks of the second
+plan review with their bad cases: `tests/model_rules.py` (saturation, stop rule, syndrome pass
+and flush states in the model), `tests/reset_edges.sh` (an edge checker on every synchroniser
+and engine reset register) and `tests/reset_structure.py` (no asynchronous clear or set in
+either synthesised netlist). In a clean clone with its default eight flow and six check threads
+the 12 checks of commit 610066a passed in 28 minutes, over the 20 minutes aimed at, mainly for
+the function checks of the top with its mutants (13.5 minutes). The six added checks take about
+2.5 minutes more when run alone; the whole command has not been timed since they were added.
