@@ -105,7 +105,6 @@ engine chain and its bad case, `signoff --early` on both levels, and the checks 
 plan review with their bad cases: `tests/model_rules.py` (saturation, stop rule, syndrome pass
 and flush states in the model), `tests/reset_edges.sh` (an edge checker on every synchroniser
 and engine reset register) and `tests/reset_structure.py` (no asynchronous clear or set in
-either synthesised netlist). In a clean clone with its default eight flow and six check threads
-the 12 checks of commit 610066a passed in 28 minutes, over the 20 minutes aimed at, mainly for
-the function checks of the top with its mutants (13.5 minutes). The six added checks take about
-2.5 minutes more when run alone; the whole command has not been timed since they were added.
+either synthesised netlist). In a clean clone of commit cf712ec with its default eight flow and six check
+threads it passed 18 of 18 in about 35 minutes, over the 20 minutes aimed at, mainly for the
+function checks of the top with its mutants (14.4 minutes).
