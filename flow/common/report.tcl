@@ -107,8 +107,17 @@ if {$stage ne "floorplan"} {
   if {$stage in {place cts grt}} {
     estimate_parasitics -placement
     note "parasitics         placement estimate"
-  } elseif {$stage in {route final}} {
+  } elseif {$stage in {route final eco}} {
+    # extract_parasitics alone leaves the timer on pin loads only (the
+    # routed engine read +67.7 ps so, where sign-off read -170.9 ps on the
+    # same database, run R15): the extraction is written and read back.
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(REPORTS_DIR)/ldpc_$stage.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    file delete $spef
     note "parasitics         extracted"
   }
   foreach corner $::env(CORNERS) {
