@@ -220,7 +220,9 @@ $(eval $(call stage,ldpc_dec,place,$(STAMPS)/ldpc_dec.floorplan,$(DEC_PLACE_INPU
 $(eval $(call stage,ldpc_dec,cts,$(STAMPS)/ldpc_dec.place,$(DEC_CTS_INPUTS),clean_cts cts,4_cts.odb))
 $(eval $(call stage,ldpc_dec,grt,$(STAMPS)/ldpc_dec.cts,$(DEC_GRT_INPUTS),clean_route grt,5_1_grt.odb))
 $(eval $(call stage,ldpc_dec,route,$(STAMPS)/ldpc_dec.grt,$(DEC_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_dec)))
-$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route,$(DEC_FINAL_INPUTS),finish,6_final.odb))
+# The top's GDS takes the engine's in, as a cell that the abstract names.
+ENGINE_GDS := $(call results,ldpc_engine)/6_final.gds
+$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route $(STAMPS)/ldpc_engine.final,$(DEC_FINAL_INPUTS),finish ADDITIONAL_GDS=$(ENGINE_GDS),6_final.odb))
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top
 synth-top:     $(STAMPS)/ldpc_dec.synth
@@ -269,18 +271,60 @@ signoff: handoff
 # ECO rounds
 # ============================================================================
 #
-# One round on the routed database with the sign-off parasitics of each
-# corner (build/signoff/LEVEL/parasitics); the level's edits are in
-# flow/LEVEL/eco.tcl. The result is 7_eco.odb beside 6_final.odb.
+# One round on a level's routed database, in three stages of its own under
+# build/flow/LEVEL/eco, so that the flow's 6_final stays as routed:
+#   eco_grt    flow/common/eco.tcl: the level's edits (flow/LEVEL/eco.tcl)
+#              on the final extraction of every corner, legalisation of the
+#              new and changed cells only, and a fresh global route of the
+#              whole block with every signal wire taken off (an incremental
+#              global route of 1,776 new cells was still in maze routing
+#              after 50 minutes, run R15)
+#   eco_route  the flow's detailed route, antenna repair and fill cells
+#   eco_final  the flow's density fill, final report and GDS
+# The final extraction is the one that sign-off reads (it writes the same
+# SPEF from the same database), so the round needs no sign-off run first.
+
+eco_dir  = $(WORK_HOME)/$(1)/eco
+orfs_eco = $(call orfs,$(1)) RESULTS_DIR=$(call eco_dir,$(1))/results LOG_DIR=$(call eco_dir,$(1))/logs \
+             REPORTS_DIR=$(call eco_dir,$(1))/reports OBJECTS_DIR=$(call eco_dir,$(1))/objects
+
+# $(call eco_stages,LEVEL)
+define eco_stages
+$(call digest,$(1).eco_grt,flow/common/eco.tcl flow/$(1)/eco.tcl flow/common/route.mk)
+
+$(STAMPS)/$(1).eco_grt: $(STAMPS)/$(1).final $(STAMPS)/$(1).eco_grt.inputs
+	rm -rf $(call eco_dir,$(1))
+	mkdir -p $(addprefix $(call eco_dir,$(1))/,results logs reports objects)
+	ln -s $(call results,$(1))/6_final.odb $(call eco_dir,$(1))/results/0_eco_start.odb
+	ln -s $(call results,$(1))/6_final.sdc $(call eco_dir,$(1))/results/0_eco_start.sdc
+	start=$$$$(date +%s); \
+	$$(call orfs_eco,$(1)) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_1_grt run \
+	  ECO_SPEF=$(call results,$(1))/6_final.spef; \
+	$$(call elapsed,$(1),eco_grt)
+	touch $$@
+
+$(STAMPS)/$(1).eco_route: $(STAMPS)/$(1).eco_grt
+	rm -f $(call eco_dir,$(1))/results/5_2_* $(call eco_dir,$(1))/results/5_3_* $(call eco_dir,$(1))/results/5_route.*
+	start=$$$$(date +%s); \
+	$$(call orfs_eco,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+	$$(call elapsed,$(1),eco_route)
+	touch $$@
+
+$(STAMPS)/$(1).eco_final: $(STAMPS)/$(1).eco_route
+	start=$$$$(date +%s); \
+	$$(call orfs_eco,$(1)) do-finish do-gds; \
+	$$(call elapsed,$(1),eco_final)
+	$$(call orfs_run,$(1),flow/common/report.tcl,report_eco) \
+	  RESULTS_DIR=$(call eco_dir,$(1))/results ODB_FILE=$(call eco_dir,$(1))/results/6_final.odb STAGE=eco
+	touch $$@
+endef
+
+$(eval $(call eco_stages,ldpc_engine))
+$(eval $(call eco_stages,ldpc_dec))
 
 .PHONY: eco-engine eco-top
-eco-engine: $(STAMPS)/ldpc_engine.final
-	$(call orfs_run,ldpc_engine,flow/common/eco.tcl,eco) \
-	  ECO_START=$(call results,ldpc_engine)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/ldpc_engine/parasitics
-
-eco-top: $(STAMPS)/ldpc_dec.final
-	$(call orfs_run,ldpc_dec,flow/common/eco.tcl,eco) \
-	  ECO_START=$(call results,ldpc_dec)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/ldpc_dec/parasitics
+eco-engine: $(STAMPS)/ldpc_engine.eco_final
+eco-top:    $(STAMPS)/ldpc_dec.eco_final
 
 # ============================================================================
 # Checks

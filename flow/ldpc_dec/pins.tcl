@@ -36,8 +36,25 @@ proc ports_matching {block patterns} {
   return $names
 }
 
+# dec_ready is the one west input that no register meets at the mouth: it
+# enables the streamer's output registers through a fan-out of several
+# hundred. The hard blockages leave no row in the channel for a buffer at
+# the pin, so the port's driver alone charges the 300 um channel wire. On
+# M4 (20 ohm/um) that took 280 ps with a 712 ps slew at the mouth's
+# buffer, and every setup miss of the top was on this port (run R14). Its
+# pin is fixed on M6 (12 ohm/um), the channel's least resistive horizontal
+# layer, on the M6 track nearest the channel's centre line.
+set m6        [[ord::get_db_tech] findLayer M6]
+set m6_width  [expr {double([$m6 getWidth]) / $dbu}]
+set m6_grid   [$block findTrackGrid $m6]
+set m6_origin [expr {double([lindex [$m6_grid getGridPatternY 0] 0]) / $dbu}]
+set m6_pitch  [expr {double([lindex [$m6_grid getGridPatternY 0] 2]) / $dbu}]
+set ready_y   [expr {$m6_origin + $m6_pitch * round(($channel_bottom + $channel / 2.0 - $m6_origin) / $m6_pitch)}]
+place_pin -pin_name dec_ready -layer M6 -location [list [expr {2.0 * $m6_width}] $ready_y] \
+  -pin_size [list [expr {4.0 * $m6_width}] $m6_width] -force_to_die_boundary
+
 set_io_pin_constraint -region left:$channel_bottom-$channel_top \
-  -pin_names [ports_matching $block {sb_* dec_*}]
+  -pin_names [lsearch -all -inline -not -exact [ports_matching $block {sb_* dec_*}] dec_ready]
 set_io_pin_constraint -region right:$channel_bottom-$channel_top \
   -pin_names [ports_matching $block {cfg_*}]
 set_io_pin_constraint -region top:$column_left-$column_right \
