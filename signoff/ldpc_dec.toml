@@ -94,3 +94,29 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings (specification, section 8.1)
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_port.request", "u_config_port.acknowledge"]
+reason = "register-port four-phase handshake: request into clk_core, acknowledge back into clk_cfg, each through an ldpc_sync2"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ds_n", "rst_cfg_n"]
+to     = ["u_core_reset_sync.stage_1", "u_ds_reset_sync.stage_1", "u_cfg_reset_sync.stage_1"]
+reason = "each reset input is asynchronous and reaches only its own ldpc_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_port.port_write", "u_config_port.port_addr", "u_config_port.port_wdata"]
+to     = ["u_config_port.access_write", "u_config_port.access_addr", "u_config_port.access_wdata"]
+reason = "held by the handshake: loaded in clk_core once per request, on the first cycle of the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_port.read_data"]
+to     = ["u_config_port.cfg_rdata"]
+reason = "held by the handshake: loaded in clk_cfg only while the synchronised acknowledge is high"

@@ -7,10 +7,15 @@ include = "signoff/ldpc_engine.limits.toml"
 design  = "designs/ldpc_engine.json"
 patience = 4
 
+# The routed database: the flow's own, or that of an ECO round with
+# -D final=build/flow/ldpc_engine/eco/results
+[vars]
+final = "build/flow/ldpc_engine/results"
+
 [files]
 synth = "build/flow/ldpc_engine/results/1_synth.v"
-odb   = "build/flow/ldpc_engine/results/6_final.odb"
-gds   = "build/flow/ldpc_engine/results/6_final.gds"
+odb   = "$final/6_final.odb"
+gds   = "$final/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
