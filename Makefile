@@ -58,7 +58,7 @@ help:
 	@echo "  make check-engine check-top   floorplan and scan targets on the placed level"
 	@echo "  make check-floorplan-case     the checker must reject the planted faults"
 	@echo "  make ci-flow        the engine through placement with the CI checks"
-	@echo "  make images         layout pictures of the placed levels"
+	@echo "  make images         layout pictures of the placed levels and the routed top"
 
 tech: $(TECH_MK)
 
@@ -283,6 +283,9 @@ signoff: handoff
 #   eco_final  the flow's density fill, final report and GDS
 # The final extraction is the one that sign-off reads (it writes the same
 # SPEF from the same database), so the round needs no sign-off run first.
+# The round's result is judged before it is adopted: sign-off reads it with
+# -D final=build/flow/ldpc_engine/eco/results. The engine's round of R17 was
+# worse than its start (setup -703.8 ps) and was not adopted.
 
 eco_dir  = $(WORK_HOME)/$(1)/eco
 orfs_eco = $(call orfs,$(1)) RESULTS_DIR=$(call eco_dir,$(1))/results LOG_DIR=$(call eco_dir,$(1))/logs \
@@ -486,14 +489,15 @@ stage-margins-case:
 
 IMAGES := $(WORK_HOME)/images
 
-# $(call image,LEVEL,STAGE_DB)
-image = mkdir -p $(IMAGES) && QT_QPA_PLATFORM=offscreen ODB_FILE=$(call results,$(1))/$(2).odb \
+# $(call image,LEVEL,STAGE_DB[,SETTINGS])
+image = mkdir -p $(IMAGES) && $(3) QT_QPA_PLATFORM=offscreen ODB_FILE=$(call results,$(1))/$(2).odb \
         IMAGE_FILE=$(IMAGES)/$(1)_$(2).png openroad -threads 1 -no_splash flow/common/image.tcl
 
 .PHONY: images
 images:
 	$(call image,ldpc_engine,3_place)
 	$(call image,ldpc_dec,3_place)
+	$(call image,ldpc_dec,6_final,IMAGE_METAL=1 IMAGE_WIDTH=600)
 
 # ============================================================================
 # Housekeeping

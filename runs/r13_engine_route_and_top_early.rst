@@ -38,6 +38,10 @@ factor of 26 in pass 3. The stage report on the routed database with extracted p
 
 Setup is met with 67.7 ps to spare at SS, against -73.3 ps on the estimate after the clock tree
 (R10), so the estimate of R10 was pessimistic for the load inputs. Hold misses by 85.1 ps at FF.
+
+Correction (R16): this report timed the extraction without reading it back, so each net carried
+only its pin loads. With the extraction read back, the same database gives setup -170.9 ps at SS
+and hold -94.9 ps at FF, as sign-off did in R15; the reading above of the R10 estimate is wrong.
 The flow repairs no hold after the clock tree (global-route repair is off, see R12), so the
 routed hold misses are left to the ECO round, which has not run yet.
 

@@ -29,6 +29,10 @@ R13     ldpc_engine  det. route   95,898     +67.7       0.0         -85.1      
 R14     ldpc_dec     clock tree   30,230     -127.2      -8.8        +10.0      n/a       n/a    4,790 um2
 R14     ldpc_dec     global rt.   30,230     n/a         n/a         n/a        0         n/a    4,790 um2
 R15     ldpc_engine  sign-off     95,898     -170.9      -32.0       -94.9      0         0      15,625 um2
+R16     ldpc_dec     placement    29,939     -51.3       -1.7        -7.2       n/a       n/a    4,665 um2
+R16     ldpc_dec     clock tree   32,644     -148.0      -10.2       +8.3       n/a       n/a    5,002 um2
+R16     ldpc_dec     global rt.   32,644     n/a         n/a         n/a        0         n/a    5,002 um2
+R16     ldpc_dec     det. route   32,644     -176.8      -5.0        -12.1      0         0      5,002 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -43,9 +47,14 @@ Records:
 * ``r13_engine_route_and_top_early.rst``: the engine routed without violations (R13), and the
   top's clock tree and global route on the engine's global-route views (R14)
 * ``r15_engine_signoff.rst``: the engine's first whole sign-off run and its ECO round (R15)
+* ``r16_top_routed.rst``: the stage report's routed slack corrected, the top routed to GDS on the
+  routed engine's views and its sign-off (R16), and the engine's ECO round routed again (R17)
 
 R12's DRC count is the detailed route's after its second pass, where that run was stopped. R13's
 timing is the stage report's on extracted parasitics, and its hold is before any hold repair.
+R13's +67.7 ps is wrong: that report timed the extraction without reading it back, on pin loads
+only. Read back, the same database gives -170.9 ps, sign-off's figure of R15 (see R16). R16's
+routed timing is the corrected report's.
 
 R02 and R04 were placements of the same RTL as R01 with changes to the flow's synthesis and
 placement settings, and are listed for their figures only. R05 was placed in a separate work

@@ -10,10 +10,12 @@
 # The result is 5_1_grt.odb in the round's own results folder, from which
 # the flow's detailed route, fill and final report run unchanged.
 #
-# Only the global route starts afresh. An incremental one (global_route
+# The global route starts afresh. An incremental one (global_route
 # -start_incremental and -end_incremental over the touched nets) on the
-# engine's 1,776 new cells was still in maze routing after 50 minutes
-# (run R15), where a whole global route of the engine takes about 5.
+# engine's 1,776 new cells was still in maze routing after 50 minutes (run
+# R15). The whole one took about 25 minutes, needed all 30 congestion
+# iterations and left 9 overflows; the engine routed from it lost 530 ps of
+# setup to detoured nets (run R17), so that round was not adopted.
 
 # The round's folder holds links to the start's database and SDC.
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -9,28 +9,32 @@ and four hardened engine partitions `ldpc_engine` with 64 check-node lanes each.
 SRAM macros. The code table is a stand-in of the standard's shape, so conformance to the
 standard is open.
 
-![Engine partition after its clock tree](runs/img/engine_cts.png)
+![Decoder top level routed](runs/img/top_route.png)
 
-The picture shows the engine partition after its clock tree (run R10), drawn by
-`flow/common/image.tcl` and reduced to 600 pixels: the ten 256x128 macros along the north edge in
-facing pairs, the six register files along the south edge and the ports on the east edge. The
-lanes fill a band of about half the core under the macros, and the strip above the register files
-is nearly empty. The detailed route of this placement converged to no violations in seven
-passes (run R13); the routed engine after fill is drawn in `runs/img/engine_route.png`, where
-the fill cells hide the logic.
+The picture shows the routed top level (run R16), drawn with its metal by `flow/common/image.tcl`
+at 600 pixels (`make images`): the four engine partitions, the centre column with its nine
+256x256 SRAMs, the pass-through bus pins on the north and south edges of the column, and the west
+and east channels between the engines, filled with the port wires of the soft-bit, decoded-output
+and register ports. The placed engine is drawn in `runs/img/engine_cts.png` (run R10) and the
+routed engine after fill in `runs/img/engine_route.png` (run R13).
 
 ## Status
 
 The design is not signed off. The RTL, testbench, model and constraints are complete, and the RTL
-is frozen (specification, section 15): it has not changed since commit b2d7837. The engine is routed in detail with no violations
-of the router and no antenna violations (run R13), and has had its first whole `signoff` run
-(run R15): routing, DRC and LVS of the GDS, equivalence, crossings, power and the SDC pass,
-and the misses are setup (-170.9 ps at SS), hold (-94.9 ps at FF), slew and capacitance, port
-skew and clock slew, and IR drop (1.68% against 0.8%). An ECO round on the sign-off parasitics
-repaired slew, setup and hold in the database (R15), but its incremental global route did not
-finish and was stopped, so the sign-off figures stand. The top has a clock tree and a global route without
-overflow on views of the engine from its global route (run R14), setup misses by 127.2 ps on
-`dec_ready`, and its detailed route ran out of memory beside the engine's sign-off run. The open items are listed in `signoff/pending` and in the table below.
+is frozen (specification, section 15): it has not changed since commit b2d7837. Both levels are
+routed in detail with no violations of the router and no antenna violations, have a GDS, and
+have had a whole `signoff` run: the engine in run R15, the top in run R16 on views of the routed
+engine. TOP_SIGNOFF_SUMMARY
+
+The engine's misses (R15) are setup -170.9 ps at SS, hold -94.9 ps at FF, slew on scan links,
+port skew and clock slew, and IR drop (1.68% against 0.8%). Its ECO round was routed again from a
+whole new global route (R17), came out worse (setup -703.8 ps) and was not adopted. The top's
+misses (R16) are setup on the west port paths (-176.1 ps on `dec_data` outputs and -105.8 ps on
+`sb_data` inputs at SS: the 300 um channel wires between the engines have no repeater, and the
+output buffers at the channel mouth are weak), slew at the buffers where both channels' inputs
+meet the column, hold by up to 12.1 ps on four scan paths, clock slew on the register port's
+clock, and IR drop of 5.3% inside an engine against 1.7%. The open items are listed in
+`signoff/pending` and in the table below.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
 commit b2d7837 (the RTL has not changed since); the layout figures name their run in `runs/`.
@@ -42,7 +46,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Bit-exact decoding | equal to the model | 10 of 10 runs pass | `signoff --only bench`, both levels |
 | Mutants | 85% of 30, 70% of 20 control | passed | `signoff --only mutants` |
 | Engine cells | 26,000 planned (lock 52,000) | 86,599 at synthesis (67,273 without buffers, run R01), 82,551 placed (run R08), 95,898 after the clock tree with 10,446 hold buffers (run R10) | runs R01, R08, R10 |
-| Placed cells, whole decoder | about 117,000 planned | 360,461 (4 x 82,551 engine cells placed in R08 and 30,257 top cells placed in R11) | runs R08, R11 |
+| Placed cells, whole decoder | about 117,000 planned | 416,236 routed (4 x 95,898 engine cells of R13 and 32,644 top cells of R16, as the stage reports count them) | runs R13, R16 |
 | Top cells of its own at synthesis | 13,000 planned (lock 26,000) | 16,774 (13,123 without buffers) | run R03 |
 | Engine outline | 1:1.5 at 52% | 294.3 x 196.3 um, 51.5% placed, 54.2% after the clock tree | runs R08, R10 |
 | Top outline | 2:1, channels at most 10 um | 810 x 405 um, channels 8.04 to 8.05 um | run R11, `make check-top` |
@@ -52,10 +56,12 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | SLVT share | at most 35% a level | engine 11.4% (R10), top 4.6% (R11) | runs R10, R11 |
 | Scan chains | at most 400 flops | engine 64 chains, longest 355; top 16 own chains, longest 366; every engine chain shifts in simulation | `make check-engine`, `make check-top`, `tests/scan_shift.sh` |
 | Engine global route | no overflow | 0 overflow, M3 at 46.7% of its tracks, 1.37 m of wire | run R12 |
-| Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup +67.7 ps at SS, hold -85.1 ps at FF on extracted parasitics (stage report, not `signoff`) | run R13 |
-| Top after its clock tree | 0 | setup -127.2 ps (TNS -8.8 ns) on `dec_ready`, hold +10.0 ps, on the engine's global-route views; global route 0 overflow | run R14 |
+| Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup -170.9 ps at SS, hold -94.9 ps at FF on its extraction (the stage report as corrected in R16, equal to sign-off's; R13's own report gave +67.7 ps on pin loads only) | runs R13, R16 |
+| Top after its clock tree | 0 | setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps, on the placement estimate and the routed engine's views; global route 0 overflow | run R16 |
+| Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
+| Engine ECO round | sign-off | routed without violations from a whole new global route, but setup -703.8 ps at SS and hold -42.0 ps: not adopted | run R17 |
 | Engine sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (1.68%), structure (now allowed), and a bench run rewritten during the run; 7 checks pass and 13 more pass on their own items | run R15 |
-| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on the global-route netlists | `SCAN_STAGE=5_1_grt bash tests/scan_shift.sh ldpc_dec` |
+| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R14's global-route netlists; not repeated on R16's | `SCAN_STAGE=5_1_grt bash tests/scan_shift.sh ldpc_dec` |
 | Top routing, GDS, top sign-off | sign-off | not run | |
 
 ## Layout of the repository
