@@ -98,7 +98,46 @@ column, and the west and east channels filled with their port wires on M4.
 Sign-off of the top
 -------------------
 
-SIGNOFF_RESULTS_PLACEHOLDER
+``signoff run signoff/ldpc_dec.toml -j 6 --record`` was started on this ``6_final`` and GDS, with the
+engine's R13 GDS and its ``6_final`` views as the engine macro, signoff 1.6d. A partial run before
+it (``--only project,function,logic,layout,timing``, out ``build/signoff/ldpc_dec_nodecks``)
+had the same figures. Its routing check was stopped by the kernel for memory beside the
+engine's detailed route, and it found 78 unlisted crossings. The top's crossings were then
+listed in ``signoff/ldpc_dec.toml``, and a run of that check alone passed.
+
+In that run, every check but DRC finished, and these pass: lock, design, size, structure, placement, equiv, grid,
+crossings, parasitics, corners, constrained, exceptions, sdc, coverage, power (831 mW), rtl,
+bench, macros, gatesim, lvs, routing and mutants. Antenna is not applicable, because the kit has
+no antenna rules. LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck,
+and did not check inside the engine. The pending rows of the passing checks were removed.
+
+============  ====================================================================================
+Check         Miss
+============  ====================================================================================
+slack         setup -176.1 ps at SS, ``dec_data[46]`` out (27 of 909 output endpoints), and
+              -105.8 ps on ``sb_data[33]`` in (98 of 14,744); -97.8 ps and -54.4 ps on the
+              outputs at TT and FF; hold -12.1 ps at FF on scan shift into
+              ``u_passthrough.out_data[287]`` (4 endpoints)
+electrical    slew up to 1.36 ns at ``input45`` (``cfg_wdata[27]``), 1,224 pins over 0.32 ns at SS,
+              all behind the 300 um channel wires; capacitance 99.1 fF on ``output910``
+              (``cfg_rdata[10]``), limit 92.16 fF
+clocks        clock slew 152.1 ps at TT on ``u_cfg_reset_sync/stage_1`` and 19 more pins (limit
+              60 ps)
+ir            static drop 5.35% on VDD and 5.51% on VSS inside ``u_engine_0`` (limit 1.7%), at
+              the bump map's sources
+levels        the engine's whole run (R15) fails
+drc           not judged: the deck was still running when the session's time ran out, after
+              507 windows; the run was ended with it, so it wrote no verdict and no record row
+============  ====================================================================================
+
+The channel paths are the main fault. The hard blockages over the engines leave the channels
+without rows, so every west and east port wire runs 300 um with no repeater. A port's own
+driver charges that wire on the input side, and a BUFx2 at the mouth charges it on the output
+side. Stronger buffers at the mouth, more of the port pins on M6, or a repeater bay in the
+middle of each channel are what the next top run should judge, at global route.
+
+Not checked: the top's scan shift on R16's netlists. Flat timing across the levels was not
+run.
 
 R17: the engine's ECO round
 ===========================

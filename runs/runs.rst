@@ -33,6 +33,8 @@ R16     ldpc_dec     placement    29,939     -51.3       -1.7        -7.2       
 R16     ldpc_dec     clock tree   32,644     -148.0      -10.2       +8.3       n/a       n/a    5,002 um2
 R16     ldpc_dec     global rt.   32,644     n/a         n/a         n/a        0         n/a    5,002 um2
 R16     ldpc_dec     det. route   32,644     -176.8      -5.0        -12.1      0         0      5,002 um2
+R16     ldpc_dec     sign-off     32,644     -176.1      n/a         -12.1      0         n/a    5,002 um2
+R17     ldpc_engine  ECO route    99,300     -703.8      -108.1      -42.0      9         0      15,963 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
