@@ -1,6 +1,6 @@
-=====================================================================
-R16 and R17: the top routed to GDS and signed off, the engine's ECO
-=====================================================================
+===========================================================================
+R16 and R17: the top routed to GDS and its sign-off run, the engine's ECO
+===========================================================================
 
 R16 took the top from placement to GDS on views of the routed engine (R13's ``6_final``), and
 ran the top's sign-off. R17 is the engine's ECO round on its final extraction, routed again
@@ -127,7 +127,7 @@ ir            static drop 5.35% on VDD and 5.51% on VSS inside ``u_engine_0`` (l
               the bump map's sources
 levels        the engine's whole run (R15) fails
 drc           not judged: the deck was still running when the session's time ran out, after
-              507 windows; the run was ended with it, so it wrote no verdict and no record row
+              more than 580 windows; the run was ended with it, so it wrote no verdict and no record row
 ============  ====================================================================================
 
 The channel paths are the main fault. The hard blockages over the engines leave the channels

@@ -50,7 +50,7 @@ Records:
   top's clock tree and global route on the engine's global-route views (R14)
 * ``r15_engine_signoff.rst``: the engine's first whole sign-off run and its ECO round (R15)
 * ``r16_top_routed.rst``: the stage report's routed slack corrected, the top routed to GDS on the
-  routed engine's views and its sign-off (R16), and the engine's ECO round routed again (R17)
+  routed engine's views and its sign-off run (R16), and the engine's ECO round routed again (R17)
 
 R12's DRC count is the detailed route's after its second pass, where that run was stopped. R13's
 timing is the stage report's on extracted parasitics, and its hold is before any hold repair.

@@ -64,7 +64,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine ECO round | sign-off | routed without violations from a whole new global route, but setup -703.8 ps at SS and hold -42.0 ps: not adopted | run R17 |
 | Engine sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (1.68%), structure (now allowed), and a bench run rewritten during the run; 7 checks pass and 13 more pass on their own items | run R15 |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R14's global-route netlists; not repeated on R16's | `SCAN_STAGE=5_1_grt bash tests/scan_shift.sh ldpc_dec` |
-| Top sign-off, whole run | SIGNOFF PASS | not finished (DRC still running at 507 windows); misses so far: slack, electrical, clocks, IR (5.35%), levels; 22 checks pass | run R16 |
+| Top sign-off, whole run | SIGNOFF PASS | not finished (DRC still running after more than 580 windows); misses so far: slack, electrical, clocks, IR (5.35%), levels; 22 checks pass | run R16 |
 
 ## Layout of the repository
 
