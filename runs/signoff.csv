@@ -1,0 +1,17 @@
+name,figure,value
+ldpc_dec,bench_avg_iterations,3.824
+ldpc_dec,bench_retired_gbps,13.54
+ldpc_dec,bench_throughput_gbps,13.257
+ldpc_dec,cell_area_um2,5001.76
+ldpc_dec,core_area_um2,328050
+ldpc_dec,die_area_um2,330679
+ldpc_dec,excepted_endpoints,312
+ldpc_dec,exceptions,14
+ldpc_dec,hold_slack_ns,-0.012141
+ldpc_dec,max_delays_ns,12.286
+ldpc_dec,period_ns,1
+ldpc_dec,power_mw,831.353
+ldpc_dec,setup_slack_ns,-0.17614
+ldpc_dec,synth_cells,16774
+ldpc_dec,timed_endpoints,31306
+ldpc_dec,wire_length_um,1.76237e+06

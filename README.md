@@ -24,9 +24,9 @@ The design is not signed off. The RTL, testbench, model and constraints are comp
 is frozen (specification, section 15): it has not changed since commit b2d7837. Both levels are
 routed in detail with no violations of the router and no antenna violations, have a GDS, and
 have had a whole `signoff` run: the engine in run R15, the top in run R16 on views of the routed
-engine. The top's run (R16) passes equivalence, LVS, routing, crossings,
-power, gatesim, bench, coverage and mutants. Its DRC deck was still running when the session
-ended, so that run wrote no verdict and no record row.
+engine. The top's run (R16) passes DRC, LVS, equivalence, routing,
+crossings, power, gatesim, bench, coverage and mutants, and its figures are in
+`runs/signoff.csv`.
 
 The engine's misses (R15) are setup -170.9 ps at SS, hold -94.9 ps at FF, slew on scan links,
 port skew and clock slew, and IR drop (1.68% against 0.8%). Its ECO round was routed again from a
@@ -64,7 +64,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine ECO round | sign-off | routed without violations from a whole new global route, but setup -703.8 ps at SS and hold -42.0 ps: not adopted | run R17 |
 | Engine sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (1.68%), structure (now allowed), and a bench run rewritten during the run; 7 checks pass and 13 more pass on their own items | run R15 |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R14's global-route netlists; not repeated on R16's | `SCAN_STAGE=5_1_grt bash tests/scan_shift.sh ldpc_dec` |
-| Top sign-off, whole run | SIGNOFF PASS | not finished (DRC still running after more than 580 windows); misses so far: slack, electrical, clocks, IR (5.35%), levels; 22 checks pass | run R16 |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (5.35%), levels; 21 checks pass, and DRC, LVS and routing pass on their own items | run R16, `runs/signoff.csv` |
 
 ## Layout of the repository
 
