@@ -239,33 +239,11 @@ bumps: $(STAMPS)/ldpc_dec.floorplan
 	  ODB_FILE=$(call results,ldpc_dec)/2_floorplan.odb BUMP_FILE=$(CURDIR)/signoff/ldpc_dec.bumps.toml
 
 # ============================================================================
-# Hand-off and sign-off
+# Hand-off and sign-off: mk/handoff.mk and mk/signoff.mk
 # ============================================================================
-#
-# make signoff rebuilds both levels to GDS and runs the sign-off command on
-# each, the engine first, since the top's run reads the engine's.
 
-SIGNOFF_CORES ?= 6
-HANDOFF       := $(CURDIR)/build/handoff
-
-# $(call handoff,LEVEL): GDS, netlist, SPEF and SDC of the final database
-handoff = mkdir -p $(HANDOFF)/$(1) && \
-          cp $(call results,$(1))/6_final.gds $(call results,$(1))/6_final.v \
-             $(call results,$(1))/6_final.spef $(call results,$(1))/6_final.sdc $(HANDOFF)/$(1)/
-
-.PHONY: handoff signoff
-handoff: $(STAMPS)/ldpc_engine.final $(ENGINE_VIEWS)/ldpc_engine.lef $(STAMPS)/ldpc_dec.final
-	$(call handoff,ldpc_engine)
-	cp $(ENGINE_VIEWS)/ldpc_engine.lef $(ENGINE_VIEWS)/ldpc_engine_*.lib $(HANDOFF)/ldpc_engine/
-	$(call handoff,ldpc_dec)
-	for corner in slow typical fast; do \
-	  $(call orfs_run,ldpc_dec,flow/common/views.tcl,views_$$corner) \
-	    VIEW_STAGE=6_final VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF)/ldpc_dec; \
-	done
-
-signoff: handoff
-	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/ldpc_dec.toml -j $(SIGNOFF_CORES)
+include mk/handoff.mk
+include mk/signoff.mk
 
 # ============================================================================
 # ECO rounds
