@@ -39,8 +39,8 @@ elapsed = echo "$(1) $(2) $$(( $$(date +%s) - start )) s" >> $(WORK_HOME)/stage_
 SYNTH_FLOW   := flow/common/config.mk flow/common/synth.tcl flow/common/clock_gate_map.v
 FLOOR_FLOW   := flow/common/scan_swap.tcl
 PLACE_FLOW   := flow/common/scan_stitch.tcl flow/common/supplies.tcl flow/common/layer_rc.tcl
-CTS_FLOW     := flow/common/post_cts.tcl flow/common/macro_clock.tcl flow/common/layer_rc.tcl flow/common/route.mk
-GRT_FLOW     := flow/common/route.mk flow/common/layer_rc.tcl
+CTS_FLOW     := flow/common/post_cts.tcl flow/common/macro_clock.tcl flow/common/clock_gates.tcl flow/common/layer_rc.tcl flow/common/route.mk
+GRT_FLOW     := flow/common/route.mk flow/common/layer_rc.tcl flow/common/grt_repair.tcl
 ROUTE_FLOW   := flow/common/route.mk
 FINAL_FLOW   := flow/common/route.mk
 RTL          := $(wildcard rtl/*.sv) $(STAMPS)/design_files.txt
@@ -90,8 +90,16 @@ $(STAMPS)/design_files.txt: $(wildcard designs/*.json) FORCE
 
 $(eval $(call digest,tech,tools/setup_tech.tcl signoff/ldpc_engine.limits.toml signoff/ldpc_dec.limits.toml))
 
+# A file that comes out the same keeps its date, so that a change to the
+# set-up that leaves the lists alone reruns no stage.
 $(TECH_MK): $(STAMPS)/tech.inputs
-	tclsh tools/setup_tech.tcl $(TECH_DIR)
+	rm -rf $(TECH_DIR).new
+	tclsh tools/setup_tech.tcl $(TECH_DIR).new
+	mkdir -p $(TECH_DIR)
+	for file in $(TECH_DIR).new/*; do \
+	  cmp -s $$file $(TECH_DIR)/$$(basename $$file) || cp $$file $(TECH_DIR)/; \
+	done
+	rm -rf $(TECH_DIR).new
 
 # ============================================================================
 # Stage rules

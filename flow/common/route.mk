@@ -6,6 +6,10 @@
 # Typical views for the hand-off, beside the slow and fast ones
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(TYPICAL_BLOCK_LIBS)
 
+# Clock gates with more registers than this are cloned by location
+# (clock_gates.tcl, called from a level's PRE_CTS_TCL).
+export LDPC_GATE_FANOUT = 64
+
 # Layer RC of the estimates, in every stage from the clock tree on
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 
@@ -13,3 +17,14 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # repair there ran for over an hour (3,145 endpoints); hold is repaired
 # after the tree and by the ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Slew, capacitance, setup and hold are repaired on the global-route
+# estimate by grt_repair.tcl instead, each step on its own. Margins in
+# percent (slew, capacitance) and ps (setup, hold).
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_COMMON)/grt_repair.tcl
+export LDPC_GRT_SLEW_MARGIN         = 10
+export LDPC_GRT_CAP_MARGIN          = 10
+export LDPC_GRT_SETUP_MARGIN        = 20
+export LDPC_GRT_TNS_PERCENT         = 50
+export LDPC_GRT_HOLD_MARGIN         = 15
+export LDPC_GRT_HOLD_BUFFER_PERCENT = 10

@@ -9,3 +9,7 @@ set ::env(LDPC_MACRO_CLOCK_BUFFER) BUFx8_ASAP7_75t_L
 source $::env(FLOW_COMMON)/macro_clock.tcl
 detach_macro_clocks {fakeram_256x128 fakeregfile_64x64} {clk wclk rclk}
 
+
+# Gates over LDPC_GATE_FANOUT registers cloned by location
+source $::env(FLOW_COMMON)/clock_gates.tcl
+clone_clock_gates $::env(LDPC_GATE_FANOUT)

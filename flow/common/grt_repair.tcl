@@ -1,0 +1,43 @@
+# ============================================================================
+# grt_repair.tcl
+# Repair on the global-route estimate
+# ============================================================================
+#
+# The flow's own repair at global route (SKIP_INCREMENTAL_REPAIR) stays off:
+# it repairs hold with the setup repair in one call, which ran for over an
+# hour on the engine. Here slew, capacitance, setup and hold are repaired
+# one after the other on the global-route parasitics, since the placement
+# estimate missed slews of up to 1 ns on long scan links (run R15). Each
+# step routes its changed nets again.
+
+proc reroute_changed {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# slew and capacitance
+repair_design -slew_margin $::env(LDPC_GRT_SLEW_MARGIN) -cap_margin $::env(LDPC_GRT_CAP_MARGIN)
+reroute_changed
+
+# setup
+repair_timing -setup -setup_margin $::env(LDPC_GRT_SETUP_MARGIN) -repair_tns $::env(LDPC_GRT_TNS_PERCENT) \
+  -skip_last_gasp
+reroute_changed
+
+# hold, within a buffer budget
+repair_timing -hold -hold_margin $::env(LDPC_GRT_HOLD_MARGIN) \
+  -max_buffer_percent $::env(LDPC_GRT_HOLD_BUFFER_PERCENT)
+reroute_changed
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
