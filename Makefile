@@ -57,6 +57,7 @@ help:
 	@echo "  make eco-engine eco-top   one ECO round on the routed database"
 	@echo "  make check-engine check-top   floorplan and scan targets on the placed level"
 	@echo "  make check-floorplan-case     the checker must reject the planted faults"
+	@echo "  make check-library  committed cell lists equal a fresh technology set-up"
 	@echo "  make ci-flow        the engine through placement with the CI checks"
 	@echo "  make images         layout pictures of the placed levels and the routed top"
 
@@ -88,7 +89,7 @@ $(STAMPS)/design_files.txt: $(wildcard designs/*.json) FORCE
 	@python3 -c "import json,sys; [print(f, *json.load(open(f))['files']) for f in sys.argv[1:]]" $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "design file lists changed"; fi
 
-$(eval $(call digest,tech,tools/setup_tech.tcl signoff/ldpc_engine.limits.toml signoff/ldpc_dec.limits.toml))
+$(eval $(call digest,tech,tools/setup_tech.tcl $(sort $(wildcard signoff/*.limits.toml))))
 
 # A file that comes out the same keeps its date, so that a change to the
 # set-up that leaves the lists alone reruns no stage.
@@ -247,11 +248,12 @@ bumps: $(STAMPS)/ldpc_dec.floorplan
 	  ODB_FILE=$(call results,ldpc_dec)/2_floorplan.odb BUMP_FILE=$(CURDIR)/signoff/ldpc_dec.bumps.toml
 
 # ============================================================================
-# Hand-off and sign-off: mk/handoff.mk and mk/signoff.mk
+# Hand-off, sign-off and the library check: mk/handoff.mk, mk/signoff.mk, mk/library.mk
 # ============================================================================
 
 include mk/handoff.mk
 include mk/signoff.mk
+include mk/library.mk
 
 # ============================================================================
 # ECO rounds
@@ -261,10 +263,10 @@ include mk/signoff.mk
 # build/flow/LEVEL/eco, so that the flow's 6_final stays as routed:
 #   eco_grt    flow/common/eco.tcl: the level's edits (flow/LEVEL/eco.tcl)
 #              on the final extraction of every corner, legalisation of the
-#              new and changed cells only, and a fresh global route of the
-#              whole block with every signal wire taken off (an incremental
-#              global route of 1,776 new cells was still in maze routing
-#              after 50 minutes, run R15)
+#              new and changed cells only, and an incremental global route
+#              of the nets that the edits touched; every other net keeps
+#              its detailed wiring (a fresh global route of the whole
+#              engine lost 530 ps to detours, run R17)
 #   eco_route  the flow's detailed route, antenna repair and fill cells
 #   eco_final  the flow's density fill, final report and GDS
 # The final extraction is the one that sign-off reads (it writes the same
