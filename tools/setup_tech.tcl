@@ -5,9 +5,7 @@
 # ============================================================================
 #
 # Usage: tclsh tools/setup_tech.tcl OUTPUT_DIR
-# Reads the asap7 platform of the installed flow and the signoff limits of
-# both levels, and writes tech.mk and tech.tcl into OUTPUT_DIR. Every list
-# here only removes cells or layers from what the kit offers.
+# Every list here only removes cells or layers from what the kit offers.
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set output  [file normalize [lindex $argv 0]]
@@ -53,9 +51,17 @@ foreach line [split [read_file [file join $platform config.mk]] \n] {
   if {[regexp {^\s*export\s+DONT_USE_CELLS\s*\+?=\s*(.*)$} $line -> words]} {
     lappend kit_dont_use {*}$words
   }
+  if {[regexp {^\s*export\s+(MIN_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*\??=\s*(M[0-9])\s*$} $line -> name layer]} {
+    set kit_layer($name) $layer
+  }
 }
 if {![llength $kit_dont_use]} {
   fail "platform config.mk has no DONT_USE_CELLS"
+}
+foreach name {MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![info exists kit_layer($name)]} {
+    fail "platform config.mk has no $name"
+  }
 }
 
 # ============================================================================
@@ -140,11 +146,18 @@ set dont_use [concat $kit_dont_use $project_dont_use $slvt_patterns]
 # ============================================================================
 
 # Tree buffers come from the first flavour (LVT), as the flow's CTS expects.
+# The kit bars ICG* from synthesis and repair; the gate is instantiated
+# only by the clock gate wrapper's map, as the platform's own map does.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_gate    ICGx1_ASAP7_75t_R
 foreach cell $clock_buffers {
   if {$cell ni $cells(INVBUF,LVT)} {
     fail "clock buffer $cell is not in the LVT library"
+  }
+  foreach pattern $dont_use {
+    if {[string match $pattern $cell]} {
+      fail "clock buffer $cell is on the don't-use list ($pattern)"
+    }
   }
 }
 if {$clock_gate ni $cells(SEQ,RVT)} {
@@ -152,8 +165,27 @@ if {$clock_gate ni $cells(SEQ,RVT)} {
 }
 
 # ============================================================================
-# Layer ranges from the limits
+# Layer ranges from the kit and the limits
 # ============================================================================
+
+set kit_layers {}
+foreach {match name} [regexp -all -inline {\nLAYER\s+(\S+)\s*\n\s*TYPE\s+ROUTING} \
+                        [read_file [file join $platform lef asap7_tech_1x_201209.lef]]] {
+  if {[regexp {^M[0-9]+$} $name]} {
+    lappend kit_layers $name
+  }
+}
+proc layer_index {layer} {
+  set index [lsearch -exact $::kit_layers $layer]
+  if {$index < 0} {
+    fail "layer $layer is not a routing layer of the kit"
+  }
+  return $index
+}
+
+set min_routing       $kit_layer(MIN_ROUTING_LAYER)
+set min_clock_routing $kit_layer(MIN_CLK_ROUTING_LAYER)
+set kit_max_routing   $kit_layer(MAX_ROUTING_LAYER)
 
 proc routing_limit {path key} {
   set text [read_file $path]
@@ -166,52 +198,140 @@ proc routing_limit {path key} {
   return $layer
 }
 
-set levels {ldpc_engine ldpc_dec}
-foreach level $levels {
-  set limits [file join $project signoff $level.limits.toml]
+# Every level with a limits file gets its range, and none may reach above
+# the kit's signal layers. The levels are listed in reverse name order,
+# the order of the first set-up, so that tech.mk and the stages that
+# depend on it stay unchanged.
+set levels {}
+foreach limits [lsort -decreasing [glob -nocomplain [file join $project signoff *.limits.toml]]] {
+  set level [string map {.limits.toml ""} [file tail $limits]]
+  lappend levels $level
   set top_layer($level)    [routing_limit $limits top_layer]
   set supply_layer($level) [routing_limit $limits top_supply_layer]
+  if {[layer_index $top_layer($level)] > [layer_index $kit_max_routing]} {
+    fail "$level routes to $top_layer($level), above the kit's $kit_max_routing"
+  }
+  if {[layer_index $top_layer($level)] < [layer_index $min_clock_routing]} {
+    fail "$level routes to $top_layer($level), below the clock layers from $min_clock_routing"
+  }
+  if {[layer_index $supply_layer($level)] < [layer_index $top_layer($level)]} {
+    fail "$level has its supply on $supply_layer($level), below its signals"
+  }
+}
+if {![llength $levels]} {
+  fail "no signoff/*.limits.toml"
+}
+
+# ============================================================================
+# Only tighter than the kit
+# ============================================================================
+
+foreach pattern $kit_dont_use {
+  if {$pattern ni $dont_use} {
+    fail "the kit's don't-use pattern $pattern was dropped"
+  }
+}
+
+# The SLVT cells that remain usable once every pattern has been applied
+set slvt_usable {}
+foreach cell $slvt_allowed {
+  set barred 0
+  foreach pattern $dont_use {
+    if {[string match $pattern $cell]} {
+      set barred 1
+    }
+  }
+  if {!$barred} {
+    lappend slvt_usable $cell
+  }
 }
 
 # ============================================================================
 # Output
 # ============================================================================
 
-set banner_mk "# ============================================================================\n# tech.mk\n# Generated by tools/setup_tech.tcl from the installed kit\n# ============================================================================\n"
-set channel [open [file join $output tech.mk] w]
-puts $channel $banner_mk
-puts $channel "TECH_DONT_USE_CELLS   := [join $dont_use]"
-puts $channel "TECH_CLOCK_BUFFERS    := [join $clock_buffers]"
-puts $channel "TECH_CLOCK_GATE       := $clock_gate"
-puts $channel "TECH_MIN_ROUTING      := M2"
-puts $channel "TECH_MIN_CLOCK_ROUTING := M4"
-foreach level $levels {
-  puts $channel "TECH_MAX_ROUTING_$level := $top_layer($level)"
-  puts $channel "TECH_SUPPLY_LAYER_$level := $supply_layer($level)"
-}
-close $channel
-
-set banner_tcl [string map {tech.mk tech.tcl} $banner_mk]
-set channel [open [file join $output tech.tcl] w]
-puts $channel $banner_tcl
-puts $channel [list set ::tech(dont_use)       $dont_use]
-puts $channel [list set ::tech(clock_buffers)  $clock_buffers]
-puts $channel [list set ::tech(clock_gate)     $clock_gate]
-puts $channel [list set ::tech(slvt_allowed)   $slvt_allowed]
-puts $channel [list set ::tech(min_routing)    M2]
-foreach level $levels {
-  puts $channel [list set ::tech(max_routing,$level)  $top_layer($level)]
-  puts $channel [list set ::tech(supply_layer,$level) $supply_layer($level)]
-}
-close $channel
-
-foreach {name list} [list dont_use.txt $dont_use slvt_cells.txt $slvt_allowed clock_cells.txt [concat $clock_buffers $clock_gate]] {
-  set channel [open [file join $output $name] w]
-  puts $channel [join $list \n]
+# A file is rewritten only when its content changes, since every stage of
+# the flow depends on the date of tech.mk.
+proc write_file {path text} {
+  if {[file exists $path] && [read_file $path] eq $text} {
+    return
+  }
+  set channel [open $path w]
+  puts -nonewline $channel $text
   close $channel
 }
 
-puts "setup_tech: [llength $dont_use] don't-use patterns, [llength $slvt_allowed] SLVT cells allowed"
+set banner_mk "# ============================================================================\n# tech.mk\n# Generated by tools/setup_tech.tcl from the installed kit\n# ============================================================================\n"
+set text "$banner_mk\n"
+append text "TECH_DONT_USE_CELLS   := [join $dont_use]\n"
+append text "TECH_CLOCK_BUFFERS    := [join $clock_buffers]\n"
+append text "TECH_CLOCK_GATE       := $clock_gate\n"
+append text "TECH_MIN_ROUTING      := $min_routing\n"
+append text "TECH_MIN_CLOCK_ROUTING := $min_clock_routing\n"
 foreach level $levels {
-  puts "setup_tech: $level routes M2-$top_layer($level), supply to $supply_layer($level)"
+  append text "TECH_MAX_ROUTING_$level := $top_layer($level)\n"
+  append text "TECH_SUPPLY_LAYER_$level := $supply_layer($level)\n"
+}
+write_file [file join $output tech.mk] $text
+
+set banner_tcl [string map {tech.mk tech.tcl} $banner_mk]
+set text "$banner_tcl\n"
+append text "[list set ::tech(dont_use)       $dont_use]\n"
+append text "[list set ::tech(clock_buffers)  $clock_buffers]\n"
+append text "[list set ::tech(clock_gate)     $clock_gate]\n"
+append text "[list set ::tech(slvt_allowed)   $slvt_usable]\n"
+append text "[list set ::tech(min_routing)    $min_routing]\n"
+foreach level $levels {
+  append text "[list set ::tech(max_routing,$level)  $top_layer($level)]\n"
+  append text "[list set ::tech(supply_layer,$level) $supply_layer($level)]\n"
+}
+write_file [file join $output tech.tcl] $text
+
+# Cell lists of the library, committed in flow/common/cells; make
+# check-library compares them with a fresh generation.
+set cell_dir $output
+
+proc write_list {path title lines} {
+  set text "# [file tail $path]: $title\n"
+  append text "# Generated by tools/setup_tech.tcl (make tech) from the installed asap7\n"
+  append text "# platform and signoff/*.limits.toml. Do not edit: make check-library\n"
+  append text "# fails when this file differs from a fresh generation.\n"
+  foreach line $lines {
+    append text "$line\n"
+  }
+  write_file $path $text
+}
+
+set lines {}
+foreach pattern $kit_dont_use {
+  lappend lines [format "%-28s kit" $pattern]
+}
+foreach pattern $project_dont_use {
+  lappend lines [format "%-28s project" $pattern]
+}
+foreach pattern $slvt_patterns {
+  lappend lines [format "%-28s SLVT" $pattern]
+}
+write_list [file join $cell_dir dont_use.txt] "don't-use patterns and their source" $lines
+
+set lines {}
+foreach cell $clock_buffers {
+  lappend lines [format "%-28s tree buffer" $cell]
+}
+lappend lines [format "%-28s clock gate" $clock_gate]
+write_list [file join $cell_dir clock_cells.txt] "clock tree buffers and clock gate" $lines
+
+write_list [file join $cell_dir slvt_cells.txt] "SLVT cells that synthesis and repair may use" $slvt_usable
+
+set lines [list [format "%-14s %-8s %-8s %s" level signal clock supply]]
+lappend lines [format "%-14s %-8s %-8s %s" kit $min_routing-$kit_max_routing $min_clock_routing-$kit_max_routing [lindex $kit_layers end]]
+foreach level $levels {
+  lappend lines [format "%-14s %-8s %-8s %s" $level $min_routing-$top_layer($level) \
+                   $min_clock_routing-$top_layer($level) $supply_layer($level)]
+}
+write_list [file join $cell_dir layers.txt] "routing layer ranges of the kit and of each level" $lines
+
+puts "setup_tech: [llength $dont_use] don't-use patterns, [llength $slvt_usable] SLVT cells allowed"
+foreach level $levels {
+  puts "setup_tech: $level routes $min_routing-$top_layer($level), supply to $supply_layer($level)"
 }
