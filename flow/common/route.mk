@@ -10,6 +10,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(TYPICAL_BLOCK_LI
 # (clock_gates.tcl, called from a level's PRE_CTS_TCL).
 export LDPC_GATE_FANOUT = 64
 
+# Slew target of the clock tree builder, in ps at the slow corner
+export LDPC_CLOCK_SLEW  = 60
+
 # Layer RC of the estimates, in every stage from the clock tree on
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 
