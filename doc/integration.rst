@@ -11,104 +11,317 @@ nine 256x256 SRAM macros of its own, 73 macros in all, and routes to M7. M8 and 
 The decoder uses a stand-in base matrix of the standard's shape, and conformance to the standard's
 table is open (specification, section 2.1).
 
-The ports are listed in the interface specification, section 2, and their transfer rules in its
-sections 3 to 6.
+The ports and their transfer rules are given in the interface specification. The decoder is not
+signed off: the open items are listed in ``signoff/pending`` with their figures, and the figures
+below name the run that made them (``runs/runs.rst``).
 
-2. Clocks
-=========
+2. Pins
+=======
+
+2.1 Top level
+-------------
+
+The die of ``ldpc_dec`` measures 812.16 x 407.16 um. Its pins, read from the routed database of
+run R16 (``build/flow/ldpc_dec/results/6_final.odb``), are placed as in this table. Positions are
+pin centres in um from the die's lower left corner, along the edge.
+
+=====  =================================  ======  =====  ==================  ==============================
+Edge   Pins                               Layer   Count  Position (um)       Note
+=====  =================================  ======  =====  ==================  ==============================
+West   ``sb_data``, ``sb_valid``,         M4      67     y 203.48 to 206.65  channel between ``u_engine_0``
+       ``sb_flush``, ``sb_ready``                                            and ``u_engine_1``
+                                                                             (y 199.56 to 207.60)
+West   ``dec_data``, ``dec_valid``,       M4      82     y 199.60 to 206.70
+       ``dec_last``, ``dec_status``
+West   ``dec_ready``                      M6      1      y 203.60            fixed on M6 for its wire
+East   ``cfg_*``                          M6      75     y 199.57 to 204.30  channel between ``u_engine_2``
+                                                                             and ``u_engine_3``
+North  ``ds_in_data``, ``ds_in_parity``,  M5, M7  521    x 389.5 to 483.4    313 on M5, 208 on M7
+       ``ds_in_valid``
+North  ``clk_core``, ``clk_ds``,          M5      6      x 441.66 to 500.41
+       ``clk_cfg``, ``rst_core_n``,
+       ``rst_ds_n``, ``rst_cfg_n``
+North  ``scan_en``, ``test_mode``         M5      2      x 499.55, 500.36
+North  ``scan_in``                        M5      272    x 305.63 to 506.56  the whole centre column
+                                                                             (x 305.58 to 506.58)
+South  ``ds_out_data``,                   M5, M7  521    x 383.0 to 482.7    340 on M5, 181 on M7
+       ``ds_out_parity``,
+       ``ds_out_valid``
+South  ``scan_out``                       M5, M7  272    x 305.58 to 506.58  137 on M5, 135 on M7
+=====  =================================  ======  =====  ==================  ==============================
+
+The clock, reset and test pins stand on the north edge of the centre column beside the
+pass-through bus, since only M7 crosses a partition. The supply pins are the M9 straps, 101 of
+``VDD`` and 102 of ``VSS`` across the die.
+
+The top's pin layers are set in ``flow/ldpc_dec/pins.tcl`` by interface and edge: M4 and M6 on
+the west and east edges, M5 and M7 on the north and south edges. The placer put every west pin
+except ``dec_ready`` on M4 and every east pin on M6.
+
+2.2 Engine partition
+--------------------
+
+The engine is handed over for reference and for flat timing. Its die measures 296.46 x 198.48 um,
+and all 486 signal pins stand on its east edge on M4, read from the routed database of run R13
+(``build/flow/ldpc_engine/results/6_final.odb``) and equal in its abstract
+(``build/flow/ldpc_engine/views/ldpc_engine.lef``). The pin groups are placed as in this table,
+with positions in the engine's own R0 frame. In the top the partitions are placed R0
+(``u_engine_0``), MX (``u_engine_1``), MY (``u_engine_2``) and R180 (``u_engine_3``).
+
+=========================  =====  ================  ==============================
+Pins                       Count  y (um)            Note
+=========================  =====  ================  ==============================
+``scan_in``                64     0.78 to 10.19
+``scan_out``               64     1.74 to 28.52
+``scan_en``, ``clk_core``  2      8.56, 9.61
+``job_status``             16     5.96 to 123.47
+``ul_data``                64     64.04 to 86.41
+``test_mode``              1      77.77
+``job_offset``             3      80.65 to 130.09
+``rst_core_n``             1      114.54
+``job_cap``                5      116.27 to 119.92
+job and unload handshake   9      122.80 to 127.69  ``job_start``, ``job_stop``,
+                                                    ``job_abort``, ``job_busy``,
+                                                    ``job_done``, ``job_stopped``,
+                                                    ``ul_req``, ``ul_grant``,
+                                                    ``ul_valid``
+``ld_valid``               1      129.32
+``ld_data``                256    132.88 to 176.56
+=========================  =====  ================  ==============================
+
+The engine's supply pins are its 37 ``VDD`` and 37 ``VSS`` straps on M6. Its abstract blocks M1 to
+M6 whole, so the top routes over it on M7 only.
+
+3. Power
+========
+
+3.1 Bumps
+---------
+
+The supply nets are ``VDD`` and ``VSS``. The decoder is fed from bumps on its M9 straps, at a pitch
+of 40 um in both directions for each rail, with the ``VSS`` grid offset by 20 um in x and y from
+the ``VDD`` grid. The bump map used for the drop analysis is ``signoff/ldpc_dec.bumps.toml``,
+generated by ``make bumps`` (``flow/ldpc_dec/bumps.tcl``) from the top's floorplan, and is
+given in this table.
+
+======  ======  =================================  =====================
+Rail    Bumps   Centres (um)                       Feed points
+======  ======  =================================  =====================
+VDD     200     x 21.08 + 40i, y 21.08 + 40j,      1,600
+                i = 0 to 19, j = 0 to 9
+VSS     180     x 41.08 + 40i, y 41.08 + 40j,      1,440
+                i = 0 to 19, j = 0 to 8
+======  ======  =================================  =====================
+
+A bump is a 16 um pad, and its feed points are the M9 straps of its own rail under the pad, one
+every 4 um along each strap. The chip's drop above the bumps is not included in the budget below.
+
+3.2 Static IR drop
+------------------
+
+The static IR budget is 2.5% of the supply per rail. Because the drops of the two levels add, it is
+shared out as 0.8% inside a partition (``signoff/ldpc_engine.limits.toml``) and 1.7% in the top
+(``signoff/ldpc_dec.limits.toml``). The macro powers used in the analysis are those of the
+requirements, set in the limits files, as in this table.
+
+=====================  ========  ===============  ===========  ==========
+Macro                  Power     Per partition    Top          Total
+=====================  ========  ===============  ===========  ==========
+``fakeram_256x128``    5 mW      10 (50 mW)                    200 mW
+``fakeregfile_64x64``  2 mW      6 (12 mW)                     48 mW
+``fakeram7_256x256``   8 mW                       9 (72 mW)    72 mW
+Sum                              62 mW            72 mW        320 mW
+=====================  ========  ===============  ===========  ==========
+
+The drop measured so far misses both shares. The engine read 1.68% on ``VDD`` and 1.54% on ``VSS``
+at a V2C register file (run R15, limit 0.8%), and the top read 5.35% on ``VDD`` and 5.51% on
+``VSS`` inside ``u_engine_0`` at the bump map's sources (run R16, limit 1.7%). Both are estimates
+(section 8). With logic the power density is about 2.3 W/mm2 (estimate).
+
+4. Clocks and port budgets
+==========================
+
+4.1 Clocks
+----------
 
 The decoder takes three clocks, which are asynchronous to one another. Each must run while its
-reset is asserted. The clocks are listed in this table.
+reset is asserted. No port is on a divided or forwarded clock. The clocks are listed in this table
+with the uncertainty of the constraints (``constraints/ldpc_dec.sdc``).
 
-============  ==================  ======  ===============================================
-Clock         Frequency           Edge    Source expected
-============  ==================  ======  ===============================================
-``clk_core``  1.0 GHz             west    core clock of the port logic
-``clk_ds``    777.6 MHz           north   clock of the line card's downstream bus
-``clk_cfg``   100 MHz             east    clock of the register master
-============  ==================  ======  ===============================================
+============  ==========  ===========  ===============  ===========================================
+Clock         Period      Setup unc.   Hold unc.        Source expected
+============  ==========  ===========  ===============  ===========================================
+``clk_core``  1.000 ns    30 ps        8 ps             core clock of the port logic
+``clk_ds``    1.286 ns    38.6 ps      8 ps             clock of the line card's downstream bus
+``clk_cfg``   10.0 ns     300 ps       8 ps             clock of the register master
+============  ==========  ===========  ===============  ===========================================
 
-In scan shift every clock runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1. In functional
-operation both are 0. No port is on a divided or forwarded clock.
+In scan shift every clock runs at 10.0 ns with 300 ps of setup uncertainty (section 6).
 
-3. Resets
-=========
+4.2 Port budgets
+----------------
 
-Each clock has its own active-low reset, which may be asserted and released at any time, also
-asynchronously. Each is synchronised inside the decoder, so the chip needs no reset synchroniser of
-its own for them. The minimum lengths are given in this table and, in every clock, in the
-specification, section 8.2.
+The budgets are external delays that count from the mean clock arrival at the decoder's port
+registers, with an early delay of 0, a ``BUFx4_ASAP7_75t_R`` driver on each input and a 5 fF load
+on each output. They are given in this table.
 
-==============  =========================  =======================================
-Reset           Minimum length             Clears
-==============  =========================  =======================================
-``rst_core_n``  16 ``clk_core`` cycles     all decoding state, registers, counters
-``rst_ds_n``    8 ``clk_ds`` cycles        valid bit of the pass-through stages
-``rst_cfg_n``   8 ``clk_cfg`` cycles       register port
-==============  =========================  =======================================
+=========================================================  =========  =========  =====  ==============
+Ports                                                      Clock      Direction  Mode   External delay
+=========================================================  =========  =========  =====  ==============
+``sb_data``, ``sb_valid``, ``sb_flush``                    clk_core   input      func   450 ps
+``sb_ready``                                               clk_core   output     func   450 ps
+``dec_data``, ``dec_valid``, ``dec_last``, ``dec_status``  clk_core   output     func   400 ps
+``dec_ready``                                              clk_core   input      func   400 ps
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``    clk_cfg    input      func   3.5 ns
+``cfg_ack``, ``cfg_rdata``                                 clk_cfg    output     func   3.5 ns
+``ds_in_*``                                                clk_ds     input      func   600 ps
+``ds_out_*``                                               clk_ds     output     func   600 ps
+``scan_in``, ``scan_out``                                  own chain  both       func   10% of period
+``scan_in``, ``scan_out``                                  own chain  both       shift  5.0 ns
+``scan_en``, ``test_mode``                                 clk_core   input      both   0 (held)
+=========================================================  =========  =========  =====  ==============
 
-The resets may be released in any order. A core reset discards every codeword in the decoder, so
-the soft-bit source should treat a burst in progress as lost. A configuration reset can lose a
-register write in progress, which the master then repeats.
+Every port except the clocks, the resets, the test pins and ``dec_ready`` is registered at the pin.
+``dec_ready`` drives the load enables of the output registers directly, so its 400 ps is the
+tightest input of the block. The reset inputs are bounded to one period of their own clock on their
+way to the synchroniser. The register-port crossings inside the block are bounded to 1.0 ns.
 
-4. Pins and neighbours
-======================
+Inside the hierarchy the engine keeps 35% of the core period for its pin-to-register and
+register-to-pin paths, and its SDC (``constraints/ldpc_engine.sdc``) puts 650 ps outside every
+engine port. That split is the project's own and is not locked.
 
-The top expects its neighbours to meet the port budgets of the specification, section 12.1, which
-count from the mean clock arrival at the decoder's port registers. Every port is registered right
-at the pin. The neighbours and what the decoder expects of them are listed in this table.
+The neighbours and what the decoder expects of them are listed in this table.
 
 ===============================  ======  ===================================================
 Neighbour                        Edge    Expected
 ===============================  ======  ===================================================
-Soft-bit source (PON receiver)   west    450 ps of external delay on ``sb_*`` each way; holds
-                                         a beat until ``sb_ready`` takes it and ends a burst
-                                         with a flush marker
-Decoded-data sink                west    400 ps of external delay on ``dec_*`` each way; may
-                                         hold ``dec_ready`` low for as long as it needs
-Register master                  east    four-phase handshake on ``clk_cfg`` with 3.5 ns each
-                                         way (interface specification, section 4)
-Line card bus, upstream stage    north   drives ``ds_in_*`` at most 600 ps after ``clk_ds``
-Line card bus, downstream stage  south   samples ``ds_out_*`` with 600 ps of output delay
+Soft-bit source (PON receiver)   west    holds a beat until ``sb_ready`` takes it and ends a
+                                         burst with a flush marker
+Decoded-data sink                west    may hold ``dec_ready`` low for as long as it needs
+Register master                  east    four-phase handshake on ``clk_cfg`` (interface
+                                         specification, section 4), and the reset rule of
+                                         section 5
+Line card bus, upstream stage    north   drives ``ds_in_*`` from ``clk_ds``
+Line card bus, downstream stage  south   samples ``ds_out_*`` on ``clk_ds``
 ===============================  ======  ===================================================
 
-The budgets assume a driver no stronger than ``BUFx4_ASAP7_75t_R`` on each input and a load of 5 fF
-on each output. The pass-through bus crosses the decoder in exactly two register stages on
-``clk_ds``, so the line card counts the decoder as two of its own stages. The decoder does not check
-the parity. A buffer-pressure stop trades decoding effort for input, so a soft-bit source that
-cannot wait should expect pressure-stopped codewords when the sink stalls.
+The pass-through bus crosses the decoder in exactly two register stages on ``clk_ds``, so the line
+card counts the decoder as two of its own stages. The decoder does not check the parity. A
+buffer-pressure stop trades decoding effort for input, so a soft-bit source that cannot wait should
+expect pressure-stopped codewords when the sink stalls.
 
-The pins on the west and east edges are on M4 and M6, those on the north and south edges on M5 and
-M7 (specification, section 10.2). The scan pins stand on the north and south edges beside the
-channels of the engines whose chains they carry.
+The routed top misses the west budgets (run R16): setup -176.1 ps at SS on ``dec_data`` outputs and
+-105.8 ps on ``sb_data`` inputs, because the 300 um channel wires have no repeater. Until that is
+closed, the west budgets are not met as stated.
 
-5. Power
-========
+5. Resets
+=========
 
-The supply nets are ``VDD`` and ``VSS``. The decoder is fed from bumps, each a pad-sized patch of
-points on its M9 straps, at a pitch of 40 um or less for each rail. Its static IR budget is 2.5% of
-the supply, 0.8% inside a partition and 1.7% in the top, and the chip's drop above the bumps is not
-included. The macro powers used are 5 mW for each 256x128, 2 mW for each 64x64 and 8 mW for each
-256x256, 320 mW in all. The power density with logic is about 2.3 W/mm2 (estimate).
+Each clock has its own active-low reset. Each is taken into its domain by an ``ldpc_reset_sync`` of
+two flops without asynchronous clear, so the chip needs no reset synchroniser of its own, and the
+resets may be asserted and released at any time and in any order. The logic is reset on the third
+edge of its clock after assertion. The minimum lengths, which cover the synchroniser and every
+pipeline and handshake that the reset must clear (specification, section 8.2), are given in this
+table.
 
-6. Hand-off views
+==============  =================================  ==========================================
+Reset           Minimum length                     Clears
+==============  =================================  ==========================================
+``rst_core_n``  16 ``clk_core`` cycles (16 ns)     all decoding state, registers, counters
+``rst_ds_n``    8 ``clk_ds`` cycles (10.3 ns)      valid bit of the pass-through stages
+``rst_cfg_n``   8 ``clk_cfg`` cycles (80 ns)       register port
+==============  =================================  ==========================================
+
+A core reset discards every codeword in the decoder, so the soft-bit source should treat a burst
+in progress as lost. A configuration reset can lose a register write in progress, which the master
+then repeats.
+
+A core reset during a register access can serve that access a second time after the reset and
+send a second acknowledge (interface specification, section 7), which a master could take for
+the acknowledge of its next request. The chip must therefore assert ``rst_core_n`` only while the
+register port is idle (``cfg_req`` and ``cfg_ack`` low), or assert ``rst_cfg_n`` together with it
+for at least the configuration reset's own minimum length, which abandons the access. A request
+raised during a core reset is safe: it waits and is served once, after the reset.
+
+6. Scan
+=======
+
+The block has two modes, ``func`` and ``shift``, selected in the SDC by ``LDPC_MODE``. In
+``shift``, ``scan_en`` and ``test_mode`` are held at 1 and every clock runs at 10.0 ns (100 MHz).
+In ``func`` both are 0. ``test_mode`` holds every clock gate open.
+
+Every chain holds the flops of one clock, so no lockup latch is needed, and runs from ``scan_in[k]``
+to ``scan_out[k]``. The chains are stitched after global placement by location
+(``flow/common/scan_stitch.tcl``), in the numbers that ``LDPC_CHAINS`` of each level's
+``config.mk`` gives. The chains are listed in this table, with their lengths from the placement
+logs of runs R10 (engine) and R16 (top).
+
+=========================================  ============  =====  ======  =======
+Chains                                     Clock         Count  Flops   Longest
+=========================================  ============  =====  ======  =======
+0 to 11                                    ``clk_core``  12     4,384   366
+12 to 14                                   ``clk_ds``    3      1,042   348
+15                                         ``clk_cfg``   1      76      76
+16 + 64e to 79 + 64e, in ``u_engine_<e>``  ``clk_core``  64     22,687  355
+=========================================  ============  =====  ======  =======
+
+The engine's count and flops are those of each engine.
+
+The scan flop (``SDFH``) has only an inverted output, so every stage inverts, and a pattern comes
+out of a chain inverted once per flop. ``make check-engine`` and ``make check-top`` hold the placed
+levels to at most 400 flops a chain and every scan flop on a chain. ``tests/scan_shift.sh``
+shifted a pattern through all 272 chains of the top on the global-route netlists of run R14. It
+was not repeated on R16's.
+
+7. Hand-off views
 =================
 
-The views handed over for each level are listed in this table. The Makefile builds them from the
-routed database. Timing views rest on the typical-only SRAM views derated by 10%, so their figures
-are estimates.
+``make handoff`` brings both levels to GDS and then writes the views of each level into
+``build/handoff/LEVEL`` from its final database (``6_final``), the engine first, since the top's
+views read the engine's (``mk/handoff.mk``). The corners are slow (SS, 0.63 V, 100 C), typical
+(TT) and fast (FF), and the SRAM macros have one typical view, which serves every corner. The
+views and how each is made are given in this table.
 
-==============  ======================================================================
-View            Contents
-==============  ======================================================================
-GDS             layout of ``ldpc_dec`` with the four engines and the macros merged
-LEF             abstract of ``ldpc_dec``, pins on their edges and layers
-Liberty         one file per corner (slow and fast), each written in a session with that
-                corner alone
-Netlist         final Verilog netlist, with the scan chains stitched
-SPEF            extracted parasitics per corner
-SDC             constraints per mode (``func`` and ``shift``)
-==============  ======================================================================
+================  ====================================================================
+View              Made by
+================  ====================================================================
+GDS               the flow's final GDS; the top's holds the engine's GDS as a cell. The
+                  fakeram SRAM cells are empty (``GDS_ALLOW_EMPTY``), so the chip must
+                  merge its own SRAM layouts
+LEF               ``write_abstract_lef -bloat_occupied_layers`` on the final database
+                  (``flow/common/views.tcl``), pins on their edges and layers, every
+                  layer the level uses blocked whole
+Liberty           ``write_timing_model`` (``flow/common/views.tcl``), one file per
+                  corner, each written in a session with that corner alone, on the
+                  flow's extraction with propagated clocks, source latency 0 and no
+                  port drivers or derates
+Netlist           the final Verilog netlist, with the scan chains stitched
+SPEF              the flow's extraction of the final database, one copy per corner
+                  name: the kit has one set of extraction rules
+SDC               one stand-alone file per mode (``func``, ``shift``), written by
+                  ``flow/common/handoff_sdc.tcl`` from the project SDC on the final
+                  database at all three corners, with every port budget resolved to a
+                  plain command, since the project SDC takes its reference register from
+                  the sign-off command's helper
+================  ====================================================================
 
-The decoder is not signed off until a full sign-off run passes at both levels. Open items are listed
-in ``signoff/pending`` with their figures.
+Two parts of ``mk/handoff.mk`` are planned and not yet in the repository: the timing check, which
+times each hand-off SDC with the hand-off netlist, SPEF and Liberty and must come within 1.0 ps of
+sign-off's worst setup and hold slack at each mode and corner (``tools/handoff_check.tcl`` and its
+bad case), and the GDS merge check (``tools/handoff_gds.py``). The views of neither level have
+been written and checked through ``make handoff`` yet, so none of them has a figure here.
+
+8. Estimates
+============
+
+The fakeram SRAM macros have a typical-only Liberty, which the flow and sign-off use at every corner
+with a derate of 10% each way. Every figure that rests on it is an estimate:
+
+* setup and hold at SS and FF on every path that starts or ends at an SRAM pin, including the
+  50 ps hold of the macro inputs and the read-data hold (specification, section 10.3);
+* the engine's Liberty views, whose internal paths to and from the SRAMs set the port arcs, and so
+  the top's timing on them;
+* the macro sizes and pin positions, which come from the fakeram LEF, and so the outlines;
+* the power and the static IR drop, since the SRAM powers are the requirements' figures and not
+  those of a real macro;
+* the flat timing across the hierarchy.

@@ -8,14 +8,14 @@ Fuqing-LDPC decoder: interface specification
 This document gives every port of the top level ``ldpc_dec`` and of the partition
 ``ldpc_engine``, every register, the rules of each transfer and the outcome wherever two requests
 can meet on one address or resource. The decoding itself, the resets and the timing are given in the
-specification (``doc/specification.rst``).
+specification, and the pin positions in the integration notes, section 2.
 
 A transfer happens on a rising edge of the interface's clock. Signals are active high unless the
 name ends in ``_n``. Every top port is registered right at the port (a flop behind each input and
 ahead of each output), except the clocks, the resets, the test pins and ``dec_ready``, which
 drives the load enables of the output registers directly so that a beat can change on the edge
-that takes it. Every engine port, the reset included, is registered inside the engine. Bit 0 of a bus is its least significant bit, and LLRs are 4-bit two's
-complement values.
+that takes it. Every engine port, the reset included, is registered inside the engine. Bit 0 of a
+bus is its least significant bit, and LLRs are 4-bit two's complement values.
 
 2. Top-level ports
 ==================
@@ -23,43 +23,42 @@ complement values.
 The ports of ``ldpc_dec`` are listed in this table. ``ENGINE_SCAN_CHAINS`` is 64 and
 ``TOP_SCAN_CHAINS`` is 16, so the scan buses are 272 bits wide.
 
-====================  =====  =====  ==========  =====  ============================================
-Port                  Dir    Width  Clock       Edge   Description
-====================  =====  =====  ==========  =====  ============================================
-``clk_core``          in     1                  west   core clock, 1.0 GHz
-``clk_ds``            in     1                  north  pass-through clock, 777.6 MHz
-``clk_cfg``           in     1                  east   register port clock, 100 MHz
-``rst_core_n``        in     1      async       west   core reset, active low
-``rst_ds_n``          in     1      async       north  pass-through reset, active low
-``rst_cfg_n``         in     1      async       east   register port reset, active low
-``sb_data``           in     64     clk_core    west   16 LLRs, LLR i in bits [4i+3:4i]
-``sb_valid``          in     1      clk_core    west   beat valid
-``sb_flush``          in     1      clk_core    west   with ``sb_valid``, a flush marker beat
-``sb_ready``          out    1      clk_core    west   beat accepted when high with ``sb_valid``
-``dec_data``          out    64     clk_core    west   64 decoded information bits
-``dec_valid``         out    1      clk_core    west   beat valid
-``dec_last``          out    1      clk_core    west   with the 228th beat of a codeword
-``dec_status``        out    16     clk_core    west   codeword status, on every beat
-``dec_ready``         in     1      clk_core    west   beat accepted when high with ``dec_valid``
-``cfg_req``           in     1      clk_cfg     east   request, four-phase
-``cfg_write``         in     1      clk_cfg     east   1 for a write, 0 for a read
-``cfg_addr``          in     8      clk_cfg     east   register index
-``cfg_wdata``         in     32     clk_cfg     east   write data
-``cfg_ack``           out    1      clk_cfg     east   acknowledge, four-phase
-``cfg_rdata``         out    32     clk_cfg     east   read data, valid while ``cfg_ack`` is high
-``ds_in_data``        in     512    clk_ds      north  pass-through data
-``ds_in_parity``      in     8      clk_ds      north  one parity bit for each 64-bit lane
-``ds_in_valid``       in     1      clk_ds      north  pass-through valid
-``ds_out_data``       out    512    clk_ds      south  ``ds_in_data`` two edges later
-``ds_out_parity``     out    8      clk_ds      south  ``ds_in_parity`` two edges later
-``ds_out_valid``      out    1      clk_ds      south  ``ds_in_valid`` two edges later
-``scan_en``           in     1                  south  scan shift enable, 0 in ``func``
-``test_mode``         in     1                  south  test mode, 0 in ``func``
-``scan_in``           in     272                north  scan chain inputs
-                                                south
-``scan_out``          out    272                north  scan chain outputs, tied low in RTL
-                                                south
-====================  =====  =====  ==========  =====  ============================================
+====================  =====  =====  ==========  ============================================
+Port                  Dir    Width  Clock       Description
+====================  =====  =====  ==========  ============================================
+``clk_core``          in     1                  core clock, 1.0 GHz
+``clk_ds``            in     1                  pass-through clock, 777.6 MHz
+``clk_cfg``           in     1                  register port clock, 100 MHz
+``rst_core_n``        in     1      async       core reset, active low
+``rst_ds_n``          in     1      async       pass-through reset, active low
+``rst_cfg_n``         in     1      async       register port reset, active low
+``sb_data``           in     64     clk_core    16 LLRs, LLR i in bits [4i+3:4i]
+``sb_valid``          in     1      clk_core    beat valid
+``sb_flush``          in     1      clk_core    with ``sb_valid``, a flush marker beat
+``sb_ready``          out    1      clk_core    beat accepted when high with ``sb_valid``
+``dec_data``          out    64     clk_core    64 decoded information bits
+``dec_valid``         out    1      clk_core    beat valid
+``dec_last``          out    1      clk_core    with the 228th beat of a codeword
+``dec_status``        out    16     clk_core    codeword status, on every beat
+``dec_ready``         in     1      clk_core    beat accepted when high with ``dec_valid``
+``cfg_req``           in     1      clk_cfg     request, four-phase
+``cfg_write``         in     1      clk_cfg     1 for a write, 0 for a read
+``cfg_addr``          in     8      clk_cfg     register index
+``cfg_wdata``         in     32     clk_cfg     write data
+``cfg_ack``           out    1      clk_cfg     acknowledge, four-phase
+``cfg_rdata``         out    32     clk_cfg     read data, valid while ``cfg_ack`` is high
+``ds_in_data``        in     512    clk_ds      pass-through data
+``ds_in_parity``      in     8      clk_ds      one parity bit for each 64-bit lane
+``ds_in_valid``       in     1      clk_ds      pass-through valid
+``ds_out_data``       out    512    clk_ds      ``ds_in_data`` two edges later
+``ds_out_parity``     out    8      clk_ds      ``ds_in_parity`` two edges later
+``ds_out_valid``      out    1      clk_ds      ``ds_in_valid`` two edges later
+``scan_en``           in     1                  scan shift enable, 0 in ``func``
+``test_mode``         in     1                  test mode, 0 in ``func``
+``scan_in``           in     272                scan chain inputs
+``scan_out``          out    272                scan chain outputs, the top's own tied low
+                                                in RTL
+====================  =====  =====  ==========  ============================================
 
 Scan chains 0 to 15 are the top's own (0 to 11 on ``clk_core``, 12 to 14 on ``clk_ds``, 15 on
 ``clk_cfg``), and chains 16 + 64e to 79 + 64e belong to ``u_engine_<e>``.
@@ -90,8 +89,7 @@ A beat with ``sb_flush`` high is a flush marker. It is accepted like a data beat
 ignored, and it ends the burst. Its effect on each codeword received before it is given in the
 specification, section 7.5. A partly received codeword is completed with LLRs of 0, including the
 rest of a partly filled 256-bit word, and reported as cut short. Codewords after the marker are
-decoded normally and leave after the flushed ones. A marker that follows another marker before the
-first flush has completed affects only the codewords that arrived between the two.
+decoded normally and leave after the flushed ones.
 
 3.3 Decoded output
 ------------------
@@ -143,9 +141,10 @@ Step   Side        Action
 
 The next request may start once ``cfg_ack`` is low. ``cfg_ack`` and ``cfg_rdata`` come from
 ``clk_cfg`` flops, and ``cfg_rdata`` is 0 while ``cfg_ack`` is low and during the acknowledge of a
-write. The request is synchronised into ``clk_core`` through two flops, served exactly
-once, and the acknowledge is synchronised back through two flops. The latency is not fixed, and the
-master must wait for each edge of ``cfg_ack``. A write is performed before ``cfg_ack`` rises.
+write. The request passes a port register and one more ``clk_cfg`` flop, is synchronised into
+``clk_core`` through two flops and served once, and the acknowledge is synchronised back through
+two flops. A core reset during an access is the exception (section 7). The latency is not fixed,
+and the master must wait for each edge of ``cfg_ack``. A write is performed before ``cfg_ack`` rises.
 
 4.2 Registers
 -------------
@@ -231,9 +230,10 @@ Port                Dir    Width  Description
 
 The top pulses ``job_start`` for one cycle, only while ``job_busy`` is low. ``job_busy`` is high
 from the cycle after ``job_start`` to the cycle of ``job_done`` inclusive. ``job_done`` is a
-one-cycle pulse after the last unload beat. ``job_status`` is valid with ``job_done`` and holds
-until the next ``job_start``. ``job_stopped`` rises when decoding has stopped (early, at the cap, by
-a stop or by a flush) and stays high until the next ``job_start``. After a stop or flush during
+one-cycle pulse in the cycle after the last unload beat. ``job_status`` is valid with ``job_done``
+and holds up to and including the cycle after the next ``job_start``. ``job_stopped`` rises when
+decoding has stopped (early, at the cap, by a stop or by a flush) and stays high up to and
+including the cycle after the next ``job_start``. After a stop or flush during
 decoding it rises only once the layer in phase 2 has been written back.
 
 ``job_stop`` and ``job_abort`` are levels. Once raised, the top holds each until ``job_done``. The
@@ -250,8 +250,9 @@ first may come in the cycle after ``job_start``. The engine accepts a beat in ev
 6.4 Unload port
 ---------------
 
-When the engine is ready to unload it raises ``ul_req`` and holds it until ``ul_grant``. After the
-grant it sends 228 beats on ``ul_data`` with ``ul_valid``, gaps allowed, without back-pressure.
+When the engine is ready to unload it raises ``ul_req`` and holds it until ``ul_grant``, and
+lowers it in the cycle after the grant. After the grant it sends 228 beats on ``ul_data`` with
+``ul_valid``, gaps allowed, without back-pressure.
 The top grants one engine at a time.
 
 7. Requests that meet
@@ -268,8 +269,8 @@ Where the order is free, every listed outcome is correct, and the testbench acce
      - Outcome
    * - Counter clear and counter increment in one cycle
      - The clear wins and the increment is lost.
-   * - Counter read and counter increment
-     - The order is free. The read returns the value before or after the increment.
+   * - Read of a counter or of ``STATUS`` and a change of its value
+     - The order is free. The read returns the value before or after the change.
    * - ``ITER_CAP`` or ``OFFSET`` write and dispatch
      - The codeword dispatched in the cycle of the write uses the old value. Since dispatch is
        not seen at the ports, the order is free for codewords already received when the write is
@@ -278,7 +279,9 @@ Where the order is free, every listed outcome is correct, and the testbench acce
      - A beat accepted before ``sb_ready`` falls is kept. A partly received codeword stays in its
        slot until intake resumes. A dispatch in the cycle of the write goes ahead, and later
        ones, flushed codewords too, wait for the enable. Engines that are running finish their
-       codewords, and the output goes on.
+       codewords, and the output goes on. Buffer pressure still applies: while all six channel
+       slots are in use, none partly received, and a beat waits at the input, the oldest
+       codeword still decoding is pressure-stopped, as with the enable at 1.
    * - Input write and load read on one channel-buffer macro
      - The write goes first and the read follows one cycle later. The engine sees a gap in
        ``ld_valid``, and the data is unchanged.
@@ -310,10 +313,17 @@ Where the order is free, every listed outcome is correct, and the testbench acce
    * - Second flush marker before the first flush has completed
      - Only the codewords that arrived between the two markers are affected by the second.
    * - Register request and ``rst_core_n``
-     - A request not yet acknowledged waits and is served after the core reset ends. A read whose
-       acknowledge is crossing into ``clk_cfg`` when the reset takes effect may return 0.
-   * - Register write and ``rst_cfg_n``
-     - The write may or may not take effect. The master repeats it after the reset.
+     - A request raised during the core reset waits and is served once after it. A request whose
+       access was made before the reset took effect, and whose ``cfg_req`` is still high when the
+       reset ends, is served again after the reset: a write takes effect a second time, and a
+       read returns the value before or after the reset, or 0. ``cfg_ack`` can then fall while
+       ``cfg_req`` is still high, and rise a second time after the master has lowered
+       ``cfg_req``, where a master would take it for the acknowledge of its next request. The
+       integration notes, section 5, give the reset rule that avoids this.
+   * - Register request and ``rst_cfg_n``
+     - The request is abandoned. A write whose request had already passed the ``clk_core``
+       synchroniser takes effect once, and otherwise not at all, so the master repeats it after
+       the reset.
 
 In the cases above, k is the number of complete layers when the engine stops, so the iterations
 field is floor(k/12).
