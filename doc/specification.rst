@@ -954,3 +954,140 @@ with that reason. The following items are open:
   level;
 * the stall path of the pending-write scoreboard, which the stand-in table's schedule does not reach
   (section 5.5).
+
+16. Flow library
+================
+
+16.1 Contents
+-------------
+
+Both levels are built by one flow library on the kit's OpenROAD flow, and differ only in their
+per-block files. The library is handed over with its technology set-up, cell lists, fitted layer
+RC and stage margins. Its parts are listed in this table.
+
+==================================  ================================================================
+File                                Contents
+==================================  ================================================================
+``tools/setup_tech.tcl``            technology set-up (``make tech``): cell lists and layer ranges
+                                    from the installed kit and the limits, into ``build/tech``
+``flow/common/cells/*.txt``         the set-up's lists as committed, held to a fresh set-up by
+                                    ``make check-library``
+``flow/common/config.mk``           settings shared by every level, by stage, up to the clock tree
+``flow/common/route.mk``            settings from the clock tree on: typical views, layer RC of the
+                                    estimates, tree slew target, gate cloning, repair on the
+                                    global-route estimate
+``flow/common/synth.tcl``           synthesis: the clock gate wrapper mapped by ``clock_gate_map.v``
+                                    onto the kit's ICG, the synchronisers kept as hierarchy
+``flow/common/scan_swap.tcl``       flops swapped to scan flops after the floorplan
+``flow/common/scan_stitch.tcl``     chains stitched by location after global placement
+``flow/common/supplies.tcl``        supply pins of every cell that a stage added
+``flow/common/layer_rc.tcl``        layer RC of the placement and global-route estimates
+``flow/common/macro_clock.tcl``     macro clock pins taken off the tree and put back one level ahead
+``flow/common/clock_gates.tcl``     clock gates cloned by location ahead of the tree
+``flow/common/post_cts.tcl``        macro clocks onto the built tree, port budgets again, repair
+``flow/common/grt_repair.tcl``      repair on the global-route estimate
+``flow/common/report.tcl``          stage report (``build/flow/LEVEL/reports/ldpc_STAGE.txt``)
+``flow/common/views.tcl``           abstract and one-corner Liberty of a hardened level
+``flow/common/eco.tcl``             ECO round on the routed database
+``flow/common/ci_checks.tcl``       CI checks of a placed level
+``flow/common/stage_margins.toml``  setup margin of each stage and level, with its reason
+==================================  ================================================================
+
+16.2 Technology set-up
+----------------------
+
+The set-up reads the kit's platform (its ``config.mk``, its SS libraries of every flavour and its
+technology LEF) and every ``signoff/*.limits.toml``, and writes ``tech.mk`` and ``tech.tcl`` for
+the flow and four lists for a new block. It only tightens the kit, and it fails when a list would
+loosen it. The lists are given in this table.
+
+===================  ===========================================================================
+List                 Derivation
+===================  ===========================================================================
+``dont_use.txt``     the kit's ``DONT_USE_CELLS``, then the flops without a scan twin, the
+                     asynchronous flop, latches and negative-edge flops, then every SLVT
+                     buffer, inverter, sequential, tie and clock cell, each line with its
+                     source (kit, project, SLVT)
+``clock_cells.txt``  the tree buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``, ``BUFx16f``, LVT) and
+                     the clock gate ``ICGx1_ASAP7_75t_R``, each checked to be in the kit and the
+                     buffers to be off the don't-use list
+``slvt_cells.txt``   the SLVT logic gates that remain after the don't-use list, the only SLVT
+                     cells that synthesis and repair can choose
+``layers.txt``       the kit's routing range (M2 to M7, clock from M4) and each level's range to
+                     its limits' ``top_layer``, with its ``top_supply_layer``
+===================  ===========================================================================
+
+The kit bars ``ICG*`` from synthesis and repair. The clock gate is placed only by the wrapper's
+map, as the kit's own flow places it. A set-up file whose content is unchanged keeps its date, since
+every stage depends on the date of ``tech.mk``. ``make check-library`` runs the set-up again into
+``build/tech/check`` and fails on any line of a committed list that differs from it, and on a list
+missing or extra. Its bad case (``make check-library-case``) holds lists without the kit's ``ICG*``
+(``tests/cases/library_bad``), which the check must reject for that line.
+
+16.3 Fitted layer RC and stage margins
+--------------------------------------
+
+The layer RC of the estimates is fitted to the engine's extraction by ``make rc-fit``
+(``tools/rc_fit.tcl``), as given in section 12.2, and written to
+``flow/common/layer_rc_fitted.tcl``. ``flow/common/layer_rc.tcl`` reads that file once it is
+committed, and the platform's values until then, for every level. The fit holds for a new block
+on the same layers, and a block that routes M1 or M7 uses the platform's values there.
+
+The stage margins are kept per level in ``flow/common/stage_margins.toml``, each with its reason,
+and ``make stage-margins`` (``tools/stage_margins.py``) holds them to the level's sign-off slack. A
+new block gets its own table there from its first routed run. Until then its margins are not set,
+and the check fails for it.
+
+16.4 A new block
+----------------
+
+A new block is brought up by these files of its own, after the pattern of ``flow/ldpc_engine`` and
+``flow/ldpc_dec``:
+
+* ``signoff/BLOCK.limits.toml`` with its ``[routing]`` table, which gives the set-up its layer range
+  (``TECH_MAX_ROUTING_BLOCK``); ``make tech`` then rewrites ``layers.txt``, which is committed with
+  it;
+* ``designs/BLOCK.json`` with its RTL file list, and ``constraints/BLOCK.sdc`` with the modes
+  ``func``, ``shift`` and the flow mode selected by ``LDPC_MODE``, and without drivers and derates
+  under ``LDPC_SDC_VIEWS``;
+* ``flow/BLOCK/config.mk``, which sets ``DESIGN_NAME``, ``DESIGN_NICKNAME`` and ``BLOCK_DIR``,
+  includes ``flow/common/config.mk``, and then sets what is the block's own (table below);
+* the block's hook scripts in ``flow/BLOCK``: floorplan, pins, power grid and clock tree
+  (``clock.tcl``), and any other hook that the table names;
+* its stage rules in the Makefile, one ``stage`` call a stage with the block's input files.
+
+The settings that a block gives in its ``config.mk`` are listed in this table.
+
+===================================  =======================================================================
+Setting                              Meaning
+===================================  =======================================================================
+``VERILOG_FILES``                    ``$(call design_files,BLOCK)``, less any hardened sub-block's RTL
+``SDC_FILE``, ``LDPC_SDC``           its constraints
+``ADDITIONAL_LEFS``, ``MACRO_LIBS``  its macros; a hardened sub-block adds its abstract and
+                                     ``SLOW_BLOCK_LIBS``, ``FAST_BLOCK_LIBS``, ``TYPICAL_BLOCK_LIBS``
+``GDS_ALLOW_EMPTY``                  ``fake.*`` while the SRAMs are fakeram macros
+``DIE_AREA``, ``CORE_AREA``          its outline
+``MAX_ROUTING_LAYER``                ``$(TECH_MAX_ROUTING_BLOCK)`` from the set-up, never a layer name
+``MACRO_PLACEMENT_TCL``              macro placement of its floorplan
+``IO_CONSTRAINTS``                   its pin placement
+``PDN_TCL``                          its power grid
+``IO_PLACER_H``, ``IO_PLACER_V``     its pin layers
+``PLACE_DENSITY``                    its placement density
+``LDPC_CHAINS``                      its scan chains by clock, as ``clock {first last}``
+``PRE_CTS_TCL``                      its ``clock.tcl``
+``POST_CTS_TCL``                     ``flow/common/post_cts.tcl``
+optional hooks                       ``TAPCELL_TCL``, ``POST_GLOBAL_PLACE_TCL``, ``POST_DETAIL_PLACE_TCL``,
+                                     ``PRE_GLOBAL_ROUTE_TCL``, ``PRE_FINAL_REPORT_TCL``, ``PLACE_PINS_ARGS``
+===================================  =======================================================================
+
+A block hook that takes the place of a library hook must run the library's script at its end:
+the top's ``POST_GLOBAL_PLACE_TCL`` sources ``scan_stitch.tcl``, and its
+``POST_DETAIL_PLACE_TCL`` sources ``supplies.tcl``. A block's ``clock.tcl`` sets
+``LDPC_MACRO_CLOCK_BUFFER`` (a buffer of ``clock_cells.txt``) and detaches its macro clocks with
+``macro_clock.tcl``.
+
+A block must not change the library's settings: the don't-use list (the Makefile passes the
+set-up's), the threshold flavours and corners, the tree buffers, the lowest routing and clock
+layers, the synthesis settings, the placement and repair settings and margins, the layer RC file,
+or any file of ``flow/common``. A setting that one block needs different is either derived by the
+set-up from that block's limits or moved into the library for every level.
