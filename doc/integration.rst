@@ -121,8 +121,8 @@ every 4 um along each strap. The chip's drop above the bumps is not included in 
 
 The static IR budget is 2.5% of the supply per rail. Because the drops of the two levels add, it is
 shared out as 0.8% inside a partition (``signoff/ldpc_engine.limits.toml``) and 1.7% in the top
-(``signoff/ldpc_dec.limits.toml``). The macro powers used in the analysis are those of the
-requirements, set in the limits files, as in this table.
+(``signoff/ldpc_dec.limits.toml``). The macro powers used in the analysis are the
+specification's (section 11), set in the limits files, as in this table.
 
 =====================  ========  ===============  ===========  ==========
 Macro                  Power     Per partition    Top          Total
