@@ -475,17 +475,26 @@ stage-margins-case:
 # Pictures
 # ============================================================================
 
-IMAGES := $(WORK_HOME)/images
+IMAGES           := $(WORK_HOME)/images
+ENGINE_ROUTE_ODB ?= $(call results,ldpc_engine)/6_final.odb
+TOP_ROUTE_ODB    ?= $(call results,ldpc_dec)/6_final.odb
 
-# $(call image,LEVEL,STAGE_DB[,SETTINGS])
-image = mkdir -p $(IMAGES) && $(3) QT_QPA_PLATFORM=offscreen ODB_FILE=$(call results,$(1))/$(2).odb \
-        IMAGE_FILE=$(IMAGES)/$(1)_$(2).png openroad -threads 1 -no_splash flow/common/image.tcl
+# OpenROAD with -gui always exits with status 0, so the picture is drawn
+# into a new file and a missing or empty one fails the rule.
+# $(call image,ODB,PNG,WIDTH,VIEW[,SETTINGS])
+image = mkdir -p $(dir $(2)) && rm -f $(2:.png=.new.png) && echo 1000 > /proc/self/oom_score_adj && \
+        $(5) QT_QPA_PLATFORM=offscreen ODB_FILE=$(1) IMAGE_FILE=$(2:.png=.new.png) IMAGE_WIDTH=$(3) \
+        IMAGE_VIEW=$(4) openroad -gui -threads 1 -no_splash flow/common/image.tcl && \
+        test -s $(2:.png=.new.png) && mv $(2:.png=.new.png) $(2)
 
+# The routed pictures are the README's and are written into runs/img.
 .PHONY: images
 images:
-	$(call image,ldpc_engine,3_place)
-	$(call image,ldpc_dec,3_place)
-	$(call image,ldpc_dec,6_final,IMAGE_METAL=1 IMAGE_WIDTH=600)
+	$(call image,$(call results,ldpc_engine)/3_place.odb,$(IMAGES)/ldpc_engine_3_place.png,1200,placed)
+	$(call image,$(call results,ldpc_dec)/3_place.odb,$(IMAGES)/ldpc_dec_3_place.png,1200,placed)
+	$(call image,$(ENGINE_ROUTE_ODB),runs/img/engine_route.png,700,routed)
+	$(call image,$(TOP_ROUTE_ODB),runs/img/top_route.png,800,routed,\
+	  IMAGE_LABELS='u_engine_*' IMAGE_BUS_PORTS='ds_*' IMAGE_SIDE_PORTS='sb_* dec_* cfg_*')
 
 # ============================================================================
 # Housekeeping
