@@ -4,8 +4,9 @@
 # ============================================================================
 #
 # Run in OpenROAD with the level's flow settings in the environment
-# (make check-engine, make check-top): ODB_FILE is the placed database and
-# CHECK_LEVEL is ldpc_engine or ldpc_dec. Exits 1 on any miss.
+# (make check-engine, make check-top): ODB_FILE is the placed database, or
+# the final one (make check-engine-final, check-top-final), and CHECK_LEVEL
+# is ldpc_engine or ldpc_dec. Exits 1 on any miss.
 
 source $::env(PROJECT_DIR)/build/tech/tech.tcl
 read_db $::env(ODB_FILE)
@@ -46,6 +47,7 @@ array set target {
   aspect_margin            0.03
   channel_max              10.0
   chain_max                400
+  slvt_max                 35.0
 }
 
 set die  [$block getDieArea]
@@ -61,16 +63,20 @@ set aspect [expr {$core_width / $core_height}]
 result [expr {abs($aspect - $target($level,aspect)) <= $target(aspect_margin)}] \
   [format "core %.2f x %.2f um, aspect %.3f (target %.1f)" $core_width $core_height $aspect $target($level,aspect)]
 
+# Fill and decap cells of a routed database are not counted.
 set used 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set box    [$inst getBBox]
-  set used   [expr {$used + [double [$box getDX]] * [$box getDY] / $dbu / $dbu}]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set box  [$inst getBBox]
+  set used [expr {$used + [double [$box getDX]] * [$box getDY] / $dbu / $dbu}]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+  } else {
     lappend cells $inst
   }
 }
@@ -236,6 +242,24 @@ foreach port [$block getBTerms] {
   }
 }
 result [expr {![llength $high_pins]}] "signal pins at or below $limit_top [join [lrange $high_pins 0 4] {, }]"
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+set logic 0
+set slvt  0
+foreach inst $cells {
+  set name [[$inst getMaster] getName]
+  if {[string match TAPCELL* $name]} continue
+  incr logic
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / max(1, $logic)}]
+result [expr {$share <= $target(slvt_max)}] \
+  [format "SLVT cells %d of %d, %.1f%% (at most %.0f%%)" $slvt $logic $share $target(slvt_max)]
 
 # ============================================================================
 # Scan chains

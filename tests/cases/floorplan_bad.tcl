@@ -1,10 +1,11 @@
 # ============================================================================
 # floorplan_bad.tcl
-# Engine floorplan with three planted faults
+# Engine floorplan with four planted faults
 # ============================================================================
 
 # Writes BAD_ODB from the placed engine ODB_FILE with an SRAM turned R90, a
-# port moved to the north edge and a cell dropped into an SRAM keep-out.
+# port moved to the north edge, a cell dropped into an SRAM keep-out and
+# two of every five logic cells swapped to their SLVT twins.
 # tools/check_floorplan.tcl must reject it: make check-floorplan-case.
 
 read_db $::env(ODB_FILE)
@@ -36,6 +37,18 @@ foreach inst [$block getInsts] {
     set box [[$block findInst [$sram getName]] getBBox]
     $inst setLocation [expr {[$box xMax] + 10}] [$box yMin]
     break
+  }
+}
+
+set database [ord::get_db]
+set index 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match TAPCELL* $name] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} continue
+  if {[incr index] % 5 >= 2} continue
+  set twin [$database findMaster ${stem}SL]
+  if {$twin ne "NULL"} {
+    $inst swapMaster $twin
   }
 }
 
