@@ -92,8 +92,9 @@ $(STAMPS)/design_files.txt: $(wildcard designs/*.json) FORCE
 $(eval $(call digest,tech,tools/setup_tech.tcl $(sort $(wildcard signoff/*.limits.toml))))
 
 # A file that comes out the same keeps its date, so that a change to the
-# set-up that leaves the lists alone reruns no stage.
-$(TECH_MK): $(STAMPS)/tech.inputs
+# set-up that leaves the lists alone reruns no stage. The set-up itself runs
+# only when its inputs change.
+$(STAMPS)/tech.made: $(STAMPS)/tech.inputs
 	rm -rf $(TECH_DIR).new
 	tclsh tools/setup_tech.tcl $(TECH_DIR).new
 	mkdir -p $(TECH_DIR)
@@ -101,6 +102,9 @@ $(TECH_MK): $(STAMPS)/tech.inputs
 	  cmp -s $$file $(TECH_DIR)/$$(basename $$file) || cp $$file $(TECH_DIR)/; \
 	done
 	rm -rf $(TECH_DIR).new
+	touch $@
+
+$(TECH_MK): $(STAMPS)/tech.made ;
 
 # ============================================================================
 # Stage rules
@@ -381,7 +385,9 @@ FLAT_LEVELS := $(if $(filter ldpc_dec,$(FLAT_DESIGN)),ldpc_engine ldpc_dec,ldpc_
 FLAT_CASES  := $(FLAT_DIR)/cases
 
 flat_netlist = $(if $(filter final,$(FLAT_STAGE)),$(call results,$(1))/6_final.v,$(FLAT_DIR)/$(1)_3_place.v)
-flat_spef    = $(firstword $(wildcard $(CURDIR)/build/signoff/$(1)/parasitics/$(2).spef) $(call results,$(1))/6_final.spef)
+signoff_corner.slow = SS
+signoff_corner.fast = FF
+flat_spef    = $(firstword $(wildcard $(CURDIR)/build/signoff/$(1)/parasitics/$(signoff_corner.$(2)).spef) $(call results,$(1))/6_final.spef)
 
 # $(call flat_corner,CORNER,DESIGN,NETLISTS,TOP_SPEF,LOG_NAME)
 flat_corner = $(call timing_run,ldpc_engine,tools/flat_timing.tcl,$(5),$(STA_EXE)) \
