@@ -10,18 +10,26 @@
 # estimate missed slews of up to 1 ns on long scan links (run R15). Each
 # step routes its changed nets again.
 
+# The incremental route may leave a few overflows to the detailed router.
 proc reroute_changed {} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
+
+# The global route before repair is kept, so that a repair can be run
+# again without routing the block again.
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_unrepaired.sdc
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+report_checks -path_delay max -group_path_count 5 -format full_clock -fields {slew capacitance fanout net} -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
 # slew and capacitance
 repair_design -slew_margin $::env(LDPC_GRT_SLEW_MARGIN) -cap_margin $::env(LDPC_GRT_CAP_MARGIN)
