@@ -11,16 +11,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The column and channels get the partition's rails and M5/M6 straps. M7
 # straps run over everything and land on the engines' M6 pins. The M8/M9
-# mesh carries the bumps: each rail has an M9 strap every 8 um, so a 16 um
-# pad covers two of its own.
+# mesh carries the bumps: each rail has a 1.8 um strap every 5.6 um, as
+# dense as the deck's 1 um spacing between long edges allows, so a 16 um
+# pad covers two or three of its own.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.131 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.0   -pitch 5.6  -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 1.0   -pitch 5.6  -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -40,3 +41,33 @@ add_pdn_connect -grid srams -layers {M4 M5}
 define_pdn_grid -name engines -voltage_domains CORE -macro -orient {R0 MX MY R180} \
   -cells ldpc_engine -grid_over_boundary
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen
+
+# ============================================================================
+# M7 straps over the engines
+# ============================================================================
+
+# An engine draws 0.25 A a rail through its M6 pins, and the drop analysis
+# feeds each pin's share in at its middle, so M7 straps stand over the
+# engines every 1.35 um. No signal of the top routes there. A macro grid
+# with straps of its own clears the core grid over its macro on every
+# layer, so these straps are added in a second pass over the finished mesh.
+# Each engine's offset keeps the core straps on the same pitch.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name mesh -existing
+
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ldpc_engine"} continue
+  set name   [$inst getName]
+  set left   [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  set offset [expr {fmod(fmod($core_left + 2.0 - $left, 1.35) + 1.35, 1.35)}]
+  define_pdn_grid -name straps_$name -voltage_domains CORE -macro -instances $name \
+    -grid_over_boundary
+  add_pdn_stripe -grid straps_$name -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 -offset $offset
+  add_pdn_connect -grid straps_$name -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid straps_$name -layers {M7 M8}
+}
