@@ -21,6 +21,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 # after the tree and by the ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# A few overflows left after the congestion iterations go to the detailed
+# router (run R18: 5 on M5 over the register files' straps).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # Slew, capacitance, setup and hold are repaired on the global-route
 # estimate by grt_repair.tcl instead, each step on its own. Margins in
 # percent (slew, capacitance) and ps (setup, hold).
