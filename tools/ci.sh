@@ -98,6 +98,8 @@ lane_flow() {
   check reset_structure python3 tests/reset_structure.py
   check reset_structure_bad_case python3 tests/cases/reset_structure_bad.py
   check floorplan_bad_case floorplan_case
+  check library make --no-print-directory check-library
+  check library_bad_case make --no-print-directory check-library-case
   check early_dec signoff_check signoff/ldpc_dec.toml "$CI_DIR/early_dec" "$CHECK_CORES" \
     --early build/flow/ldpc_dec/results/1_synth.v
 }
