@@ -19,7 +19,7 @@ checks=(
   generated_code model_selftest model_rules model_rules_bad_case
   signoff_dec_function signoff_engine_function four_state hazard reset_edges reset_edges_bad_case
   flat_slack_bad_case
-  flow_engine_place reset_structure reset_structure_bad_case floorplan_bad_case early_dec
+  flow_engine_place reset_structure reset_structure_bad_case floorplan_bad_case library library_bad_case early_dec
   scan_shift_engine scan_shift_bad_case early_engine
 )
 
@@ -150,6 +150,16 @@ for name in "${checks[@]}"; do
   else
     failed=$((failed + 1))
     failures+=("$name")
+  fi
+done
+
+# A check that ran but is missing from the list fails the run.
+for result in "$CI_DIR"/*.result; do
+  name=$(basename "$result" .result)
+  if [[ " ${checks[*]} " != *" $name "* ]]; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ran but is not in the summary's list"
   fi
 done
 
