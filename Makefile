@@ -152,7 +152,7 @@ ENGINE_SYNTH_INPUTS := $(RTL) $(SYNTH_FLOW) flow/ldpc_engine/config.mk
 ENGINE_FLOOR_INPUTS := constraints/ldpc_engine.sdc $(FLOOR_FLOW) $(addprefix flow/ldpc_engine/,floorplan.tcl pins.tcl pdn.tcl)
 ENGINE_PLACE_INPUTS := $(PLACE_FLOW)
 ENGINE_CTS_INPUTS   := $(CTS_FLOW) flow/ldpc_engine/clock.tcl
-ENGINE_GRT_INPUTS   := $(GRT_FLOW)
+ENGINE_GRT_INPUTS   := $(GRT_FLOW) flow/ldpc_engine/global_route.tcl
 ENGINE_ROUTE_INPUTS := $(ROUTE_FLOW)
 ENGINE_FINAL_INPUTS := $(FINAL_FLOW)
 

@@ -23,6 +23,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # A few overflows left after the congestion iterations go to the detailed
 # router (run R18: 5 on M5 over the register files' straps).
+# A level's own global-route settings, unless it names another hook
+export PRE_GLOBAL_ROUTE_TCL ?= $(BLOCK_DIR)/global_route.tcl
+
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Slew, capacitance, setup and hold are repaired on the global-route
