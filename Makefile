@@ -160,7 +160,9 @@ $(eval $(call stage,ldpc_engine,synth,,$(ENGINE_SYNTH_INPUTS),clean_synth synth,
 $(eval $(call stage,ldpc_engine,floorplan,$(STAMPS)/ldpc_engine.synth,$(ENGINE_FLOOR_INPUTS),clean_floorplan floorplan,2_floorplan.odb,$(call use_sdc,ldpc_engine)))
 $(eval $(call stage,ldpc_engine,place,$(STAMPS)/ldpc_engine.floorplan,$(ENGINE_PLACE_INPUTS),clean_place place,3_place.odb))
 $(eval $(call stage,ldpc_engine,cts,$(STAMPS)/ldpc_engine.place,$(ENGINE_CTS_INPUTS),clean_cts cts,4_cts.odb))
-$(eval $(call stage,ldpc_engine,grt,$(STAMPS)/ldpc_engine.cts,$(ENGINE_GRT_INPUTS),clean_route grt,5_1_grt.odb))
+# The engine's route runs the project's stage script, which leaves out the
+# flow's unguarded incremental route (flow/common/global_route.tcl).
+$(eval $(call stage,ldpc_engine,grt,$(STAMPS)/ldpc_engine.cts,$(ENGINE_GRT_INPUTS) flow/common/global_route.tcl,clean_route,5_1_grt.odb,,$(call orfs_run,ldpc_engine,flow/common/global_route.tcl,5_1_grt)))
 $(eval $(call stage,ldpc_engine,route,$(STAMPS)/ldpc_engine.grt,$(ENGINE_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_engine)))
 $(eval $(call stage,ldpc_engine,final,$(STAMPS)/ldpc_engine.route,$(ENGINE_FINAL_INPUTS),finish,6_final.odb))
 
