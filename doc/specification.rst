@@ -772,22 +772,27 @@ The stage's slack less its margin must not be above the extracted sign-off slack
 (the requirements, item 5). The margins are kept in ``flow/common/stage_margins.toml`` with a reason
 for each, and ``make stage-margins`` compares them with the stage reports and the sign-off slack
 (``setup_slack_func_slow_ns``, else ``setup_slack_ns``). A missing figure fails the check. The
-engine's margins are given in this table.
+margins of both levels are given in this table.
 
 ==================  ======================================  ==========  ==========
 Stage               Estimate in the stage report            Engine      Top
 ==================  ======================================  ==========  ==========
-Synthesis           no wires, ideal clocks                  280 ps      not set
-Placement           placement estimate, ideal clocks        60 ps       not set
-Clock tree          placement estimate, built tree          50 ps       not set
-Global route        global-route estimate, routed database  50 ps       not set
+Synthesis           no wires, ideal clocks                  360 ps      400 ps
+Placement           placement estimate, ideal clocks        140 ps      130 ps
+Clock tree          placement estimate, built tree          100 ps      30 ps
+Global route        placement estimate, routed database     100 ps      30 ps
 ==================  ======================================  ==========  ==========
 
-Placement lowers the engine's WNS by 222 to 249 ps from synthesis. On the same netlist after the
-clock tree, the global-route estimate reads 50 ps worse than the placement estimate (-123.4 against
--73.3 ps). These are first values. They are set again from the first routed run as the largest
-difference between the stage's slack and the extracted slack, rounded up to 10 ps, and the top's
-margins are set the same way from its own run.
+Each margin is the gap between the stage's slack and the sign-off slack of the level's first
+routed run, rounded up to 10 ps: the engine's from R13 against -170.9 ps (sign-off R15), with the
+stages at +183.1, -38.7, -73.3 and -73.3 ps, and the top's from R16 against -176.1 ps, with the
+stages at +222.9, -51.3, -148.0 and -148.0 ps. Those runs meet their margins by construction; the
+check bites on the next routed run of each level. The engine's margins rest on the platform's
+layer RC and are to be set again from its first routed run on the fitted RC. The global-route
+stage report reads the placement estimate, because a later session cannot rebuild the
+global-route estimate from the saved guides (GRT-0008); the global-route estimate is printed by
+the stage's own repair step. The top's placement margin is large because its unbuffered channel
+wires (section 10.2) were not seen by the placement estimate.
 
 The layer RC of the placement and global-route estimates is fitted to extraction of the engine by
 ``make rc-fit``. The 500 worst setup paths of the routed engine at SS are timed again, pin for pin,
