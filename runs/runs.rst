@@ -4,7 +4,7 @@ Fuqing-LDPC runs
 
 Every run of the flow that decided something is listed below, failed ones too. Timing is at the
 SS corner with 5% OCV and 3% setup uncertainty, on the placement estimate of parasitics (setRC
-layer values of the platform, not yet fitted to extraction). Hold is at the FF corner before hold
+layer values of the platform up to R17, fitted to extraction from R18). Hold is at the FF corner before hold
 repair. Figures that rest on the fakeram macros' typical-only Liberty are estimates. The DRC
 count is the detailed router's own.
 
@@ -35,6 +35,12 @@ R16     ldpc_dec     global rt.   32,644     n/a         n/a         n/a        
 R16     ldpc_dec     det. route   32,644     -176.8      -5.0        -12.1      0         0      5,002 um2
 R16     ldpc_dec     sign-off     32,644     -176.1      n/a         -12.1      0         n/a    5,002 um2
 R17     ldpc_engine  ECO route    99,300     -703.8      -108.1      -42.0      9         0      15,963 um2
+R18a    ldpc_engine  placement    84,442     -45.1       -0.8        -12.6      n/a       n/a    14,312 um2
+R18a    ldpc_engine  clock tree   97,779     -89.7       -4.8        -13.5      n/a       n/a    16,227 um2
+R18a    ldpc_engine  global rt.   98,864     -971.6      n/a         n/a        0         n/a    n/a
+R18b    ldpc_engine  clock tree   99,102     -73.6       -2.8        -22.3      n/a       n/a    16,324 um2
+R18b    ldpc_engine  global rt.   99,102     n/a         n/a         n/a        5         n/a    16,324 um2
+R18c    ldpc_engine  global rt.   99,102     n/a         n/a         n/a        3         n/a    16,324 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -51,6 +57,28 @@ Records:
 * ``r15_engine_signoff.rst``: the engine's first whole sign-off run and its ECO round (R15)
 * ``r16_top_routed.rst``: the stage report's routed slack corrected, the top routed to GDS on the
   routed engine's views and its sign-off run (R16), and the engine's ECO round routed again (R17)
+* ``r18_engine_fitted_rc.rst``: the layer RC fit, and the engine on fitted RC with cloned clock
+  gates, a 60 ps clock slew target, the denser grid and repair on the global-route estimate (R18)
+
+From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
+flow's estimate before any repair; its stage stopped in the incremental route after
+``repair_design``. The global routes of R18b and R18c ended with 5 and 3 overflows and stopped
+in the flow's incremental route, which wrote no database.
+
+The elapsed time and peak memory of each step come from the flow's logs. These are the figures
+of the last complete run of each level at eight threads.
+
+=================  ==================  ==================  ==================
+Step               Engine R13          Top R16             Engine R18
+=================  ==================  ==================  ==================
+floorplan          0:55, 1.2 GB        0:54, 0.8 GB        1:11, 1.2 GB
+global placement   7:38, 2.0 GB        4:44, 2.3 GB        7:56, 2.0 GB
+resize and legal.  1:36, 1.3 GB        1:45, 1.7 GB        1:49, 1.3 GB
+clock tree         5:43, 2.2 GB        4:04, 1.8 GB        8:33, 2.2 GB
+global route       12:12, 3.7 GB       8:08, 4.0 GB        GRT_R18
+detailed route     1:38:05, 41.2 GB    58:55, 34.4 GB      not run
+final report       5:21, 3.9 GB        6:48, 4.1 GB        not run
+=================  ==================  ==================  ==================
 
 R12's DRC count is the detailed route's after its second pass, where that run was stopped. R13's
 timing is the stage report's on extracted parasitics, and its hold is before any hold repair.

@@ -11,12 +11,12 @@ standard is open.
 
 ![Decoder top level routed](runs/img/top_route.png)
 
-The picture shows the routed top level (run R16), drawn with its metal by `flow/common/image.tcl`
-at 600 pixels (`make images`): the four engine partitions, the centre column with its nine
-256x256 SRAMs, the pass-through bus pins on the north and south edges of the column, and the west
-and east channels between the engines, filled with the port wires of the soft-bit, decoded-output
-and register ports. The placed engine is drawn in `runs/img/engine_cts.png` (run R10) and the
-routed engine after fill in `runs/img/engine_route.png` (run R13).
+The routed top level (run R16) without its power mesh: the four engine partitions (blue), the
+nine 256x256 SRAMs of the centre column (yellow), the pass-through bus wiring from the north and
+south edges of the column (magenta), and the port wires in the west and east channels between
+the engines (green), with other signal wiring in grey. `runs/img/engine_route.png` shows the
+routed engine (run R13) the same way: ten 256x128 SRAMs along the north edge (yellow) and six
+64x64 register files along the south edge (magenta). Both are drawn by `make images`.
 
 ## Status
 
@@ -28,15 +28,36 @@ engine. The top's run (R16) passes DRC, LVS, equivalence, routing,
 crossings, power, gatesim, bench, coverage and mutants, and its figures are in
 `runs/signoff.csv`.
 
-The engine's misses (R15) are setup -170.9 ps at SS, hold -94.9 ps at FF, slew on scan links,
-port skew and clock slew, and IR drop (1.68% against 0.8%). Its ECO round was routed again from a
-whole new global route (R17), came out worse (setup -703.8 ps) and was not adopted. The top's
-misses (R16) are setup on the west port paths (-176.1 ps on `dec_data` outputs and -105.8 ps on
-`sb_data` inputs at SS: the 300 um channel wires between the engines have no repeater, and the
-output buffers at the channel mouth are weak), slew at the buffers where both channels' inputs
-meet the column, hold by up to 12.1 ps on four scan paths, clock slew on the register port's
-clock, and IR drop of 5.3% inside an engine against 1.7%. The open items are listed in
-`signoff/pending` and in the table below.
+The best routed databases are still the engine's of run R13 (sign-off R15) and the top's of
+run R16. The engine's misses (R15) are setup -170.9 ps at SS, hold -94.9 ps at FF, slew on scan
+links, port skew and clock slew, and IR drop (1.68% against 0.8%). The top's misses (R16) are
+setup on the west port paths (-176.1 ps on `dec_data` outputs and -105.8 ps on `sb_data` inputs
+at SS), slew where both channels' inputs meet the column, hold by up to 12.1 ps on four scan
+paths, clock slew on the register port's clock, and IR drop of 5.3% inside an engine against
+1.7%. The open items are listed in `signoff/pending` and in the table below.
+
+Work towards closure since then (issue of the closure findings C1 to C12, listed with their
+fixes in the design review, section 2):
+
+* The layer RC of the placement and global-route estimates is fitted to the routed engine's
+  extraction: on the global-route estimate 93.8% of the 500 worst setup paths come within 5%,
+  with a bias of -0.26% (platform RC: 74.2%, -3.20%). Requirement 4 asks for 95% on the final
+  run, so it is not met yet.
+* The engine was run again from its floorplan on the fitted RC (R18), with clock gates cloned
+  by location (99 gates became 352), a 60 ps clock slew target, the denser power grid and a
+  repair step on the global-route estimate. Placement reads -45.1 ps and the clock tree -73.6 ps
+  on the fitted estimate. Its global route left 3 to 5 overflows after up to 60 iterations, and
+  three routes stopped in the flow's own incremental route, which lacks `-allow_congestion`; the
+  engine's route stage is now a project script (see run R18). R18 has not been routed in detail.
+* The power grids of both levels were rebuilt against their drop: laid on the routed databases
+  (an estimate), the engine reads 0.60% on VDD and 0.37% on VSS (limit 0.8%), the top 1.31% and
+  2.49% (limit 1.7%).
+* The top's channels: TOP_STATUS
+* `make handoff` writes every hand-off view of both levels, and its stand-alone SDC comes within
+  5 ps of sign-off's slack at every mode and corner in a fresh `sta` session (R13, R16).
+  `make -j2 signoff` now records both levels and runs the project's checks after the command;
+  it has not been run whole. The scan shift through all 272 of the top's chains passes on R16's
+  final netlists, and the flat timing of R13 and R16 reads -207.9 ps of setup at SS.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
 commit b2d7837 (the RTL has not changed since); the layout figures name their run in `runs/`.
@@ -63,8 +84,15 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
 | Engine ECO round | sign-off | routed without violations from a whole new global route, but setup -703.8 ps at SS and hold -42.0 ps: not adopted | run R17 |
 | Engine sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (1.68%), structure (now allowed), and a bench run rewritten during the run; 7 checks pass and 13 more pass on their own items | run R15 |
-| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R14's global-route netlists; not repeated on R16's | `SCAN_STAGE=5_1_grt bash tests/scan_shift.sh ldpc_dec` |
+| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R16's final netlists | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (5.35%), levels; 21 checks pass, and DRC, LVS and routing pass on their own items | run R16, `runs/signoff.csv` |
+| Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 93.8% within 5%, bias -0.26%, on the global-route estimate of R13 against its extraction (platform RC: 74.2%, -3.20%); not yet repeated on a final run | `make rc-fit`, run R18 |
+| Stage margins (requirement 5) | no stage optimistic against sign-off | not met on R13 (all four engine stages optimistic against -170.9 ps); not compared on R18, which is not routed | `make stage-margins` |
+| Engine on fitted RC | 0 at sign-off | placement -45.1 ps, clock tree -73.6 ps (TNS -2.8 ns), hold -22.3 ps, 352 clock gates; global route 3 overflows (R18c), not routed in detail | run R18 |
+| Static IR drop, new grids | engine 0.8%, top 1.7% per rail | engine 0.60% VDD, 0.37% VSS; top 1.31% VDD, 2.49% VSS (grids laid on R13's and R16's databases, estimate) | `signoff --only ir` |
+| Flat timing across the levels | 0 | setup -207.9 ps at SS, hold -94.9 ps at FF (R13 and R16 final netlists) | `make flat-slack` |
+| Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
+| CI time | 20 minutes aimed at | 21 of 21 in 26.7 minutes, clean clone of 697c35c | `.ci/run` |
 
 ## Layout of the repository
 
@@ -102,17 +130,26 @@ off.
 | `make check-engine` | floorplan and scan targets of the placed engine |
 | `python3 tests/cases/gen_cases.py` | regenerates the case files from the model |
 | `signoff run signoff/ldpc_dec.toml --only lock,design,bench` | testbench on the RTL |
+| `make -j2 signoff` | both levels to GDS, `signoff run --record` at each level (the engine's beside the top's flow), then the project's checks on the final results, a summary line each |
+| `make signoff-checks` | the project's checks alone on the current results: four-state, scan shift of every chain on the final netlists, floorplan targets, flat slack, RC fit, stage margins |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and stand-alone SDC per mode of both levels, checked against sign-off's slack (`make handoff-views` without the flow) |
+| `make rc-fit` | fits the estimates' layer RC to the routed engine's extraction (`flow/common/layer_rc_fitted.tcl`) |
+| `make check-library` | the flow library's cell lists (`flow/common/cells`) against a fresh technology set-up |
+| `make images` | the layout pictures in `runs/img` |
 
 Test command: `bash tools/ci.sh`
 
-The test command runs the model's cross-check, the generated-file check, `signoff` function
-checks (lock, design, bench, coverage, mutants) of both levels, the four-state reset check, the
-scoreboard hazard check, the engine flow through global placement with its constraint, macro and
-supply checks, the floorplan target check and its bad case, the scan shift simulation of every
-engine chain and its bad case, `signoff --early` on both levels, and the checks of the second
-plan review with their bad cases: `tests/model_rules.py` (saturation, stop rule, syndrome pass
-and flush states in the model), `tests/reset_edges.sh` (an edge checker on every synchroniser
-and engine reset register) and `tests/reset_structure.py` (no asynchronous clear or set in
-either synthesised netlist). In a clean clone of commit cf712ec with its default eight flow and six check
-threads it passed 18 of 18 in about 35 minutes, over the 20 minutes aimed at, mainly for the
-function checks of the top with its mutants (14.4 minutes).
+The test command runs, in four lanes side by side within 15 threads, the model's cross-check,
+the generated-file check, `signoff` function checks (lock, design, bench, coverage, mutants) of
+both levels, the four-state reset check, the scoreboard hazard check, the engine flow through
+global placement with its constraint, macro and supply checks, the floorplan target check and
+its bad case, the flow library's cell lists and their bad case, the scan shift simulation of
+every engine chain and its bad case, the flat-slack bad case, `signoff --early` on both levels,
+and the checks of the second plan review with their bad cases: `tests/model_rules.py`
+(saturation, stop rule, syndrome pass and flush states in the model), `tests/reset_edges.sh` (an
+edge checker on every synchroniser and engine reset register) and `tests/reset_structure.py` (no
+asynchronous clear or set in either synthesised netlist). In a clean clone of commit 697c35c it
+passed 21 of 21 in 1,600 s (26.7 minutes), with the engine's global route running beside it; the
+engine's placement alone takes about 20 minutes of that, so the 20 minutes aimed at are not
+reached. That run's summary line counted 19, since two checks were missing from its list; the
+list is fixed and a check that runs without being listed now fails the run.
