@@ -52,7 +52,9 @@ fixes in the design review, section 2):
 * The power grids of both levels were rebuilt against their drop: laid on the routed databases
   (an estimate), the engine reads 0.60% on VDD and 0.37% on VSS (limit 0.8%), the top 1.31% and
   2.49% (limit 1.7%).
-* The top's channels: TOP_STATUS
+* The top's channels: a repeater bay of rows along the middle of both channels, with a chain of
+  strong buffers on each port wire, is being brought up outside the main flow and has not landed
+  (design review, C1).
 * `make handoff` writes every hand-off view of both levels, and its stand-alone SDC comes within
   5 ps of sign-off's slack at every mode and corner in a fresh `sta` session (R13, R16).
   `make -j2 signoff` now records both levels and runs the project's checks after the command;
