@@ -65,12 +65,21 @@ export LDPC_CHAINS   = clk_core {0 11} clk_ds {12 14} clk_cfg {15 15}
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/port_registers.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_repair.tcl
 
+# The repair after global placement leaves a few buffers over the middle
+# tier's single SRAM at the east mouth, 35 um from the nearest free row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 30}
+
 # ============================================================================
 # Clock tree
 # ============================================================================
 
 export PRE_CTS_TCL  = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+
+# Scan paths between the pass-through registers met hold by 8.3 ps on the
+# placement estimate and missed by 12.1 ps on the routed extraction at FF
+# (run R16), so the top repairs hold to 25 ps.
+export HOLD_SLACK_MARGIN = 25
 
 # ============================================================================
 # Global route

@@ -38,12 +38,10 @@ proc ports_matching {block patterns} {
 
 # dec_ready is the one west input that no register meets at the mouth: it
 # enables the streamer's output registers through a fan-out of several
-# hundred. The hard blockages leave no row in the channel for a buffer at
-# the pin, so the port's driver alone charges the 300 um channel wire. On
-# M4 (20 ohm/um) that took 280 ps with a 712 ps slew at the mouth's
-# buffer, and every setup miss of the top was on this port (run R14). Its
-# pin is fixed on M6 (12 ohm/um), the channel's least resistive horizontal
-# layer, on the M6 track nearest the channel's centre line.
+# hundred, so its channel path is the longest of the port. Its pin is fixed
+# on M6 (12 ohm/um against 20 on M4), the channel's least resistive
+# horizontal layer, on the M6 track nearest the channel's centre line,
+# where the repeater bay stands.
 set m6        [[ord::get_db_tech] findLayer M6]
 set m6_width  [expr {double([$m6 getWidth]) / $dbu}]
 set m6_grid   [$block findTrackGrid $m6]

@@ -1,23 +1,31 @@
 # ============================================================================
 # tapcell.tcl
-# Plain channels around the engines, then taps
+# Channels around the engines with a repeater bay, then taps
 # ============================================================================
 
 # Rows are removed from each engine's box grown by the channel width, so the
-# channels between engines and towards the column hold no cell and stay
-# plain routing space. The column's own rows start at the channel's edge.
-# A placement blockage over the same box keeps global placement out of the
-# channels too, where the legaliser would find no row to put a cell on.
+# channels towards the column hold no cell and stay plain routing space. The
+# column's own rows start at the channel's edge. A placement blockage over
+# the same box keeps global placement out of the channels too, where the
+# legaliser would find no row to put a cell on.
+#
+# The channels between the north and south engines keep a bay of rows along
+# their centre line for the port repeaters, with a keep-out band of at least
+# the macro halo to each engine edge. The bay has a blockage of its own, so
+# that only the repeaters stand there: port_registers.tcl fixes them on its
+# free sites, and the legaliser puts every other cell in the column.
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set channel [expr {round($::env(LDPC_CHANNEL) * $dbu)}]
+set halo    [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 set core    [$block getCoreArea]
 
-proc cut_rows_in {block x0 y0 x1 y1} {
+proc cut_rows_in {block x0 y0 x1 y1 keep_y0 keep_y1} {
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    if {[$box yMin] >= $keep_y0 && [$box yMax] <= $keep_y1} continue
     set site    [$row getSite]
     set name    [$row getName]
     set orient  [$row getOrient]
@@ -38,6 +46,33 @@ proc cut_rows_in {block x0 y0 x1 y1} {
   }
 }
 
+# ============================================================================
+# Repeater bay
+# ============================================================================
+
+# Both side channels lie between the same heights. The bay takes the whole
+# rows that keep the halo to both engines.
+set south   [[$block findInst u_engine_1] getBBox]
+set north   [[$block findInst u_engine_0] getBBox]
+set bay_y0  [expr {[$south yMax] + $halo}]
+set bay_y1  [expr {[$north yMin] - $halo}]
+set keep_y0 $bay_y1
+set keep_y1 $bay_y0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $bay_y0 && [$box yMax] <= $bay_y1} {
+    set keep_y0 [expr {min($keep_y0, [$box yMin])}]
+    set keep_y1 [expr {max($keep_y1, [$box yMax])}]
+  }
+}
+if {$keep_y1 - $keep_y0 < 4 * [[[lindex [$block getRows] 0] getSite] getHeight]} {
+  error "tapcell.tcl: the channel holds fewer than four rows of repeater bay"
+}
+
+# ============================================================================
+# Channels
+# ============================================================================
+
 foreach inst [$block getInsts] {
   if {![string match u_engine_* [$inst getName]]} continue
   set box [$inst getBBox]
@@ -45,8 +80,23 @@ foreach inst [$block getInsts] {
   set y0 [expr {max([$box yMin] - $channel, [$core yMin])}]
   set x1 [expr {min([$box xMax] + $channel, [$core xMax])}]
   set y1 [expr {min([$box yMax] + $channel, [$core yMax])}]
-  cut_rows_in $block $x0 $y0 $x1 $y1
+  cut_rows_in $block $x0 $y0 $x1 $y1 $keep_y0 $keep_y1
+
+  # the blockage stops at the bay, which gets one of its own per side
+  if {[$box yMin] >= $keep_y1} {
+    set y0 [expr {max($y0, $keep_y1)}]
+  } else {
+    set y1 [expr {min($y1, $keep_y0)}]
+  }
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 
 source $::env(PLATFORM_DIR)/openRoad/tapcell.tcl
+
+# The bay's blockages go in after the taps, which then stand in its rows too.
+set column_x0 [expr {[$north xMax] + $channel}]
+set column_x1 [expr {[[[$block findInst u_engine_2] getBBox] xMin] - $channel}]
+odb::dbBlockage_create $block [$core xMin] $keep_y0 $column_x0 $keep_y1
+odb::dbBlockage_create $block $column_x1 $keep_y0 [$core xMax] $keep_y1
+utl::info FLW 940 [format "Repeater bay: rows from %.2f to %.2f um in both side channels." \
+  [expr {double($keep_y0) / $dbu}] [expr {double($keep_y1) / $dbu}]]
