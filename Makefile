@@ -39,8 +39,8 @@ elapsed = echo "$(1) $(2) $$(( $$(date +%s) - start )) s" >> $(WORK_HOME)/stage_
 SYNTH_FLOW   := flow/common/config.mk flow/common/synth.tcl flow/common/clock_gate_map.v
 FLOOR_FLOW   := flow/common/scan_swap.tcl
 PLACE_FLOW   := flow/common/scan_stitch.tcl flow/common/supplies.tcl flow/common/layer_rc.tcl
-CTS_FLOW     := flow/common/post_cts.tcl flow/common/macro_clock.tcl flow/common/layer_rc.tcl flow/common/route.mk
-GRT_FLOW     := flow/common/route.mk flow/common/layer_rc.tcl
+CTS_FLOW     := flow/common/post_cts.tcl flow/common/macro_clock.tcl flow/common/clock_gates.tcl flow/common/layer_rc.tcl flow/common/route.mk
+GRT_FLOW     := flow/common/route.mk flow/common/layer_rc.tcl flow/common/grt_repair.tcl
 ROUTE_FLOW   := flow/common/route.mk
 FINAL_FLOW   := flow/common/route.mk
 RTL          := $(wildcard rtl/*.sv) $(STAMPS)/design_files.txt
@@ -57,6 +57,7 @@ help:
 	@echo "  make eco-engine eco-top   one ECO round on the routed database"
 	@echo "  make check-engine check-top   floorplan and scan targets on the placed level"
 	@echo "  make check-floorplan-case     the checker must reject the planted faults"
+	@echo "  make check-library  committed cell lists equal a fresh technology set-up"
 	@echo "  make ci-flow        the engine through placement with the CI checks"
 	@echo "  make images         layout pictures of the placed levels and the routed top"
 
@@ -88,10 +89,22 @@ $(STAMPS)/design_files.txt: $(wildcard designs/*.json) FORCE
 	@python3 -c "import json,sys; [print(f, *json.load(open(f))['files']) for f in sys.argv[1:]]" $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "design file lists changed"; fi
 
-$(eval $(call digest,tech,tools/setup_tech.tcl signoff/ldpc_engine.limits.toml signoff/ldpc_dec.limits.toml))
+$(eval $(call digest,tech,tools/setup_tech.tcl $(sort $(wildcard signoff/*.limits.toml))))
 
-$(TECH_MK): $(STAMPS)/tech.inputs
-	tclsh tools/setup_tech.tcl $(TECH_DIR)
+# A file that comes out the same keeps its date, so that a change to the
+# set-up that leaves the lists alone reruns no stage. The set-up itself runs
+# only when its inputs change.
+$(STAMPS)/tech.made: $(STAMPS)/tech.inputs
+	rm -rf $(TECH_DIR).new
+	tclsh tools/setup_tech.tcl $(TECH_DIR).new
+	mkdir -p $(TECH_DIR)
+	for file in $(TECH_DIR).new/*; do \
+	  cmp -s $$file $(TECH_DIR)/$$(basename $$file) || cp $$file $(TECH_DIR)/; \
+	done
+	rm -rf $(TECH_DIR).new
+	touch $@
+
+$(TECH_MK): $(STAMPS)/tech.made ;
 
 # ============================================================================
 # Stage rules
@@ -239,11 +252,12 @@ bumps: $(STAMPS)/ldpc_dec.floorplan
 	  ODB_FILE=$(call results,ldpc_dec)/2_floorplan.odb BUMP_FILE=$(CURDIR)/signoff/ldpc_dec.bumps.toml
 
 # ============================================================================
-# Hand-off and sign-off: mk/handoff.mk and mk/signoff.mk
+# Hand-off, sign-off and the library check: mk/handoff.mk, mk/signoff.mk, mk/library.mk
 # ============================================================================
 
 include mk/handoff.mk
 include mk/signoff.mk
+include mk/library.mk
 
 # ============================================================================
 # ECO rounds
@@ -253,10 +267,10 @@ include mk/signoff.mk
 # build/flow/LEVEL/eco, so that the flow's 6_final stays as routed:
 #   eco_grt    flow/common/eco.tcl: the level's edits (flow/LEVEL/eco.tcl)
 #              on the final extraction of every corner, legalisation of the
-#              new and changed cells only, and a fresh global route of the
-#              whole block with every signal wire taken off (an incremental
-#              global route of 1,776 new cells was still in maze routing
-#              after 50 minutes, run R15)
+#              new and changed cells only, and an incremental global route
+#              of the nets that the edits touched; every other net keeps
+#              its detailed wiring (a fresh global route of the whole
+#              engine lost 530 ps to detours, run R17)
 #   eco_route  the flow's detailed route, antenna repair and fill cells
 #   eco_final  the flow's density fill, final report and GDS
 # The final extraction is the one that sign-off reads (it writes the same
@@ -371,7 +385,9 @@ FLAT_LEVELS := $(if $(filter ldpc_dec,$(FLAT_DESIGN)),ldpc_engine ldpc_dec,ldpc_
 FLAT_CASES  := $(FLAT_DIR)/cases
 
 flat_netlist = $(if $(filter final,$(FLAT_STAGE)),$(call results,$(1))/6_final.v,$(FLAT_DIR)/$(1)_3_place.v)
-flat_spef    = $(firstword $(wildcard $(CURDIR)/build/signoff/$(1)/parasitics/$(2).spef) $(call results,$(1))/6_final.spef)
+signoff_corner.slow = SS
+signoff_corner.fast = FF
+flat_spef    = $(firstword $(wildcard $(CURDIR)/build/signoff/$(1)/parasitics/$(signoff_corner.$(2)).spef) $(call results,$(1))/6_final.spef)
 
 # $(call flat_corner,CORNER,DESIGN,NETLISTS,TOP_SPEF,LOG_NAME)
 flat_corner = $(call timing_run,ldpc_engine,tools/flat_timing.tcl,$(5),$(STA_EXE)) \
@@ -465,17 +481,26 @@ stage-margins-case:
 # Pictures
 # ============================================================================
 
-IMAGES := $(WORK_HOME)/images
+IMAGES           := $(WORK_HOME)/images
+ENGINE_ROUTE_ODB ?= $(call results,ldpc_engine)/6_final.odb
+TOP_ROUTE_ODB    ?= $(call results,ldpc_dec)/6_final.odb
 
-# $(call image,LEVEL,STAGE_DB[,SETTINGS])
-image = mkdir -p $(IMAGES) && $(3) QT_QPA_PLATFORM=offscreen ODB_FILE=$(call results,$(1))/$(2).odb \
-        IMAGE_FILE=$(IMAGES)/$(1)_$(2).png openroad -threads 1 -no_splash flow/common/image.tcl
+# OpenROAD with -gui always exits with status 0, so the picture is drawn
+# into a new file and a missing or empty one fails the rule.
+# $(call image,ODB,PNG,WIDTH,VIEW[,SETTINGS])
+image = mkdir -p $(dir $(2)) && rm -f $(2:.png=.new.png) && echo 1000 > /proc/self/oom_score_adj && \
+        $(5) QT_QPA_PLATFORM=offscreen ODB_FILE=$(1) IMAGE_FILE=$(2:.png=.new.png) IMAGE_WIDTH=$(3) \
+        IMAGE_VIEW=$(4) openroad -gui -threads 1 -no_splash flow/common/image.tcl && \
+        test -s $(2:.png=.new.png) && mv $(2:.png=.new.png) $(2)
 
+# The routed pictures are the README's and are written into runs/img.
 .PHONY: images
 images:
-	$(call image,ldpc_engine,3_place)
-	$(call image,ldpc_dec,3_place)
-	$(call image,ldpc_dec,6_final,IMAGE_METAL=1 IMAGE_WIDTH=600)
+	$(call image,$(call results,ldpc_engine)/3_place.odb,$(IMAGES)/ldpc_engine_3_place.png,1200,placed)
+	$(call image,$(call results,ldpc_dec)/3_place.odb,$(IMAGES)/ldpc_dec_3_place.png,1200,placed)
+	$(call image,$(ENGINE_ROUTE_ODB),runs/img/engine_route.png,700,routed)
+	$(call image,$(TOP_ROUTE_ODB),runs/img/top_route.png,800,routed,\
+	  IMAGE_LABELS='u_engine_*' IMAGE_BUS_PORTS='ds_*' IMAGE_SIDE_PORTS='sb_* dec_* cfg_*')
 
 # ============================================================================
 # Housekeeping
