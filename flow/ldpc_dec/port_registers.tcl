@@ -8,10 +8,9 @@
 # with their pins, the port buffer stands at the pin, and a chain of
 # repeaters in the channel's bay joins the two. Global placement leaves some
 # registers deeper in the column and inserts repeaters that only the mouth
-# can hold, so those repeaters are removed first. The bay keeps its
-# placement blockage, so the chain's cells are put on free sites there and
-# fixed, and the chain nets are kept from later repair. The scan chains are
-# stitched afterwards.
+# can hold, so those repeaters are removed first. The chain's cells are put
+# on free sites of the bay and fixed, and the chain nets are kept from later
+# repair. The scan chains are stitched afterwards.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -26,7 +25,10 @@ proc is_register {inst} {
 }
 
 # Cells from an input pin forward, or from an output pin back, up to the
-# register, in order from the pin.
+# register, in order from the pin. Going back from an output, a buffer or
+# inverter with up to two other loads is passed too, so that registers that
+# drive their port from QN through an inverter (sb_ready, dec_status) still
+# come to the mouth.
 proc port_cells {port} {
   set found {}
   set net [$port getNet]
@@ -39,7 +41,7 @@ proc port_cells {port} {
       set inst [$iterm getInst]
       if {[is_register $inst]} {
         lappend found $inst
-      } elseif {[is_buffer $inst] && [llength [$net getITerms]] <= 2} {
+      } elseif {[is_buffer $inst] && [llength [$net getITerms]] <= ($direction eq "OUTPUT" ? 4 : 2)} {
         lappend found $inst
         foreach other [$inst getITerms] {
           if {[$other getSigType] ni {POWER GROUND} && [$other getIoType] ne [$iterm getIoType]} {
@@ -163,6 +165,19 @@ proc place_in_bay {inst y x direction} {
 set repeater_master   [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set output_pin_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set stations          {0.0 0.333 0.667 1.0}
+set end_master        [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+proc end_buffer {block master name x y input} {
+  set inst   [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  incr ::end_buffers
+  return $output
+}
+set ::end_buffers 0
 
 # repeaters that global placement left behind the port buffers
 set removed {}
@@ -255,6 +270,15 @@ foreach {side pattern pin_x mouth_x direction} $channels {
     set net $far
     set kept [list $far [$port getNet]]
     set fixed [list $port_buffer]
+
+    # A chain end that fans out in the column gets a plain buffer at the
+    # mouth, so that repair can buffer the fan-out without touching the
+    # fixed chain (a dont_touch load stops repair_design).
+    set landing_x [expr {$direction > 0 ? $landing($side) : $landing($side) - [$end_master getWidth]}]
+    if {[$port getIoType] eq "OUTPUT" && [llength [$far getITerms]] > 2} {
+      set net [end_buffer $block $end_master ${side}_head_[expr {$index - 1}] $landing_x $pin_y $far]
+      lappend kept $net
+    }
     set width [$repeater_master getWidth]
     foreach fraction $order {
       set name   [format "%s_rep_%d_%d" $side [expr {$index - 1}] [expr {round($fraction * 3)}]]
@@ -268,12 +292,14 @@ foreach {side pattern pin_x mouth_x direction} $channels {
       set net $output
       incr count
     }
+    if {[llength $loads] > 1} {
+      set net [end_buffer $block $end_master ${side}_tail_[expr {$index - 1}] $landing_x $pin_y $net]
+    }
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $net
     }
-    # Point-to-point nets are kept; a fan-out at either end (dec_ready,
-    # sb_ready) stays open to repair.
+    # chain nets kept
     foreach kept_net $kept {
       if {[llength [$kept_net getITerms]] + [llength [$kept_net getBTerms]] == 2} {
         $kept_net setDoNotTouch 1
@@ -285,7 +311,7 @@ foreach {side pattern pin_x mouth_x direction} $channels {
     incr chained
   }
 }
-utl::info FLW 920 "Port registers: [llength $removed] repeaters removed, $moved cells moved to the channel mouths, $count repeaters in $chained port chains."
+utl::info FLW 920 "Port registers: [llength $removed] repeaters removed, $moved cells moved to the channel mouths, $count repeaters in $chained port chains, $::end_buffers end buffers."
 
 # ============================================================================
 # Channel cells
@@ -355,5 +381,66 @@ if {$registers} {
   }
 }
 utl::info FLW 922 "Register port reset: $synchroniser cells of u_cfg_reset_sync moved beside $registers port registers."
+
+# ============================================================================
+# Bay blockage
+# ============================================================================
+
+# The legaliser and check_placement count a fixed cell under a blockage as
+# out of its row, so the bay's blockage is cut back to the sites that the
+# chains and taps leave free. Those stay blocked, and no other cell can be
+# legalised into the bay, where it would spread the clock tree's sinks.
+set bay_y0 [lindex $bay_rows 0]
+set bay_y1 [lindex $bay_rows end]
+set bay_sides {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMin] == $bay_y0 && [$box yMax] > $bay_y1} {
+    lappend bay_sides [list [$box xMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+if {[llength $bay_sides] != 2} {
+  error "port_registers.tcl: found [llength $bay_sides] bay blockages, expected 2 (tapcell.tcl)"
+}
+
+foreach y [array names ::bay_used] {
+  set ::bay_used($y) {}
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[info exists ::bay_used([$box yMin])]} {
+    lappend ::bay_used([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gaps 0
+foreach side $bay_sides {
+  lassign $side side_x0 side_x1
+  foreach entry $::bay_spans {
+    lassign $entry row_y row_x0 row_x1 origin spacing
+    set x0 [expr {max($row_x0, $side_x0)}]
+    set x1 [expr {min($row_x1, $side_x1)}]
+    if {$x0 >= $x1} continue
+    set row_y1 [expr {$row_y + $row_height}]
+    set x $x0
+    foreach span [lsort -integer -index 0 $::bay_used($row_y)] {
+      lassign $span used_x0 used_x1
+      if {$used_x1 <= $x || $used_x0 >= $x1} continue
+      if {$used_x0 > $x} {
+        odb::dbBlockage_create $block $x $row_y $used_x0 $row_y1
+        incr gaps
+      }
+      set x [expr {max($x, $used_x1)}]
+    }
+    if {$x < $x1} {
+      odb::dbBlockage_create $block $x $row_y $x1 $row_y1
+      incr gaps
+    }
+  }
+}
+utl::info FLW 924 "Bay blockage: cut back to $gaps free spans beside the chains and taps."
 
 source $::env(FLOW_COMMON)/scan_stitch.tcl
