@@ -3,6 +3,9 @@
 # Top-level clock tree settings
 # ============================================================================
 
+# The tree is characterised for the 60 ps clock slew limit.
+configure_cts_characterization -max_slew $::env(LDPC_CLOCK_SLEW)
+
 # ============================================================================
 # SRAMs
 # ============================================================================
@@ -190,9 +193,13 @@ proc hang_engine_clocks {} {
 }
 
 # post_cts.tcl hangs the macros by hang_macro_clocks: the engines follow
-# the SRAMs there.
+# the SRAMs there. Across the channel from the east engines' clock pins stands the middle
+# tier's single SRAM, 30 to 34 um from the nearest free row, beyond the
+# legaliser's default reach of 27 um (DPL-0036 on engine_clkbuf_2 and 3).
+# The new clock buffers are legalised at once with the placement's reach.
 rename hang_macro_clocks hang_sram_clocks
 proc hang_macro_clocks {} {
   hang_sram_clocks
   hang_engine_clocks
+  detailed_placement -max_displacement {60 30}
 }

@@ -4,8 +4,9 @@
 # ============================================================================
 
 # The soft-bit, decoded-output and register ports cross 300 um of channel
-# between the engines with no buffer. M2 (about 46 ohm/um) is taken out of
-# both channels, so that those nets run on M4 and M6 (20 and 12 ohm/um).
+# between the engines in segments of 100 um. M2 (about 46 ohm/um) is taken
+# out of both channels, so that those segments run on M4 and M6 (20 and
+# 12 ohm/um).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set north [[$block findInst u_engine_0] getBBox]
