@@ -160,7 +160,7 @@ $(eval $(call stage,ldpc_engine,synth,,$(ENGINE_SYNTH_INPUTS),clean_synth synth,
 $(eval $(call stage,ldpc_engine,floorplan,$(STAMPS)/ldpc_engine.synth,$(ENGINE_FLOOR_INPUTS),clean_floorplan floorplan,2_floorplan.odb,$(call use_sdc,ldpc_engine)))
 $(eval $(call stage,ldpc_engine,place,$(STAMPS)/ldpc_engine.floorplan,$(ENGINE_PLACE_INPUTS),clean_place place,3_place.odb))
 $(eval $(call stage,ldpc_engine,cts,$(STAMPS)/ldpc_engine.place,$(ENGINE_CTS_INPUTS),clean_cts cts,4_cts.odb))
-# The engine's route runs the project's stage script, which leaves out the
+# Both levels' routes run the project's stage script, which leaves out the
 # flow's unguarded incremental route (flow/common/global_route.tcl).
 $(eval $(call stage,ldpc_engine,grt,$(STAMPS)/ldpc_engine.cts,$(ENGINE_GRT_INPUTS) flow/common/global_route.tcl,clean_route,5_1_grt.odb,,$(call orfs_run,ldpc_engine,flow/common/global_route.tcl,5_1_grt)))
 $(eval $(call stage,ldpc_engine,route,$(STAMPS)/ldpc_engine.grt,$(ENGINE_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_engine)))
@@ -233,7 +233,7 @@ $(eval $(call stage,ldpc_dec,synth,,$(DEC_SYNTH_INPUTS),clean_synth synth,1_synt
 $(eval $(call stage,ldpc_dec,floorplan,$(STAMPS)/ldpc_dec.synth,$(DEC_FLOOR_INPUTS),clean_floorplan floorplan,2_floorplan.odb,$(call use_sdc,ldpc_dec)))
 $(eval $(call stage,ldpc_dec,place,$(STAMPS)/ldpc_dec.floorplan,$(DEC_PLACE_INPUTS),clean_place place,3_place.odb))
 $(eval $(call stage,ldpc_dec,cts,$(STAMPS)/ldpc_dec.place,$(DEC_CTS_INPUTS),clean_cts cts,4_cts.odb))
-$(eval $(call stage,ldpc_dec,grt,$(STAMPS)/ldpc_dec.cts,$(DEC_GRT_INPUTS),clean_route grt,5_1_grt.odb))
+$(eval $(call stage,ldpc_dec,grt,$(STAMPS)/ldpc_dec.cts,$(DEC_GRT_INPUTS) flow/common/global_route.tcl,clean_route,5_1_grt.odb,,$(call orfs_run,ldpc_dec,flow/common/global_route.tcl,5_1_grt)))
 $(eval $(call stage,ldpc_dec,route,$(STAMPS)/ldpc_dec.grt,$(DEC_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_dec)))
 # The top's GDS takes the engine's in, as a cell that the abstract names.
 ENGINE_GDS := $(call results,ldpc_engine)/6_final.gds
