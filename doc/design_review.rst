@@ -179,3 +179,141 @@ listed in ``signoff/pending``.
        number of complete layers. Termination run: the marker moved one cycle a step over every
        cycle of layer 0's write-back. ``tests/model_rules.py`` shows that no state with a block
        half written is an admissible outcome.
+
+2. Closure findings
+===================
+
+The routed results of both levels (engine run R15, top run R16) were read against the
+requirements after the first sign-off runs, and the findings C1 to C11 below were raised. Each
+row gives the failing case, the fix taken and the run that covers it. A finding whose mechanism
+turned out different in the reports says so. C12 was found while the interface was checked
+against the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The west and east channels hold no row, so the 300 um port wires have no repeater. R16:
+       setup -176.1 ps on ``dec_data`` outputs and -105.8 ps on ``sb_data`` inputs at SS, slew up
+       to 1.36 ns where the channel wires meet the column, ``cfg_rdata`` outputs at 99.1 fF.
+     - high
+     - A bay of 12 rows along the middle of both channels, 2.4 um clear of each engine, with a
+       chain of BUFx12f repeaters at a third, two thirds and the mouth of each of the 225 port
+       wires and the port registers at the mouth, the bay's free sites blocked after the chains
+       are placed.
+     - Run R19 after its clock tree, on the placement estimate: setup -55.8 ps (R16 -148.0 ps),
+       ``sb_*`` +98 ps, ``dec_*`` outputs +5 ps, ``dec_ready`` -60.7 ps, worst slew 426 ps, no
+       capacitance violator. Its global route left 101 overflows between the retirement SRAMs,
+       so the port slack and slew at sign-off are not yet measured.
+   * - C2
+     - The placement and global-route estimates used the platform's layer RC, which read the
+       engine 130 to 210 ps kinder than its extraction (R08, R10, R15), so every repair before
+       routing aimed at the wrong target.
+     - high
+     - Layer RC fitted to the routed engine's extraction (``make rc-fit`` on R13): 93.8% of the
+       500 worst setup paths within 5% on the global-route estimate with a bias of -0.26%
+       (platform RC 74.2%, -3.20%). The fit left the resistance of M5 and M6 at its bounds; they
+       take the extraction rules' values times the fit's least factor on the lower layers (1.32).
+       Requirement 4 asks for 95% on the final run, so the fit is not yet sufficient.
+     - RC fit report of R18, and the stage figures of R18 against its extraction.
+   * - C3
+     - Hold -94.9 ps at FF on 1,406 endpoints into ``low_word`` (R15). The finding put it on the
+       macros clocked a tree level ahead. The reports show otherwise: the launch is the SRAM
+       wrapper's read-data register on the free-running tree (clock at 271 ps at FF) and the
+       capture is ``low_word`` behind ``low_gate`` (399 ps), whose one gate drove 768 registers
+       across the APP planes from one point. On R13's global route at SS the APP macros are clocked
+       at 521 to 536 ps, their read-data registers at 532 to 578 ps (mean) and the registers after
+       them at up to 700 ps (``tools/clock_table.tcl``).
+     - high
+     - Clock gates over 64 registers are cloned by location ahead of the tree (99 gates became 352),
+       so that each gated branch starts beside its registers. Hold is repaired on the global-route
+       estimate, within a buffer budget, before the detailed route.
+     - Sign-off hold at FF and SS and the clock table (``tools/clock_table.tcl``) on a routed R18: not
+       yet run, since R18 has not been routed. After R18's clock tree the placement estimate
+       reads hold -22.3 ps with 9,482 hold buffers.
+   * - C4
+     - Slew up to 0.996 ns on 1,660 scan inputs at SS (R15). The links of 83 to 109 um run between
+       groups of one clock net and to the chain ends, straight from a register's QN beside its
+       functional loads. They were repaired only on the placement estimate, since no stage
+       repaired on the global-route estimate (``SKIP_INCREMENTAL_REPAIR``).
+     - medium
+     - ``flow/common/grt_repair.tcl`` repairs slew and capacitance, then setup, then hold, on the
+       global-route parasitics, each step followed by an incremental route.
+     - Sign-off electrical on a routed R18 and the scan shift on its final netlists: not yet run.
+   * - C5
+     - Clock slew 93.0 ps at TT on 103 gated ``edge_bits`` clock pins and port skew 57.6 ps at
+       ``low_word[23]`` (R15); clock slew 152.1 ps on the top's ``clk_cfg`` reset synchroniser
+       (R16).
+     - medium
+     - The engine's tree is characterised for 60 ps of slew at the slow corner, and its gates are
+       cloned by location (C3). At the top, the ``clk_cfg`` reset synchroniser stood by its reset
+       pin with a 157 um leaf wire; it now stands beside the register port (R19: 22.5 ps at SS
+       after the tree).
+     - Sign-off clocks at both levels on their next routed databases: not yet run.
+   * - C6
+     - Static IR drop: engine 1.68% on VDD at a register file (R15, limit 0.8%), top 5.35% on VDD
+       and 5.51% on VSS inside ``u_engine_0`` (R16, limit 1.7%).
+     - high
+     - Engine: a register file's current entered through one M5 strap and one 2-cut V4 via on each
+       M4 stripe (about 5.3 mV each way); the files get their own M5 straps every 1.08 um and the
+       core straps stand every 3.6 um. Top: most of the drop sat in the engine's M6 pin between
+       M7 straps; M8 and M9 straps are 1.8 um wide every 5.6 um (32% of each layer) and M7
+       straps run every 1.35 um over the engines.
+     - ``signoff --only ir`` on the routed databases with the new grids laid over them (an estimate,
+       since the grids overlap the routed wires): engine 0.60% on VDD and 0.37% on VSS (R13's
+       database), top 1.31% on VDD and 2.49% on VSS (R16's). The top's VSS still misses: pdngen
+       drops the dense M7 strap beside each core strap over ``u_engine_2`` and ``u_engine_3``.
+       Neither grid has been routed yet; R18 carries the engine's.
+   * - C7
+     - The ECO round of R17 took every signal wire off and routed the engine globally again: it
+       lost 530 ps of setup to detoured nets (-703.8 ps).
+     - high
+     - ``flow/common/eco.tcl`` now starts an incremental global route before the edits and takes
+       off only the wires of new nets, of nets whose pins changed and of nets on changed cells.
+     - Not yet run: the round needs a routed database of the current flow (R18 has not been routed).
+   * - C8
+     - The engine's detailed route needed 43.2 GB (R13), so the top's route could not run beside
+       the engine's sign-off.
+     - medium
+     - Not fixed. A trial route of R13's global route with ``MALLOC_ARENA_MAX=2`` reached 12.96 GB
+       at 10% of the first pass against R13's 13.4 GB, so the growth is not the allocator's
+       per-thread arenas; it follows the routed area through the first pass. The engine's route
+       and the top's flow still have to run one after the other.
+     - The trial's log figures above; the peak memory of each stage is listed in the run table.
+   * - C9
+     - ``make signoff`` ran the command at both levels without ``--record`` and without the
+       project's checks, about eight hours end to end.
+     - medium
+     - ``make -j2 signoff`` records both levels, runs the engine's sign-off beside the top's flow,
+       then the project's checks on the final results, each with a summary line (about six hours
+       planned). ``make signoff-checks`` runs the checks alone.
+     - The checks were run on R13 and R16 (``make signoff-checks``); a whole ``make signoff`` has
+       not been run.
+   * - C10
+     - The routed top was drawn as a wash of the M8 and M9 mesh.
+     - low
+     - The routed pictures hide the supply nets and draw blocks, SRAMs, bus and channel wires
+       (``make images``).
+     - ``runs/img/top_route.png`` (R16) and ``runs/img/engine_route.png`` (R13).
+   * - C11
+     - CI took about 35 minutes against the 20 aimed at.
+     - low
+     - Four lanes side by side within 15 threads (flow, scan, top function checks, RTL checks).
+       The engine's flow through placement alone takes about 19.5 minutes, so 20 minutes cannot
+       be reached.
+     - A clean-clone run of commit 697c35c: 21 of 21 checks passed in 1,600 s.
+   * - C12
+     - A core reset while a register access is being served can serve it a second time when
+       ``cfg_req`` is still high at the end of the reset, and ``cfg_ack`` can fall and rise again
+       (a stand-alone simulation of ``ldpc_dec_config_port`` made 3 accesses for 2 requests).
+     - medium
+     - None in the frozen RTL. The interface states the behaviour, and the integration notes
+       require ``rst_cfg_n`` to be asserted with ``rst_core_n``, which gave a clean first access
+       after the reset in the same simulation.
+     - Not covered by a bench run; listed as a weakness.

@@ -41,6 +41,9 @@ R18a    ldpc_engine  global rt.   98,864     -971.6      n/a         n/a        
 R18b    ldpc_engine  clock tree   99,102     -73.6       -2.8        -22.3      n/a       n/a    16,324 um2
 R18b    ldpc_engine  global rt.   99,102     n/a         n/a         n/a        5         n/a    16,324 um2
 R18c    ldpc_engine  global rt.   99,102     n/a         n/a         n/a        3         n/a    16,324 um2
+R19     ldpc_dec     placement    34,515     -36.7       -1.6        -8.8       n/a       n/a    n/a
+R19     ldpc_dec     clock tree   41,260     -55.8       -0.9        +22.2      n/a       n/a    n/a
+R19     ldpc_dec     global rt.   41,260     n/a         n/a         n/a        101       n/a    n/a
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -59,6 +62,7 @@ Records:
   routed engine's views and its sign-off run (R16), and the engine's ECO round routed again (R17)
 * ``r18_engine_fitted_rc.rst``: the layer RC fit, and the engine on fitted RC with cloned clock
   gates, a 60 ps clock slew target, the denser grid and repair on the global-route estimate (R18)
+* ``r19_top_channel_bay.rst``: the top's channels with a repeater bay, to its global route (R19)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after

@@ -52,9 +52,11 @@ fixes in the design review, section 2):
 * The power grids of both levels were rebuilt against their drop: laid on the routed databases
   (an estimate), the engine reads 0.60% on VDD and 0.37% on VSS (limit 0.8%), the top 1.31% and
   2.49% (limit 1.7%).
-* The top's channels: a repeater bay of rows along the middle of both channels, with a chain of
-  strong buffers on each port wire, is being brought up outside the main flow and has not landed
-  (design review, C1).
+* The top's channels now hold a repeater bay of rows along their middle, with a chain of
+  BUFx12f repeaters on each port wire (R19, on R13's engine views). After the clock tree the top
+  reads -55.8 ps of setup (R16: -148.0 ps), `sb_*` +98 ps, `dec_*` outputs +5 ps, `dec_ready`
+  -60.7 ps, and clock slew 22.5 ps on `clk_cfg`. Its global route left 101 overflows between
+  the retirement SRAMs, so it has not been routed.
 * `make handoff` writes every hand-off view of both levels, and its stand-alone SDC comes within
   5 ps of sign-off's slack at every mode and corner in a fresh `sta` session (R13, R16).
   `make -j2 signoff` now records both levels and runs the project's checks after the command;
@@ -92,6 +94,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Stage margins (requirement 5) | no stage optimistic against sign-off | not met on R13 (all four engine stages optimistic against -170.9 ps); not compared on R18, which is not routed | `make stage-margins` |
 | Engine on fitted RC | 0 at sign-off | placement -45.1 ps, clock tree -73.6 ps (TNS -2.8 ns), hold -22.3 ps, 352 clock gates; global route 3 overflows (R18c), not routed in detail | run R18 |
 | Static IR drop, new grids | engine 0.8%, top 1.7% per rail | engine 0.60% VDD, 0.37% VSS; top 1.31% VDD, 2.49% VSS (grids laid on R13's and R16's databases, estimate) | `signoff --only ir` |
+| Top with the channel bay | 0 at sign-off | clock tree -55.8 ps (TNS -0.93 ns), hold +22.2 ps, worst slew 426 ps; global route 101 overflows, not routed | run R19 |
 | Flat timing across the levels | 0 | setup -207.9 ps at SS, hold -94.9 ps at FF (R13 and R16 final netlists) | `make flat-slack` |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
 | CI time | 20 minutes aimed at | 21 of 21 in 26.7 minutes, clean clone of 697c35c | `.ci/run` |
