@@ -307,7 +307,7 @@ against the frozen RTL.
      - Four lanes side by side within 15 threads (flow, scan, top function checks, RTL checks).
        The engine's flow through placement alone takes about 19.5 minutes, so 20 minutes cannot
        be reached.
-     - A clean-clone run of commit 697c35c: 21 of 21 checks passed in 1,600 s.
+     - A clean-clone run of commit 28ca9f3: 21 of 21 checks passed in 1,587 s.
    * - C12
      - A core reset while a register access is being served can serve it a second time when
        ``cfg_req`` is still high at the end of the reset, and ``cfg_ack`` can fall and rise again

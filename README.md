@@ -97,7 +97,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Top with the channel bay | 0 at sign-off | clock tree -55.8 ps (TNS -0.93 ns), hold +22.2 ps, worst slew 426 ps; global route 101 overflows, not routed | run R19 |
 | Flat timing across the levels | 0 | setup -207.9 ps at SS, hold -94.9 ps at FF (R13 and R16 final netlists) | `make flat-slack` |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
-| CI time | 20 minutes aimed at | 21 of 21 in 26.7 minutes, clean clone of 697c35c | `.ci/run` |
+| CI time | 20 minutes aimed at | 21 of 21 in 26.5 minutes, clean clone of 28ca9f3 | `.ci/run` |
 
 ## Layout of the repository
 
@@ -153,8 +153,7 @@ every engine chain and its bad case, the flat-slack bad case, `signoff --early` 
 and the checks of the second plan review with their bad cases: `tests/model_rules.py`
 (saturation, stop rule, syndrome pass and flush states in the model), `tests/reset_edges.sh` (an
 edge checker on every synchroniser and engine reset register) and `tests/reset_structure.py` (no
-asynchronous clear or set in either synthesised netlist). In a clean clone of commit 697c35c it
-passed 21 of 21 in 1,600 s (26.7 minutes), with the engine's global route running beside it; the
+asynchronous clear or set in either synthesised netlist). In a clean clone of commit 28ca9f3 it
+passed 21 of 21 in 1,587 s (26.5 minutes), with the engine's global route running beside it; the
 engine's placement alone takes about 20 minutes of that, so the 20 minutes aimed at are not
-reached. That run's summary line counted 19, since two checks were missing from its list; the
-list is fixed and a check that runs without being listed now fails the run.
+reached. A check that runs without being on the summary's list fails the run.
