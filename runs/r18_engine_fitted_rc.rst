@@ -84,9 +84,10 @@ R18c     global route, 50    M5 adjustment 18% (``flow/ldpc_engine/global_route.
                              round of 30, which began when the router took the double-
                              spacing rule off a clock net of a cloned ``block_clk`` gate
                              (GRT-0273); stopped in the flow's incremental route (GRT-0116)
-R18d     global route        the project's stage script (``flow/common/global_route.tcl``),
-                             without the flow's incremental route: running when this
-                             record was written
+R18d     global route, 48    the project's stage script (``flow/common/global_route.tcl``):
+         min                 3 overflows as R18c, and the route was written; -1,123 ps on
+                             the estimate before repair; the repair step was running when
+                             this record was written
 =======  ==================  ===========================================================
 
 The global route needs far more iterations than R13's (13, in 6 minutes). M5 lost 4% of its
@@ -96,6 +97,23 @@ gated clock net to converge. The remaining overflows sit on M3 and M5. The flow'
 route stage then runs an incremental route for power recovery without ``-allow_congestion``, so
 each route with overflows stopped there, after the route itself, and its database held no route
 (``tools/grt_resume.tcl`` found none in R18b's). Three routes of 33 to 50 minutes were lost so.
+
+The worst paths of R18d's global route before repair all run from the load port's registers
+(``load_data_q``) through two placement buffers into the load logic and the APP macros:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        2   15.4  200.6  141.2  780.5 ^ load_data_q[20]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1   10.2   63.1  103.6  884.1 ^ place18421/Y (BUFx3_ASAP7_75t_R)
+        1  118.5  338.6  101.9  986.1 ^ place18420/Y (BUFx3_ASAP7_75t_R)
+        2    1.4  496.1 1421.6 2407.7 v _076323_/Y (INVx1_ASAP7_75t_R)
+                               -1123.0   slack (VIOLATED)
+
+One BUFx3 drives a single load through 118.5 fF of wire, about 600 um on a block 296 um wide,
+and the wire takes 1.4 ns. The placement estimate of the same netlist read -73.6 ps, so the
+route, not the placement, made the net long: the congestion iterations detoured it. R18a's
+-971.6 ps was the same effect. The fitted RC is not its cause.
 
 Cause and next fixes
 ====================

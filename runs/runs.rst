@@ -41,6 +41,7 @@ R18a    ldpc_engine  global rt.   98,864     -971.6      n/a         n/a        
 R18b    ldpc_engine  clock tree   99,102     -73.6       -2.8        -22.3      n/a       n/a    16,324 um2
 R18b    ldpc_engine  global rt.   99,102     n/a         n/a         n/a        5         n/a    16,324 um2
 R18c    ldpc_engine  global rt.   99,102     n/a         n/a         n/a        3         n/a    16,324 um2
+R18d    ldpc_engine  global rt.   99,102     -1123.0     n/a         n/a        3         n/a    16,324 um2
 R19     ldpc_dec     placement    34,515     -36.7       -1.6        -8.8       n/a       n/a    n/a
 R19     ldpc_dec     clock tree   41,260     -55.8       -0.9        +22.2      n/a       n/a    n/a
 R19     ldpc_dec     global rt.   41,260     n/a         n/a         n/a        101       n/a    n/a
@@ -67,7 +68,8 @@ Records:
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
 ``repair_design``. The global routes of R18b and R18c ended with 5 and 3 overflows and stopped
-in the flow's incremental route, which wrote no database.
+in the flow's incremental route, which wrote no database. R18d's figure is the global-route
+estimate before repair, on nets that the congestion iterations detoured.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.

@@ -48,7 +48,9 @@ fixes in the design review, section 2):
   repair step on the global-route estimate. Placement reads -45.1 ps and the clock tree -73.6 ps
   on the fitted estimate. Its global route left 3 to 5 overflows after up to 60 iterations, and
   three routes stopped in the flow's own incremental route, which lacks `-allow_congestion`; the
-  engine's route stage is now a project script (see run R18). R18 has not been routed in detail.
+  engine's route stage is now a project script (see run R18). With it the route was written
+  (R18d), but the congestion iterations had detoured single-load nets to about 600 um, and the
+  estimate read -1,123 ps before repair. R18 has not been routed in detail.
 * The power grids of both levels were rebuilt against their drop: laid on the routed databases
   (an estimate), the engine reads 0.60% on VDD and 0.37% on VSS (limit 0.8%), the top 1.31% and
   2.49% (limit 1.7%).
@@ -92,7 +94,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Top sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (5.35%), levels; 21 checks pass, and DRC, LVS and routing pass on their own items | run R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 93.8% within 5%, bias -0.26%, on the global-route estimate of R13 against its extraction (platform RC: 74.2%, -3.20%); not yet repeated on a final run | `make rc-fit`, run R18 |
 | Stage margins (requirement 5) | no stage optimistic against sign-off | not met on R13 (all four engine stages optimistic against -170.9 ps); not compared on R18, which is not routed | `make stage-margins` |
-| Engine on fitted RC | 0 at sign-off | placement -45.1 ps, clock tree -73.6 ps (TNS -2.8 ns), hold -22.3 ps, 352 clock gates; global route 3 overflows (R18c), not routed in detail | run R18 |
+| Engine on fitted RC | 0 at sign-off | placement -45.1 ps, clock tree -73.6 ps (TNS -2.8 ns), hold -22.3 ps, 352 clock gates; global route 3 overflows and nets detoured to about 600 um (-1,123 ps before repair, R18d), not routed in detail | run R18 |
 | Static IR drop, new grids | engine 0.8%, top 1.7% per rail | engine 0.60% VDD, 0.37% VSS; top 1.31% VDD, 2.49% VSS (grids laid on R13's and R16's databases, estimate) | `signoff --only ir` |
 | Top with the channel bay | 0 at sign-off | clock tree -55.8 ps (TNS -0.93 ns), hold +22.2 ps, worst slew 426 ps; global route 101 overflows, not routed | run R19 |
 | Flat timing across the levels | 0 | setup -207.9 ps at SS, hold -94.9 ps at FF (R13 and R16 final netlists) | `make flat-slack` |
