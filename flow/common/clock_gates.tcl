@@ -137,3 +137,55 @@ proc clone_clock_gates {fanout} {
   }
   utl::info FLW 912 "Clock gates: $cloned of [llength $gates] gates over $fanout registers cloned into $clones more."
 }
+
+# The tree builder gives the root nets of every tree a double-spacing rule,
+# and each cloned gate starts a tree of its own: R18's tree had 730 such
+# nets against R13's 229, and its global route left 3 to 5 overflows after
+# 60 iterations where R13's converged in 13. A gated branch serves at most
+# LDPC_GATE_FANOUT registers beside its gate, so only the trunk from the
+# clock ports to the gates keeps the rule: the nets reached from a clock
+# port through buffers and inverters, never through a clock gate.
+proc trunk_only_ndr {} {
+  set block [ord::get_db_block]
+  set trunk [dict create]
+  set nets {}
+  foreach clock [sta::all_clocks] {
+    foreach source [$clock sources] {
+      set bterm [$block findBTerm [sta::get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  if {![llength $nets]} {
+    error "clock_gates: no clock port net found for the trunk"
+  }
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $trunk [$net getName]]} continue
+    dict set trunk [$net getName] 1
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set inst [$sink getInst]
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  set kept 0
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    if {[dict exists $trunk [$net getName]]} {
+      incr kept
+    } else {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  utl::info FLW 913 "Clock rules: $kept trunk nets keep the double-spacing rule, $cleared gated nets lose it."
+}

@@ -8,6 +8,11 @@ if {[llength [info procs hang_macro_clocks]]} {
   hang_macro_clocks
 }
 
+# The double-spacing rule on the trunk only (clock_gates.tcl)
+if {[llength [info procs trunk_only_ndr]]} {
+  trunk_only_ndr
+}
+
 # The SDC is read again once the tree exists, so that at_mean_arrival gives
 # each port budget its reference register. The flow's own repair after CTS
 # is skipped (SKIP_CTS_REPAIR_TIMING) and done here instead.
