@@ -283,8 +283,11 @@ against the frozen RTL.
      - medium
      - Not fixed. A trial route of R13's global route with ``MALLOC_ARENA_MAX=2`` reached 12.96 GB
        at 10% of the first pass against R13's 13.4 GB, so the growth is not the allocator's
-       per-thread arenas; it follows the routed area through the first pass. The engine's route
-       and the top's flow still have to run one after the other.
+       per-thread arenas; it follows the routed area through the first pass. A second trial with
+       jemalloc preloaded reached 12.1 GB at 10% and 21.9 GB at 20% (glibc: 13.0 and 23.9 GB),
+       so fragmentation is not the cause either. The same trial without the flow's
+       ``-output_maze`` argument grew as fast. The engine's route and the top's flow still have
+       to run one after the other.
      - The trial's log figures above; the peak memory of each stage is listed in the run table.
    * - C9
      - ``make signoff`` ran the command at both levels without ``--record`` and without the

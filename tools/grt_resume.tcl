@@ -1,16 +1,24 @@
 # ============================================================================
 # grt_resume.tcl
-# Global-route stage resumed from its saved route
+# Repair and write a saved global route
 # ============================================================================
 
-# The stage's own steps after the route, on 5_1_grt-failed.odb, which the
-# flow writes when the route ends with overflow: the repair hook, then the
-# database that the detailed route reads.
+# Starts from a global route that the stage saved before its repair
+# (GRT_RESUME_ODB, in the level's results), so that a repair step can be
+# run again without routing the block globally once more. The result is
+# written as the stage would write it.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt-failed.odb 4_cts.sdc
+set saved $::env(GRT_RESUME_ODB)
+load_design $saved [string map {.odb .sdc} $saved]
 if {![grt::have_routes]} {
-  error "grt_resume: 5_1_grt-failed.odb holds no global route"
+  error "grt_resume: $saved holds no global route"
 }
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source $::env(FLOW_COMMON)/grt_repair.tcl
+
+write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -41,9 +41,11 @@ repair_timing -setup -setup_margin $::env(LDPC_GRT_SETUP_MARGIN) -repair_tns $::
 reroute_changed
 
 # hold, within a buffer budget
-repair_timing -hold -hold_margin $::env(LDPC_GRT_HOLD_MARGIN) \
-  -max_buffer_percent $::env(LDPC_GRT_HOLD_BUFFER_PERCENT)
-reroute_changed
+if {$::env(LDPC_GRT_REPAIR_HOLD)} {
+  repair_timing -hold -hold_margin $::env(LDPC_GRT_HOLD_MARGIN) \
+    -max_buffer_percent $::env(LDPC_GRT_HOLD_BUFFER_PERCENT)
+  reroute_changed
+}
 
 report_worst_slack -max
 report_worst_slack -min

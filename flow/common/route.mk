@@ -38,3 +38,4 @@ export LDPC_GRT_SETUP_MARGIN        = 20
 export LDPC_GRT_TNS_PERCENT         = 50
 export LDPC_GRT_HOLD_MARGIN         = 15
 export LDPC_GRT_HOLD_BUFFER_PERCENT = 10
+export LDPC_GRT_REPAIR_HOLD        ?= 1

@@ -55,3 +55,12 @@ export LDPC_CHAINS   = clk_core {0 63}
 
 export PRE_CTS_TCL  = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Hold is not repaired on the global-route estimate here: R20 found 8,347
+# endpoints there and the repair made no step in 15 minutes. The ECO round
+# repairs hold on the routed extraction instead.
+export LDPC_GRT_REPAIR_HOLD = 0
