@@ -226,7 +226,7 @@ DEC_PLACE_INPUTS := $(PLACE_FLOW) $(addprefix flow/ldpc_dec/,port_registers.tcl 
                     $(addprefix $(ENGINE_VIEWS)/ldpc_engine_,slow.lib typical.lib fast.lib)
 DEC_CTS_INPUTS   := $(CTS_FLOW) flow/ldpc_dec/clock.tcl
 DEC_GRT_INPUTS   := $(GRT_FLOW) flow/ldpc_dec/global_route.tcl
-DEC_ROUTE_INPUTS := $(ROUTE_FLOW)
+DEC_ROUTE_INPUTS := $(ROUTE_FLOW) flow/ldpc_dec/fill.tcl
 DEC_FINAL_INPUTS := $(FINAL_FLOW) flow/ldpc_dec/final_report.tcl
 
 $(eval $(call stage,ldpc_dec,synth,,$(DEC_SYNTH_INPUTS),clean_synth synth,1_synth.odb,,$(call synth_netlist,ldpc_dec)))

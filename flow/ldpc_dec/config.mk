@@ -78,14 +78,23 @@ export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 
 # Scan paths between the pass-through registers met hold by 8.3 ps on the
 # placement estimate and missed by 12.1 ps on the routed extraction at FF
-# (run R16), so the top repairs hold to 25 ps.
-export HOLD_SLACK_MARGIN = 25
+# (run R16), when hold was repaired on the placement estimate alone. Hold is
+# now repaired again on the global-route estimate (grt_repair.tcl). A 25 ps
+# margin here nearly tripled the hold buffers and crowded the decoded-data
+# SRAMs' channel (run R19), so the top keeps the engine's margin.
+export HOLD_SLACK_MARGIN = 10
 
 # ============================================================================
 # Global route
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+export PRE_FILLCELL_TCL = $(BLOCK_DIR)/fill.tcl
 
 # ============================================================================
 # Final report

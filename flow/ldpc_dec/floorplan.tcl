@@ -76,20 +76,25 @@ proc on_row {core_bottom y} {
 }
 
 # The middle tier faces the mouth of the west channel, where the soft-bit
-# and decoded-output ports enter 300 um of wire that cannot be buffered.
+# and decoded-output ports leave the channel's repeater bay.
 # Its pair stands back from the column edge by a band of rows, so that the
 # port registers sit at the mouth rather than behind an SRAM.
 set port_band 30.0
+
+# The decoded-data pair's channel holds no cells (tapcell.tcl), so both
+# SRAMs' buses leave it through its two mouths. It is twice the width of
+# the others for those 1,024 wires.
+set decoded_channel [expr {2 * $pair_channel}]
 set tiers [list \
-  [list [on_row $core_bottom [expr {$core_top - $sram_height}]] 0.0 {*}[lrange $buffer 0 2]] \
-  [list [on_row $core_bottom [expr {($core_top + $core_bottom - $sram_height) / 2}]] $port_band {*}$decoded [lindex $buffer 6]] \
-  [list $core_bottom 0.0 {*}[lrange $buffer 3 5]]]
+  [list [on_row $core_bottom [expr {$core_top - $sram_height}]] 0.0 $pair_channel {*}[lrange $buffer 0 2]] \
+  [list [on_row $core_bottom [expr {($core_top + $core_bottom - $sram_height) / 2}]] $port_band $decoded_channel {*}$decoded [lindex $buffer 6]] \
+  [list $core_bottom 0.0 $pair_channel {*}[lrange $buffer 3 5]]]
 foreach tier $tiers {
-  lassign $tier bottom shift west east single
+  lassign $tier bottom shift gap west east single
   set pair_left [expr {$column_left + $shift}]
   place_macro -macro_name $west -orientation MY -location [list $pair_left $bottom]
   place_macro -macro_name $east -orientation R0 \
-    -location [list [expr {$pair_left + $sram_width + $pair_channel}] $bottom]
+    -location [list [expr {$pair_left + $sram_width + $gap}] $bottom]
   place_macro -macro_name $single -orientation R0 \
     -location [list [expr {$column_right - $sram_width}] $bottom]
 }

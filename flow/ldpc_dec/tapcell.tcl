@@ -91,6 +91,34 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 
+# ============================================================================
+# Decoded-data channel
+# ============================================================================
+
+# The channel between the decoded-data SRAMs loses its rows and gets a
+# blockage, as the engine channels do. Placed open, it drew the retirement
+# registers, the load-bus register and the channel buffer's read tail to
+# about half its area, beside both SRAMs' pins, and global routing
+# overflowed over the SRAMs on either side of it.
+set decoded {}
+foreach inst [$block getInsts] {
+  if {[string match u_retirement* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    lappend decoded [$inst getBBox]
+  }
+}
+if {[llength $decoded] != 2} {
+  error "tapcell.tcl: expected 2 decoded-data SRAMs, found [llength $decoded]"
+}
+lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $decoded] west_sram east_sram
+set x0 [$west_sram xMax]
+set x1 [$east_sram xMin]
+set y0 [$west_sram yMin]
+set y1 [$west_sram yMax]
+cut_rows_in $block $x0 $y0 $x1 $y1 $y1 $y0
+odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+utl::info FLW 942 [format "Decoded-data channel: no rows from %.2f to %.2f um, %.2f to %.2f um high." \
+  [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+
 source $::env(PLATFORM_DIR)/openRoad/tapcell.tcl
 
 # The bay's blockages go in after the taps, which then stand in its rows too.
