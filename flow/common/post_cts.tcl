@@ -13,6 +13,10 @@ if {[llength [info procs trunk_only_ndr]]} {
   trunk_only_ndr
 }
 
+# Port registers to the mean clock arrival
+source $::env(FLOW_COMMON)/port_skew.tcl
+balance_port_registers
+
 # The SDC is read again once the tree exists, so that at_mean_arrival gives
 # each port budget its reference register. The flow's own repair after CTS
 # is skipped (SKIP_CTS_REPAIR_TIMING) and done here instead.

@@ -13,6 +13,11 @@ export LDPC_GATE_FANOUT = 64
 # Slew target of the clock tree builder, in ps at the slow corner
 export LDPC_CLOCK_SLEW  = 60
 
+# Port registers are held to this many ps of their clock's mean arrival at
+# SS after the tree (port_skew.tcl), inside the specification's window, so
+# that later stages may move them a little.
+export LDPC_PORT_SKEW   = 20
+
 # Layer RC of the estimates, in every stage from the clock tree on
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 
