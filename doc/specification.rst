@@ -674,6 +674,15 @@ With the partition outline of RTL freeze, the top was fixed as measured in this 
 database (run R11). The middle SRAM tier stands 30 um back from the column's west edge, so that the
 west port registers can stand at the mouth of their channel.
 
+The pin channels of the north and south tiers are 12.96 um wide. The decoded-data pair's channel is
+25.92 um wide and holds no rows, as the partitions' channels to the column do. The channel buffer's
+read multiplexer takes three SRAMs of each outer tier and the middle one, so its centre of gravity
+falls on the middle tier. With rows there, the placer filled half of the channel with that
+multiplexer, the load-bus register and the retirement registers, and global routing overflowed
+over both SRAMs (4,262 overflows after five iterations, trial T20). Without rows it left 5 after ten
+(trial T21). The decoded-data read registers therefore stand at the channel's two mouths, about
+40 um from the SRAM pins.
+
 ==============================  ===================================
 Item                            At RTL freeze
 ==============================  ===================================
