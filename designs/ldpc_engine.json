@@ -44,6 +44,7 @@
       "rtl/ldpc_dec_dispatcher.sv",
       "rtl/ldpc_dec_input_packer.sv",
       "rtl/ldpc_dec_load_bus.sv",
+      "rtl/ldpc_dec_output_skid.sv",
       "rtl/ldpc_dec_output_streamer.sv",
       "rtl/ldpc_dec_passthrough.sv",
       "rtl/ldpc_dec_register_file.sv",
@@ -60,7 +61,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=pressure",
+      "+test=pressure +last_hold=40",
       "+test=flush",
       "+test=saturation",
       "+test=rotation",

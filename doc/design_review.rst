@@ -187,7 +187,7 @@ The routed results of both levels (engine run R15, top run R16) were read agains
 requirements after the first sign-off runs, and the findings C1 to C11 below were raised. Each
 row gives the failing case, the fix taken and the run that covers it. A finding whose mechanism
 turned out different in the reports says so. C12 was found while the interface was checked
-against the frozen RTL.
+against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +320,18 @@ against the frozen RTL.
        require ``rst_cfg_n`` to be asserted with ``rst_core_n``, which gave a clean first access
        after the reset in the same simulation.
      - Not covered by a bench run; listed as a weakness.
+   * - C13
+     - ``dec_ready`` reached the output registers and, in the same cycle, the beat FIFO's pointers
+       and count, the beat counter, the last-beat compare and the retirement flags. After the clock
+       tree of T20 and T21 it missed setup by 138 to 145 ps at SS on the placement estimate, about
+       259 ps in the channel's repeater chain and about 300 ps of logic into ``beats_sent`` and
+       ``dec_last``.
+     - high
+     - A two-entry output stage (the output registers and one skid entry) stands between the beat
+       FIFO and the port. The FIFO pops whenever the skid entry is free, and retirement follows
+       the emptied stage, so ``dec_ready`` reaches only the load enables of ``dec_data``,
+       ``dec_valid`` and ``dec_last`` and the skid entry's valid bit, at most three gates deep.
+       Every bench run ends on the same cycle as before.
+     - Every bench run. The pressure run holds each last beat for 40 cycles, which fails when a
+       codeword retires, or the next one enters the stage, before its last beat is taken. Setup
+       after the clock tree has not been measured yet.

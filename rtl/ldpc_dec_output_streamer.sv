@@ -50,9 +50,9 @@ module ldpc_dec_output_streamer
   logic [63:0]  arrival;
   logic [7:0]   beats_sent;
   logic [15:0]  status;
-  logic         load_output;
   logic         pop;
-  logic         take;
+  logic         stage_ready;
+  logic         stage_empty;
 
   // ==========================================================================
   // Memory reads, one beat each
@@ -60,7 +60,7 @@ module ldpc_dec_output_streamer
 
   // Each read returns one 64-bit beat of a word, so reads may run ahead by
   // the read latency and the FIFO never overflows. The credit ignores the
-  // beat leaving in the same cycle to keep dec_ready out of the read request.
+  // beat leaving in the same cycle to keep the pop out of the read request.
   assign start      = stream_ready & ~running & ~draining;
   assign read_valid = running & (beats_read != 8'(UNLOAD_BEATS)) & ({1'b0, count} + {1'b0, in_flight} < 4'(DEPTH));
 
@@ -92,9 +92,9 @@ module ldpc_dec_output_streamer
   // Beat FIFO
   // ==========================================================================
 
-  assign load_output = ~dec_valid | dec_ready;
-  assign pop         = load_output & (count != 3'd0);
-  assign take        = dec_valid & dec_ready;
+  // The FIFO pops into the output stage whenever its skid entry is free,
+  // so the pointers, count and beat counter never see dec_ready.
+  assign pop = stage_ready & (count != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,45 +141,30 @@ module ldpc_dec_output_streamer
   end
 
   // ==========================================================================
-  // Output registers
+  // Output stage
   // ==========================================================================
 
-  // dec_ready reaches only the load enables of the output registers and the
-  // FIFO read side: the register must change on the edge where its beat is
-  // taken.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dec_valid  <= 1'b0;
-      dec_last   <= 1'b0;
-      dec_status <= 16'd0;
-    end else if (load_output) begin
-      dec_valid <= pop;
-      dec_last  <= pop & (beats_sent == LAST_BEAT);
-      if (pop) begin
-        dec_status <= status;
-      end
-    end
-  end
+  ldpc_dec_output_skid u_output_skid (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .beat_valid  (count != 3'd0),
+    .beat_data   (fifo[read_pointer]),
+    .beat_last   (beats_sent == LAST_BEAT),
+    .beat_status (status),
+    .beat_ready  (stage_ready),
+    .stage_empty (stage_empty),
+    .dec_data    (dec_data),
+    .dec_valid   (dec_valid),
+    .dec_last    (dec_last),
+    .dec_status  (dec_status),
+    .dec_ready   (dec_ready)
+  );
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      dec_data <= fifo[read_pointer];
-    end
-  end
-
-  // retirement at the last beat taken
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stream_retire  <= 1'b0;
-      retire_decoded <= 1'b0;
-      retire_stopped <= 1'b0;
-      retire_flushed <= 1'b0;
-    end else begin
-      stream_retire  <= take & dec_last;
-      retire_decoded <= dec_status[5];
-      retire_stopped <= dec_status[8];
-      retire_flushed <= dec_status[9];
-    end
-  end
+  // The last beat has been taken once the stage is empty while draining,
+  // because no beat of the next codeword is read before retirement.
+  assign stream_retire  = draining & stage_empty;
+  assign retire_decoded = status[5];
+  assign retire_stopped = status[8];
+  assign retire_flushed = status[9];
 
 endmodule

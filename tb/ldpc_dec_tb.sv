@@ -286,6 +286,8 @@ module ldpc_dec_tb;
   int          in_started;
   int          in_codewords;
   longint      in_beats;
+  logic        started_alone [int];
+  int          alone_checked;
 
   // output side
   logic [63:0] out_beats [OUTPUT_BEATS];
@@ -325,6 +327,8 @@ module ldpc_dec_tb;
   int          holdoff_cycles;
   int          ready_mode;
   longint      ready_cycles_left;
+  int          last_hold;
+  int          last_held;
 
   function automatic logic status_matches(input logic [15:0] status, input logic [63:0] candidate);
     logic [15:0] mask;
@@ -375,6 +379,16 @@ module ldpc_dec_tb;
     logic [31:0] crc;
 
     crc = ~out_crc;
+
+    // A codeword started with nothing else in the decoder finds every engine
+    // idle, so the lowest-numbered engine decodes it.
+    if (started_alone.exists(out_codewords) && started_alone[out_codewords]) begin
+      alone_checked = alone_checked + 1;
+      if (out_status[12:11] != 2'd0) begin
+        fail($sformatf("codeword %0d was alone in the decoder but reports engine %0d", retired + 1, out_status[12:11]));
+      end
+    end
+
     if ((window_started || input_held_off) && !window_closed) begin
       retired_in_window = retired_in_window + 1;
     end
@@ -523,6 +537,7 @@ module ldpc_dec_tb;
             window_end_ns    = $realtime;
             window_end_beats = in_beats;
           end
+          started_alone[in_started] = (out_codewords == in_started);
           in_started = in_started + 1;
         end
         in_beats   = in_beats + 1;
@@ -620,6 +635,15 @@ module ldpc_dec_tb;
       2:       dec_ready = 1'($urandom_range(1, 0));
       default: dec_ready = 1'b1;
     endcase
+
+    // last beat held off for last_hold cycles, so that a codeword waiting
+    // behind it must not move into the output stage before it is taken
+    if (dec_valid === 1'b1 && dec_last === 1'b1 && last_held < last_hold) begin
+      dec_ready = 1'b0;
+      last_held = last_held + 1;
+    end else if (dec_last !== 1'b1) begin
+      last_held = 0;
+    end
   end
 
   // ==========================================================================
@@ -1397,6 +1421,8 @@ module ldpc_dec_tb;
     holdoff_cycles  = 0;
     ready_mode      = 0;
     ready_cycles_left = 0;
+    last_held       = 0;
+    alone_checked   = 0;
     cfg_sync_1      = 1'b1;
     cfg_sync_2      = 1'b1;
     cfg_samples     = 0;
@@ -1439,6 +1465,9 @@ module ldpc_dec_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("last_hold=%d", last_hold)) begin
+      last_hold = 0;
     end
     void'($urandom(seed));
 
@@ -1569,6 +1598,7 @@ module ldpc_dec_tb;
 
     $display("run %s: %0d codewords checked, %0d pass-through beats, %0d register transfers, resets %0d core %0d ds %0d cfg, %0.0f ns",
              test_name, retired, pass_beats, cfg_transfers, core_resets, pass_resets, cfg_resets, $realtime);
+    $display("run %s: %0d codewords decoded alone, last beats held %0d cycles", test_name, alone_checked, last_hold);
     if (errors == 0 && pass_errors == 0) begin
       $display("BENCH PASS");
     end else begin
