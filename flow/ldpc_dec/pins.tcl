@@ -37,8 +37,8 @@ proc ports_matching {block patterns} {
 }
 
 # dec_ready is the one west input that no register meets at the mouth: it
-# enables the streamer's output registers through a fan-out of several
-# hundred, so its channel path is the longest of the port. Its pin is fixed
+# enables the output stage's 67 registers (dec_data, dec_valid, dec_last and
+# the skid entry), so its channel path is the longest of the port. Its pin is fixed
 # on M6 (12 ohm/um against 20 on M4), the channel's least resistive
 # horizontal layer, on the M6 track nearest the channel's centre line,
 # where the repeater bay stands.
