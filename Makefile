@@ -164,7 +164,7 @@ $(eval $(call stage,ldpc_engine,cts,$(STAMPS)/ldpc_engine.place,$(ENGINE_CTS_INP
 # flow's unguarded incremental route (flow/common/global_route.tcl).
 $(eval $(call stage,ldpc_engine,grt,$(STAMPS)/ldpc_engine.cts,$(ENGINE_GRT_INPUTS) flow/common/global_route.tcl,clean_route,5_1_grt.odb,,$(call orfs_run,ldpc_engine,flow/common/global_route.tcl,5_1_grt)))
 $(eval $(call stage,ldpc_engine,route,$(STAMPS)/ldpc_engine.grt,$(ENGINE_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_engine)))
-$(eval $(call stage,ldpc_engine,final,$(STAMPS)/ldpc_engine.route,$(ENGINE_FINAL_INPUTS),finish,6_final.odb))
+$(eval $(call stage,ldpc_engine,final,$(STAMPS)/ldpc_engine.route,$(ENGINE_FINAL_INPUTS),clean_finish finish,6_final.odb))
 
 .PHONY: synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine
 synth-engine:     $(STAMPS)/ldpc_engine.synth
@@ -237,7 +237,7 @@ $(eval $(call stage,ldpc_dec,grt,$(STAMPS)/ldpc_dec.cts,$(DEC_GRT_INPUTS) flow/c
 $(eval $(call stage,ldpc_dec,route,$(STAMPS)/ldpc_dec.grt,$(DEC_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_dec)))
 # The top's GDS takes the engine's in, as a cell that the abstract names.
 ENGINE_GDS := $(call results,ldpc_engine)/6_final.gds
-$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route $(STAMPS)/ldpc_engine.final,$(DEC_FINAL_INPUTS),finish ADDITIONAL_GDS=$(ENGINE_GDS),6_final.odb))
+$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route $(STAMPS)/ldpc_engine.final,$(DEC_FINAL_INPUTS),clean_finish finish ADDITIONAL_GDS=$(ENGINE_GDS),6_final.odb))
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top
 synth-top:     $(STAMPS)/ldpc_dec.synth
