@@ -335,3 +335,27 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
      - Every bench run. The pressure run holds each last beat for 40 cycles, which fails when a
        codeword retires, or the next one enters the stage, before its last beat is taken. Setup
        after the clock tree has not been measured yet.
+
+The change of C13 was reviewed against the requirements, the specification (sections 6 and 7.6)
+and the interface specification (sections 1 and 3.3) by reading ``ldpc_dec_output_skid``, the
+output streamer and the testbench. A stand-alone simulation ran the new streamer beside the previous
+one on the same random ``dec_ready``, read gaps and core resets for 200,000 cycles a case. Both kept
+every beat once and in order, held ``dec_data``, ``dec_status`` and ``dec_last`` while not ready,
+and raised ``stream_retire`` once per codeword, in the cycle after its last beat was taken. Without
+read gaps the two were identical at the ports in every cycle, and with them the new stage delivered
+a few more beats. Two faults put into the new logic (retirement without the empty stage, a skid
+entry that drops its beat) were caught. The eleven bench runs under Verilator passed and ended on
+the same nanosecond as the previous RTL (throughput 13.257 Gb/s), except the pressure run, which
+ends 160 ns later because of its 40-cycle hold. A generic synthesis of the streamer shows
+``dec_ready`` reaching 67 registers through 4 gates (``dec_data``, ``dec_valid``, ``dec_last`` and
+the skid valid bit) against 99 registers through 19 gates before, ``dec_status`` and the beat counter
+included. No requirement, slot count or buffer depth changes, and the 13 codewords behind the
+oldest stand.
+
+Three conditions remain. The deep logic behind ``dec_ready`` is gone, but its 259 ps chain in the
+channel and the enable tree of 66 output registers remain, so the setup margin must be shown after
+the next clock tree. ``dec_status`` loads with every beat that enters the stage, even under a held
+beat, and holds only because a codeword is not started before the one ahead has retired.
+``stream_retire`` is now a gate after the output registers and reaches the slot logic and the
+counters in the same cycle. The interface specification (section 1) and the integration notes
+(section 4.2) should also name the skid valid bit among the registers that ``dec_ready`` drives.
