@@ -182,7 +182,8 @@ Ports                                                      Clock      Direction 
 =========================================================  =========  =========  =====  ==============
 
 Every port except the clocks, the resets, the test pins and ``dec_ready`` is registered at the pin.
-``dec_ready`` drives the load enables of the output registers directly, so its 400 ps is the
+``dec_ready`` drives the load enables of the output registers and the valid bit of the output
+stage's skid entry directly, so its 400 ps is the
 tightest input of the block. The reset inputs are bounded to one period of their own clock on their
 way to the synchroniser. The register-port crossings inside the block are bounded to 1.0 ns.
 

@@ -13,8 +13,8 @@ specification, and the pin positions in the integration notes, section 2.
 A transfer happens on a rising edge of the interface's clock. Signals are active high unless the
 name ends in ``_n``. Every top port is registered right at the port (a flop behind each input and
 ahead of each output), except the clocks, the resets, the test pins and ``dec_ready``, which
-drives the load enables of the output registers directly so that a beat can change on the edge
-that takes it. Every engine port, the reset included, is registered inside the engine. Bit 0 of a
+drives the load enables of the output registers and the valid bit of the output stage's skid entry
+directly so that a beat can change on the edge that takes it. Every engine port, the reset included, is registered inside the engine. Bit 0 of a
 bus is its least significant bit, and LLRs are 4-bit two's complement values.
 
 2. Top-level ports
