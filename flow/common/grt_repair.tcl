@@ -13,7 +13,7 @@
 # The incremental route may leave a few overflows to the detailed router.
 proc reroute_changed {} {
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
