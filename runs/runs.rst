@@ -45,6 +45,15 @@ R18d    ldpc_engine  global rt.   99,102     -1123.0     n/a         n/a        
 R19     ldpc_dec     placement    34,515     -36.7       -1.6        -8.8       n/a       n/a    n/a
 R19     ldpc_dec     clock tree   41,260     -55.8       -0.9        +22.2      n/a       n/a    n/a
 R19     ldpc_dec     global rt.   41,260     n/a         n/a         n/a        101       n/a    n/a
+R20     ldpc_engine  clock tree   99,102     -73.6       -2.8        -22.3      n/a       n/a    16,324 um2
+R20     ldpc_engine  global rt.   100,380    -38.5       -0.04       -175.0     0         n/a    16,530 um2
+R20     ldpc_engine  det. route   100,380    -8.0        -0.008      -131.2     0         0      16,530 um2
+R20     ldpc_engine  sign-off     100,380    -8.0        -0.018      -126.9     0         0      16,530 um2
+R20     ldpc_engine  ECO gl. rt. 103,338    n/a         n/a         n/a        0         n/a    n/a
+T20     ldpc_dec     placement    34,372     -80.7       -4.1        -10.7      n/a       n/a    n/a
+T20     ldpc_dec     clock tree   36,925     -145.3      -10.0       +8.3       n/a       n/a    5,636 um2
+T21     ldpc_dec     placement    n/a        -85.9       -5.3        n/a        n/a       n/a    n/a
+T21     ldpc_dec     clock tree   n/a        -74.5       -2.3        +8.7       n/a       n/a    n/a
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -64,27 +73,32 @@ Records:
 * ``r18_engine_fitted_rc.rst``: the layer RC fit, and the engine on fitted RC with cloned clock
   gates, a 60 ps clock slew target, the denser grid and repair on the global-route estimate (R18)
 * ``r19_top_channel_bay.rst``: the top's channels with a repeater bay, to its global route (R19)
+* ``r20_engine_trunk_rules.rst``: the engine's clock rules on the trunk only, routed (R20)
+* ``t20_top_middle_tier.rst``: trials of the top's middle tier on R13's engine views (T20, T21)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
 ``repair_design``. The global routes of R18b and R18c ended with 5 and 3 overflows and stopped
 in the flow's incremental route, which wrote no database. R18d's figure is the global-route
-estimate before repair, on nets that the congestion iterations detoured.
+estimate before repair, on nets that the congestion iterations detoured. R20's global-route row
+is the global-route estimate after its setup repair, with hold not repaired at that stage. T20
+and T21 are trials on R13's engine views.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.
 
-=================  ==================  ==================  ==================
-Step               Engine R13          Top R16             Engine R18
-=================  ==================  ==================  ==================
-floorplan          0:55, 1.2 GB        0:54, 0.8 GB        1:11, 1.2 GB
-global placement   7:38, 2.0 GB        4:44, 2.3 GB        7:56, 2.0 GB
-resize and legal.  1:36, 1.3 GB        1:45, 1.7 GB        1:49, 1.3 GB
-clock tree         5:43, 2.2 GB        4:04, 1.8 GB        8:33, 2.2 GB
-global route       12:12, 3.7 GB       8:08, 4.0 GB        GRT_R18
-detailed route     1:38:05, 41.2 GB    58:55, 34.4 GB      not run
-final report       5:21, 3.9 GB        6:48, 4.1 GB        not run
-=================  ==================  ==================  ==================
+=================  ==================  ==================  ==================  ==================
+Step               Engine R13          Top R16             Engine R18          Engine R20
+=================  ==================  ==================  ==================  ==================
+floorplan          0:55, 1.2 GB        0:54, 0.8 GB        1:11, 1.2 GB        R18's
+global placement   7:38, 2.0 GB        4:44, 2.3 GB        7:56, 2.0 GB        R18's
+resize and legal.  1:36, 1.3 GB        1:45, 1.7 GB        1:49, 1.3 GB        R18's
+clock tree         5:43, 2.2 GB        4:04, 1.8 GB        8:33, 2.2 GB        8:50, 2.4 GB
+global route       12:12, 3.7 GB       8:08, 4.0 GB        about 48:00 (R18d)  12:19 route, 35:18
+                                                           before repair       repair, 3.5 GB
+detailed route     1:38:05, 41.2 GB    58:55, 34.4 GB      not run             1:23:57, 44.1 GB
+final report       5:21, 3.9 GB        6:48, 4.1 GB        not run             5:01, 4.2 GB
+=================  ==================  ==================  ==================  ==================
 
 R12's DRC count is the detailed route's after its second pass, where that run was stopped. R13's
 timing is the stage report's on extracted parasitics, and its hold is before any hold repair.
