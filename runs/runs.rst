@@ -49,7 +49,7 @@ R20     ldpc_engine  clock tree   99,102     -73.6       -2.8        -22.3      
 R20     ldpc_engine  global rt.   100,380    -38.5       -0.04       -175.0     0         n/a    16,530 um2
 R20     ldpc_engine  det. route   100,380    -8.0        -0.008      -131.2     0         0      16,530 um2
 R20     ldpc_engine  sign-off     100,380    -8.0        -0.018      -126.9     0         0      16,530 um2
-R20     ldpc_engine  ECO gl.rt.  103,338    n/a         n/a         n/a        0         n/a    n/a
+R20     ldpc_engine  ECO gl.rt.   103,338    n/a         n/a         n/a        0         n/a    n/a
 T20     ldpc_dec     placement    34,372     -80.7       -4.1        -10.7      n/a       n/a    n/a
 T20     ldpc_dec     clock tree   36,925     -145.3      -10.0       +8.3       n/a       n/a    5,636 um2
 T21     ldpc_dec     placement    n/a        -85.9       -5.3        n/a        n/a       n/a    n/a
