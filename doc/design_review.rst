@@ -221,7 +221,9 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        (platform RC 74.2%, -3.20%). The fit left the resistance of M5 and M6 at its bounds; they
        take the extraction rules' values times the fit's least factor on the lower layers (1.32).
        Requirement 4 asks for 95% on the final run, so the fit is not yet sufficient.
-     - RC fit report of R18, and the stage figures of R18 against its extraction.
+     - The RC fit on R20's global route and extraction (``tools/rc_fit.tcl``): with the RC in
+       use, 95.6% of the 500 worst setup paths within 5%, bias 0.04%, so requirement 4 is met on
+       R20. A fit on R20 itself gave 95.4%, and the committed RC stands.
    * - C3
      - Hold -94.9 ps at FF on 1,406 endpoints into ``low_word`` (R15). The finding put it on the
        macros clocked a tree level ahead. The reports show otherwise: the launch is the SRAM
@@ -234,9 +236,13 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
      - Clock gates over 64 registers are cloned by location ahead of the tree (99 gates became 352),
        so that each gated branch starts beside its registers. Hold is repaired on the global-route
        estimate, within a buffer budget, before the detailed route.
-     - Sign-off hold at FF and SS and the clock table (``tools/clock_table.tcl``) on a routed R18: not
-       yet run, since R18 has not been routed. After R18's clock tree the placement estimate
-       reads hold -22.3 ps with 9,482 hold buffers.
+     - Sign-off of R20 (R18's placement and tree, routed): no ``low_word`` endpoint among the hold
+       misses. Hold now misses by up to 126.9 ps at FF on 1,315 endpoints of a different class,
+       the load port's registers, which the tree clocks up to 144 ps after the mean (C5). The
+       global route put most clock wires on M4, whose resistance is 37% above the M5 values that
+       the estimate after the tree uses, so hold read -22.3 ps after the tree and -175.0 ps on the
+       global-route estimate. The ECO round repaired it with 2,924 buffers on the extraction and
+       is not yet routed (C7).
    * - C4
      - Slew up to 0.996 ns on 1,660 scan inputs at SS (R15). The links of 83 to 109 um run between
        groups of one clock net and to the chain ends, straight from a register's QN beside its
@@ -245,7 +251,10 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
      - medium
      - ``flow/common/grt_repair.tcl`` repairs slew and capacitance, then setup, then hold, on the
        global-route parasitics, each step followed by an incremental route.
-     - Sign-off electrical on a routed R18 and the scan shift on its final netlists: not yet run.
+     - Sign-off of R20: no scan input over the slew limit (R15: 1,660). The electrical class stays
+       open for 43 other pins up to 0.431 ns (enables of the ``u_check_memory`` capture clock
+       gates and inputs of two clock leaf buffers) and 24 scan ports without a port buffer. The
+       scan shift on R20's final netlists was not run.
    * - C5
      - Clock slew 93.0 ps at TT on 103 gated ``edge_bits`` clock pins and port skew 57.6 ps at
        ``low_word[23]`` (R15); clock slew 152.1 ps on the top's ``clk_cfg`` reset synchroniser
@@ -255,7 +264,11 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        cloned by location (C3). At the top, the ``clk_cfg`` reset synchroniser stood by its reset
        pin with a 157 um leaf wire; it now stands beside the register port (R19: 22.5 ps at SS
        after the tree).
-     - Sign-off clocks at both levels on their next routed databases: not yet run.
+     - Sign-off of R20: clock slew 75.3 ps at TT on 50 gated ``edge_bits`` pins (R15: 93.0 ps on
+       103), port skew 143.9 ps on the load port's registers. ``flow/common/port_skew.tcl`` now
+       brings every port register to within 20 ps of its clock's mean after the tree (top trial
+       on T20's placement: ``clk_core`` port registers from -47.7..+70.4 to -19.1..+31.7 ps); it
+       came after R20's tree and has run on the top only.
    * - C6
      - Static IR drop: engine 1.68% on VDD at a register file (R15, limit 0.8%), top 5.35% on VDD
        and 5.51% on VSS inside ``u_engine_0`` (R16, limit 1.7%).
@@ -269,14 +282,18 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        since the grids overlap the routed wires): engine 0.60% on VDD and 0.37% on VSS (R13's
        database), top 1.31% on VDD and 2.49% on VSS (R16's). The top's VSS still misses: pdngen
        drops the dense M7 strap beside each core strap over ``u_engine_2`` and ``u_engine_3``.
-       Neither grid has been routed yet; R18 carries the engine's.
+       Routed with its grid, the engine passes: 0.47% on VDD and 0.60% on VSS (R20's sign-off).
    * - C7
      - The ECO round of R17 took every signal wire off and routed the engine globally again: it
        lost 530 ps of setup to detoured nets (-703.8 ps).
      - high
      - ``flow/common/eco.tcl`` now starts an incremental global route before the edits and takes
        off only the wires of new nets, of nets whose pins changed and of nets on changed cells.
-     - Not yet run: the round needs a routed database of the current flow (R18 has not been routed).
+     - R20's round: 3,199 hold endpoints repaired with 2,924 buffers on the extraction, 5,748 nets
+       touched, the wires of 2,791 taken off, and the incremental global route of those nets took
+       57 s with no overflow. Its detailed route was stopped by the kernel for memory at 34.1 GB
+       after 15 minutes, beside the top's global route and the engine's sign-off, and has not been
+       run again.
    * - C8
      - The engine's detailed route needed 43.2 GB (R13), so the top's route could not run beside
        the engine's sign-off.
@@ -286,8 +303,10 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        per-thread arenas; it follows the routed area through the first pass. A second trial with
        jemalloc preloaded reached 12.1 GB at 10% and 21.9 GB at 20% (glibc: 13.0 and 23.9 GB),
        so fragmentation is not the cause either. The same trial without the flow's
-       ``-output_maze`` argument grew as fast. The engine's route and the top's flow still have
-       to run one after the other.
+       ``-output_maze`` argument grew as fast. R20's route peaked at 44.1 GB in 1:24, and its ECO
+       round's detailed route, with only 2,791 nets open, had reached 31.8 GB after 5 minutes of
+       its first pass, so the memory follows the block and not the nets to be routed. The
+       engine's routes and the top's flow still have to run one after the other.
      - The trial's log figures above; the peak memory of each stage is listed in the run table.
    * - C9
      - ``make signoff`` ran the command at both levels without ``--record`` and without the
