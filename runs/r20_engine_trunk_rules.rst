@@ -147,9 +147,26 @@ minutes (34.1 GB, beside the top's global route and the engine's sign-off): the 
 follows the whole block even when few nets are open (design review, C8). It has not been run
 again, so the round's slack is not measured.
 
+Stage margins
+-------------
+
+``tools/stage_margins.py --level ldpc_engine`` compared each stage's worst slack less its margin
+(specification, section 12.2) with R20's sign-off slack:
+
+.. code-block:: text
+
+   stage                WNS   margin  WNS-margin  sign-off  verdict
+   synthesis          183.1    360.0      -176.9      -8.0  ok
+   placement          -45.1    140.0      -185.1      -8.0  ok
+   clock tree         -73.6    100.0      -173.6      -8.0  ok
+   global route       -48.1    100.0      -148.1      -8.0  ok
+   STAGE MARGINS PASS
+
+No stage is optimistic against the extracted sign-off slack, so requirement 5 holds on R20. The
+margins were set from R13 and now leave 140 to 180 ps, more than R20 needs.
+
 Not run
 =======
 
-The engine's views for the top are R20's final database's. The ECO round is not routed. The
-stage margins (requirement 5) and the flat timing across the levels wait for the top's routed
-database.
+The ECO round is not routed. The flat timing across the levels and the scan shift on R20's
+final netlists wait for the top's routed database.

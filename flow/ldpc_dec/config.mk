@@ -90,6 +90,11 @@ export HOLD_SLACK_MARGIN = 10
 
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 
+# Hold is left to the routed database, as in the engine: R21's hold repair
+# on the global-route estimate found 1,813 endpoints and made no step in
+# 10 minutes.
+export LDPC_GRT_REPAIR_HOLD = 0
+
 # ============================================================================
 # Detailed route
 # ============================================================================
