@@ -710,6 +710,13 @@ estimate the APP read data into ``low_word``, whose clock passes a clock gate, m
 93.7 ps (run R12). The macro clocks must therefore also be set against the registers that capture
 the read data, which is open.
 
+In R20 the engine's tree, with its 352 cloned gates and 2,915 buffers, keeps the double-spacing rule
+on its 26 trunk nets only, and its global route converged without overflow. Sign-off found no
+``low_word`` hold miss. The load port's registers were clocked up to 144 ps after the mean, which
+missed hold at the load port's inputs by up to 126.9 ps at FF, and the global route put most clock
+wires on M4 while the estimate after the tree takes M5's RC. The step that brings every port register
+to within 20 ps of its clock's mean after the tree (``flow/common/port_skew.tcl``) came after R20.
+
 11. Power
 =========
 
@@ -997,9 +1004,13 @@ File                                Contents
 ``flow/common/supplies.tcl``        supply pins of every cell that a stage added
 ``flow/common/layer_rc.tcl``        layer RC of the placement and global-route estimates
 ``flow/common/macro_clock.tcl``     macro clock pins taken off the tree and put back one level ahead
-``flow/common/clock_gates.tcl``     clock gates cloned by location ahead of the tree
-``flow/common/post_cts.tcl``        macro clocks onto the built tree, port budgets again, repair
+``flow/common/clock_gates.tcl``     clock gates cloned by location ahead of the tree, and the
+                                    tree's double-spacing rule kept on the trunk only
+``flow/common/port_skew.tcl``       port registers brought to their clock's mean arrival
+``flow/common/post_cts.tcl``        macro clocks onto the built tree, trunk rule, port registers,
+                                    port budgets again, repair
 ``flow/common/grt_repair.tcl``      repair on the global-route estimate
+``tools/grt_resume.tcl``            the same repair from the route saved ahead of it
 ``flow/common/report.tcl``          stage report (``build/flow/LEVEL/reports/ldpc_STAGE.txt``)
 ``flow/common/views.tcl``           abstract and one-corner Liberty of a hardened level
 ``flow/common/eco.tcl``             ECO round on the routed database
