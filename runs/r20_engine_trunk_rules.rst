@@ -165,8 +165,17 @@ Stage margins
 No stage is optimistic against the extracted sign-off slack, so requirement 5 holds on R20. The
 margins were set from R13 and now leave 140 to 180 ps, more than R20 needs.
 
+Project checks
+--------------
+
+``make result.scan-shift-engine`` flushed a pattern through all 64 chains of R20's final netlist
+(64 passed, 78 s). ``make result.check-engine-final`` held the final database to the floorplan
+and scan targets: every target passes but utilization, 55.8% against 52% plus or minus 2 (cells,
+taps and macros over the core, with 9,480 hold buffers and 2,915 clock buffers). This is a miss
+of the final database, listed as such; the outline stays as fixed at RTL freeze.
+
 Not run
 =======
 
-The ECO round is not routed. The flat timing across the levels and the scan shift on R20's
-final netlists wait for the top's routed database.
+The ECO round is not routed. The flat timing across the levels waits for the top's routed
+database.
