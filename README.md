@@ -15,55 +15,38 @@ The routed top level (run R16) without its power mesh: the four engine partition
 nine 256x256 SRAMs of the centre column (yellow), the pass-through bus wiring from the north and
 south edges of the column (magenta), and the port wires in the west and east channels between
 the engines (green), with other signal wiring in grey. `runs/img/engine_route.png` shows the
-routed engine (run R13) the same way: ten 256x128 SRAMs along the north edge (yellow) and six
+routed engine of run R20 the same way: ten 256x128 SRAMs along the north edge (yellow) and six
 64x64 register files along the south edge (magenta). Both are drawn by `make images`.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, model and constraints are complete, and the RTL
-is frozen (specification, section 15): it has not changed since commit b2d7837. Both levels are
-routed in detail with no violations of the router and no antenna violations, have a GDS, and
-have had a whole `signoff` run: the engine in run R15, the top in run R16 on views of the routed
-engine. The top's run (R16) passes DRC, LVS, equivalence, routing,
-crossings, power, gatesim, bench, coverage and mutants, and its figures are in
-`runs/signoff.csv`.
+The design is not signed off. The RTL, testbench, model and constraints are complete. The RTL
+was frozen at commit b2d7837 and has changed once since, for closure: the decoded output now
+passes a two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`, commit d2d0350, design review C13,
+reviewed against the requirements), with every bench run ending on the same cycle as before.
 
-The best routed databases are still the engine's of run R13 (sign-off R15) and the top's of
-run R16. The engine's misses (R15) are setup -170.9 ps at SS, hold -94.9 ps at FF, slew on scan
-links, port skew and clock slew, and IR drop (1.68% against 0.8%). The top's misses (R16) are
-setup on the west port paths (-176.1 ps on `dec_data` outputs and -105.8 ps on `sb_data` inputs
-at SS), slew where both channels' inputs meet the column, hold by up to 12.1 ps on four scan
-paths, clock slew on the register port's clock, and IR drop of 5.3% inside an engine against
-1.7%. The open items are listed in `signoff/pending` and in the table below.
+The best routed engine is run R20 (commit e421c9a), signed off with `--record`:
 
-Work towards closure since then (issue of the closure findings C1 to C12, listed with their
-fixes in the design review, section 2):
+* setup -7.96 ps at SS on 3 of 47,574 endpoints (R15: -170.9 ps on 849), hold -126.9 ps at FF
+  on 1,315 endpoints of the load port, whose registers the tree clocks up to 144 ps after the
+  mean;
+* static IR drop 0.47% on VDD and 0.60% on VSS against 0.8% (R15: 1.68%);
+* DRC, LVS, equivalence, crossings, routing, placement, power, bench, coverage, mutants and
+  gatesim pass; open are slack (hold), clocks (port skew 143.9 ps, clock slew 75.3 ps at TT on
+  50 gated pins) and electrical (43 pins up to 0.431 ns, 24 scan ports without a buffer);
+* requirement 4 holds on R20: the layer RC in use puts 95.6% of the 500 worst setup paths of
+  its global route within 5% of the extraction, with a bias of 0.04%;
+* requirement 5 holds on R20: no stage's slack less its margin is above the sign-off slack;
+* the scan shift passes through all 64 chains of the final netlist, and the final database
+  misses only the utilization target (55.8% against 52% plus or minus 2).
 
-* The layer RC of the placement and global-route estimates is fitted to the routed engine's
-  extraction: on the global-route estimate 93.8% of the 500 worst setup paths come within 5%,
-  with a bias of -0.26% (platform RC: 74.2%, -3.20%). Requirement 4 asks for 95% on the final
-  run, so it is not met yet.
-* The engine was run again from its floorplan on the fitted RC (R18), with clock gates cloned
-  by location (99 gates became 352), a 60 ps clock slew target, the denser power grid and a
-  repair step on the global-route estimate. Placement reads -45.1 ps and the clock tree -73.6 ps
-  on the fitted estimate. Its global route left 3 to 5 overflows after up to 60 iterations, and
-  three routes stopped in the flow's own incremental route, which lacks `-allow_congestion`; the
-  engine's route stage is now a project script (see run R18). With it the route was written
-  (R18d), but the congestion iterations had detoured single-load nets to about 600 um, and the
-  estimate read -1,123 ps before repair. R18 has not been routed in detail.
-* The power grids of both levels were rebuilt against their drop: laid on the routed databases
-  (an estimate), the engine reads 0.60% on VDD and 0.37% on VSS (limit 0.8%), the top 1.31% and
-  2.49% (limit 1.7%).
-* The top's channels now hold a repeater bay of rows along their middle, with a chain of
-  BUFx12f repeaters on each port wire (R19, on R13's engine views). After the clock tree the top
-  reads -55.8 ps of setup (R16: -148.0 ps), `sb_*` +98 ps, `dec_*` outputs +5 ps, `dec_ready`
-  -60.7 ps, and clock slew 22.5 ps on `clk_cfg`. Its global route left 101 overflows between
-  the retirement SRAMs, so it has not been routed.
-* `make handoff` writes every hand-off view of both levels, and its stand-alone SDC comes within
-  5 ps of sign-off's slack at every mode and corner in a fresh `sta` session (R13, R16).
-  `make -j2 signoff` now records both levels and runs the project's checks after the command;
-  it has not been run whole. The scan shift through all 272 of the top's chains passes on R16's
-  final netlists, and the flat timing of R13 and R16 reads -207.9 ps of setup at SS.
+The engine's ECO round on R20 repaired hold with 2,924 buffers on the extraction and routed the
+touched nets globally in 57 seconds, but its detailed route ran out of memory beside the top's
+flow and has not been run again. The top is being routed again on R20's views (run R21) with its
+middle tier's channel free of cells, port registers brought to their clock's mean arrival and
+the skid stage; before routing it reads -21.6 ps of setup on the global-route estimate with no
+overflow. The top's last whole sign-off is still R16's. The open items are listed in
+`signoff/pending` and in the table below.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
 commit b2d7837 (the RTL has not changed since); the layout figures name their run in `runs/`.
@@ -88,18 +71,18 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup -170.9 ps at SS, hold -94.9 ps at FF on its extraction (the stage report as corrected in R16, equal to sign-off's; R13's own report gave +67.7 ps on pin loads only) | runs R13, R16 |
 | Top after its clock tree | 0 | setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps, on the placement estimate and the routed engine's views; global route 0 overflow | run R16 |
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
-| Engine ECO round | sign-off | routed without violations from a whole new global route, but setup -703.8 ps at SS and hold -42.0 ps: not adopted | run R17 |
-| Engine sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (1.68%), structure (now allowed), and a bench run rewritten during the run; 7 checks pass and 13 more pass on their own items | run R15 |
+| Engine ECO round | sign-off | R20: hold repaired on the extraction with 2,924 buffers, touched nets routed globally in 57 s with no overflow; detailed route stopped for memory, not routed (R17 from a whole new global route: -703.8 ps, not adopted) | runs R20, R17 |
+| Engine sign-off, whole run | SIGNOFF PASS | FAIL: open slack (setup -7.96 ps at SS, hold -126.9 ps at FF), clocks (port skew 143.9 ps, clock slew 75.3 ps at TT), electrical (43 pins up to 0.431 ns); the rows of IR, gatesim and record pass and go; 23 checks pass | run R20, `runs/signoff.csv` |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R16's final netlists | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (5.35%), levels; 21 checks pass, and DRC, LVS and routing pass on their own items | run R16, `runs/signoff.csv` |
-| Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 93.8% within 5%, bias -0.26%, on the global-route estimate of R13 against its extraction (platform RC: 74.2%, -3.20%); not yet repeated on a final run | `make rc-fit`, run R18 |
-| Stage margins (requirement 5) | no stage optimistic against sign-off | not met on R13 (all four engine stages optimistic against -170.9 ps); not compared on R18, which is not routed | `make stage-margins` |
-| Engine on fitted RC | 0 at sign-off | placement -45.1 ps, clock tree -73.6 ps (TNS -2.8 ns), hold -22.3 ps, 352 clock gates; global route 3 overflows and nets detoured to about 600 um (-1,123 ps before repair, R18d), not routed in detail | run R18 |
-| Static IR drop, new grids | engine 0.8%, top 1.7% per rail | engine 0.60% VDD, 0.37% VSS; top 1.31% VDD, 2.49% VSS (grids laid on R13's and R16's databases, estimate) | `signoff --only ir` |
+| Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
+| Stage margins (requirement 5) | no stage optimistic against sign-off | engine R20: every stage's slack less its margin at or below -8.0 ps; top not yet compared | `tools/stage_margins.py`, run R20 |
+| Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
+| Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.47% VDD, 0.60% VSS (R20 sign-off); top 1.31% VDD, 2.49% VSS with its new grid laid on R16's database (estimate) | run R20, `signoff --only ir` |
 | Top with the channel bay | 0 at sign-off | clock tree -55.8 ps (TNS -0.93 ns), hold +22.2 ps, worst slew 426 ps; global route 101 overflows, not routed | run R19 |
 | Flat timing across the levels | 0 | setup -207.9 ps at SS, hold -94.9 ps at FF (R13 and R16 final netlists) | `make flat-slack` |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
-| CI time | 20 minutes aimed at | 21 of 21 in 26.5 minutes, clean clone of 28ca9f3 | `.ci/run` |
+| CI time | 20 minutes aimed at | 21 of 21 in 37 minutes on a clean clone of 991dd2a, beside the top's detailed route (28ca9f3 alone: 26.5 minutes) | `.ci/run` |
 
 ## Layout of the repository
 
