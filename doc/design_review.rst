@@ -210,7 +210,11 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
      - Run R19 after its clock tree, on the placement estimate: setup -55.8 ps (R16 -148.0 ps),
        ``sb_*`` +98 ps, ``dec_*`` outputs +5 ps, ``dec_ready`` -60.7 ps, worst slew 426 ps, no
        capacitance violator. Its global route left 101 overflows between the retirement SRAMs,
-       so the port slack and slew at sign-off are not yet measured.
+       which came from the placer filling their pin channel (trials T20, T21); that channel now
+       holds no rows. Run R21 on R20's engine, with the port-register step and the skid stage
+       (C13): after the tree -48.7 ps, all on ``dec_ready`` (T20: -145.3 ps); global route 0
+       overflow and -21.6 ps after repair on its estimate. Its detailed route was still running at
+       this writing, so port slack and slew at sign-off are not measured.
    * - C2
      - The placement and global-route estimates used the platform's layer RC, which read the
        engine 130 to 210 ps kinder than its extraction (R08, R10, R15), so every repair before
@@ -315,8 +319,10 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
      - ``make -j2 signoff`` records both levels, runs the engine's sign-off beside the top's flow,
        then the project's checks on the final results, each with a summary line (about six hours
        planned). ``make signoff-checks`` runs the checks alone.
-     - The checks were run on R13 and R16 (``make signoff-checks``); a whole ``make signoff`` has
-       not been run.
+     - The checks were run on R13 and R16 (``make signoff-checks``), and on R20 the engine's
+       sign-off with ``--record``, its scan shift, floorplan check, RC fit and stage margins one
+       by one. A whole ``make signoff`` has not been run: the engine's detailed route alone takes
+       1:24 and 44 GB, and the top's about as long, one after the other.
    * - C10
      - The routed top was drawn as a wash of the M8 and M9 mesh.
      - low
