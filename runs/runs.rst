@@ -50,6 +50,10 @@ R20     ldpc_engine  global rt.   100,380    -38.5       -0.04       -175.0     
 R20     ldpc_engine  det. route   100,380    -8.0        -0.008      -131.2     0         0      16,530 um2
 R20     ldpc_engine  sign-off     100,380    -8.0        -0.018      -126.9     0         0      16,530 um2
 R20     ldpc_engine  ECO gl.rt.   103,338    n/a         n/a         n/a        0         n/a    n/a
+R21     ldpc_dec     synthesis    17,097     +325.8      0.0         -69.8      n/a       n/a    n/a
+R21     ldpc_dec     placement    38,155     -65.8       -8.8        -9.4       n/a       n/a    n/a
+R21     ldpc_dec     clock tree   42,630     -48.7       -1.2        +8.3       n/a       n/a    n/a
+R21     ldpc_dec     global rt.   43,480     -21.6       -0.18       -79.8      0         n/a    n/a
 T20     ldpc_dec     placement    34,372     -80.7       -4.1        -10.7      n/a       n/a    n/a
 T20     ldpc_dec     clock tree   36,925     -145.3      -10.0       +8.3       n/a       n/a    5,636 um2
 T21     ldpc_dec     placement    n/a        -85.9       -5.3        n/a        n/a       n/a    n/a
@@ -75,6 +79,8 @@ Records:
 * ``r19_top_channel_bay.rst``: the top's channels with a repeater bay, to its global route (R19)
 * ``r20_engine_trunk_rules.rst``: the engine's clock rules on the trunk only, routed (R20)
 * ``t20_top_middle_tier.rst``: trials of the top's middle tier on R13's engine views (T20, T21)
+* ``r21_top_on_r20.rst``: the top on R20's engine with the middle tier, port skew and skid
+  fixes (R21)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
