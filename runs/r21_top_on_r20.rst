@@ -1,6 +1,6 @@
-===========================================================================
+============================================================================
 R21: the top on R20's engine, with the middle tier, port skew and skid fixes
-===========================================================================
+============================================================================
 
 R21 ran the top from synthesis on the views of R20's routed engine, with the fixes that the
 trials T20 and T21 and the closure findings led to. Paths that touch the fakeram macros rest on
