@@ -55,12 +55,41 @@ database.
 Detailed route
 ==============
 
-The detailed route started at 10:03 on ten threads and converged far more slowly than R16's
-(11,971, 1,769 and 1,482 violations after its first three passes):
+The detailed route started on ten threads and converged far more slowly than R16's (11,971,
+1,769 and 1,482 violations after its first three passes). It was stopped after six passes and
+1:43, to give the machine to the engine's ECO round, since it could not have ended in time for a
+sign-off run:
 
 .. code-block:: text
 
-   violations by pass   46,561  25,137  22,001  12,837
+   violations by pass   46,561  25,137  22,001  12,837  9,826  8,183
    memory               35.1 GB during the first pass
 
-It was still running when this record was written, so R21 has no routed figures yet.
+The router's report after the fifth pass (``5_route_drc.rpt-5.rpt``) places the violations by
+40 um square:
+
+.. code-block:: text
+
+   x 400-440, y 200-240   3,076   logic band east of the decoded-data pair, at the west mouth's
+   x 320-360, y 160-200   1,512   height, and the port band west of the pair
+   x 440-480, y 160-240   1,741
+   x 320-360, y 120-160     605
+   types: shorts on M3 1,463, M5 630, M2 434; end-of-line keep-out on M2 to M5 2,839
+
+Cause and next fix
+==================
+
+The global route saw no overflow, but the cells that T21 moved out of the decoded-data channel
+went to the two bands beside the pair. Widening that channel to 25.92 um took 13 um from the
+logic band east of it (45 um left), and the port band west of it holds the 225 port registers.
+The detailed router then met local congestion in M2 to M5 there, which the global route's
+0.57 um gcells at a 25% adjustment did not show. The next run keeps the blocked channel at
+12.96 um, so that the east band gets its 58 um back, and limits the density of both bands
+(a partial blockage at the placement density's level), judged at the detailed router's first
+pass on a trial.
+
+Not run
+=======
+
+R21 has no routed database, so no sign-off, flat timing, scan shift or stage-margin comparison
+of the top was made in this round. The top's latest whole sign-off is still R16's.

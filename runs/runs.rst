@@ -54,6 +54,7 @@ R21     ldpc_dec     synthesis    17,097     +325.8      0.0         -69.8      
 R21     ldpc_dec     placement    38,155     -65.8       -8.8        -9.4       n/a       n/a    n/a
 R21     ldpc_dec     clock tree   42,630     -48.7       -1.2        +8.3       n/a       n/a    n/a
 R21     ldpc_dec     global rt.   43,480     -21.6       -0.18       -79.8      0         n/a    n/a
+R21     ldpc_dec     det. route   43,480     n/a         n/a         n/a        0         8,183  n/a
 T20     ldpc_dec     placement    34,372     -80.7       -4.1        -10.7      n/a       n/a    n/a
 T20     ldpc_dec     clock tree   36,925     -145.3      -10.0       +8.3       n/a       n/a    5,636 um2
 T21     ldpc_dec     placement    n/a        -85.9       -5.3        n/a        n/a       n/a    n/a
@@ -86,8 +87,9 @@ From R18 on, timing before routing is on the fitted layer RC. R18a's global-rout
 flow's estimate before any repair; its stage stopped in the incremental route after
 ``repair_design``. The global routes of R18b and R18c ended with 5 and 3 overflows and stopped
 in the flow's incremental route, which wrote no database. R18d's figure is the global-route
-estimate before repair, on nets that the congestion iterations detoured. R20's global-route row
-is the global-route estimate after its setup repair, with hold not repaired at that stage. T20
+estimate before repair, on nets that the congestion iterations detoured. R20's and R21's
+global-route rows are the global-route estimate after setup repair, with hold not repaired at that
+stage. R21's detailed route was stopped after six passes with 8,183 violations. T20
 and T21 are trials on R13's engine views.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
