@@ -213,8 +213,9 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        which came from the placer filling their pin channel (trials T20, T21); that channel now
        holds no rows. Run R21 on R20's engine, with the port-register step and the skid stage
        (C13): after the tree -48.7 ps, all on ``dec_ready`` (T20: -145.3 ps); global route 0
-       overflow and -21.6 ps after repair on its estimate. Its detailed route was still running at
-       this writing, so port slack and slew at sign-off are not measured.
+       overflow and -21.6 ps after repair on its estimate. Its detailed route was stopped after six
+       passes with 8,183 violations in the bands beside the decoded-data pair, where the channel's
+       cells had gone, so port slack and slew at sign-off are not measured.
    * - C2
      - The placement and global-route estimates used the platform's layer RC, which read the
        engine 130 to 210 ps kinder than its extraction (R08, R10, R15), so every repair before

@@ -681,7 +681,9 @@ falls on the middle tier. With rows there, the placer filled half of the channel
 multiplexer, the load-bus register and the retirement registers, and global routing overflowed
 over both SRAMs (4,262 overflows after five iterations, trial T20). Without rows it left 5 after ten
 (trial T21). The decoded-data read registers therefore stand at the channel's two mouths, about
-40 um from the SRAM pins.
+40 um from the SRAM pins. The wider channel takes 13 um from the logic band east of the pair, and
+in run R21 the detailed router met its congestion there and in the port band west of the pair,
+so the blocked channel is to go back to 12.96 um.
 
 ==============================  ===================================
 Item                            At RTL freeze
