@@ -42,10 +42,11 @@ The best routed engine is run R20 (commit e421c9a), signed off with `--record`:
 
 The engine's ECO round on R20 repaired hold with 2,924 buffers on the extraction and routed the
 touched nets globally in 57 seconds, but its detailed route ran out of memory beside the top's
-flow and has not been run again. The top is being routed again on R20's views (run R21) with its
-middle tier's channel free of cells, port registers brought to their clock's mean arrival and
-the skid stage; before routing it reads -21.6 ps of setup on the global-route estimate with no
-overflow. The top's last whole sign-off is still R16's. The open items are listed in
+flow. The top was run again on R20's views (run R21) with its middle tier's channel free of
+cells, port registers brought to their clock's mean arrival and the skid stage: -48.7 ps after
+the tree (T20: -145.3 ps), no overflow and -21.6 ps after repair on the global-route estimate.
+Its detailed route met local congestion in the bands beside the decoded-data pair and was
+stopped after six passes with 8,183 violations, so the top's last whole sign-off is still R16's. The open items are listed in
 `signoff/pending` and in the table below.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
@@ -79,7 +80,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Stage margins (requirement 5) | no stage optimistic against sign-off | engine R20: every stage's slack less its margin at or below -8.0 ps; top not yet compared | `tools/stage_margins.py`, run R20 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
 | Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.47% VDD, 0.60% VSS (R20 sign-off); top 1.31% VDD, 2.49% VSS with its new grid laid on R16's database (estimate) | run R20, `signoff --only ir` |
-| Top with the channel bay | 0 at sign-off | clock tree -55.8 ps (TNS -0.93 ns), hold +22.2 ps, worst slew 426 ps; global route 101 overflows, not routed | run R19 |
+| Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows) | runs R19, R21 |
 | Flat timing across the levels | 0 | setup -207.9 ps at SS, hold -94.9 ps at FF (R13 and R16 final netlists) | `make flat-slack` |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
 | CI time | 20 minutes aimed at | 21 of 21 in 37 minutes on a clean clone of 991dd2a, beside the top's detailed route (28ca9f3 alone: 26.5 minutes) | `.ci/run` |
