@@ -296,9 +296,10 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        off only the wires of new nets, of nets whose pins changed and of nets on changed cells.
      - R20's round: 3,199 hold endpoints repaired with 2,924 buffers on the extraction, 5,748 nets
        touched, the wires of 2,791 taken off, and the incremental global route of those nets took
-       57 s with no overflow. Its detailed route was stopped by the kernel for memory at 34.1 GB
-       after 15 minutes, beside the top's global route and the engine's sign-off, and has not been
-       run again.
+       57 s with no overflow. Its detailed route never ended: once stopped for memory beside the
+       top's flow, then twice on DRT-1231 at the scan enable pin of an untouched flop beside a new
+       hold buffer. The round must also take off the wires of the nets of every cell that abuts a
+       new or moved cell; that is not yet written.
    * - C8
      - The engine's detailed route needed 43.2 GB (R13), so the top's route could not run beside
        the engine's sign-off.

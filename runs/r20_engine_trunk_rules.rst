@@ -142,10 +142,23 @@ extraction and routed the touched nets globally:
    [INFO FLW-0907] ECO round: incremental global route in 57 s.
 
 The incremental global route kept every other net's wiring and took 57 seconds (R17's whole
-new global route lost 530 ps). Its detailed route was stopped by the kernel for memory after 15
-minutes (34.1 GB, beside the top's global route and the engine's sign-off): the router's memory
-follows the whole block even when few nets are open (design review, C8). It has not been run
-again, so the round's slack is not measured.
+new global route lost 530 ps). Its detailed route was run three times and ended in none:
+
+.. code-block:: text
+
+   1  stopped by the kernel for memory after 15 minutes, 34.1 GB, beside the top's global route
+   2  [ERROR DRT-1231] Pin u_v2c_buffer.g_plane\[2\].u_rf.read_data\[2\]$_DFF_P_/SE does not
+      have access point   (after 9:32, 41.3 GB)
+   3  [ERROR DRT-1231] Pin g_lane\[29\].u_lane.u_row_state.final_bank\[0\]\[27\]$_DFF_P_/SE
+      does not have access point   (after 13:35, 43.0 GB; 15,045 violations at 50% of the first
+      pass)
+
+Before the third attempt the wire of the first pin's net (the scan enable's) was taken off and
+routed globally again. Each stop named a scan enable pin of a flop that the round had not
+touched, beside a hold buffer that it had placed. The round must therefore also take off the
+wires of the nets on every cell that abuts a new or moved cell, not only of the cells that
+changed. That change to ``flow/common/eco.tcl`` is not yet written, so the round's slack is not
+measured. The router's memory follows the whole block even with few nets open (C8).
 
 Stage margins
 -------------

@@ -50,6 +50,7 @@ R20     ldpc_engine  global rt.   100,380    -38.5       -0.04       -175.0     
 R20     ldpc_engine  det. route   100,380    -8.0        -0.008      -131.2     0         0      16,530 um2
 R20     ldpc_engine  sign-off     100,380    -8.0        -0.018      -126.9     0         0      16,530 um2
 R20     ldpc_engine  ECO gl.rt.   103,338    n/a         n/a         n/a        0         n/a    n/a
+R20     ldpc_engine  ECO route    103,338    n/a         n/a         n/a        n/a       n/a    n/a
 R21     ldpc_dec     synthesis    17,097     +325.8      0.0         -69.8      n/a       n/a    n/a
 R21     ldpc_dec     placement    38,155     -65.8       -8.8        -9.4       n/a       n/a    n/a
 R21     ldpc_dec     clock tree   42,630     -48.7       -1.2        +8.3       n/a       n/a    n/a
@@ -89,7 +90,8 @@ flow's estimate before any repair; its stage stopped in the incremental route af
 in the flow's incremental route, which wrote no database. R18d's figure is the global-route
 estimate before repair, on nets that the congestion iterations detoured. R20's and R21's
 global-route rows are the global-route estimate after setup repair, with hold not repaired at that
-stage. R21's detailed route was stopped after six passes with 8,183 violations. T20
+stage. R21's detailed route was stopped after six passes with 8,183 violations. R20's ECO route stopped
+on a pin without an access point (DRT-1231) and has no figures. T20
 and T21 are trials on R13's engine views.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures

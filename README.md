@@ -41,8 +41,9 @@ The best routed engine is run R20 (commit e421c9a), signed off with `--record`:
   misses only the utilization target (55.8% against 52% plus or minus 2).
 
 The engine's ECO round on R20 repaired hold with 2,924 buffers on the extraction and routed the
-touched nets globally in 57 seconds, but its detailed route ran out of memory beside the top's
-flow. The top was run again on R20's views (run R21) with its middle tier's channel free of
+touched nets globally in 57 seconds, but its detailed route stopped twice on a pin without an
+access point (DRT-1231, the scan enable of an untouched flop beside a new hold buffer), so the
+round is not routed. The top was run again on R20's views (run R21) with its middle tier's channel free of
 cells, port registers brought to their clock's mean arrival and the skid stage: -48.7 ps after
 the tree (T20: -145.3 ps), no overflow and -21.6 ps after repair on the global-route estimate.
 Its detailed route met local congestion in the bands beside the decoded-data pair and was
@@ -72,7 +73,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup -170.9 ps at SS, hold -94.9 ps at FF on its extraction (the stage report as corrected in R16, equal to sign-off's; R13's own report gave +67.7 ps on pin loads only) | runs R13, R16 |
 | Top after its clock tree | 0 | setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps, on the placement estimate and the routed engine's views; global route 0 overflow | run R16 |
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
-| Engine ECO round | sign-off | R20: hold repaired on the extraction with 2,924 buffers, touched nets routed globally in 57 s with no overflow; detailed route stopped for memory, not routed (R17 from a whole new global route: -703.8 ps, not adopted) | runs R20, R17 |
+| Engine ECO round | sign-off | R20: hold repaired on the extraction with 2,924 buffers, touched nets routed globally in 57 s with no overflow; detailed route stopped on DRT-1231 twice, not routed (R17 from a whole new global route: -703.8 ps, not adopted) | runs R20, R17 |
 | Engine sign-off, whole run | SIGNOFF PASS | FAIL: open slack (setup -7.96 ps at SS, hold -126.9 ps at FF), clocks (port skew 143.9 ps, clock slew 75.3 ps at TT), electrical (43 pins up to 0.431 ns); the rows of IR, gatesim and record pass and go; 23 checks pass | run R20, `runs/signoff.csv` |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R16's final netlists | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (5.35%), levels; 21 checks pass, and DRC, LVS and routing pass on their own items | run R16, `runs/signoff.csv` |
