@@ -166,6 +166,14 @@ $(eval $(call stage,ldpc_engine,grt,$(STAMPS)/ldpc_engine.cts,$(ENGINE_GRT_INPUT
 $(eval $(call stage,ldpc_engine,route,$(STAMPS)/ldpc_engine.grt,$(ENGINE_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_engine)))
 $(eval $(call stage,ldpc_engine,final,$(STAMPS)/ldpc_engine.route,$(ENGINE_FINAL_INPUTS),clean_finish finish,6_final.odb))
 
+# The global-route repair again from the route saved ahead of it: copy
+# results/5_1_grt_unrepaired.odb and .sdc to 5_1_grt_saved.* first.
+.PHONY: grt-resume-engine grt-resume-top
+grt-resume-engine: $(TECH_MK)
+	$(call orfs_run,ldpc_engine,tools/grt_resume.tcl,5_1_grt_resume) GRT_RESUME_ODB=5_1_grt_saved.odb
+grt-resume-top: $(TECH_MK)
+	$(call orfs_run,ldpc_dec,tools/grt_resume.tcl,5_1_grt_resume) GRT_RESUME_ODB=5_1_grt_saved.odb
+
 .PHONY: synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine
 synth-engine:     $(STAMPS)/ldpc_engine.synth
 floorplan-engine: $(STAMPS)/ldpc_engine.floorplan

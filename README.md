@@ -125,6 +125,7 @@ off.
 | `make -j2 signoff` | both levels to GDS, `signoff run --record` at each level (the engine's beside the top's flow), then the project's checks on the final results, a summary line each |
 | `make signoff-checks` | the project's checks alone on the current results: four-state, scan shift of every chain on the final netlists, floorplan targets, flat slack, RC fit, stage margins |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and stand-alone SDC per mode of both levels, checked against sign-off's slack (`make handoff-views` without the flow) |
+| `make grt-resume-engine` | the global-route repair again from the route that the stage saved ahead of it (copy `5_1_grt_unrepaired.*` to `5_1_grt_saved.*` first), without a new route |
 | `make rc-fit` | fits the estimates' layer RC to the routed engine's extraction (`flow/common/layer_rc_fitted.tcl`) |
 | `make check-library` | the flow library's cell lists (`flow/common/cells`) against a fresh technology set-up |
 | `make images` | the layout pictures in `runs/img` |
