@@ -32,6 +32,19 @@ orfs_run = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) ru
 
 results = $(WORK_HOME)/$(1)/results
 
+# ECO rounds of each level on its routed database (see "ECO rounds" below).
+# A level is signed off, viewed and handed off from its last round.
+ECO_ROUNDS_ldpc_engine := 1_repair
+ECO_ROUNDS_ldpc_dec    := 1_timing
+
+eco_dir     = $(WORK_HOME)/$(1)/eco_$(firstword $(subst _, ,$(2)))
+orfs_eco    = $(call orfs,$(1)) RESULTS_DIR=$(call eco_dir,$(1),$(2))/results LOG_DIR=$(call eco_dir,$(1),$(2))/logs \
+                REPORTS_DIR=$(call eco_dir,$(1),$(2))/reports OBJECTS_DIR=$(call eco_dir,$(1),$(2))/objects
+# The results of a level as signed off: those of its last round
+final_dir   = $(call eco_dir,$(1),$(lastword $(ECO_ROUNDS_$(1))))/results
+final_stamp = $(STAMPS)/$(1).eco_$(lastword $(ECO_ROUNDS_$(1)))_final
+
+
 # The synthesised netlist under the name that the sign-off configuration reads.
 synth_netlist = cp $(call results,$(1))/1_2_yosys.v $(call results,$(1))/1_synth.v
 elapsed = echo "$(1) $(2) $$(( $$(date +%s) - start )) s" >> $(WORK_HOME)/stage_times.txt
@@ -205,6 +218,9 @@ VIEW_SOURCE       := $(view_source.$(ENGINE_VIEW_STAGE))
 ifeq ($(VIEW_SOURCE),)
 $(error ENGINE_VIEW_STAGE must be 3_place, 4_cts, 5_1_grt or 6_final)
 endif
+# 6_final is the database of the engine's last ECO round.
+VIEW_STAMP   := $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(call final_stamp,ldpc_engine),$(STAMPS)/ldpc_engine.$(VIEW_SOURCE))
+VIEW_RESULTS := $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(call final_dir,ldpc_engine),$(call results,ldpc_engine))
 
 # The digest also holds the stage, so that a change of stage writes the views again.
 $(STAMPS)/ldpc_engine.views.inputs: flow/common/views.tcl flow/common/route.mk constraints/ldpc_engine.sdc FORCE
@@ -212,11 +228,12 @@ $(STAMPS)/ldpc_engine.views.inputs: flow/common/views.tcl flow/common/route.mk c
 	@{ echo "stage $(ENGINE_VIEW_STAGE)"; sha1sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the engine views changed"; fi
 
-$(ENGINE_VIEWS)/ldpc_engine.lef: $(STAMPS)/ldpc_engine.$(VIEW_SOURCE) $(STAMPS)/ldpc_engine.views.inputs
+$(ENGINE_VIEWS)/ldpc_engine.lef: $(VIEW_STAMP) $(STAMPS)/ldpc_engine.views.inputs
 	@mkdir -p $(ENGINE_VIEWS)
+	rm -f $(ENGINE_VIEWS)/*
 	for corner in slow typical fast; do \
 	  $(call orfs_run,ldpc_engine,flow/common/views.tcl,views_$$corner) \
-	    VIEW_STAGE=$(ENGINE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS); \
+	    RESULTS_DIR=$(VIEW_RESULTS) VIEW_STAGE=$(ENGINE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS); \
 	done
 
 .PHONY: views-engine
@@ -244,8 +261,8 @@ $(eval $(call stage,ldpc_dec,cts,$(STAMPS)/ldpc_dec.place,$(DEC_CTS_INPUTS),clea
 $(eval $(call stage,ldpc_dec,grt,$(STAMPS)/ldpc_dec.cts,$(DEC_GRT_INPUTS) flow/common/global_route.tcl,clean_route,5_1_grt.odb,,$(call orfs_run,ldpc_dec,flow/common/global_route.tcl,5_1_grt)))
 $(eval $(call stage,ldpc_dec,route,$(STAMPS)/ldpc_dec.grt,$(DEC_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_dec)))
 # The top's GDS takes the engine's in, as a cell that the abstract names.
-ENGINE_GDS := $(call results,ldpc_engine)/6_final.gds
-$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route $(STAMPS)/ldpc_engine.final,$(DEC_FINAL_INPUTS),clean_finish finish ADDITIONAL_GDS=$(ENGINE_GDS),6_final.odb))
+ENGINE_GDS := $(call final_dir,ldpc_engine)/6_final.gds
+$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route $(call final_stamp,ldpc_engine),$(DEC_FINAL_INPUTS),clean_finish finish ADDITIONAL_GDS=$(ENGINE_GDS),6_final.odb))
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top
 synth-top:     $(STAMPS)/ldpc_dec.synth
@@ -273,63 +290,76 @@ include mk/library.mk
 # ECO rounds
 # ============================================================================
 #
-# One round on a level's routed database, in three stages of its own under
-# build/flow/LEVEL/eco, so that the flow's 6_final stays as routed:
-#   eco_grt    flow/common/eco.tcl: the level's edits (flow/LEVEL/eco.tcl)
-#              on the final extraction of every corner, legalisation of the
-#              new and changed cells only, and an incremental global route
-#              of the nets that the edits touched; every other net keeps
-#              its detailed wiring (a fresh global route of the whole
-#              engine lost 530 ps to detours, run R17)
-#   eco_route  the flow's detailed route, antenna repair and fill cells
-#   eco_final  the flow's density fill, final report and GDS
+# Rounds on a level's routed database, each in three stages of its own under
+# build/flow/LEVEL/eco_N, so that the flow's 6_final stays as routed:
+#   eco_N_grt    flow/common/eco.tcl: the round's edits (flow/LEVEL/eco_N_*.tcl)
+#                on the final extraction of the round before (or the flow's)
+#                at every corner, legalisation of the new and changed cells
+#                only, and an incremental global route of the nets that the
+#                edits touched; every other net keeps its detailed wiring
+#                (a fresh global route of the whole engine lost 530 ps to
+#                detours, run R17)
+#   eco_N_route  the flow's detailed route, antenna repair and fill cells
+#   eco_N_final  the flow's density fill, final report and GDS
 # The final extraction is the one that sign-off reads (it writes the same
-# SPEF from the same database), so the round needs no sign-off run first.
-# The round's result is judged before it is adopted: sign-off reads it with
-# -D final=build/flow/ldpc_engine/eco/results. The engine's round of R17 was
-# worse than its start (setup -703.8 ps) and was not adopted.
+# SPEF from the same database), so a round needs no sign-off run first.
+# A round's result is judged before the next: sign-off reads it with
+# -D final=build/flow/LEVEL/eco_N/results.
 
-eco_dir  = $(WORK_HOME)/$(1)/eco
-orfs_eco = $(call orfs,$(1)) RESULTS_DIR=$(call eco_dir,$(1))/results LOG_DIR=$(call eco_dir,$(1))/logs \
-             REPORTS_DIR=$(call eco_dir,$(1))/reports OBJECTS_DIR=$(call eco_dir,$(1))/objects
-
-# $(call eco_stages,LEVEL)
+# $(call eco_stages,LEVEL,ROUND,START_STAMP,START_RESULTS,TIMING)
+# TIMING gives the round's timing source (see flow/common/eco.tcl).
 define eco_stages
-$(call digest,$(1).eco_grt,flow/common/eco.tcl flow/$(1)/eco.tcl flow/common/route.mk)
+$(call digest,$(1).eco_$(2)_grt,flow/common/eco.tcl flow/$(1)/eco_$(2).tcl flow/common/route.mk)
 
-$(STAMPS)/$(1).eco_grt: $(STAMPS)/$(1).final $(STAMPS)/$(1).eco_grt.inputs
-	rm -rf $(call eco_dir,$(1))
-	mkdir -p $(addprefix $(call eco_dir,$(1))/,results logs reports objects)
-	ln -s $(call results,$(1))/6_final.odb $(call eco_dir,$(1))/results/0_eco_start.odb
-	ln -s $(call results,$(1))/6_final.sdc $(call eco_dir,$(1))/results/0_eco_start.sdc
-	start=$$$$(date +%s); \
-	$$(call orfs_eco,$(1)) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_1_grt run \
-	  ECO_SPEF=$(call results,$(1))/6_final.spef; \
-	$$(call elapsed,$(1),eco_grt)
+$(call digest,$(1).eco_$(2)_groute,flow/common/eco_groute.tcl flow/common/route.mk)
+
+# The round's folder with links to its start, and, when the round routes
+# every net again, its global route (eco_groute.tcl)
+$(STAMPS)/$(1).eco_$(2)_groute: $(3) $(STAMPS)/$(1).eco_$(2)_groute.inputs
+	rm -rf $(call eco_dir,$(1),$(2))
+	mkdir -p $(addprefix $(call eco_dir,$(1),$(2))/,results logs reports objects)
+	ln -s $(4)/6_final.odb $(call eco_dir,$(1),$(2))/results/0_eco_start.odb
+	ln -s $(4)/6_final.sdc $(call eco_dir,$(1),$(2))/results/0_eco_start.sdc
+	$(if $(findstring ECO_GLOBAL_ROUTE=1,$(5)),start=$$$$(date +%s); \
+	$$(call orfs_eco,$(1),$(2)) RUN_SCRIPT=$(CURDIR)/flow/common/eco_groute.tcl RUN_LOG_NAME_STEM=5_0_eco_groute run; \
+	$$(call elapsed,$(1),eco_$(2)_groute))
 	touch $$@
 
-$(STAMPS)/$(1).eco_route: $(STAMPS)/$(1).eco_grt
-	rm -f $(call eco_dir,$(1))/results/5_2_* $(call eco_dir,$(1))/results/5_3_* $(call eco_dir,$(1))/results/5_route.*
+$(STAMPS)/$(1).eco_$(2)_grt: $(STAMPS)/$(1).eco_$(2)_groute $(STAMPS)/$(1).eco_$(2)_grt.inputs
+	rm -f $(call eco_dir,$(1),$(2))/results/5_1_* $(call eco_dir,$(1),$(2))/results/5_2_* $(call eco_dir,$(1),$(2))/results/5_3_*
 	start=$$$$(date +%s); \
-	$$(call orfs_eco,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
-	$$(call elapsed,$(1),eco_route)
+	$$(call orfs_eco,$(1),$(2)) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_1_grt run \
+	  $(5) ECO_EDITS=$(CURDIR)/flow/$(1)/eco_$(2).tcl; \
+	$$(call elapsed,$(1),eco_$(2)_grt)
 	touch $$@
 
-$(STAMPS)/$(1).eco_final: $(STAMPS)/$(1).eco_route
+$(STAMPS)/$(1).eco_$(2)_route: $(STAMPS)/$(1).eco_$(2)_grt
+	rm -f $(call eco_dir,$(1),$(2))/results/5_2_* $(call eco_dir,$(1),$(2))/results/5_3_* $(call eco_dir,$(1),$(2))/results/5_route.*
 	start=$$$$(date +%s); \
-	$$(call orfs_eco,$(1)) do-finish do-gds; \
-	$$(call elapsed,$(1),eco_final)
-	$$(call orfs_run,$(1),flow/common/report.tcl,report_eco) \
-	  RESULTS_DIR=$(call eco_dir,$(1))/results ODB_FILE=$(call eco_dir,$(1))/results/6_final.odb STAGE=eco
+	$$(call orfs_eco,$(1),$(2)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+	$$(call elapsed,$(1),eco_$(2)_route)
+	touch $$@
+
+$(STAMPS)/$(1).eco_$(2)_final: $(STAMPS)/$(1).eco_$(2)_route
+	start=$$$$(date +%s); \
+	$$(call orfs_eco,$(1),$(2)) do-finish do-gds; \
+	$$(call elapsed,$(1),eco_$(2)_final)
+	$$(call orfs_run,$(1),flow/common/report.tcl,report_eco_$(2)) \
+	  RESULTS_DIR=$(call eco_dir,$(1),$(2))/results ODB_FILE=$(call eco_dir,$(1),$(2))/results/6_final.odb STAGE=eco_$(2)
 	touch $$@
 endef
 
-$(eval $(call eco_stages,ldpc_engine))
-$(eval $(call eco_stages,ldpc_dec))
+# The engine's round routes the block globally again in its session and
+# then every net in detail: its wiring-keeping rounds stopped three times on
+# DRT-1231 at untouched scan-enable pins (R20's ECO, and round 1 on R20).
+$(eval $(call eco_stages,ldpc_engine,1_repair,$(STAMPS)/ldpc_engine.final,$(call results,ldpc_engine),\
+  ECO_GLOBAL_ROUTE=1))
+$(eval $(call eco_stages,ldpc_dec,1_timing,$(STAMPS)/ldpc_dec.final,$(call results,ldpc_dec),\
+  ECO_SPEF=$(call results,ldpc_dec)/6_final.spef))
 
 .PHONY: eco-engine eco-top
-eco-engine: $(STAMPS)/ldpc_engine.eco_final
-eco-top:    $(STAMPS)/ldpc_dec.eco_final
+eco-engine: $(STAMPS)/ldpc_engine.eco_1_repair_final
+eco-top:    $(STAMPS)/ldpc_dec.eco_1_timing_final
 
 # ============================================================================
 # Checks
@@ -394,10 +424,10 @@ FLAT_DIR    := $(TIMING_DIR)/flat
 FLAT_LEVELS := $(if $(filter ldpc_dec,$(FLAT_DESIGN)),ldpc_engine ldpc_dec,ldpc_engine)
 FLAT_CASES  := $(FLAT_DIR)/cases
 
-flat_netlist = $(if $(filter final,$(FLAT_STAGE)),$(call results,$(1))/6_final.v,$(FLAT_DIR)/$(1)_3_place.v)
+flat_netlist = $(if $(filter final,$(FLAT_STAGE)),$(call final_dir,$(1))/6_final.v,$(FLAT_DIR)/$(1)_3_place.v)
 signoff_corner.slow = SS
 signoff_corner.fast = FF
-flat_spef    = $(firstword $(wildcard $(CURDIR)/build/signoff/$(1)/parasitics/$(signoff_corner.$(2)).spef) $(call results,$(1))/6_final.spef)
+flat_spef    = $(firstword $(wildcard $(CURDIR)/build/signoff/$(1)/parasitics/$(signoff_corner.$(2)).spef) $(call final_dir,$(1))/6_final.spef)
 
 # $(call flat_corner,CORNER,DESIGN,NETLISTS,TOP_SPEF,LOG_NAME)
 flat_corner = $(call timing_run,ldpc_engine,tools/flat_timing.tcl,$(5),$(STA_EXE)) \
@@ -492,8 +522,8 @@ stage-margins-case:
 # ============================================================================
 
 IMAGES           := $(WORK_HOME)/images
-ENGINE_ROUTE_ODB ?= $(call results,ldpc_engine)/6_final.odb
-TOP_ROUTE_ODB    ?= $(call results,ldpc_dec)/6_final.odb
+ENGINE_ROUTE_ODB ?= $(call final_dir,ldpc_engine)/6_final.odb
+TOP_ROUTE_ODB    ?= $(call final_dir,ldpc_dec)/6_final.odb
 
 # OpenROAD with -gui always exits with status 0, so the picture is drawn
 # into a new file and a missing or empty one fails the rule.

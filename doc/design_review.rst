@@ -292,14 +292,21 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
      - The ECO round of R17 took every signal wire off and routed the engine globally again: it
        lost 530 ps of setup to detoured nets (-703.8 ps).
      - high
-     - ``flow/common/eco.tcl`` now starts an incremental global route before the edits and takes
-       off only the wires of new nets, of nets whose pins changed and of nets on changed cells.
-     - R20's round: 3,199 hold endpoints repaired with 2,924 buffers on the extraction, 5,748 nets
-       touched, the wires of 2,791 taken off, and the incremental global route of those nets took
-       57 s with no overflow. Its detailed route never ended: once stopped for memory beside the
-       top's flow, then twice on DRT-1231 at the scan enable pin of an untouched flop beside a new
-       hold buffer. The round must also take off the wires of the nets of every cell that abuts a
-       new or moved cell; that is not yet written.
+     - ``flow/common/eco.tcl`` first kept the detailed wiring of every net that the edits did not
+       touch. Three such rounds on R20 could not be routed. Twice the detailed route stopped on
+       DRT-1231 at the scan-enable pin of an untouched flop beside a new hold buffer. The
+       incremental global route of a database read from disk routes only nets created in the
+       session ("rerouting 0 nets" for a wire taken off, a pin taken off and put back, or a moved
+       driver), so the changed nets had kept their old guides. With the nets remade under their
+       own names (639 rerouted), the detailed route stopped a third time on DRT-1231, at
+       ``u_v2c_buffer.g_plane[2].u_rf.read_data[2]/SE`` again. The engine's round now takes every
+       signal wire off and routes the block globally again from R20's routed placement
+       (``flow/common/eco_groute.tcl``). It then makes its edits and repairs on that route's
+       estimate (``flow/ldpc_engine/eco_1_repair.tcl``), and the detailed router routes every net.
+       The top's round keeps the wiring and reads the extraction.
+     - Run R22 (``runs/r22_engine_eco_on_r20.rst``): the global route of the whole engine ended
+       with no overflow after 30 iterations in 26 minutes. Repair on its estimate went from
+       -1,373 ps before to -110.3 ps after ``repair_design`` and +1.8 ps after setup repair.
    * - C8
      - The engine's detailed route needed 43.2 GB (R13), so the top's route could not run beside
        the engine's sign-off.

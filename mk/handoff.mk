@@ -6,7 +6,7 @@
 # make handoff brings both levels to GDS and then runs handoff-views, which
 # reads only the final databases and can be run on its own.
 # HANDOFF_SOURCE.LEVEL=DIR takes a level's 6_final files from DIR instead of
-# build/flow/LEVEL/results.
+# the results of the level's last ECO round.
 
 HANDOFF           := $(CURDIR)/build/handoff
 HANDOFF_CORES     := 4
@@ -15,7 +15,7 @@ HANDOFF_CORNERS   := slow typical fast
 HANDOFF_SIGNOFF   := $(CURDIR)/build/signoff
 HANDOFF_PYTHON    := $(or $(PYTHON_EXE),python3)
 
-handoff_source = $(or $(HANDOFF_SOURCE.$(1)),$(call results,$(1)))
+handoff_source = $(or $(HANDOFF_SOURCE.$(1)),$(call final_dir,$(1)))
 
 # A project script in a level's flow set-up, on the hand-off's database and
 # with its log under build/handoff/logs. The top reads the engine by the

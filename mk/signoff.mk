@@ -60,13 +60,13 @@ PROJECT_CHECKS := four-state scan-shift-engine check-engine-final stage-margins 
 # The top's check 'levels' reads the engine's run in build/signoff/ldpc_engine,
 # so both runs keep the default --out. A run passes on SIGNOFF PASS alone.
 # $(call signoff_level,NAME,CORES)
-signoff_level = signoff run signoff/$(1).toml --record -j $(2) && \
+signoff_level = signoff run signoff/$(1).toml -D final=$(call final_dir,$(1)) --record -j $(2) && \
                 python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
                   build/signoff/$(1)/report.json
 
 # $(call floorplan_final,LEVEL)
 floorplan_final = $(call orfs_run,$(1),tools/check_floorplan.tcl,check_floorplan_final) \
-                  ODB_FILE=$(call results,$(1))/6_final.odb CHECK_LEVEL=$(1)
+                  ODB_FILE=$(call final_dir,$(1))/6_final.odb CHECK_LEVEL=$(1)
 
 # Flat timing as make flat-timing runs it, each corner's report then held to
 # zero slack.
@@ -76,8 +76,9 @@ flat_reports  = $(FLAT_DIR)/ldpc_dec_$(FLAT_STAGE)_slow.txt $(FLAT_DIR)/ldpc_dec
 check.signoff-engine     = $(call signoff_level,ldpc_engine,$(SIGNOFF_ENGINE_CORES))
 check.signoff-top        = $(call signoff_level,ldpc_dec,$(SIGNOFF_TOP_CORES))
 check.four-state         = bash tests/four_state.sh
-check.scan-shift-engine  = SCAN_STAGE=6_final bash tests/scan_shift.sh ldpc_engine
-check.scan-shift-top     = SCAN_STAGE=6_final bash tests/scan_shift.sh ldpc_dec
+scan_finals              = SCAN_FINAL_ldpc_engine=$(call final_dir,ldpc_engine) SCAN_FINAL_ldpc_dec=$(call final_dir,ldpc_dec)
+check.scan-shift-engine  = SCAN_STAGE=6_final $(scan_finals) bash tests/scan_shift.sh ldpc_engine
+check.scan-shift-top     = SCAN_STAGE=6_final $(scan_finals) bash tests/scan_shift.sh ldpc_dec
 check.check-engine-final = $(call floorplan_final,ldpc_engine)
 check.check-top-final    = $(call floorplan_final,ldpc_dec)
 check.stage-margins      = python3 tools/stage_margins.py --level ldpc_engine
@@ -145,10 +146,10 @@ signoff: $(RESULTS)
 # The order of the whole run. These prerequisites hold only for the goal
 # signoff, so that the checks can also run alone on the results as they are.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-result.signoff-engine result.scan-shift-engine result.check-engine-final: $(STAMPS)/ldpc_engine.final
+result.signoff-engine result.scan-shift-engine result.check-engine-final: $(call final_stamp,ldpc_engine)
 result.stage-margins: result.signoff-engine
 $(STAMPS)/ldpc_dec.route: | result.signoff-engine
-result.signoff-top: $(STAMPS)/ldpc_dec.final result.signoff-engine
-result.scan-shift-top result.check-top-final result.flat-slack result.rc-fit-final: $(STAMPS)/ldpc_dec.final
+result.signoff-top: $(call final_stamp,ldpc_dec) result.signoff-engine
+result.scan-shift-top result.check-top-final result.flat-slack result.rc-fit-final: $(call final_stamp,ldpc_dec)
 result.stage-margins-top: result.signoff-top
 endif

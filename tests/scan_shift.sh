@@ -5,6 +5,7 @@
 # ============================================================================
 # Usage: tests/scan_shift.sh LEVEL [NETLIST]   (NETLIST stands in for the one written from the database)
 #        SCAN_STAGE=6_final tests/scan_shift.sh LEVEL   (database other than 3_place)
+#        SCAN_FINAL_ldpc_engine=DIR, SCAN_FINAL_ldpc_dec=DIR   (6_final of an ECO round)
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -30,7 +31,13 @@ fail() {
 # Gate netlist of one level from its placed database
 write_netlist() {
   local name=$1
-  local database=build/flow/$name/results/$stage.odb
+  local results=build/flow/$name/results
+  if [[ $stage == 6_final ]]; then
+    # the level's last ECO round, when SCAN_FINAL_LEVEL names its folder
+    local override="SCAN_FINAL_$name"
+    [[ -n ${!override:-} ]] && results=${!override}
+  fi
+  local database=$results/$stage.odb
   local chains=build/flow/$name/results/scan_chains.txt
   [[ -f $database ]] || fail "no $database"
   [[ $database -nt $chains ]] || fail "$database is older than $chains"

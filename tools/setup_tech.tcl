@@ -187,6 +187,18 @@ set min_routing       $kit_layer(MIN_ROUTING_LAYER)
 set min_clock_routing $kit_layer(MIN_CLK_ROUTING_LAYER)
 set kit_max_routing   $kit_layer(MAX_ROUTING_LAYER)
 
+# Clock wires are estimated on M5 (set_wire_rc -clock -layer M5 in the layer
+# RC), but the kit lets them down to M4, which has 3.5 times M5's fitted
+# resistance. R20's router put most of the tree there: leaf-buffer inputs
+# saw up to 416 ps of slew at SS, and the load port's registers were clocked
+# 144 ps after the mean. The clock range therefore starts at M5, never
+# below the kit's own.
+set clock_layer M5
+
+if {[layer_index $clock_layer] > [layer_index $min_clock_routing]} {
+  set min_clock_routing $clock_layer
+}
+
 proc routing_limit {path key} {
   set text [read_file $path]
   if {![regexp "\\\[routing\\\](.*?)(\n\\\[|$)" $text -> section]} {
@@ -324,7 +336,7 @@ write_list [file join $cell_dir clock_cells.txt] "clock tree buffers and clock g
 write_list [file join $cell_dir slvt_cells.txt] "SLVT cells that synthesis and repair may use" $slvt_usable
 
 set lines [list [format "%-14s %-8s %-8s %s" level signal clock supply]]
-lappend lines [format "%-14s %-8s %-8s %s" kit $min_routing-$kit_max_routing $min_clock_routing-$kit_max_routing [lindex $kit_layers end]]
+lappend lines [format "%-14s %-8s %-8s %s" kit $min_routing-$kit_max_routing $kit_layer(MIN_CLK_ROUTING_LAYER)-$kit_max_routing [lindex $kit_layers end]]
 foreach level $levels {
   lappend lines [format "%-14s %-8s %-8s %s" $level $min_routing-$top_layer($level) \
                    $min_clock_routing-$top_layer($level) $supply_layer($level)]

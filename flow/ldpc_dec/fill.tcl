@@ -4,20 +4,30 @@
 # ============================================================================
 
 # The bay's free sites are blocked from placement on, so that only the port
-# repeaters stand there (port_registers.tcl). Its blockages are taken out
-# here, so that filler cells close its rows as every other row.
+# repeaters stand there (port_registers.tcl), and the bands beside the
+# decoded-data pair have density stripes (tapcell.tcl). Both are taken out
+# here, so that filler cells close their rows as every other row.
 set block  [ord::get_db_block]
 set south  [[$block findInst u_engine_1] getBBox]
 set north  [[$block findInst u_engine_0] getBBox]
+set dbu    [$block getDbUnitsPerMicron]
 set opened 0
+set stripes 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$box yMin] >= [$south yMax] && [$box yMax] <= [$north yMin]} {
     odb::dbBlockage_destroy $blockage
     incr opened
+  } elseif {[$box dx] <= round(1.08 * $dbu)} {
+    # a density stripe of the middle tier's bands (tapcell.tcl)
+    odb::dbBlockage_destroy $blockage
+    incr stripes
   }
 }
 if {!$opened} {
   error "fill.tcl: no blockage found in the repeater bay"
 }
-utl::info FLW 941 "Repeater bay: $opened blockages taken out ahead of the filler cells."
+if {!$stripes} {
+  error "fill.tcl: no density stripe found beside the decoded-data pair"
+}
+utl::info FLW 941 "Repeater bay: $opened blockages and $stripes density stripes taken out ahead of the filler cells."

@@ -83,7 +83,9 @@ set port_band 30.0
 
 # The decoded-data pair's channel holds no cells (tapcell.tcl), so both
 # SRAMs' buses leave it through its two mouths. It is twice the width of
-# the others for those 1,024 wires.
+# the others for those 1,024 wires. At the common width (trial T22) the
+# global route still had 679 congested cells after 25 of its 30 iterations,
+# in the band east of the pair; R21's at twice the width had none.
 set decoded_channel [expr {2 * $pair_channel}]
 set tiers [list \
   [list [on_row $core_bottom [expr {$core_top - $sram_height}]] 0.0 $pair_channel {*}[lrange $buffer 0 2]] \

@@ -128,3 +128,43 @@ odb::dbBlockage_create $block [$core xMin] $keep_y0 $column_x0 $keep_y1
 odb::dbBlockage_create $block $column_x1 $keep_y0 [$core xMax] $keep_y1
 utl::info FLW 940 [format "Repeater bay: rows from %.2f to %.2f um in both side channels." \
   [expr {double($keep_y0) / $dbu}] [expr {double($keep_y1) / $dbu}]]
+
+# ============================================================================
+# Band density
+# ============================================================================
+
+# The middle tier's two logic bands, the port band west of the decoded-data
+# pair and the band between the pair and the tier's third SRAM, drew the
+# cells that the pair's channel could not take. Their density passed the
+# global route and failed the detailed one: 8,183 violations after six
+# passes in M2 to M5, 40% of them in these bands (run R21). Soft blockage
+# stripes over a quarter of each band keep the global placer's cells off a
+# quarter of the band, so that its density there stays at three quarters
+# of the placement density; the wires cross the stripes freely. They are
+# soft because hard ones over the taps fail the legaliser's row check
+# (DPL-0004 on 468 taps and end caps in a trial). fill.tcl takes them out
+# again ahead of the filler cells.
+set column_x0 [expr {[$north xMax] + $channel}]
+set third ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match u_engine_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] == [$west_sram yMin] && [$box xMin] > [$east_sram xMax]} {
+    set third $box
+  }
+}
+if {$third eq ""} {
+  error "tapcell.tcl: no third SRAM beside the decoded-data pair"
+}
+set stripe_width [expr {round(1.08 * $dbu)}]
+set stripe_pitch [expr {4 * $stripe_width}]
+set stripes 0
+foreach {band_x0 band_x1} [list $column_x0 [$west_sram xMin] [$east_sram xMax] [$third xMin]] {
+  for {set x [expr {$band_x0 + $stripe_width}]} {$x + 2 * $stripe_width <= $band_x1} {incr x $stripe_pitch} {
+    set stripe [odb::dbBlockage_create $block $x [$west_sram yMin] [expr {$x + $stripe_width}] [$west_sram yMax]]
+    $stripe setSoft
+    incr stripes
+  }
+}
+utl::info FLW 943 "Band density: $stripes blocked stripes of [expr {double($stripe_width) / $dbu}] um\
+  in the bands beside the decoded-data pair."

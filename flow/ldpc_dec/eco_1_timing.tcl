@@ -1,6 +1,6 @@
 # ============================================================================
-# eco.tcl
-# Top-level ECO edits on the routed database
+# eco_1_timing.tcl
+# Top-level ECO round 1: timing on the routed database
 # ============================================================================
 
 # A timing ECO: setup first, then hold with the stage margin, on the
