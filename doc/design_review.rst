@@ -246,8 +246,10 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        the load port's registers, which the tree clocks up to 144 ps after the mean (C5). The
        global route put most clock wires on M4, whose resistance is 37% above the M5 values that
        the estimate after the tree uses, so hold read -22.3 ps after the tree and -175.0 ps on the
-       global-route estimate. The ECO round repaired it with 2,924 buffers on the extraction and
-       is not yet routed (C7).
+       global-route estimate. R22, the ECO round with the clock range from M5 and 4,319 hold
+       buffers: hold -63.0 ps at FF on the flow's extraction (stage report). The worst endpoints
+       capture in ``u_app_memory.block`` behind a leaf buffer whose input wire runs on M6, whose
+       fitted resistance is 2.5 times M5's.
    * - C4
      - Slew up to 0.996 ns on 1,660 scan inputs at SS (R15). The links of 83 to 109 um run between
        groups of one clock net and to the chain ends, straight from a register's QN beside its
@@ -258,8 +260,10 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        global-route parasitics, each step followed by an incremental route.
      - Sign-off of R20: no scan input over the slew limit (R15: 1,660). The electrical class stays
        open for 43 other pins up to 0.431 ns (enables of the ``u_check_memory`` capture clock
-       gates and inputs of two clock leaf buffers) and 24 scan ports without a port buffer. The
-       scan shift on R20's final netlists was not run.
+       gates and inputs of two clock leaf buffers) and 24 scan ports without a port buffer. R22's
+       ECO round buffered 29 scan ports and repaired 171 slew violators on its global-route
+       estimate. Scan stitching still joins a port straight to its chain's end flop, so a fresh
+       run of the engine leaves the buffering to that round.
    * - C5
      - Clock slew 93.0 ps at TT on 103 gated ``edge_bits`` clock pins and port skew 57.6 ps at
        ``low_word[23]`` (R15); clock slew 152.1 ps on the top's ``clk_cfg`` reset synchroniser
@@ -273,7 +277,10 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        103), port skew 143.9 ps on the load port's registers. ``flow/common/port_skew.tcl`` now
        brings every port register to within 20 ps of its clock's mean after the tree (top trial
        on T20's placement: ``clk_core`` port registers from -47.7..+70.4 to -19.1..+31.7 ps); it
-       came after R20's tree and has run on the top only.
+       came after R20's tree and has run on the top only. The cause of R20's lateness was the
+       clock wires on M4 (one 73 um net reached its leaf buffers with 416 ps of slew at SS): the
+       set-up now starts the clock range at M5, and R22's ECO round routed the engine again in
+       it and split the 16 clock leaves wider than 55 um with a twin buffer.
    * - C6
      - Static IR drop: engine 1.68% on VDD at a register file (R15, limit 0.8%), top 5.35% on VDD
        and 5.51% on VSS inside ``u_engine_0`` (R16, limit 1.7%).
@@ -319,7 +326,12 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        ``-output_maze`` argument grew as fast. R20's route peaked at 44.1 GB in 1:24, and its ECO
        round's detailed route, with only 2,791 nets open, had reached 31.8 GB after 5 minutes of
        its first pass, so the memory follows the block and not the nets to be routed. The
-       engine's routes and the top's flow still have to run one after the other.
+       engine's routes and the top's flow still have to run one after the other. R22's route of
+       every net took 44.8 GB (first pass: 14.1 GB at 10%, 24.9 GB at 20%, 38.5 GB at 80%). Read
+       from the router's region query, R20's engine holds 4.35 million V1 shapes and 2.48 million
+       M1 shapes, far more than any other layer (M2: 0.21 million). These are the rail vias
+       between the M1 and M2 rails of the grid. They are the next suspect, and no trial has
+       tested them.
      - The trial's log figures above; the peak memory of each stage is listed in the run table.
    * - C9
      - ``make signoff`` ran the command at both levels without ``--record`` and without the

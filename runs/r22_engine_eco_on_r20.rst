@@ -78,4 +78,35 @@ Each of those tries cost the 25 minutes of the global route.
 Results
 =======
 
-To be filled from the run.
+The round ran from R20's final database (commit e145a9e). Its steps, with the figures of each
+log (SS setup, FF hold, on the global-route estimate until the detailed route):
+
+=======================  =========  =========  ======================================================
+Step                     WNS (ps)   Hold (ps)  Note
+=======================  =========  =========  ======================================================
+global route             -1,373.5   -88.9      0 overflow after 30 iterations, 26:02, 100,558 nets
+twins and port buffers   -1,373.5   -88.9      16 leaf clock nets over 55 um split; 29 scan ports buffered
+``repair_design``        -110.3     -88.9      171 slew and 1 capacitance violators, 323 buffers
+setup repair             +1.8       -88.9      521 cells resized, 15 buffers removed
+hold repair              -27.6      -85.7      4,319 buffers on the placement estimate (-32.3 to -25.8)
+detailed route           n/a        n/a        0 violations after 10 passes, 1:35:21, 44.8 GB
+final report             +43.2      -63.0      the flow's extraction at SS and FF (stage report)
+=======================  =========  =========  ======================================================
+
+Hold repair ran on the placement estimate. On the global-route estimate it made no step in six
+minutes on 6,351 endpoints, as in R20's global-route stage. The placement estimate put the worst
+hold at -32.3 ps. The global-route estimate after the repair still showed -85.7 ps, on 574
+endpoints below zero and 399 below -5 ps. The worst of them capture in ``u_app_memory.block``
+behind ``clkbuf_leaf_25_clk_core``, which took 106 ps at FF: its input net
+(``delaynet_38_clk_core``, 48 fF) runs horizontally, and in the clock range the only horizontal
+layer is M6, whose fitted resistance is 2.5 times M5's. The estimate after the tree
+(``set_wire_rc -clock -layer M5``) therefore still reads horizontal clock wires too fast.
+
+By prefix, the endpoints below -20 ps on the global-route estimate were: ``u_app_memory.block``
+109, ``u_app_memory.g_plane`` 24, ``g_lane`` 20, ``load_data_q`` 17, ``cap_q`` 5,
+``u_check_memory.g_macro`` 4, and single control registers.
+
+Sign-off
+========
+
+To be filled from the sign-off run.

@@ -60,6 +60,11 @@ T20     ldpc_dec     placement    34,372     -80.7       -4.1        -10.7      
 T20     ldpc_dec     clock tree   36,925     -145.3      -10.0       +8.3       n/a       n/a    5,636 um2
 T21     ldpc_dec     placement    n/a        -85.9       -5.3        n/a        n/a       n/a    n/a
 T21     ldpc_dec     clock tree   n/a        -74.5       -2.3        +8.7       n/a       n/a    n/a
+R22     ldpc_engine  ECO gl.rt.   105,053    -27.6       n/a         -85.7      0         n/a    n/a
+R22     ldpc_engine  det. route   105,053    +43.2       0.0         -63.0      0         0      17,024 um2
+T22     ldpc_dec     placement    39,603     -115.6      -10.9       -3.9       n/a       n/a    n/a
+T22     ldpc_dec     clock tree   41,847     -62.5       -2.5        +9.6       n/a       n/a    n/a
+T22     ldpc_dec     global rt.   41,847     n/a         n/a         n/a        679       n/a    n/a
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -83,6 +88,10 @@ Records:
 * ``t20_top_middle_tier.rst``: trials of the top's middle tier on R13's engine views (T20, T21)
 * ``r21_top_on_r20.rst``: the top on R20's engine with the middle tier, port skew and skid
   fixes (R21)
+* ``r22_engine_eco_on_r20.rst``: the engine's ECO round on R20 with the clock range from M5,
+  routed again in full (R22)
+* ``t22_top_common_channel.rst``: the top with the decoded-data channel at the common width,
+  to its global route (T22)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -92,23 +101,25 @@ estimate before repair, on nets that the congestion iterations detoured. R20's a
 global-route rows are the global-route estimate after setup repair, with hold not repaired at that
 stage. R21's detailed route was stopped after six passes with 8,183 violations. R20's ECO route stopped
 on a pin without an access point (DRT-1231) and has no figures. T20
-and T21 are trials on R13's engine views.
+and T21 are trials on R13's engine views. R22's global-route row is the round's estimate after
+its hold repair, and its routed row the stage report on the flow's extraction. T22's overflow
+is the count of congested gcells after 25 of 30 iterations, where it was stopped.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.
 
-=================  ==================  ==================  ==================  ==================
-Step               Engine R13          Top R16             Engine R18          Engine R20
-=================  ==================  ==================  ==================  ==================
-floorplan          0:55, 1.2 GB        0:54, 0.8 GB        1:11, 1.2 GB        R18's
-global placement   7:38, 2.0 GB        4:44, 2.3 GB        7:56, 2.0 GB        R18's
-resize and legal.  1:36, 1.3 GB        1:45, 1.7 GB        1:49, 1.3 GB        R18's
-clock tree         5:43, 2.2 GB        4:04, 1.8 GB        8:33, 2.2 GB        8:50, 2.4 GB
-global route       12:12, 3.7 GB       8:08, 4.0 GB        about 48:00 (R18d)  12:19 route, 35:18
-                                                           before repair       repair, 3.5 GB
-detailed route     1:38:05, 41.2 GB    58:55, 34.4 GB      not run             1:23:57, 44.1 GB
-final report       5:21, 3.9 GB        6:48, 4.1 GB        not run             5:01, 4.2 GB
-=================  ==================  ==================  ==================  ==================
+=================  ==================  ==================  ==================  ==================  ==================
+Step               Engine R13          Top R16             Engine R18          Engine R20          Engine R22 (ECO)
+=================  ==================  ==================  ==================  ==================  ==================
+floorplan          0:55, 1.2 GB        0:54, 0.8 GB        1:11, 1.2 GB        R18's               R18's
+global placement   7:38, 2.0 GB        4:44, 2.3 GB        7:56, 2.0 GB        R18's               R18's
+resize and legal.  1:36, 1.3 GB        1:45, 1.7 GB        1:49, 1.3 GB        R18's               R18's
+clock tree         5:43, 2.2 GB        4:04, 1.8 GB        8:33, 2.2 GB        8:50, 2.4 GB        R18's
+global route       12:12, 3.7 GB       8:08, 4.0 GB        about 48:00 (R18d)  12:19 route, 35:18  26:02 route, 6:10
+                                                           before repair       repair, 3.5 GB      edits and repair
+detailed route     1:38:05, 41.2 GB    58:55, 34.4 GB      not run             1:23:57, 44.1 GB    1:35:21, 44.8 GB
+final report       5:21, 3.9 GB        6:48, 4.1 GB        not run             5:01, 4.2 GB        5:08, 4.3 GB
+=================  ==================  ==================  ==================  ==================  ==================
 
 R12's DRC count is the detailed route's after its second pass, where that run was stopped. R13's
 timing is the stage report's on extracted parasitics, and its hold is before any hold repair.

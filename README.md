@@ -25,30 +25,33 @@ was frozen at commit b2d7837 and has changed once since, for closure: the decode
 passes a two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`, commit d2d0350, design review C13,
 reviewed against the requirements), with every bench run ending on the same cycle as before.
 
-The best routed engine is run R20 (commit e421c9a), signed off with `--record`:
+The engine's best routed database is now run R22 (commit e145a9e): the ECO round on R20. The
+cause of R20's hold, port-skew and clock-slew misses was in its clock wires. The kit lets clock
+nets down to M4, whose fitted resistance is 3.5 times M5's, and one 73 um clock net reached its
+leaf buffers with 416 ps of slew. So the set-up now starts the clock range at M5.
 
-* setup -7.96 ps at SS on 3 of 47,574 endpoints (R15: -170.9 ps on 849), hold -126.9 ps at FF
-  on 1,315 endpoints of the load port, whose registers the tree clocks up to 144 ps after the
-  mean;
-* static IR drop 0.47% on VDD and 0.60% on VSS against 0.8% (R15: 1.68%);
-* DRC, LVS, equivalence, crossings, routing, placement, power, bench, coverage, mutants and
-  gatesim pass; open are slack (hold), clocks (port skew 143.9 ps, clock slew 75.3 ps at TT on
-  50 gated pins) and electrical (43 pins up to 0.431 ns, 24 scan ports without a buffer);
-* requirement 4 holds on R20: the layer RC in use puts 95.6% of the 500 worst setup paths of
-  its global route within 5% of the extraction, with a bias of 0.04%;
-* requirement 5 holds on R20: no stage's slack less its margin is above the sign-off slack;
-* the scan shift passes through all 64 chains of the final netlist, and the final database
-  misses only the utilization target (55.8% against 52% plus or minus 2).
+Three ECO rounds that kept R20's wiring could not be routed: the detailed router stopped on a
+pin without an access point (DRT-1231) at untouched scan-enable pins, and the incremental global
+route of a database read from disk reroutes only new nets. The round therefore routes the engine
+globally again from R20's placement, with no overflow. It then splits 16 wide clock leaves,
+buffers 29 scan ports, and repairs slew, setup and hold (4,319 hold buffers). All nets were then
+routed in detail, with 0 violations in 1:35 at 44.8 GB. On the flow's extraction, R22 reads
+setup +43.2 ps at SS and hold -63.0 ps at FF (R20: -8.0 ps and -131.2 ps). Its sign-off run is
+recorded in `runs/r22_engine_eco_on_r20.rst`.
 
-The engine's ECO round on R20 repaired hold with 2,924 buffers on the extraction and routed the
-touched nets globally in 57 seconds, but its detailed route stopped twice on a pin without an
-access point (DRT-1231, the scan enable of an untouched flop beside a new hold buffer), so the
-round is not routed. The top was run again on R20's views (run R21) with its middle tier's channel free of
-cells, port registers brought to their clock's mean arrival and the skid stage: -48.7 ps after
-the tree (T20: -145.3 ps), no overflow and -21.6 ps after repair on the global-route estimate.
-Its detailed route met local congestion in the bands beside the decoded-data pair and was
-stopped after six passes with 8,183 violations, so the top's last whole sign-off is still R16's. The open items are listed in
-`signoff/pending` and in the table below.
+R20 (commit e421c9a) was the previous best, signed off with `--record`:
+
+* setup -7.96 ps at SS on 3 of 47,574 endpoints, and hold -126.9 ps at FF on 1,315 endpoints
+  of the load port;
+* static IR drop 0.47% on VDD and 0.60% on VSS, against 0.8%;
+* requirements 4 and 5 hold on R20: 95.6% of the 500 worst setup paths within 5% (bias 0.04%),
+  and no stage optimistic against sign-off.
+
+The top was last run on R20's views as R21 (detailed route stopped at 8,183 violations in the
+bands beside the decoded-data pair), and as the trial T22, which narrowed that pair's channel to
+the common width and did not converge at global route (679 congested gcells after 25
+iterations). The channel is back at 25.92 um. The top's last whole sign-off is still R16's. The
+open items are listed in `signoff/pending` and in the table below.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
 commit b2d7837 (the RTL has not changed since); the layout figures name their run in `runs/`.
@@ -73,7 +76,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup -170.9 ps at SS, hold -94.9 ps at FF on its extraction (the stage report as corrected in R16, equal to sign-off's; R13's own report gave +67.7 ps on pin loads only) | runs R13, R16 |
 | Top after its clock tree | 0 | setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps, on the placement estimate and the routed engine's views; global route 0 overflow | run R16 |
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
-| Engine ECO round | sign-off | R20: hold repaired on the extraction with 2,924 buffers, touched nets routed globally in 57 s with no overflow; detailed route stopped on DRT-1231 twice, not routed (R17 from a whole new global route: -703.8 ps, not adopted) | runs R20, R17 |
+| Engine ECO round | sign-off | R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R22, R20, R17 |
 | Engine sign-off, whole run | SIGNOFF PASS | FAIL: open slack (setup -7.96 ps at SS, hold -126.9 ps at FF), clocks (port skew 143.9 ps, clock slew 75.3 ps at TT), electrical (43 pins up to 0.431 ns); the rows of IR, gatesim and record pass and go; 23 checks pass | run R20, `runs/signoff.csv` |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R16's final netlists | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (5.35%), levels; 21 checks pass, and DRC, LVS and routing pass on their own items | run R16, `runs/signoff.csv` |
@@ -81,7 +84,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Stage margins (requirement 5) | no stage optimistic against sign-off | engine R20: every stage's slack less its margin at or below -8.0 ps; top not yet compared | `tools/stage_margins.py`, run R20 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
 | Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.47% VDD, 0.60% VSS (R20 sign-off); top 1.31% VDD, 2.49% VSS with its new grid laid on R16's database (estimate) | run R20, `signoff --only ir` |
-| Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows) | runs R19, R21 |
+| Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route | runs R19, R21, T22 |
 | Flat timing across the levels | 0 | setup -207.9 ps at SS, hold -94.9 ps at FF (R13 and R16 final netlists) | `make flat-slack` |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
 | CI time | 20 minutes aimed at | 21 of 21 in 37 minutes on a clean clone of 991dd2a, beside the top's detailed route (28ca9f3 alone: 26.5 minutes) | `.ci/run` |
