@@ -329,9 +329,9 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        engine's routes and the top's flow still have to run one after the other. R22's route of
        every net took 44.8 GB (first pass: 14.1 GB at 10%, 24.9 GB at 20%, 38.5 GB at 80%). Read
        from the router's region query, R20's engine holds 4.35 million V1 shapes and 2.48 million
-       M1 shapes, far more than any other layer (M2: 0.21 million). These are the rail vias
-       between the M1 and M2 rails of the grid. They are the next suspect, and no trial has
-       tested them.
+       M1 shapes, far more than any other layer (M2: 0.21 million). The grid's M1 and M2 rails and
+       the V1 vias between them are the likely source. That has not been checked, and no trial
+       has tested it.
      - The trial's log figures above; the peak memory of each stage is listed in the run table.
    * - C9
      - ``make signoff`` ran the command at both levels without ``--record`` and without the
