@@ -106,6 +106,21 @@ By prefix, the endpoints below -20 ps on the global-route estimate were: ``u_app
 109, ``u_app_memory.g_plane`` 24, ``g_lane`` 20, ``load_data_q`` 17, ``cap_q`` 5,
 ``u_check_memory.g_macro`` 4, and single control registers.
 
+Port net names
+==============
+
+The first scan shift of R22's final netlist failed on chains 4, 15, 25, 30 and 36: each stayed
+unknown 128 cycles past its 355 stages. These are the five ``scan_out`` ports whose nets carried
+the ports' own names. The round had moved each such port onto its new buffer's net and left the
+old name on the flops' side, so ``write_verilog`` wrote the buffer's input on the port itself
+(``.A(scan_out[30])``). The database's connections and wires were right. To avoid a new detailed
+route, ``tools/port_net_names.tcl`` gave the five nets their names back on R22's final database
+and wrote 6_final.odb, .def and .v again (``[INFO FLW-0919] Port net names: 5 ports given back
+the net of their name``). ``eco_1_repair.tcl`` now keeps each port on its own net. After the
+fix, the scan shift of the final netlist passed on all 64 chains (``make scan-shift-engine``).
+The floorplan check on the final database misses only utilization: 56.6% against 52% plus or
+minus 2% (R20: 55.8%).
+
 Sign-off
 ========
 

@@ -109,7 +109,8 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
 
   # The buffer stands beside the pin and drives the loads of an input, or
-  # the pin of an output; the legaliser then finds it a site.
+  # the pin of an output; the legaliser then finds it a site. The port's net
+  # stays on the port.
   lassign [$bterm getFirstPinLocation] found x y
   set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
   set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
@@ -125,10 +126,15 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $side
   } else {
-    $bterm disconnect
-    $bterm connect $side
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $side
+    # The port keeps its net, and with it the net's name: moved to the new
+    # net, five ports left their old names on the flops' side, and the
+    # written netlist read the buffers' inputs from the ports (R22).
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $side
+    }
+    [$buffer findITerm A] connect $side
+    [$buffer findITerm Y] connect $net
   }
   incr buffered
 }
