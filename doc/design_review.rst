@@ -247,9 +247,9 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        global route put most clock wires on M4, whose resistance is 37% above the M5 values that
        the estimate after the tree uses, so hold read -22.3 ps after the tree and -175.0 ps on the
        global-route estimate. R22, the ECO round with the clock range from M5 and 4,319 hold
-       buffers: hold -63.0 ps at FF on the flow's extraction (stage report). The worst endpoints
-       capture in ``u_app_memory.block`` behind a leaf buffer whose input wire runs on M6, whose
-       fitted resistance is 2.5 times M5's.
+       buffers: hold -54.7 ps at FF on 391 endpoints at sign-off (R20: -126.9 ps on 1,315). Half
+       of them capture in ``u_app_memory.block`` behind ``clkbuf_leaf_25_clk_core`` (78.9 ps at
+       FF), whose input wire runs on M6, with 2.5 times M5's fitted resistance.
    * - C4
      - Slew up to 0.996 ns on 1,660 scan inputs at SS (R15). The links of 83 to 109 um run between
        groups of one clock net and to the chain ends, straight from a register's QN beside its
@@ -262,7 +262,9 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        open for 43 other pins up to 0.431 ns (enables of the ``u_check_memory`` capture clock
        gates and inputs of two clock leaf buffers) and 24 scan ports without a port buffer. R22's
        ECO round buffered 29 scan ports and repaired 171 slew violators on its global-route
-       estimate. Scan stitching still joins a port straight to its chain's end flop, so a fresh
+       estimate. Sign-off of R22: every port buffered, slew up to 0.453 ns on 7 pins (the capture
+       clock-gate enables and two repair buffers' inputs), scan shift through all 64 chains of
+       the final netlist. Scan stitching still joins a port straight to its chain's end flop, so a fresh
        run of the engine leaves the buffering to that round.
    * - C5
      - Clock slew 93.0 ps at TT on 103 gated ``edge_bits`` clock pins and port skew 57.6 ps at
@@ -280,7 +282,8 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        came after R20's tree and has run on the top only. The cause of R20's lateness was the
        clock wires on M4 (one 73 um net reached its leaf buffers with 416 ps of slew at SS): the
        set-up now starts the clock range at M5, and R22's ECO round routed the engine again in
-       it and split the 16 clock leaves wider than 55 um with a twin buffer.
+       it and split the 16 clock leaves wider than 55 um with a twin buffer. Sign-off of R22: port
+       skew 57.6 ps on 13 of 472 port registers, clock slew 70.4 ps at TT on 31 pins.
    * - C6
      - Static IR drop: engine 1.68% on VDD at a register file (R15, limit 0.8%), top 5.35% on VDD
        and 5.51% on VSS inside ``u_engine_0`` (R16, limit 1.7%).
@@ -313,7 +316,9 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        The top's round keeps the wiring and reads the extraction.
      - Run R22 (``runs/r22_engine_eco_on_r20.rst``): the global route of the whole engine ended
        with no overflow after 30 iterations in 26 minutes. Repair on its estimate went from
-       -1,373 ps before to -110.3 ps after ``repair_design`` and +1.8 ps after setup repair.
+       -1,373 ps before to -110.3 ps after ``repair_design`` and +1.8 ps after setup repair. The
+       detailed route was clean in 1:35. Sign-off: setup -6.6 ps, hold -54.7 ps (R20: -8.0 and
+       -126.9 ps). The wiring-keeping round is not routable yet (DRT-1231).
    * - C8
      - The engine's detailed route needed 43.2 GB (R13), so the top's route could not run beside
        the engine's sign-off.

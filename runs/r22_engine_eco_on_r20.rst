@@ -124,4 +124,54 @@ minus 2% (R20: 55.8%).
 Sign-off
 ========
 
-To be filled from the sign-off run.
+``signoff run signoff/ldpc_engine.toml -D final=build/flow/ldpc_engine/eco_1/results --record
+-j 12`` ran on R22's final database after the port-name fix, in 23 minutes (17:24 to 17:46). It
+gives SIGNOFF OPEN: every failing item lies under a row of ``signoff/pending``. The run wrote
+its figures to ``runs/signoff.csv``.
+
+==============  =====================================================  =====================================
+Check           R22                                                    R20
+==============  =====================================================  =====================================
+slack, setup    -6.6 ps at SS, 1 endpoint (``ld_data[83]``)            -8.0 ps, 3 endpoints
+slack, hold     -54.7 ps at FF, 391 endpoints                          -126.9 ps, 1,315 endpoints
+clocks          port skew 57.6 ps (13 of 472 over), slew 70.4 ps       143.9 ps (55 over), 75.3 ps at TT
+                at TT on 31 pins                                       on 50 pins
+electrical      slew up to 0.453 ns at SS on 7 pins; every port        43 pins up to 0.431 ns; 24 scan
+                buffered                                               ports without a buffer
+IR              0.47% VDD, 0.58% VSS (limit 0.8%)                      0.47%, 0.60%
+other checks    drc, lvs, routing, power, equiv, rtl, gatesim, bench,  pass
+                coverage and mutants pass
+==============  =====================================================  =====================================
+
+The worst hold path at FF runs from ``u_app_memory.g_plane[0].u_sram.rdata[107]`` into
+``u_app_memory.block[1410]``. Its capture clock passes ``clkbuf_leaf_25_clk_core``, which takes
+78.9 ps at FF. Of the 391 hold endpoints at FF, 199 are ``u_app_memory.block``, 43
+``load_data_q``, 28 the check SRAMs' read-data registers and 27 the APP planes'. The seven slew
+pins at SS are the ``u_check_memory.g_capture`` clock-gate enables and the inputs of two repair
+buffers, ``wire31649`` and ``wire31426``.
+
+Requirement 5 holds against R22's sign-off slack (``python3 tools/stage_margins.py``), on R20's
+stage reports, since R22 keeps R20's placement and tree:
+
+.. code-block:: text
+
+   stage                WNS   margin  WNS-margin  sign-off  verdict
+   synthesis          183.1    360.0      -176.9      -6.6  ok
+   placement          -45.1    140.0      -185.1      -6.6  ok
+   clock tree         -73.6    100.0      -173.6      -6.6  ok
+   global route       -48.1    100.0      -148.1      -6.6  ok
+
+The layer RC was not fitted again on R22's own global route, so requirement 4's figure is still
+R20's. The engine's views were written again from R22's final database, one corner a session.
+
+Next
+====
+
+* Hold: the remaining endpoints sit behind horizontal clock wires on M6. The estimate after the
+  tree reads all clock wires as M5 (``set_wire_rc -clock -layer M5``). It should read M6 for the
+  horizontal ones (separate horizontal and vertical values) and M5 for the vertical ones, so that
+  the tree is balanced for the wires that it gets. Until then, a round that keeps R22's wiring can
+  repair hold on the extraction, once that round can be routed.
+* The keeping round's DRT-1231 at untouched scan-enable pins is not understood. Taking the nets of
+  the pins named in each stop off, as a loop in the round's route stage, is the next try.
+* Slew: the seven pins need a buffer each on the extraction.
