@@ -719,6 +719,12 @@ missed hold at the load port's inputs by up to 126.9 ps at FF, and the global ro
 wires on M4 while the estimate after the tree takes M5's RC. The step that brings every port register
 to within 20 ps of its clock's mean after the tree (``flow/common/port_skew.tcl``) came after R20.
 
+The clock range now starts at M5 at both levels (section 16.1). R22, the engine's ECO round on
+R20, routed the engine again within it from R20's placement, split the 16 clock leaves wider than
+55 um with a twin buffer, and reached port skew 57.6 ps and hold -54.7 ps at FF at sign-off. The
+remaining hold misses sit behind clock wires that run horizontally on M6, whose fitted resistance
+is 2.5 times M5's, while the estimate after the tree still takes M5's for every clock wire.
+
 11. Power
 =========
 
@@ -1040,8 +1046,10 @@ List                 Derivation
                      buffers to be off the don't-use list
 ``slvt_cells.txt``   the SLVT logic gates that remain after the don't-use list, the only SLVT
                      cells that synthesis and repair can choose
-``layers.txt``       the kit's routing range (M2 to M7, clock from M4) and each level's range to
-                     its limits' ``top_layer``, with its ``top_supply_layer``
+``layers.txt``       the kit's routing range (M2 to M7, clock from M4), each level's range to
+                     its limits' ``top_layer`` with its ``top_supply_layer``, and the clock range
+                     from M5, tighter than the kit's (R20's clock wires on M4 reached 416 ps of
+                     slew)
 ===================  ===========================================================================
 
 The kit bars ``ICG*`` from synthesis and repair. The clock gate is placed only by the wrapper's
