@@ -215,7 +215,10 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        (C13): after the tree -48.7 ps, all on ``dec_ready`` (T20: -145.3 ps); global route 0
        overflow and -21.6 ps after repair on its estimate. Its detailed route was stopped after six
        passes with 8,183 violations in the bands beside the decoded-data pair, where the channel's
-       cells had gone, so port slack and slew at sign-off are not measured.
+       cells had gone, so port slack and slew at sign-off are not measured. Trial T22 narrowed
+       that channel to 12.96 um and did not converge at global route (679 congested gcells after
+       25 iterations). Trial T23, on R22's views at 25.92 um with soft density stripes in both
+       bands, routed globally without overflow in 9:55 and was stopped before its repair.
    * - C2
      - The placement and global-route estimates used the platform's layer RC, which read the
        engine 130 to 210 ps kinder than its extraction (R08, R10, R15), so every repair before

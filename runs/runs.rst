@@ -65,6 +65,9 @@ R22     ldpc_engine  det. route   105,053    +43.2       0.0         -63.0      
 T22     ldpc_dec     placement    39,603     -115.6      -10.9       -3.9       n/a       n/a    n/a
 T22     ldpc_dec     clock tree   41,847     -62.5       -2.5        +9.6       n/a       n/a    n/a
 T22     ldpc_dec     global rt.   41,847     n/a         n/a         n/a        679       n/a    n/a
+T23     ldpc_dec     placement    37,498     -79.8       -11.6       -8.8       n/a       n/a    n/a
+T23     ldpc_dec     clock tree   42,418     -87.7       -3.8        +9.5       n/a       n/a    n/a
+T23     ldpc_dec     global rt.   42,418     n/a         n/a         n/a        0         n/a    n/a
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -92,6 +95,8 @@ Records:
   routed again in full (R22)
 * ``t22_top_common_channel.rst``: the top with the decoded-data channel at the common width,
   to its global route (T22)
+* ``t23_top_on_r22.rst``: the top on R22's engine views with the wide channel, density stripes
+  and clock range from M5, to its global route (T23)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
