@@ -218,7 +218,7 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        cells had gone, so port slack and slew at sign-off are not measured. Trial T22 narrowed
        that channel to 12.96 um and did not converge at global route (679 congested gcells after
        25 iterations). Trial T23, on R22's views at 25.92 um with soft density stripes in both
-       bands, routed globally without overflow in 9:55 and was stopped before its repair.
+       bands, routed globally without overflow in 9:55 and was stopped during its repair.
    * - C2
      - The placement and global-route estimates used the platform's layer RC, which read the
        engine 130 to 210 ps kinder than its extraction (R08, R10, R15), so every repair before
