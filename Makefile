@@ -34,7 +34,8 @@ results = $(WORK_HOME)/$(1)/results
 
 # ECO rounds of each level on its routed database (see "ECO rounds" below).
 # A level is signed off, viewed and handed off from its last round.
-ECO_ROUNDS_ldpc_engine := 1_repair
+ECO_ROUNDS_ldpc_engine := 1_repair 2_extract
+ECO_ROUTE_TRIES        := 4
 ECO_ROUNDS_ldpc_dec    := 1_timing
 
 eco_dir     = $(WORK_HOME)/$(1)/eco_$(firstword $(subst _, ,$(2)))
@@ -333,10 +334,26 @@ $(STAMPS)/$(1).eco_$(2)_grt: $(STAMPS)/$(1).eco_$(2)_groute $(STAMPS)/$(1).eco_$
 	$$(call elapsed,$(1),eco_$(2)_grt)
 	touch $$@
 
+# A round that keeps the wiring may stop on DRT-1231 at a cell that it did
+# not touch: the nets of each cell named are then routed globally again
+# (tools/eco_release_pins.tcl) and the detailed route runs again, up to
+# ECO_ROUTE_TRIES times in all.
 $(STAMPS)/$(1).eco_$(2)_route: $(STAMPS)/$(1).eco_$(2)_grt
 	rm -f $(call eco_dir,$(1),$(2))/results/5_2_* $(call eco_dir,$(1),$(2))/results/5_3_* $(call eco_dir,$(1),$(2))/results/5_route.*
 	start=$$$$(date +%s); \
-	$$(call orfs_eco,$(1),$(2)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+	for try in $$$$(seq 1 $(ECO_ROUTE_TRIES)); do \
+	  if $$(call orfs_eco,$(1),$(2)) do-5_2_route; then break; fi; \
+	  release=$(call eco_dir,$(1),$(2))/logs/release_$$$$try.txt; \
+	  grep -ho 'DRT-1231\] Pin .* does not have access point' $(call eco_dir,$(1),$(2))/logs/5_2_route*.log \
+	    | sed -e 's/^DRT-1231\] Pin //' -e 's/ does not have access point$$$$//' -e 's|/[^/]*$$$$||' | sort -u > $$$$release; \
+	  if [ ! -s $$$$release ] || [ $$$$try -ge $(ECO_ROUTE_TRIES) ]; then exit 1; fi; \
+	  for log in $(call eco_dir,$(1),$(2))/logs/5_2_route.tmp.log $(call eco_dir,$(1),$(2))/logs/5_2_route.log; do \
+	    if [ -f $$$$log ]; then mv $$$$log $(call eco_dir,$(1),$(2))/logs/5_2_route_try$$$$try.log; fi; \
+	  done; \
+	  $$(call orfs_eco,$(1),$(2)) RUN_SCRIPT=$(CURDIR)/tools/eco_release_pins.tcl RUN_LOG_NAME_STEM=5_1_release_$$$$try run \
+	    ECO_RELEASE_FILE=$$$$release; \
+	done; \
+	$$(call orfs_eco,$(1),$(2)) do-5_3_fillcell do-5_route do-5_route.sdc; \
 	$$(call elapsed,$(1),eco_$(2)_route)
 	touch $$@
 
@@ -354,12 +371,16 @@ endef
 # DRT-1231 at untouched scan-enable pins (R20's ECO, and round 1 on R20).
 $(eval $(call eco_stages,ldpc_engine,1_repair,$(STAMPS)/ldpc_engine.final,$(call results,ldpc_engine),\
   ECO_GLOBAL_ROUTE=1))
+# Round 2 keeps R22's wiring and repairs on its extraction
+# (flow/ldpc_engine/eco_2_extract.tcl).
+$(eval $(call eco_stages,ldpc_engine,2_extract,$(STAMPS)/ldpc_engine.eco_1_repair_final,$(call eco_dir,ldpc_engine,1_repair)/results,\
+  ECO_SPEF=$(call eco_dir,ldpc_engine,1_repair)/results/6_final.spef))
 $(eval $(call eco_stages,ldpc_dec,1_timing,$(STAMPS)/ldpc_dec.final,$(call results,ldpc_dec),\
   ECO_SPEF=$(call results,ldpc_dec)/6_final.spef))
 
 .PHONY: eco-engine eco-top
-eco-engine: $(STAMPS)/ldpc_engine.eco_1_repair_final
-eco-top:    $(STAMPS)/ldpc_dec.eco_1_timing_final
+eco-engine: $(call final_stamp,ldpc_engine)
+eco-top:    $(call final_stamp,ldpc_dec)
 
 # ============================================================================
 # Checks

@@ -98,6 +98,20 @@ proc net_ahead {net} {
   return ""
 }
 
+# Manhattan distance from a location to the nearest pin of a net, in DBU
+proc nearest_pin {net location} {
+  lassign $location x y
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return [expr {$best eq "" ? 1e12 : $best}]
+}
+
 # A clock buffer between a net and the given loads, beside the first load
 proc delay_stage {block master net iterms name} {
   set stage  [odb::dbInst_create $block $master port_skew_buf_$name]
@@ -145,7 +159,13 @@ proc balance_port_registers {} {
   set limit  $::env(LDPC_PORT_SKEW)
   set rounds 12
   set block  [ord::get_db_block]
-  set reach  [expr {100 * [$block getDbUnitsPerMicron]}]
+  # A register moves to a leaf at most this far from its own place, and a
+  # raised leaf joins a net only this near one of its pins: T23's moves of
+  # up to 100 um left leaf nets of four registers 83 um across (337 ps of
+  # slew at the global route).
+  set reach  [expr {$::env(LDPC_PORT_SKEW_REACH) * [$block getDbUnitsPerMicron]}]
+  set near   $reach
+  set raised_on {}
   set buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 
   set ::clock_tree_built 1
@@ -211,6 +231,17 @@ proc balance_port_registers {} {
         if {$mean > 0} {
           set grand [net_ahead $parent]
           if {$grand in {"" NULL}} continue
+          # A raised leaf adds its wire and its input to the net above. T23
+          # raised 17 leaves onto one net of the top's clk_ds tree, which
+          # then spanned 89 by 156 um with 485 ps of slew at its loads on
+          # the placement estimate, and made those leaves later, not
+          # earlier. So a net takes at most LDPC_PORT_SKEW_RAISED raised
+          # leaves, each with its buffer within LDPC_PORT_SKEW_REACH of one
+          # of the net's pins.
+          if {[dict exists $raised_on [$grand getName]]
+              && [dict get $raised_on [$grand getName]] >= $::env(LDPC_PORT_SKEW_RAISED)} continue
+          if {[nearest_pin $grand [$driver getLocation]] > $near} continue
+          dict incr raised_on [$grand getName]
           [$driver findITerm A] disconnect
           [$driver findITerm A] connect $grand
           dict set raised $leaf 1
@@ -270,6 +301,25 @@ proc balance_port_registers {} {
     if {!$changes} break
     estimate_parasitics -placement
   }
+
+  # Worst slew at a pin of the tree on the placement estimate, as a guard
+  # on the moves above
+  set worst 0
+  set worst_pin ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  utl::info FLW 920 [format "Port skew: worst clock slew %.1f ps at %s on the placement estimate." $worst $worst_pin]
 
   set ranges {}
   dict for {clock instances} $registers {

@@ -17,6 +17,10 @@ export LDPC_CLOCK_SLEW  = 60
 # SS after the tree (port_skew.tcl), inside the specification's window, so
 # that later stages may move them a little.
 export LDPC_PORT_SKEW   = 20
+# Reach of the step's moves in um, and how many raised leaves one net of
+# the tree takes (port_skew.tcl, after run T23)
+export LDPC_PORT_SKEW_REACH  = 30
+export LDPC_PORT_SKEW_RAISED = 2
 
 # Layer RC of the estimates, in every stage from the clock tree on
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
@@ -44,3 +48,18 @@ export LDPC_GRT_TNS_PERCENT         = 50
 export LDPC_GRT_HOLD_MARGIN         = 15
 export LDPC_GRT_HOLD_BUFFER_PERCENT = 10
 export LDPC_GRT_REPAIR_HOLD        ?= 1
+
+# ECO rounds on the extraction (flow/LEVEL/eco_N_*.tcl that keep the
+# wiring): clock leaves whose slowest register sees more than
+# LDPC_ECO_LEAF_SLEW ps at SS are split (limit 60 ps at TT, which read 70.4
+# where SS read 73.2 on R22), port registers beyond LDPC_ECO_PORT_SKEW ps
+# of their clock's mean are brought in (limit 50 ps), and setup and hold
+# are repaired with these margins in ps. The hold margin holds the 4 to 6 ps
+# by which a block's hold reads worse in flat timing.
+export LDPC_ECO_LEAF_SLEW    = 55
+# Nets of the tree above the leaves are split where their slowest leaf
+# buffer input sees more than this at SS.
+export LDPC_ECO_TRUNK_SLEW   = 100
+export LDPC_ECO_PORT_SKEW    = 45
+export LDPC_ECO_SETUP_MARGIN = 5
+export LDPC_ECO_HOLD_MARGIN  = 10
