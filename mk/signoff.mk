@@ -59,8 +59,8 @@ PROJECT_CHECKS := four-state scan-shift-engine check-engine-final stage-margins 
 
 # The top's check 'levels' reads the engine's run in build/signoff/ldpc_engine,
 # so both runs keep the default --out. A run passes on SIGNOFF PASS alone.
-# $(call signoff_level,NAME,CORES)
-signoff_level = signoff run signoff/$(1).toml -D final=$(call final_dir,$(1)) --record -j $(2) && \
+# $(call signoff_level,NAME,CORES[,MORE_FLAGS])
+signoff_level = signoff run signoff/$(1).toml -D final=$(call final_dir,$(1)) $(3) --record -j $(2) && \
                 python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
                   build/signoff/$(1)/report.json
 
@@ -74,7 +74,7 @@ flat_netlists = $(foreach level,ldpc_engine ldpc_dec,$(call flat_netlist,$(level
 flat_reports  = $(FLAT_DIR)/ldpc_dec_$(FLAT_STAGE)_slow.txt $(FLAT_DIR)/ldpc_dec_$(FLAT_STAGE)_fast.txt
 
 check.signoff-engine     = $(call signoff_level,ldpc_engine,$(SIGNOFF_ENGINE_CORES))
-check.signoff-top        = $(call signoff_level,ldpc_dec,$(SIGNOFF_TOP_CORES))
+check.signoff-top        = $(call signoff_level,ldpc_dec,$(SIGNOFF_TOP_CORES),-D engine=$(call final_dir,ldpc_engine))
 check.four-state         = bash tests/four_state.sh
 scan_finals              = SCAN_FINAL_ldpc_engine=$(call final_dir,ldpc_engine) SCAN_FINAL_ldpc_dec=$(call final_dir,ldpc_dec)
 check.scan-shift-engine  = SCAN_STAGE=6_final $(scan_finals) bash tests/scan_shift.sh ldpc_engine

@@ -8,10 +8,17 @@ include = ["signoff/ldpc_dec.limits.toml", "signoff/ldpc_dec.bumps.toml"]
 design  = "designs/ldpc_dec.json"
 patience = 6
 
+# The routed databases: the top's own or that of its last ECO round
+# (-D final=...), and the engine's last round, whose GDS the top's merges
+# (-D engine=...). make signoff passes both.
+[vars]
+final  = "build/flow/ldpc_dec/results"
+engine = "build/flow/ldpc_engine/results"
+
 [files]
 synth = "build/flow/ldpc_dec/results/1_synth.v"
-odb   = "build/flow/ldpc_dec/results/6_final.odb"
-gds   = "build/flow/ldpc_dec/results/6_final.gds"
+odb   = "$final/6_final.odb"
+gds   = "$final/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -20,7 +27,7 @@ gds   = "build/flow/ldpc_dec/results/6_final.gds"
 [[macro]]
 name  = "ldpc_engine"
 lef   = "build/flow/ldpc_engine/views/ldpc_engine.lef"
-gds   = "build/flow/ldpc_engine/results/6_final.gds"
+gds   = "$engine/6_final.gds"
 lib   = { slow = "build/flow/ldpc_engine/views/ldpc_engine_slow.lib", typical = "build/flow/ldpc_engine/views/ldpc_engine_typical.lib", fast = "build/flow/ldpc_engine/views/ldpc_engine_fast.lib" }
 
 [[macro]]

@@ -1,0 +1,213 @@
+# ============================================================================
+# eco_clock.tcl
+# Clock fixes and repairs of an ECO round on the extraction
+# ============================================================================
+
+# Procedures for a level's ECO round that keeps the wiring and reads the
+# final extraction (flow/common/eco.tcl with ECO_SPEF): eco_clock_fixes
+# splits slow clock nets and brings port registers in to their clock's
+# mean, and eco_repair repairs slew, setup and hold on the extraction. The
+# edits are made outside the router's incremental mode: no global route has
+# run in such a session, and eco.tcl routes every net whose pins changed
+# once the round's edits are done. New cells are named after TAG.
+
+source $::env(FLOW_COMMON)/port_skew.tcl
+
+proc eco_clock_fixes {tag} {
+  set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_sdc $::env(LDPC_SDC)
+  set_propagated_clock [all_clocks]
+
+  set dbu [$block getDbUnitsPerMicron]
+
+  # --------------------------------------------------------------------------
+  # Clock slew: leaves whose slowest register pin sees more than
+  # LDPC_ECO_LEAF_SLEW ps at SS get a twin buffer, from the same input, that
+  # takes the half of the registers farther from the leaf buffer. At the
+  # app_bits leaves the slew is the wire's: 73.2 ps at SS and 70.4 at TT.
+  # --------------------------------------------------------------------------
+  #
+  # The same holds a level up. The load port's registers load_data_q were
+  # clocked 95 ps after the mean at FF (hold -22 ps after this round's first
+  # try): clknet_5_24__leaf_clk_core_regs, a BUFx16f driving eleven leaf
+  # buffers with 50.5 fF, reaches clkbuf_leaf_93 with 153 ps of slew and 51 ps
+  # of wire delay. A net of the tree whose loads are all buffers is split in
+  # the same way where its slowest load sees more than LDPC_ECO_TRUNK_SLEW ps
+  # at SS.
+  set leaf_slew  $::env(LDPC_ECO_LEAF_SLEW)
+  set trunk_slew $::env(LDPC_ECO_TRUNK_SLEW)
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    set loads {}
+    set registers 0
+    set buffers 0
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set pin_name [[$iterm getMTerm] getName]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        set registers -1
+        break
+      } elseif {$pin_name eq "CLK"} {
+        incr registers
+      } elseif {[string match BUF* [$master getName]] && $pin_name eq "A"} {
+        incr buffers
+      } else {
+        set registers -1
+        break
+      }
+      lappend loads $iterm
+      set pin [get_pins "[[$iterm getInst] getName]/$pin_name"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$registers < 0 || $driver eq "" || [llength $loads] < 4} continue
+    if {$registers && $buffers} continue
+    if {$registers && $worst <= $leaf_slew} continue
+    if {$buffers && $worst <= $trunk_slew} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      utl::warn FLW 921 "ECO $tag: [$net getName] reaches [format %.1f $worst] ps but is driven by [[$driver getMaster] getName]; left as it is."
+      continue
+    }
+    lappend split [list $net $driver $loads $worst]
+  }
+
+  set index 0
+  foreach entry $split {
+    lassign $entry net driver loads worst
+    lassign [$driver getLocation] dx dy
+    set ranked {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set moved [lmap item [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $item 1}]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set twin   [odb::dbInst_create $block [$driver getMaster] ${tag}_leaf_twin_$index]
+    set output [odb::dbNet_create $block ${tag}_leaf_twin_net_$index]
+    incr index
+    $output setSigType CLOCK
+    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    set input [[$driver findITerm A] getNet]
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $output
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    utl::info FLW 922 "ECO $tag: [$net getName] ([format %.1f $worst] ps, [llength $loads] loads) split, [llength $moved] to [$twin getName]."
+  }
+
+  # --------------------------------------------------------------------------
+  # Port skew: port registers more than LDPC_ECO_PORT_SKEW ps from their
+  # clock's mean at SS, measured as sign-off measures it. Early ones get one
+  # clock buffer ahead of them, shared by those on the same leaf. A late one
+  # moves to the nearest leaf of its own clock gate whose registers sit within
+  # a quarter of the window of the mean, within LDPC_PORT_SKEW_REACH.
+  # --------------------------------------------------------------------------
+  set window  $::env(LDPC_ECO_PORT_SKEW)
+  set reach   [expr {$::env(LDPC_PORT_SKEW_REACH) * $dbu}]
+  set stage_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set registers [port_registers]
+  set early_groups {}
+  set late 0
+  set late_moved 0
+  dict for {clock instances} $registers {
+    set all   [clock_offsets $clock slow]
+    set means [leaf_means $all]
+    set leaves [central_leaves $block $means [expr {$window / 2.0}]]
+    dict for {name entry} $all {
+      if {![dict exists $instances $name]} continue
+      lassign $entry pin offset
+      if {abs($offset) <= $window} continue
+      set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set net   [$iterm getNet]
+      if {$offset < 0} {
+        dict lappend early_groups [$net getName] $iterm
+        continue
+      }
+      incr late
+      set source [tree_source $net]
+      lassign [$inst getLocation] x y
+      set target ""
+      set best $reach
+      dict for {leaf place} $leaves {
+        lassign $place lx ly leaf_source
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$leaf_source eq $source && $leaf ne [$net getName] && $distance < $best} {
+          set target $leaf
+          set best $distance
+        }
+      }
+      if {$target eq ""} {
+        utl::warn FLW 923 "ECO $tag: late port register $name ([format %+.1f $offset] ps) has no leaf of its gate within reach."
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [$block findNet $target]
+      incr late_moved
+      utl::info FLW 924 "ECO $tag: $name ([format %+.1f $offset] ps) to $target."
+    }
+  }
+  set stages 0
+  dict for {name iterms} $early_groups {
+    delay_stage $block $stage_master [$block findNet $name] $iterms ${tag}_$stages
+    utl::info FLW 925 "ECO $tag: [llength $iterms] early port registers on $name behind port_skew_buf_${tag}_$stages."
+    incr stages
+  }
+  utl::info FLW 926 "ECO $tag: [llength $split] clock nets split, $stages delay stages for early port registers, $late_moved of $late late ones moved."
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+proc eco_repair {} {
+  set block [ord::get_db_block]
+  # --------------------------------------------------------------------------
+  # Slew, setup and hold on the extraction. The nets made or changed by
+  # eco_clock_fixes have no extracted parasitics; the resizer estimates the
+  # nets that it makes itself. The port buffers are kept out of the setup repair,
+  # whose unbuffering move would take them out again (as in round 1).
+  # --------------------------------------------------------------------------
+  repair_design -slew_margin $::env(LDPC_GRT_SLEW_MARGIN) -cap_margin $::env(LDPC_GRT_CAP_MARGIN)
+  report_worst_slack -max
+
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend port_buffers $inst
+      }
+    }
+  }
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+  }
+  repair_timing -setup -setup_margin $::env(LDPC_ECO_SETUP_MARGIN) -skip_last_gasp
+  report_worst_slack -max
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+  }
+
+  repair_timing -hold -hold_margin $::env(LDPC_ECO_HOLD_MARGIN) \
+    -max_buffer_percent $::env(LDPC_GRT_HOLD_BUFFER_PERCENT)
+  report_worst_slack -max
+  report_worst_slack -min
+}
