@@ -307,6 +307,10 @@ include mk/library.mk
 # A round's result is judged before the next: sign-off reads it with
 # -D final=build/flow/LEVEL/eco_N/results.
 
+# The top's GDS takes the engine's last round in, in its rounds as in its flow.
+eco_final_deps.ldpc_dec = $(call final_stamp,ldpc_engine)
+eco_final_args.ldpc_dec = ADDITIONAL_GDS=$(ENGINE_GDS)
+
 # $(call eco_stages,LEVEL,ROUND,START_STAMP,START_RESULTS,TIMING)
 # TIMING gives the round's timing source (see flow/common/eco.tcl).
 define eco_stages
@@ -357,9 +361,9 @@ $(STAMPS)/$(1).eco_$(2)_route: $(STAMPS)/$(1).eco_$(2)_grt
 	$$(call elapsed,$(1),eco_$(2)_route)
 	touch $$@
 
-$(STAMPS)/$(1).eco_$(2)_final: $(STAMPS)/$(1).eco_$(2)_route
+$(STAMPS)/$(1).eco_$(2)_final: $(STAMPS)/$(1).eco_$(2)_route $(eco_final_deps.$(1))
 	start=$$$$(date +%s); \
-	$$(call orfs_eco,$(1),$(2)) do-finish do-gds; \
+	$$(call orfs_eco,$(1),$(2)) do-finish do-gds $(eco_final_args.$(1)); \
 	$$(call elapsed,$(1),eco_$(2)_final)
 	$$(call orfs_run,$(1),flow/common/report.tcl,report_eco_$(2)) \
 	  RESULTS_DIR=$(call eco_dir,$(1),$(2))/results ODB_FILE=$(call eco_dir,$(1),$(2))/results/6_final.odb STAGE=eco_$(2)

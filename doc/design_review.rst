@@ -252,7 +252,15 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        global-route estimate. R22, the ECO round with the clock range from M5 and 4,319 hold
        buffers: hold -54.7 ps at FF on 391 endpoints at sign-off (R20: -126.9 ps on 1,315). Half
        of them capture in ``u_app_memory.block`` behind ``clkbuf_leaf_25_clk_core`` (78.9 ps at
-       FF), whose input wire runs on M6, with 2.5 times M5's fitted resistance.
+       FF). R22's record put that on its input wire running on M6 with 2.5 times M5's fitted
+       resistance. That was wrong: the fit's M5 and M6 values are not in use (``layer_rc.tcl``
+       takes the rules' values times 1.32, 25.1 ohm/um on M5 and 15.7 on M6), and M6 has the
+       lower resistance in the extraction rules too. Read from R22's extraction at SS, that input
+       net (``delaynet_38_clk_core``, four leaf buffers) reaches them with 162 ps of slew, and the
+       load port's registers sit behind ``clknet_5_24__leaf_clk_core_regs`` (eleven leaf buffers,
+       50.5 fF, 153 ps of slew, 51 ps of wire delay), 95 ps after the mean at FF. Round 2 of the
+       engine's ECO (``flow/common/eco_clock.tcl``) splits the nets of the tree above 100 ps at
+       SS, and leaves above 55 ps, with a twin buffer.
    * - C4
      - Slew up to 0.996 ns on 1,660 scan inputs at SS (R15). The links of 83 to 109 um run between
        groups of one clock net and to the chain ends, straight from a register's QN beside its

@@ -175,3 +175,16 @@ Next
 * The keeping round's DRT-1231 at untouched scan-enable pins is not understood. Taking the nets of
   the pins named in each stop off, as a loop in the round's route stage, is the next try.
 * Slew: the seven pins need a buffer each on the extraction.
+
+Correction
+==========
+
+The cause given above for the remaining hold misses is wrong. The fitted M5 and M6 values that it
+compares are not in use: ``flow/common/layer_rc.tcl`` replaces them with the extraction rules'
+values times 1.32 (25.1 ohm/um on M5, 15.7 on M6), and M6 has the lower resistance in the rules
+too. A listing of R22's clock nets on its own extraction at SS (scratch, next session) shows the
+cause a level above the leaves: ``delaynet_38_clk_core``, which feeds ``clkbuf_leaf_25_clk_core``
+and three more leaf buffers, reaches them with 162 ps of slew, and
+``clknet_5_24__leaf_clk_core_regs`` (eleven leaf buffers, 50.5 fF) reaches the load port's leaf
+buffers with 153 ps of slew and 51 ps of wire delay, so ``load_data_q`` is clocked 95 ps after
+the mean at FF. Ten nets of the tree exceed 100 ps at SS. The engine's ECO round 2 takes them on.
