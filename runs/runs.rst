@@ -68,6 +68,10 @@ T22     ldpc_dec     global rt.   41,847     n/a         n/a         n/a        
 T23     ldpc_dec     placement    37,498     -79.8       -11.6       -8.8       n/a       n/a    n/a
 T23     ldpc_dec     clock tree   42,418     -87.7       -3.8        +9.5       n/a       n/a    n/a
 T23     ldpc_dec     global rt.   42,418     n/a         n/a         n/a        0         n/a    n/a
+T23     ldpc_dec     GRT repair   42,092     -26.4       -0.57       -73.1      n/a       n/a    n/a
+T24     ldpc_dec     clock tree   41,193     -44.2       -1.7        +8.4       n/a       n/a    6,428 um2
+T24     ldpc_dec     global rt.   41,953     -13.2       -0.19       -30.0      0         n/a    6,568 um2
+R23     ldpc_dec     det. route   41,953     -17.8       -0.23       -21.4      0         0      6,568 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -97,6 +101,11 @@ Records:
   to its global route (T22)
 * ``t23_top_on_r22.rst``: the top on R22's engine views with the wide channel, density stripes
   and clock range from M5, to its global route (T23)
+* ``t24_top_bounded_port_skew.rst``: T23's global-route repair, and the top from its tree with
+  the bounded port-register step (T24)
+* ``r23_top_routed_on_r22.rst``: T24 routed in detail and finished (R23)
+* ``r24_engine_eco_on_r22.rst``: the engine's ECO round 2, keeping R22's wiring, on its
+  extraction (R24)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -108,23 +117,26 @@ stage. R21's detailed route was stopped after six passes with 8,183 violations. 
 on a pin without an access point (DRT-1231) and has no figures. T20
 and T21 are trials on R13's engine views. R22's global-route row is the round's estimate after
 its hold repair, and its routed row the stage report on the flow's extraction. T22's overflow
-is the count of congested gcells after 25 of 30 iterations, where it was stopped.
+is the count of congested gcells after 25 of 30 iterations, where it was stopped. T23's repair
+row is its global-route repair run to its end from the saved route (``make grt-resume-top``).
+T24's global-route row is the repair's last estimate, with the top's hold not repaired there,
+and R23's row the stage report on its extraction.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.
 
-=================  ==================  ==================  ==================  ==================  ==================
-Step               Engine R13          Top R16             Engine R18          Engine R20          Engine R22 (ECO)
-=================  ==================  ==================  ==================  ==================  ==================
-floorplan          0:55, 1.2 GB        0:54, 0.8 GB        1:11, 1.2 GB        R18's               R18's
-global placement   7:38, 2.0 GB        4:44, 2.3 GB        7:56, 2.0 GB        R18's               R18's
-resize and legal.  1:36, 1.3 GB        1:45, 1.7 GB        1:49, 1.3 GB        R18's               R18's
-clock tree         5:43, 2.2 GB        4:04, 1.8 GB        8:33, 2.2 GB        8:50, 2.4 GB        R18's
-global route       12:12, 3.7 GB       8:08, 4.0 GB        about 48:00 (R18d)  12:19 route, 35:18  26:02 route, 6:10
-                                                           before repair       repair, 3.5 GB      edits and repair
-detailed route     1:38:05, 41.2 GB    58:55, 34.4 GB      not run             1:23:57, 44.1 GB    1:35:21, 44.8 GB
-final report       5:21, 3.9 GB        6:48, 4.1 GB        not run             5:01, 4.2 GB        5:08, 4.3 GB
-=================  ==================  ==================  ==================  ==================  ==================
+=================  ==================  ==================  ==================  ==================  ==================  ==================
+Step               Engine R13          Top R16             Engine R18          Engine R20          Engine R22 (ECO)    Top R23
+=================  ==================  ==================  ==================  ==================  ==================  ==================
+floorplan          0:55, 1.2 GB        0:54, 0.8 GB        1:11, 1.2 GB        R18's               R18's                T23's
+global placement   7:38, 2.0 GB        4:44, 2.3 GB        7:56, 2.0 GB        R18's               R18's                T23's
+resize and legal.  1:36, 1.3 GB        1:45, 1.7 GB        1:49, 1.3 GB        R18's               R18's                T23's
+clock tree         5:43, 2.2 GB        4:04, 1.8 GB        8:33, 2.2 GB        8:50, 2.4 GB        R18's                5:00 (T24)
+global route       12:12, 3.7 GB       8:08, 4.0 GB        about 48:00 (R18d)  12:19 route, 35:18  26:02 route, 6:10    9:44 route, 13:25
+                                                           before repair       repair, 3.5 GB      edits and repair     repair (T24)
+detailed route     1:38:05, 41.2 GB    58:55, 34.4 GB      not run             1:23:57, 44.1 GB    1:35:21, 44.8 GB     45:53, 41.6 GB
+final report       5:21, 3.9 GB        6:48, 4.1 GB        not run             5:01, 4.2 GB        5:08, 4.3 GB         8:37, 7.8 GB
+=================  ==================  ==================  ==================  ==================  ==================  ==================
 
 R12's DRC count is the detailed route's after its second pass, where that run was stopped. R13's
 timing is the stage report's on extracted parasitics, and its hold is before any hold repair.

@@ -18,7 +18,7 @@ foreach blockage [$block getBlockages] {
   if {[$box yMin] >= [$south yMax] && [$box yMax] <= [$north yMin]} {
     odb::dbBlockage_destroy $blockage
     incr opened
-  } elseif {[$box dx] <= round(1.08 * $dbu)} {
+  } elseif {[$box getDX] <= round(1.08 * $dbu)} {
     # a density stripe of the middle tier's bands (tapcell.tcl)
     odb::dbBlockage_destroy $blockage
     incr stripes

@@ -62,11 +62,14 @@ R20 (commit e421c9a) was the previous best, signed off with `--record`:
 * requirements 4 and 5 hold on R20: 95.6% of the 500 worst setup paths within 5% (bias 0.04%),
   and no stage optimistic against sign-off.
 
-The top was last run on R20's views as R21 (detailed route stopped at 8,183 violations in the
-bands beside the decoded-data pair), and as the trial T22, which narrowed that pair's channel to
-the common width and did not converge at global route (679 congested gcells after 25
-iterations). The channel is back at 25.92 um, and the trial T23 on R22's views routed globally
-without overflow in 9:55 (clock tree -87.7 ps); its repair was stopped to land. The top's last
+The top is routed again, for the first time since R16: run R23 (`runs/r23_top_routed_on_r22.rst`)
+on R22's engine views, with the 25.92 um decoded-data channel, soft density stripes beside it,
+the clock range from M5 and a port-register step that may no longer hang many leaves on one net
+of the tree (T24, `runs/t24_top_bounded_port_skew.rst`; T23's step had made a 485 ps clock net).
+After the tree it read -44.2 ps, at global route -13.2 ps with no overflow, and the detailed
+route was clean after 7 passes in 46 minutes (R21: 8,183 violations after six). On its
+extraction the stage report gives setup -17.8 ps at SS and hold -21.4 ps (R16: -176.8 ps and
+-12.1 ps). The top's hold is left to its ECO round, which has not run on R23. The top's last
 whole sign-off is still R16's. The
 open items are listed in `signoff/pending` and in the table below.
 
@@ -101,7 +104,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R22's sign-off -6.6 ps (R20's stage reports, whose placement and tree R22 keeps); top not yet compared | `tools/stage_margins.py`, runs R20, R22 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
 | Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.47% VDD, 0.58% VSS (R22 sign-off; R20 0.47%, 0.60%); top 1.31% VDD, 2.49% VSS with its new grid laid on R16's database (estimate) | runs R22, R20, `signoff --only ir` |
-| Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55 | runs R19, R21, T22, T23 |
+| Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold | runs R19, R21, T22, T23, T24, R23 |
 | Flat timing across the levels | 0 | setup -207.9 ps at SS, hold -94.9 ps at FF (R13 and R16 final netlists) | `make flat-slack` |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
 | CI time | 20 minutes aimed at | 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
