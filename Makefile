@@ -314,7 +314,7 @@ eco_final_args.ldpc_dec = ADDITIONAL_GDS=$(ENGINE_GDS)
 # $(call eco_stages,LEVEL,ROUND,START_STAMP,START_RESULTS,TIMING)
 # TIMING gives the round's timing source (see flow/common/eco.tcl).
 define eco_stages
-$(call digest,$(1).eco_$(2)_grt,flow/common/eco.tcl flow/common/eco_clock.tcl flow/common/port_skew.tcl flow/$(1)/eco_$(2).tcl flow/common/route.mk)
+$(call digest,$(1).eco_$(2)_grt,flow/common/eco.tcl flow/common/eco_nets.tcl flow/common/eco_clock.tcl flow/common/port_skew.tcl flow/$(1)/eco_$(2).tcl flow/common/route.mk)
 
 $(call digest,$(1).eco_$(2)_groute,flow/common/eco_groute.tcl flow/common/route.mk)
 

@@ -12,6 +12,7 @@
 # ECO_RELEASE_FILE, one a line as the router printed them; the global
 # route is read from and written to the round's 5_1_grt.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_COMMON)/eco_nets.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
@@ -41,21 +42,7 @@ foreach name $names {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set fresh [odb::dbNet_create $block eco_release_net]
-  $fresh setSigType [$net getSigType]
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $fresh setNonDefaultRule [$net getNonDefaultRule]
-  }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  $fresh rename $name
+  renew_net $block $net
 }
 global_route -end_incremental -verbose
 utl::info FLW 927 "ECO release: [llength $names] nets of [llength $cells] cells routed globally again."

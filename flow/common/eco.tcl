@@ -91,27 +91,7 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # net to be routed again is therefore made anew under its own name, with
 # its pins, type and rule. R20's first ECO round had left the changed nets
 # of its hold buffers on their old guides.
-set ::eco_fresh 0
-proc renew_net {block net} {
-  set name  [$net getName]
-  set fresh [odb::dbNet_create $block eco_fresh_net_$::eco_fresh]
-  incr ::eco_fresh
-  $fresh setSigType [$net getSigType]
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $fresh setNonDefaultRule [$net getNonDefaultRule]
-  }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  $fresh rename $name
-  return $fresh
-}
+source $::env(FLOW_COMMON)/eco_nets.tcl
 
 # Edits of the database itself go between eco_begin and eco_reroute: the
 # router's change tracking is live only inside its incremental mode, and
