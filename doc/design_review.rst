@@ -329,7 +329,13 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        with no overflow after 30 iterations in 26 minutes. Repair on its estimate went from
        -1,373 ps before to -110.3 ps after ``repair_design`` and +1.8 ps after setup repair. The
        detailed route was clean in 1:35. Sign-off: setup -6.6 ps, hold -54.7 ps (R20: -8.0 and
-       -126.9 ps). The wiring-keeping round is not routable yet (DRT-1231).
+       -126.9 ps). Run R24, round 2 on R22, keeps the wiring and reads R22's extraction
+       (``flow/ldpc_engine/eco_2_extract.tcl``). Its detailed route stopped on DRT-1231 at the same
+       pin as R20's rounds; the route stage then routed that cell's five nets globally again
+       (``tools/eco_release_pins.tcl``) and the second try passed it (26,073 violations after the
+       first pass, 2 after the thirteenth). Those two, signal wires against supply shapes on M3 in
+       a spot crowded with the round's hold buffers, stayed through thirty more passes of several
+       minutes each, so that try was stopped and the route is run to 18 passes.
    * - C8
      - The engine's detailed route needed 43.2 GB (R13), so the top's route could not run beside
        the engine's sign-off.
@@ -347,7 +353,11 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        from the router's region query, R20's engine holds 4.35 million V1 shapes and 2.48 million
        M1 shapes, far more than any other layer (M2: 0.21 million). The grid's M1 and M2 rails and
        the V1 vias between them are the likely source. That has not been checked, and no trial
-       has tested it.
+       has tested it. The router's own memory figure is the process's: R23's top route grew
+       from 8.2 GB at 10% of its first pass to 30.3 GB at 20% on ten threads, and peaked at 41.6
+       GB; R24's round (with 4,635 nets to route) reached 33.8 GB at 20% of its first pass and
+       45.0 GB in all, so the growth comes with the first pass's workers over the whole block,
+       whatever the number of open nets.
      - The trial's log figures above; the peak memory of each stage is listed in the run table.
    * - C9
      - ``make signoff`` ran the command at both levels without ``--record`` and without the
