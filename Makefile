@@ -34,7 +34,10 @@ results = $(WORK_HOME)/$(1)/results
 
 # ECO rounds of each level on its routed database (see "ECO rounds" below).
 # A level is signed off, viewed and handed off from its last round.
-ECO_ROUNDS_ldpc_engine := 1_repair 2_extract
+# Round 2 of the engine (2_extract, run R24) is defined below but not in the
+# chain: its sign-off failed on routing and LVS, so the engine ends on R22
+# (round 1) until round 2 is run again (make eco-engine-2).
+ECO_ROUNDS_ldpc_engine := 1_repair
 ECO_ROUTE_TRIES        := 4
 ECO_ROUNDS_ldpc_dec    := 1_timing
 
@@ -382,8 +385,9 @@ $(eval $(call eco_stages,ldpc_engine,2_extract,$(STAMPS)/ldpc_engine.eco_1_repai
 $(eval $(call eco_stages,ldpc_dec,1_timing,$(STAMPS)/ldpc_dec.final,$(call results,ldpc_dec),\
   ECO_SPEF=$(call results,ldpc_dec)/6_final.spef))
 
-.PHONY: eco-engine eco-top
+.PHONY: eco-engine eco-engine-2 eco-top
 eco-engine: $(call final_stamp,ldpc_engine)
+eco-engine-2: $(STAMPS)/ldpc_engine.eco_2_extract_final
 eco-top:    $(call final_stamp,ldpc_dec)
 
 # ============================================================================

@@ -72,6 +72,9 @@ T23     ldpc_dec     GRT repair   42,092     -26.4       -0.57       -73.1      
 T24     ldpc_dec     clock tree   41,193     -44.2       -1.7        +8.4       n/a       n/a    6,428 um2
 T24     ldpc_dec     global rt.   41,953     -13.2       -0.19       -30.0      0         n/a    6,568 um2
 R23     ldpc_dec     det. route   41,953     -17.8       -0.23       -21.4      0         0      6,568 um2
+R24     ldpc_engine  ECO edits    106,179    +5.1        n/a         -8.3       0         n/a    n/a
+R24     ldpc_engine  det. route   106,179    +67.3       0.0         -65.8      0         2      17,141 um2
+R24     ldpc_engine  sign-off     106,179    -73.8       n/a         -24.7      0         2      17,141 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -120,7 +123,10 @@ its hold repair, and its routed row the stage report on the flow's extraction. T
 is the count of congested gcells after 25 of 30 iterations, where it was stopped. T23's repair
 row is its global-route repair run to its end from the saved route (``make grt-resume-top``).
 T24's global-route row is the repair's last estimate, with the top's hold not repaired there,
-and R23's row the stage report on its extraction.
+and R23's row the stage report on its extraction. R24's edits row is its round's estimate after
+hold repair, on R22's extraction with the new nets unextracted; its routed row the stage report
+on its extraction, whose hold figure is the worst of every corner and mode the report reads; its
+sign-off row the sign-off run's (FF hold), with the route's two violations.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.

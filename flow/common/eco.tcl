@@ -47,6 +47,11 @@ if {$::eco_estimated} {
 } else {
   load_design 0_eco_start.odb 0_eco_start.sdc
 }
+# Each of the flow's stage scripts sets the don't-use list itself, and
+# load_design does not. Without it, round 2 of the engine (R24) repaired a
+# broadcast net's slew with an HB1xp67_ASAP7_75t_SL delay cell (wire36023,
+# 218 ps at SS into 32.7 fF), which cost 74 ps of setup on 40 endpoints.
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 if {!$::eco_estimated} {
   foreach corner $::env(CORNERS) {

@@ -54,6 +54,18 @@ routed in detail, with 0 violations in 1:35 at 44.8 GB. R22's sign-off run with 
 
 The record is `runs/r22_engine_eco_on_r20.rst`.
 
+A second ECO round on R22 (run R24, `runs/r24_engine_eco_on_r22.rst`) kept R22's wiring and
+repaired on its extraction. R22's hold and clock misses came from slow nets of the tree above the
+leaves (162 and 153 ps of slew at SS), not from M6 as R22's record said. The round split those
+nets and the slow capture leaves, and put a clock buffer ahead of early port registers. The
+detailed route passed the DRT-1231 stop after the stage routed that cell's nets again. Its
+sign-off (SIGNOFF FAIL) passes both clock classes (port skew 48.5 ps, clock slew 59.7 ps at TT)
+and cuts hold to -24.7 ps on 91 endpoints. But setup falls to -73.8 ps on 40 endpoints and slew to
+18 pins, through an `HB1xp67` delay cell that the round's repair chose because `eco.tcl` did not
+set the don't-use list (now fixed). Two route violations against supply shapes remain, one of
+them a short. So the engine still ends on R22, and round 2 is to be run again
+(`make eco-engine-2`).
+
 R20 (commit e421c9a) was the previous best, signed off with `--record`:
 
 * setup -7.96 ps at SS on 3 of 47,574 endpoints, and hold -126.9 ps at FF on 1,315 endpoints
@@ -97,7 +109,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Top after its clock tree | 0 | setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps, on the placement estimate and the routed engine's views; global route 0 overflow | run R16 |
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
 | Engine ECO round | sign-off | R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R22, R20, R17 |
-| Engine sign-off, whole run | SIGNOFF PASS | OPEN (R22): slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps | runs R22, R20, `runs/signoff.csv` |
+| Engine sign-off, whole run | SIGNOFF PASS | OPEN (R22): slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R22, R24, R20, `runs/signoff.csv` |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R16's final netlists | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (5.35%), levels; 21 checks pass, and DRC, LVS and routing pass on their own items | run R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
