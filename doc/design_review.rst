@@ -294,7 +294,12 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
        clock wires on M4 (one 73 um net reached its leaf buffers with 416 ps of slew at SS): the
        set-up now starts the clock range at M5, and R22's ECO round routed the engine again in
        it and split the 16 clock leaves wider than 55 um with a twin buffer. Sign-off of R22: port
-       skew 57.6 ps on 13 of 472 port registers, clock slew 70.4 ps at TT on 31 pins.
+       skew 57.6 ps on 13 of 472 port registers, clock slew 70.4 ps at TT on 31 pins. Run R24,
+       round 2 on R22's extraction, split the capture leaves over 55 ps and the tree's nets over
+       100 ps at SS with twin buffers and put a clock buffer ahead of 11 early port registers:
+       its sign-off passes both (port skew 48.5 ps, clock slew 59.7 ps at TT), with little margin.
+       At the top, the port-register step had hung 17 leaves on one ``clk_ds`` net (485 ps of
+       slew, T23); it is now bounded (T24: ``clk_ds`` within -19.5 to +32.6 ps of its mean).
    * - C6
      - Static IR drop: engine 1.68% on VDD at a register file (R15, limit 0.8%), top 5.35% on VDD
        and 5.51% on VSS inside ``u_engine_0`` (R16, limit 1.7%).
