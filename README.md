@@ -11,7 +11,7 @@ standard is open.
 
 ![Decoder top level routed](runs/img/top_route.png)
 
-The routed top level (run R16) without its power mesh: the four engine partitions (blue), the
+The routed top level (run R23) without its power mesh: the four engine partitions (blue), the
 nine 256x256 SRAMs of the centre column (yellow), the pass-through bus wiring from the north and
 south edges of the column (magenta), and the port wires in the west and east channels between
 the engines (green), with other signal wiring in grey. `runs/img/engine_route.png` shows the
