@@ -380,7 +380,7 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
      - low
      - The routed pictures hide the supply nets and draw blocks, SRAMs, bus and channel wires
        (``make images``).
-     - ``runs/img/top_route.png`` (R16) and ``runs/img/engine_route.png`` (R13).
+     - ``runs/img/top_route.png`` (R23) and ``runs/img/engine_route.png`` (R22).
    * - C11
      - CI took about 35 minutes against the 20 aimed at.
      - low
