@@ -109,6 +109,8 @@ Records:
 * ``r23_top_routed_on_r22.rst``: T24 routed in detail and finished (R23)
 * ``r24_engine_eco_on_r22.rst``: the engine's ECO round 2, keeping R22's wiring, on its
   extraction (R24)
+* ``r25_top_eco_on_r23.rst``: the top's ECO round 1, keeping R23's wiring, on its extraction
+  (R25)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
