@@ -39,3 +39,17 @@ legalisation and global route       745 cells new or changed, 592 neighbours; 2,
 ==================================  ===============================================================
 
 As in R24, the nets made by the edits have no extracted parasitics in the round's session.
+
+Detailed route
+==============
+
+The detailed route kept the wiring of untouched nets and ran on ten threads with at most 24
+passes. It met no pin without an access point. Its violations by pass, as far as the session
+reached:
+
+.. code-block:: text
+
+   violations by pass   40,974  5,794 ...
+
+R23's full route had 14,814 after its first pass. The route was still running when the session
+ended, so R25 has no routed database, final report or sign-off.
