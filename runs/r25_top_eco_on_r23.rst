@@ -44,12 +44,23 @@ Detailed route
 ==============
 
 The detailed route kept the wiring of untouched nets and ran on ten threads with at most 24
-passes. It met no pin without an access point. Its violations by pass, as far as the session
-reached:
+passes. It met no pin without an access point. Its violations by pass:
 
 .. code-block:: text
 
-   violations by pass   40,974  5,794 ...
+   violations by pass   40,974  5,794  3,805  2,721  2,177  1,874
 
-R23's full route had 14,814 after its first pass. The route was still running when the session
-ended, so R25 has no routed database, final report or sign-off.
+R23's full route had 14,814 after its first pass and 3 after its fifth. The router's report
+after the fifth pass (``5_route_drc.rpt-5.rpt``) puts 1,860 of the 1,874 violations in two
+40 um squares, x 320 to 400 um and y 120 to 160 um, on M2 to M4 (end-of-line keep-out 792,
+shorts 527, spacing 461). That is a spot that the round's new cells crowd, not the whole top.
+The route was stopped after the sixth pass (about an hour), since it could not have ended and
+been finished within the session. R25 has no routed database, final report or sign-off.
+
+Next
+====
+
+* Read which new cells stand in that spot (the round's hold buffers, its 6 clock buffers for
+  the early ``clk_ds`` port registers, or the repair's 139 buffers) and spread them, or keep
+  them out of it, before the round is routed again.
+* The round's incremental global route took 49 minutes on one thread for 2,512 nets.

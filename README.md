@@ -84,8 +84,8 @@ extraction the stage report gives setup -17.8 ps at SS and hold -21.4 ps (R16: -
 -12.1 ps). The top's hold is left to its ECO round (run R25, `runs/r25_top_eco_on_r23.rst`),
 which keeps R23's wiring: on R23's extraction it split 5 slow clock nets, buffered 74 early
 `clk_ds` port registers and repaired hold with 587 buffers (estimate: setup -16.2 ps, hold
-+3.3 ps). Its detailed route was still running when this session ended (40,974 violations
-after the first pass, 5,794 after the second). The top's last whole sign-off is still R16's. The
++3.3 ps). Its detailed route was stopped after six passes: 40,974 violations after the first
+and 1,874 after the sixth, nearly all in two 40 um squares that the round's new cells crowd. The top's last whole sign-off is still R16's. The
 open items are listed in `signoff/pending` and in the table below.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
