@@ -39,6 +39,9 @@ results = $(WORK_HOME)/$(1)/results
 # (round 1) until round 2 is run again (make eco-engine-2).
 ECO_ROUNDS_ldpc_engine := 1_repair
 ECO_ROUTE_TRIES        := 4
+# R24's route reached two violations after 13 passes and gained nothing in
+# thirty more, the last ones over ten minutes each.
+ECO_ROUTE_PASSES       := 18
 ECO_ROUNDS_ldpc_dec    := 1_timing
 
 eco_dir     = $(WORK_HOME)/$(1)/eco_$(firstword $(subst _, ,$(2)))
@@ -349,7 +352,7 @@ $(STAMPS)/$(1).eco_$(2)_route: $(STAMPS)/$(1).eco_$(2)_grt
 	rm -f $(call eco_dir,$(1),$(2))/results/5_2_* $(call eco_dir,$(1),$(2))/results/5_3_* $(call eco_dir,$(1),$(2))/results/5_route.*
 	start=$$$$(date +%s); \
 	for try in $$$$(seq 1 $(ECO_ROUTE_TRIES)); do \
-	  if $$(call orfs_eco,$(1),$(2)) do-5_2_route; then break; fi; \
+	  if $$(call orfs_eco,$(1),$(2)) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) do-5_2_route; then break; fi; \
 	  release=$(call eco_dir,$(1),$(2))/logs/release_$$$$try.txt; \
 	  grep -ho 'DRT-1231\] Pin .* does not have access point' $(call eco_dir,$(1),$(2))/logs/5_2_route*.log \
 	    | sed -e 's/^DRT-1231\] Pin //' -e 's/ does not have access point$$$$//' -e 's|/[^/]*$$$$||' | sort -u > $$$$release; \

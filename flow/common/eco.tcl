@@ -53,6 +53,8 @@ if {$::eco_estimated} {
 # 218 ps at SS into 32.7 fF), which cost 74 ps of setup on 40 endpoints.
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
+# A round that repairs after its edits estimates the nets that they changed
+# (eco_parasitics_after_edits in eco_clock.tcl).
 if {!$::eco_estimated} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)
@@ -152,7 +154,7 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-global_connect
+source $::env(FLOW_COMMON)/supplies.tcl
 utl::info FLW 905 "ECO round: [llength $changed] cells added or changed."
 report_worst_slack -max
 report_worst_slack -min

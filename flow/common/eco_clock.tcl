@@ -173,14 +173,74 @@ proc eco_clock_fixes {tag} {
   utl::info FLW 926 "ECO $tag: [llength $split] clock nets split, $stages delay stages for early port registers, $late_moved of $late late ones moved."
   report_worst_slack -max
   report_worst_slack -min
+  eco_parasitics_after_edits $tag
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and port budgets after the edits
+# ----------------------------------------------------------------------------
+# R24 repaired with the edited nets as the session had them: a new net had
+# no parasitics at all (the resizer fell back to wire load models, EST-0027),
+# and a split net kept the whole extracted tree of its old wire. Its repair
+# put an HB1xp67 delay cell on a 32.7 fF net that it read as nearly
+# unloaded. And the port budgets still counted from the clock's mean as the
+# SDC had measured it before the splits, which had made that mean earlier:
+# sign-off then read the load port's registers 76 ps after the new mean at
+# FF, hold -24.7 ps. So each net whose pins the edits changed, and each new
+# one, is estimated from placement, every other net keeps its extraction,
+# and the SDC is read again, which measures the mean on the edited tree.
+# The order matters. A placement estimate of the whole block comes first,
+# which makes the placement the resizer's parasitics source, so that the
+# repairs that follow estimate each net that they change, as the flow's
+# stages do. read_spef then replaces the estimate on every net (it drops
+# those of the nets that it does not name too), and the edited nets are
+# estimated one by one. An estimate made before the edits instead leaves
+# their nets marked stale, and repair_design stops on EST-0104.
+proc eco_parasitics_after_edits {tag} {
+  if {$::eco_estimated} return
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  set block [ord::get_db_block]
+  set pins_now [net_pins $block]
+  set edited 0
+  set fresh 0
+  dict for {name pins} $pins_now {
+    if {![dict exists $::pins_before $name]} {
+      incr fresh
+    } elseif {[dict get $::pins_before $name] ne $pins} {
+      incr edited
+    } else {
+      continue
+    }
+    set net [$block findNet $name]
+    set sta_net ""
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set sta_net [get_nets -of_objects $pin]
+        break
+      }
+    }
+    if {$sta_net eq ""} {
+      error "ECO $tag: net $name of the edits is not found in the timing graph"
+    }
+    est::estimate_parasitic_net $sta_net
+  }
+  utl::info FLW 927 "ECO $tag: $edited edited nets and $fresh new ones estimated from placement, every other net from the extraction."
+  read_sdc $::env(LDPC_SDC)
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max
+  report_worst_slack -min
 }
 
 proc eco_repair {} {
   set block [ord::get_db_block]
   # --------------------------------------------------------------------------
   # Slew, setup and hold on the extraction. The nets made or changed by
-  # eco_clock_fixes have no extracted parasitics; the resizer estimates the
-  # nets that it makes itself. The port buffers are kept out of the setup repair,
+  # eco_clock_fixes are estimated from placement (eco_parasitics_after_edits),
+  # and the resizer estimates each net that it changes. The port buffers are kept out of the setup repair,
   # whose unbuffering move would take them out again (as in round 1).
   # --------------------------------------------------------------------------
   repair_design -slew_margin $::env(LDPC_GRT_SLEW_MARGIN) -cap_margin $::env(LDPC_GRT_CAP_MARGIN)

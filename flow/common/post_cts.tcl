@@ -29,4 +29,4 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-global_connect
+source $::env(FLOW_COMMON)/supplies.tcl
