@@ -50,6 +50,8 @@ proc eco_clock_fixes {tag} {
         set driver [$iterm getInst]
         continue
       }
+      # The tree's dummy loads stay where they are.
+      if {[string match clkload* [[$iterm getInst] getName]]} continue
       set master [[$iterm getInst] getMaster]
       set pin_name [[$iterm getMTerm] getName]
       if {[$master isBlock] || [string match ICG* [$master getName]]} {
@@ -67,8 +69,13 @@ proc eco_clock_fixes {tag} {
       set pin [get_pins "[[$iterm getInst] getName]/$pin_name"]
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    if {$registers < 0 || $driver eq "" || [llength $loads] < 4} continue
-    if {$registers && $buffers} continue
+    # A leaf is split from two registers up: R23's top had a leaf of two
+    # registers and a dummy load whose far register sat 105 um from the leaf
+    # buffer, 95.8 ps of clock slew at TT (limit 60 ps). A net of the tree
+    # is split from four buffers up.
+    if {$registers < 0 || $driver eq ""} continue
+    if {$registers && ($buffers || $registers < 2)} continue
+    if {$buffers && $buffers < 4} continue
     if {$registers && $worst <= $leaf_slew} continue
     if {$buffers && $worst <= $trunk_slew} continue
     if {![string match BUF* [[$driver getMaster] getName]]} {
@@ -270,4 +277,51 @@ proc eco_repair {} {
     -max_buffer_percent $::env(LDPC_GRT_HOLD_BUFFER_PERCENT)
   report_worst_slack -max
   report_worst_slack -min
+}
+
+# ----------------------------------------------------------------------------
+# Scan ports without a buffer
+# ----------------------------------------------------------------------------
+# Scan stitching joins a chain's port straight to its end flop, and only the
+# ports that a repair happened to buffer have a buffer between. Sign-off
+# wants one at every port: R20's engine missed it on 24 scan ports (round 1
+# of the engine buffers them in flow/ldpc_engine/eco_1_repair.tcl), R23's
+# top on 6 scan_out ports. Each such port gets a buffer of its own beside
+# its pin, and its net stays on the port, with its name: moved to the new
+# net, five of the engine's ports left their old names on the flops' side
+# and the written netlist read the buffers' inputs from the ports (R22).
+proc eco_port_buffers {tag} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set core   [$block getCoreArea]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    set buffer [odb::dbInst_create $block $master ${tag}_scan_port_buffer_$buffered]
+    set side   [odb::dbNet_create $block ${tag}_scan_port_net_$buffered]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $side
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $side
+    } else {
+      [$buffer findITerm A] connect $side
+      [$buffer findITerm Y] connect $net
+    }
+    incr buffered
+  }
+  utl::info FLW 928 "ECO $tag: $buffered scan ports buffered."
 }
