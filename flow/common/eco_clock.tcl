@@ -277,6 +277,68 @@ proc eco_repair {} {
     -max_buffer_percent $::env(LDPC_GRT_HOLD_BUFFER_PERCENT)
   report_worst_slack -max
   report_worst_slack -min
+  eco_hold_stragglers
+}
+
+# ----------------------------------------------------------------------------
+# Hold endpoints that the repair leaves
+# ----------------------------------------------------------------------------
+# R26's first try left hold at -9.6 ps on a few load port registers
+# (load_data_q[151] first, RSZ-0064) whose setup slack is ample: R24's
+# sign-off gives load_data_q[151] +63.2 ps of setup at SS and -6.9 ps of hold
+# at FF. Why repair_timing passes them over is not found. Each endpoint still
+# under zero gets buffers in series before its pin, one at a time, until its
+# hold slack reaches half the round's margin, as long as its setup slack stays
+# above the round's setup margin; at most four an endpoint.
+proc eco_hold_stragglers {} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set target [expr {$::env(LDPC_ECO_HOLD_MARGIN) / 2.0}]
+  set floor  $::env(LDPC_ECO_SETUP_MARGIN)
+  set index 0
+  set fixed 0
+  set left 0
+  # The path ends are read before the edits, which may free them.
+  set ends [lmap end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    get_property $end endpoint
+  }]
+  foreach pin $ends {
+    if {[$pin is_top_level_port]} {
+      incr left
+      continue
+    }
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst  [$iterm getInst]
+    for {set added 0} {$added < 4} {incr added} {
+      if {[get_property $pin slack_min] >= $target} break
+      if {[get_property $pin slack_max] < $floor + 2 * ($target - [get_property $pin slack_min])} break
+      set net    [$iterm getNet]
+      set buffer [odb::dbInst_create $block $master eco_hold_straggler_$index]
+      set output [odb::dbNet_create $block eco_hold_straggler_net_$index]
+      incr index
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $iterm connect $output
+      foreach term {A Y} {
+        est::estimate_parasitic_net [get_nets -of_objects [get_pins "[$buffer getName]/$term"]]
+      }
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack >= 0} {
+      incr fixed
+    } else {
+      incr left
+    }
+    utl::info FLW 930 "ECO hold: $name with $added buffers, hold [format %.1f $slack] ps, setup [format %.1f [get_property $pin slack_max]] ps."
+  }
+  utl::info FLW 931 "ECO hold: $index buffers in series at [expr {$fixed + $left}] endpoints, $fixed brought to zero or above, $left left."
+  report_worst_slack -max
+  report_worst_slack -min
 }
 
 # ----------------------------------------------------------------------------
