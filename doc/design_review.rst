@@ -187,7 +187,8 @@ The routed results of both levels (engine run R15, top run R16) were read agains
 requirements after the first sign-off runs, and the findings C1 to C11 below were raised. Each
 row gives the failing case, the fix taken and the run that covers it. A finding whose mechanism
 turned out different in the reports says so. C12 was found while the interface was checked
-against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
+against the frozen RTL, C13 in the top's clock-tree trials T20 and T21, C14 in R23's sign-off
+and C15 in the ECO rounds R24 and R25.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +413,30 @@ against the frozen RTL, and C13 in the top's clock-tree trials T20 and T21.
      - Every bench run. The pressure run holds each last beat for 40 cycles, which fails when a
        codeword retires, or the next one enters the stage, before its last beat is taken. Setup
        after the clock tree has not been measured yet.
+   * - C14
+     - R23's sign-off (grid) found 1,800 supply pins on no net: the top's 900 channel repeaters
+       and port-chain buffers, marked dont_touch by ``port_registers.tcl`` as it places them.
+       ``global_connect`` skips dont_touch instances (ODB-0383), so every stage's connection had
+       passed them over since R19, and the IR check could not count their current.
+     - high
+     - ``flow/common/supplies.tcl`` lifts the marks for the connection, puts them back, and stops
+       the stage if any supply pin is left on no net; ``post_cts.tcl`` and ``eco.tcl`` run it.
+     - The top's ECO round R27 (its sign-off's grid and IR checks); the engine's placement has
+       no such pin (0 of its supply pins on no net at 3_place).
+   * - C15
+     - The ECO rounds that keep the wiring repaired on a picture in which every net that their
+       edits made had no wire (R24: setup -60.1 ps and hold -45.1 ps after the edits, where the
+       same database with those nets estimated reads -21.0 ps and -17.0 ps), and with the port
+       budgets' reference register as measured before the clock edits. R24's repair then put
+       1,057 hold buffers in, one of them a delay cell on a net it read as unloaded, and its
+       route stopped at two violations in a spot they crowded; R25's 587 hold buffers crowded
+       one spot of the top's column into 1,874 route violations.
+     - high
+     - ``eco_parasitics_after_edits`` estimates the edited and new nets from placement on top of
+       the extraction and reads the SDC again (runs R26, R27). Port registers move at the top
+       only beyond the limit itself, which sign-off checks.
+     - R26: 74 hold buffers and a clean route after 14 passes; R27: 33 hold buffers and an
+       incremental global route of 223 s (R25: 2,921 s).
 
 The change of C13 was reviewed against the requirements, the specification (sections 6 and 7.6)
 and the interface specification (sections 1 and 3.3) by reading ``ldpc_dec_output_skid``, the

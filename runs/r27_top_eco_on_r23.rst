@@ -1,0 +1,81 @@
+===========================================================================
+R27: the top's ECO round 1 on R23 again
+===========================================================================
+
+R27 runs the top's first ECO round (``flow/ldpc_dec/eco_1_timing.tcl`` with
+``flow/common/eco_clock.tcl``) again on R23's routed database, after R25's detailed route could
+not clear the spot that its hold buffers crowded, and with R23's sign-off misses (see R23) as
+its targets. It keeps the wiring of every net that it does not touch and reads R23's final
+extraction at both corners. Paths that touch the fakeram macros rest on their typical-only
+views, and the engines are timed by R22's views, so every timing figure below is an estimate.
+
+Changes since R25
+=================
+
+* The edited nets are estimated from placement and the SDC read again after the edits
+  (``eco_parasitics_after_edits``, as in R26).
+* Port registers move only beyond the 50 ps limit. R25 had taken 74 ``clk_ds`` registers in from
+  45 ps, which sign-off does not count as misses, and then repaired hold from -60.5 ps with 587
+  buffers, 321 of them in one 80 by 40 um spot of the column (x 320 to 400, y 120 to 160 um,
+  202 hold buffers there in R23), where its route stood at 1,874 violations after six passes.
+* Leaves are split from two registers, past the tree's dummy loads (R23's clock slew of 95.8 ps
+  at TT sat on a leaf of two registers and a dummy load).
+* Scan ports without a buffer get one (``eco_port_buffers``; R23: 6 ``scan_out`` ports).
+* ``eco_serial_buffers``: a buffer on a failing setup path that drives another buffer alone is
+  taken out.
+* ``eco_setup_skew``, twice: a register failing setup whose own outputs keep 25 ps plus the setup
+  margin puts its clock pin behind one clock buffer, if it is not a port register within 25 ps of
+  the port skew limit.
+* ``eco.tcl`` connects the supplies through ``supplies.tcl``, which reaches the dont_touch channel
+  repeaters.
+
+Tries
+=====
+
+The first three tries of this session each showed one step's effect at the round's global
+route, on commit c55c7ec and later:
+
+=====  ======================================  ===========================================
+Try    Change                                  Round's estimate after its repairs
+=====  ======================================  ===========================================
+1      the changes above without the serial    setup -31.3 ps (dec_data of the skid),
+       buffers and the skew                    hold +10.0 ps with 34 buffers
+2      serial buffers out (4:                  setup -32.7 ps: the three buffers in a row
+       rebuffer48097, 48084, 48049, 51682)     gave 4 ps, which the repair then lost
+3      the skew step, one pass                 crashed in ``getProperty`` of a path end that a
+                                               later query had freed; fixed
+4      the skew step, one pass                 37 registers behind 4 buffers: setup -11.4 ps
+5      the skew step, two passes               8 more registers behind 2 buffers; setup
+                                               -10.6 ps on 12 endpoints
+=====  ======================================  ===========================================
+
+The last try's round, from its log (``eco_1/logs/5_1_grt.log``), in ps:
+
+==================================  ==================================================================
+Step                                Result
+==================================  ==================================================================
+start, on R23's extraction          setup -17.8, hold -21.4
+scan ports                          8 buffered (6 ``scan_out`` ports that sign-off named, and two
+                                    more that the round's rule finds)
+clock nets split with a twin        15: 5 leaves (among them ``clknet_leaf_2_clk_ds``, the 95.8 ps
+                                    pin's), 10 nets of the tree over 100 ps at SS
+port registers                      none beyond 50 ps on the round's measure
+after the estimate of 34 edited     setup -37.4, hold -22.7
+and 23 new nets and the SDC again
+serial buffers                      4 removed, setup -33.7
+setup skew                          45 registers of the output skid behind 6 clock buffers, setup
+                                    -11.6; 3 left: ``dec_data[33]`` is at +44.4 ps of port skew, so
+                                    another buffer would take it past the limit
+``repair_design``                   136 slew violators, 150 buffers
+setup repair                        -10.6 on 12 endpoints (RSZ-0062)
+hold repair                         330 endpoints under the 10 ps margin; 33 buffers (R25: 587),
+                                    hold +10.0
+legalisation and global route       564 cells new or changed, 340 neighbours; 1,749 nets routed
+                                    globally again in 223 s (R25: 2,921 s), 0 overflow
+==================================  ==================================================================
+
+The skid's ``dec_data`` registers are late against the port registers' mean and early against
+the register that the port budgets count from: ``dec_ready``'s 0.40 ns budget starts at that
+register, 48 ps after the port registers' mean on R23 at SS. So the skew that setup wants is
+bounded by the port skew limit, and -10.6 ps are left in the data path: the west channel's four
+dont_touch repeaters (230 ps at SS) and the enable tree of the skid's registers.
