@@ -34,10 +34,9 @@ results = $(WORK_HOME)/$(1)/results
 
 # ECO rounds of each level on its routed database (see "ECO rounds" below).
 # A level is signed off, viewed and handed off from its last round.
-# Round 2 of the engine (2_extract, run R24) is defined below but not in the
-# chain: its sign-off failed on routing and LVS, so the engine ends on R22
-# (round 1) until round 2 is run again (make eco-engine-2).
-ECO_ROUNDS_ldpc_engine := 1_repair
+# Round 2 of the engine (2_extract) was out of the chain after R24, whose
+# sign-off failed on routing and LVS; run again as R26, it routed clean.
+ECO_ROUNDS_ldpc_engine := 1_repair 2_extract
 ECO_ROUTE_TRIES        := 4
 # R24's route reached two violations after 13 passes and gained nothing in
 # thirty more, the last ones over ten minutes each.

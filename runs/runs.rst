@@ -75,6 +75,9 @@ R23     ldpc_dec     det. route   41,953     -17.8       -0.23       -21.4      
 R24     ldpc_engine  ECO edits    106,179    +5.1        n/a         -8.3       0         n/a    n/a
 R24     ldpc_engine  det. route   106,179    +67.3       0.0         -65.8      0         2      17,141 um2
 R24     ldpc_engine  sign-off     106,179    -73.8       n/a         -24.7      0         2      17,141 um2
+R26     ldpc_engine  ECO edits    106,148    -8.4        n/a         +0.7       0         n/a    n/a
+R26     ldpc_engine  det. route   106,148    +39.5       0.0         -65.8      0         0      17,113 um2
+R27     ldpc_dec     ECO edits    n/a        -10.6       n/a         +10.0      0         n/a    n/a
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -111,6 +114,10 @@ Records:
   extraction (R24)
 * ``r25_top_eco_on_r23.rst``: the top's ECO round 1, keeping R23's wiring, on its extraction
   (R25)
+* ``r26_engine_eco2_on_r22.rst``: the engine's ECO round 2 again, with the edited nets estimated
+  (R26)
+* ``r27_top_eco_on_r23.rst``: the top's ECO round 1 again, with R23's sign-off misses as its
+  targets (R27)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -128,7 +135,10 @@ T24's global-route row is the repair's last estimate, with the top's hold not re
 and R23's row the stage report on its extraction. R24's edits row is its round's estimate after
 hold repair, on R22's extraction with the new nets unextracted; its routed row the stage report
 on its extraction, whose hold figure is the worst of every corner and mode the report reads; its
-sign-off row the sign-off run's (FF hold), with the route's two violations.
+sign-off row the sign-off run's (FF hold), with the route's two violations. R26's and R27's
+edits rows are their rounds' estimates after every repair, with the edited and new nets
+estimated from placement on top of the extraction; R26's routed row is the stage report on its
+extraction, read as R24's.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.

@@ -24,10 +24,18 @@ foreach blockage [$block getBlockages] {
     incr stripes
   }
 }
-if {!$opened} {
-  error "fill.tcl: no blockage found in the repeater bay"
+# An ECO round starts from the final database of the flow or of the round
+# before, whose fill stage has taken both out already (R27's route stopped
+# here on the first error below).
+set eco_round [file exists $::env(RESULTS_DIR)/0_eco_start.odb]
+if {$eco_round && !$opened && !$stripes} {
+  utl::info FLW 942 "Repeater bay: opened already in the database that this ECO round started from."
+} else {
+  if {!$opened} {
+    error "fill.tcl: no blockage found in the repeater bay"
+  }
+  if {!$stripes} {
+    error "fill.tcl: no density stripe found beside the decoded-data pair"
+  }
+  utl::info FLW 941 "Repeater bay: $opened blockages and $stripes density stripes taken out ahead of the filler cells."
 }
-if {!$stripes} {
-  error "fill.tcl: no density stripe found beside the decoded-data pair"
-}
-utl::info FLW 941 "Repeater bay: $opened blockages and $stripes density stripes taken out ahead of the filler cells."
