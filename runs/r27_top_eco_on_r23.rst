@@ -79,3 +79,30 @@ the register that the port budgets count from: ``dec_ready``'s 0.40 ns budget st
 register, 48 ps after the port registers' mean on R23 at SS. So the skew that setup wants is
 bounded by the port skew limit, and -10.6 ps are left in the data path: the west channel's four
 dont_touch repeaters (230 ps at SS) and the enable tree of the skid's registers.
+
+Detailed route and final
+========================
+
+The detailed route kept the wiring of the untouched nets and ran on ten threads:
+
+.. code-block:: text
+
+   violations by pass   14,920  1,133  605  75  4  4  0
+   elapsed              44:07 for the stage (detailed_route 41:01); peak 40.9 GB
+
+R25's route of the same database stood at 40,974 violations after its first pass and 1,874 after
+its sixth. The route stage's filler step then stopped on ``fill.tcl: no blockage found in the
+repeater bay``: the round starts from R23's final database, whose own fill stage had already
+taken the bay's blockages and the density stripes out. ``fill.tcl`` now says so for an ECO round
+and goes on, and the filler step and the final stage were run from the routed database (the
+route was not run again). The final stage merged R26's engine GDS, and its report reads the
+extraction (``ldpc_eco_1_timing.txt``; its hold figure is the worst of every mode and corner).
+Its setup figure of +228.7 ps disagrees with the round's own estimate (-10.6 ps) and with R23's
+report (-17.8 ps) by far more than the extraction could; why was not read, and sign-off's figure
+below is the one that counts:
+
+=================  ========  ==========  ==========  =========  ==========
+Stage              Cells     WNS (ps)    TNS (ns)    Hold (ps)  Elapsed
+=================  ========  ==========  ==========  =========  ==========
+final              42,507    +228.7      0.0         -45.2      11:20
+=================  ========  ==========  ==========  =========  ==========
