@@ -86,3 +86,49 @@ cell's five nets globally again (``tools/eco_release_pins.tcl``) and the second 
 
 R24's route had stopped at two violations against supply shapes on M3 in a spot crowded with
 its 1,057 hold buffers; with 74 hold buffers this round's route is clean after 14 passes.
+
+Final and sign-off
+==================
+
+The final stage took 6:44 and its report on the extraction (``ldpc_eco_2_extract.txt``) gives
+setup +39.5 ps at SS (its hold figure, -65.8 ps, is the worst of every mode and corner, as in
+R24). ``signoff run signoff/ldpc_engine.toml -D final=build/flow/ldpc_engine/eco_2/results
+--record -j 5`` ran on R26's final database in 49 minutes, beside the top's final stage, the
+top's first sign-off try and CI. It gives SIGNOFF OPEN: 25 checks pass, and slack, clocks and
+electrical are open on their pending rows.
+
+==============  ====================================================  ======================================
+Check           R26                                                   R22 (R24)
+==============  ====================================================  ======================================
+slack, setup    -33.6 ps at SS on 8 endpoints: ``load_data_q[143]``,  -6.6 ps on 1 (R24: -73.8 ps on 40)
+                [191], [83], [78], [199], [131], [36] from their
+                ``ld_data`` pins, and one ``u_check_memory`` register
+                at -1.6 ps
+slack, hold     -8.0 ps at FF on 20 endpoints: register-file and      -54.7 ps on 391 (R24: -24.7 ps on 91)
+                SRAM data inputs and the scan inputs of SRAM
+                read-data registers
+clocks          port skew passes (47.6 ps); clock slew 72.3 ps at TT  port skew 57.6 ps, clock slew 70.4 ps
+                on 9 pins, ``g_lane[50].u_lane.app_new[5]`` first     on 31 pins (R24: both pass)
+electrical      slew up to 0.334 ns at SS on 3 scan inputs            7 pins up to 0.453 ns (R24: 18 pins)
+routing, lvs,   pass; 0 router violations                             pass (R24: 2 violations, an LVS short)
+drc
+IR              0.50% (limit 0.8%)                                    0.47% / 0.58%
+other checks    pass                                                  pass
+==============  ====================================================  ======================================
+
+So the round fixed R22's hold, port skew and most of its electrical misses at their causes, and
+its route is clean. What it left:
+
+* The load port. ``load_data_q`` sits in a window between setup at SS and hold at FF: its
+  registers' ``ld_data`` paths run over long input nets, and R24's sign-off already gave them
+  +56 to +120 ps of setup against -7 to -25 ps of hold. The round's placement estimate of the
+  four nets that its hold step buffered read them 25 ps kinder than the extraction
+  (``load_data_q[143]``: -8.4 ps on the estimate, -33.6 ps at sign-off), and the port budgets'
+  reference moved with the splits, which took ``[191]`` and ``[83]`` to -26.7 and -20.1 ps.
+* Nine clock pins at 72.3 ps at TT behind a leaf that the splits left (the round's leaf rule
+  reads SS and takes a leaf from 55 ps; this one was under it before the edits moved its
+  neighbours).
+* Hold of 20 endpoints by up to 8 ps, inside the round's 10 ps margin on its estimate.
+
+The figures are in ``runs/signoff.csv`` (``--record``). The engine's chain now ends on R26, and
+its views and GDS are the top's (R27).
