@@ -123,11 +123,11 @@ its route is clean. What it left:
   registers' ``ld_data`` paths run over long input nets, and R24's sign-off already gave them
   +56 to +120 ps of setup against -7 to -25 ps of hold. The round's placement estimate of the
   four nets that its hold step buffered read them 25 ps kinder than the extraction
-  (``load_data_q[143]``: -8.4 ps on the estimate, -33.6 ps at sign-off), and the port budgets'
-  reference moved with the splits, which took ``[191]`` and ``[83]`` to -26.7 and -20.1 ps.
-* Nine clock pins at 72.3 ps at TT behind a leaf that the splits left (the round's leaf rule
-  reads SS and takes a leaf from 55 ps; this one was under it before the edits moved its
-  neighbours).
+  (``load_data_q[143]``: -8.4 ps on the estimate, -33.6 ps at sign-off). ``[191]`` and ``[83]``,
+  which that step did not touch, read -26.7 and -20.1 ps, where R24's sign-off gave ``[83]``
+  +56 ps; why they moved was not read.
+* Nine clock pins at 72.3 ps at TT behind a leaf that the round did not split; its slew before
+  the round was not read.
 * Hold of 20 endpoints by up to 8 ps, inside the round's 10 ps margin on its estimate.
 
 The figures are in ``runs/signoff.csv`` (``--record``). The engine's chain now ends on R26, and

@@ -76,7 +76,7 @@ proc eco_serial_buffers {tag} {
 # its cone out gained 4 ps, and the setup repair stops at -31 to -33 ps
 # (RSZ-0062). Those registers launch the dec_data outputs, which keep
 # +50 ps at SS on R23. So each failing register whose own outputs keep
-# twice the miss puts its clock pin behind one clock buffer
+# ROOM ps and the setup margin puts its clock pin behind one clock buffer
 # (delay_stage of port_skew.tcl), provided that it stays within the port
 # skew limit: a port register moves only from ROOM ps under the limit (one
 # clock buffer with a few registers is about 20 ps at SS).
@@ -111,8 +111,9 @@ proc eco_setup_skew {tag room} {
     foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
       set out_slack [expr {min($out_slack, [get_property $out slack_max])}]
     }
-    if {$out_slack < 2 * $miss + $::env(LDPC_ECO_SETUP_MARGIN)
-        || ([dict exists $offsets $name] && [dict get $offsets $name] > $limit)} {
+    set offset [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : "none"}]
+    if {$out_slack < $room + $::env(LDPC_ECO_SETUP_MARGIN) || ($offset ne "none" && $offset > $limit)} {
+      utl::info FLW 933 "ECO $tag: $name left where it is (setup [format %.1f $slack] ps, its outputs [format %.1f $out_slack] ps, port skew offset $offset ps)."
       incr skipped
       continue
     }
@@ -138,5 +139,8 @@ proc eco_setup_skew {tag room} {
 eco_port_buffers top1
 eco_clock_fixes top1
 eco_serial_buffers top1
+# A second pass takes the registers that one buffer left short (on R23 the
+# first pass moved 37 registers and left setup at -11.6 ps on the estimate).
 eco_setup_skew top1 25
+eco_setup_skew top1b 25
 eco_repair
