@@ -77,7 +77,9 @@ R24     ldpc_engine  det. route   106,179    +67.3       0.0         -65.8      
 R24     ldpc_engine  sign-off     106,179    -73.8       n/a         -24.7      0         2      17,141 um2
 R26     ldpc_engine  ECO edits    106,148    -8.4        n/a         +0.7       0         n/a    n/a
 R26     ldpc_engine  det. route   106,148    +39.5       0.0         -65.8      0         0      17,113 um2
+R26     ldpc_engine  sign-off     106,148    -33.6       n/a         -8.0       0         0      17,113 um2
 R27     ldpc_dec     ECO edits    n/a        -10.6       n/a         +10.0      0         n/a    n/a
+R27     ldpc_dec     det. route   42,507     n/a         n/a         n/a        0         0      6,631 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -138,7 +140,9 @@ on its extraction, whose hold figure is the worst of every corner and mode the r
 sign-off row the sign-off run's (FF hold), with the route's two violations. R26's and R27's
 edits rows are their rounds' estimates after every repair, with the edited and new nets
 estimated from placement on top of the extraction; R26's routed row is the stage report on its
-extraction, read as R24's.
+extraction, read as R24's, and its sign-off row the sign-off run's. R27's routed row leaves the
+stage report's timing out: its setup figure (+228.7 ps) disagrees with the round's estimate and
+with R23's report, and was not read further.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.
@@ -155,6 +159,19 @@ global route       12:12, 3.7 GB       8:08, 4.0 GB        about 48:00 (R18d)  1
 detailed route     1:38:05, 41.2 GB    58:55, 34.4 GB      not run             1:23:57, 44.1 GB    1:35:21, 44.8 GB     45:53, 41.6 GB
 final report       5:21, 3.9 GB        6:48, 4.1 GB        not run             5:01, 4.2 GB        5:08, 4.3 GB         8:37, 7.8 GB
 =================  ==================  ==================  ==================  ==================  ==================  ==================
+
+The ECO rounds of R26 and R27, from the flow's stage times (``stage_times.txt``) and logs:
+
+=======================  ==============================  ==============================
+Step                     Engine R26                      Top R27
+=======================  ==============================  ==============================
+edits, repair, global    9:54; about 5.4 GB (process     6:42; about 5 GB (process
+route                    size read during the run)       size read during the run)
+detailed route           57:15, both tries; 44.7 GB      44:07; 40.9 GB
+final and report         6:44                            11:20
+sign-off                 49:15 at 5 jobs, beside CI and  see R27's record
+                         the top's runs
+=======================  ==============================  ==============================
 
 R12's DRC count is the detailed route's after its second pass, where that run was stopped. R13's
 timing is the stage report's on extracted parasitics, and its hold is before any hold repair.

@@ -25,68 +25,56 @@ was frozen at commit b2d7837 and has changed once since, for closure: the decode
 passes a two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`, commit d2d0350, design review C13,
 reviewed against the requirements), with every bench run ending on the same cycle as before.
 
-The engine's best routed database is now run R22: the ECO round on R20, made by the flow of commit e145a9e, with its port-net names fixed by `tools/port_net_names.tcl` (commit e5e054d). The
-cause of R20's hold, port-skew and clock-slew misses was in its clock wires. The kit lets clock
-nets down to M4, whose fitted resistance is 3.5 times M5's, and one 73 um clock net reached its
-leaf buffers with 416 ps of slew. So the set-up now starts the clock range at M5.
+The engine's best routed database is now run R26 (`runs/r26_engine_eco2_on_r22.rst`): its second
+ECO round on R22, which keeps R22's wiring and repairs on R22's extraction. The round splits 21
+slow clock nets, buffers 11 early port registers, and repairs slew, setup and hold with the nets
+that its edits changed estimated from placement on top of the extraction (R24, the round's
+first run, had repaired them as if they had no wire, design review C15). It put in 74 hold
+buffers where R24 put in 1,057, and its detailed route was clean after 14 passes (57 minutes,
+44.7 GB). Its sign-off with `--record` (commit 2641545's flow) gives SIGNOFF OPEN: 25 checks
+pass, DRC, LVS and routing among them, and IR reads 0.50% against 0.8%. Open:
 
-Three tries of an ECO round that kept R20's wiring could not be routed: the detailed router stopped on a
-pin without an access point (DRT-1231) at untouched scan-enable pins, and the incremental global
-route of a database read from disk reroutes only new nets. The round therefore routes the engine
-globally again from R20's placement, with no overflow. It then splits 16 wide clock leaves,
-buffers 29 scan ports, and repairs slew, setup and hold (4,319 hold buffers). All nets were then
-routed in detail, with 0 violations in 1:35 at 44.8 GB. R22's sign-off run with `--record`
-(23 minutes at 12 jobs, on the sign-off configuration of commit e145a9e) gives SIGNOFF OPEN:
+* setup -33.6 ps at SS on 8 endpoints of the load port (`ld_data` into `load_data_q`), whose
+  registers sit in a window of about 40 ps between setup at SS and hold at FF, and hold -8.0 ps
+  at FF on 20 endpoints (R22: setup -6.6 ps on 1, hold -54.7 ps on 391);
+* clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps (R22: 57.6 ps, and 70.4 ps
+  of clock slew on 31 pins);
+* slew up to 0.334 ns on 3 scan inputs (R22: 7 pins up to 0.453 ns).
 
-* setup -6.6 ps at SS on 1 endpoint; hold -54.7 ps at FF on 391 endpoints, half of them in
-  `u_app_memory.block`, whose capture clock passes a leaf buffer fed over M6 (R20: -8.0 ps and
-  -126.9 ps on 1,315);
-* clocks: port skew 57.6 ps on 13 of 472 port registers (limit 50 ps), clock slew 70.4 ps at
-  TT on 31 pins (limit 60 ps) (R20: 143.9 ps and 75.3 ps on 50);
-* electrical: slew up to 0.453 ns on 7 pins; every port now has its buffer (R20: 43 pins and
-  24 scan ports without one);
-* IR 0.47% on VDD and 0.58% on VSS; DRC, LVS, routing, power, equivalence, RTL, gatesim,
-  bench, coverage and mutants pass;
-* the scan shift passes through all 64 chains of R22's final netlist, and the floorplan check
-  misses only utilization (56.6% against 52% plus or minus 2);
-* requirement 5 holds against R22's sign-off; requirement 4's figure is R20's, since the layer RC
-  was not fitted again on R22's global route.
+The engine's floorplan check on R26 misses only utilization (56.8% against 52% plus or minus 2),
+and the scan shift passes through all 64 chains of its final netlist.
 
-The record is `runs/r22_engine_eco_on_r20.rst`.
+The top is routed again on R22's engine views (R23, `runs/r23_top_routed_on_r22.rst`: the
+25.92 um decoded-data channel, density stripes beside it, the clock range from M5 and a bounded
+port-register step; clean after 7 passes in 46 minutes). R23's sign-off was stopped in its DRC
+to free memory for the engine's route. The checks that ended gave setup -22.0 ps on 49
+endpoints, hold -21.4 ps on 89, clock slew 95.8 ps on 10 pins, port skew 54.4 ps on one
+register, 52 slew pins, 6 scan ports without a buffer, and 1,800 supply pins on no net: since
+R19, `global_connect` had skipped the channel repeaters, which are marked dont_touch (design
+review C14, fixed in `flow/common/supplies.tcl`). R16's sign-off had read setup -176.1 ps and
+slew up to 1.36 ns.
 
-A second ECO round on R22 (run R24, `runs/r24_engine_eco_on_r22.rst`) kept R22's wiring and
-repaired on its extraction. R22's hold and clock misses came from slow nets of the tree above the
-leaves (162 and 153 ps of slew at SS), not from M6 as R22's record said. The round split those
-nets and the slow capture leaves, and put a clock buffer ahead of early port registers. The
-detailed route passed the DRT-1231 stop after the stage routed that cell's nets again. Its
-sign-off (SIGNOFF FAIL) passes both clock classes (port skew 48.5 ps, clock slew 59.7 ps at TT)
-and cuts hold to -24.7 ps on 91 endpoints. But setup falls to -73.8 ps on 40 endpoints and slew to
-18 pins, through an `HB1xp67` delay cell that the round's repair chose because `eco.tcl` did not
-set the don't-use list (now fixed). Two route violations against supply shapes remain, one of
-them a short. So the engine still ends on R22, and round 2 is to be run again
-(`make eco-engine-2`).
+The top's ECO round on R23 (R27, `runs/r27_top_eco_on_r23.rst`) takes those misses at their
+causes: it buffers 8 scan ports, splits 15 clock nets (leaves now from two registers), removes
+serial buffers on failing paths, puts 45 registers of the output skid behind 6 clock buffers for
+`dec_ready`'s setup, and repairs hold with 33 buffers (R25, its first run: 587, whose crowded
+spot its route could not clear). Its incremental global route took 223 s (R25: 2,921 s) and its
+detailed route was clean after 7 passes (44 minutes, 40.9 GB). The final stage merged R26's
+engine GDS. Its sign-off (first try, stopped by the machine when memory ran out beside the
+engine's sign-off and the top's scan shift simulation) read, of the checks that had ended:
 
-R20 (commit e421c9a) was the previous best, signed off with `--record`:
+* clocks pass (both classes), grid passes (every supply pin connected), the scan ports pass;
+* setup -15.1 ps at SS on 12 endpoints, `dec_ready` into the skid's `dec_data` registers, whose
+  skew is bounded by the port skew limit, and hold -8.1 ps at FF on 5 scan inputs;
+* slew up to 0.558 ns on 20 pins, two-pin nets of about 100 um between wire buffers;
+* macros: the engine's abstract written from R26 differs from R22's, which R27's layout holds,
+  in the extent of its obstructions on 12 layers.
 
-* setup -7.96 ps at SS on 3 of 47,574 endpoints, and hold -126.9 ps at FF on 1,315 endpoints
-  of the load port;
-* static IR drop 0.47% on VDD and 0.60% on VSS, against 0.8%;
-* requirements 4 and 5 hold on R20: 95.6% of the 500 worst setup paths within 5% (bias 0.04%),
-  and no stage optimistic against sign-off.
+SIGNOFF_TOP_PLACEHOLDER
 
-The top is routed again, for the first time since R16: run R23 (`runs/r23_top_routed_on_r22.rst`)
-on R22's engine views, with the 25.92 um decoded-data channel, soft density stripes beside it,
-the clock range from M5 and a port-register step that may no longer hang many leaves on one net
-of the tree (T24, `runs/t24_top_bounded_port_skew.rst`; T23's step had made a 485 ps clock net).
-After the tree it read -44.2 ps, at global route -13.2 ps with no overflow, and the detailed
-route was clean after 7 passes in 46 minutes (R21: 8,183 violations after six). On its
-extraction the stage report gives setup -17.8 ps at SS and hold -21.4 ps (R16: -176.8 ps and
--12.1 ps). The top's hold is left to its ECO round (run R25, `runs/r25_top_eco_on_r23.rst`),
-which keeps R23's wiring: on R23's extraction it split 5 slow clock nets, buffered 74 early
-`clk_ds` port registers and repaired hold with 587 buffers (estimate: setup -16.2 ps, hold
-+3.3 ps). Its detailed route was stopped after six passes: 40,974 violations after the first
-and 1,874 after the sixth, nearly all in two 40 um squares that the round's new cells crowd. The top's last whole sign-off is still R16's. The
-open items are listed in `signoff/pending` and in the table below.
+The scan shift passes through all 272 chains of R27's and R26's final netlists (16 of the top's
+own, 256 through the engines), and the top's floorplan check meets every target. The open items
+are listed in `signoff/pending` and in the table below.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
 commit b2d7837 (the RTL has not changed since); the layout figures name their run in `runs/`.
@@ -111,18 +99,18 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup -170.9 ps at SS, hold -94.9 ps at FF on its extraction (the stage report as corrected in R16, equal to sign-off's; R13's own report gave +67.7 ps on pin loads only) | runs R13, R16 |
 | Top after its clock tree | 0 | setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps, on the placement estimate and the routed engine's views; global route 0 overflow | run R16 |
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
-| Engine ECO round | sign-off | R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R22, R20, R17 |
-| Engine sign-off, whole run | SIGNOFF PASS | OPEN (R22): slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R22, R24, R20, `runs/signoff.csv` |
-| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R16's final netlists | `make signoff-checks` (`scan-shift-top`) |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL: slack, electrical, clocks, IR (5.35%), levels; 21 checks pass, and DRC, LVS and routing pass on their own items | run R16, `runs/signoff.csv` |
+| Engine ECO round | sign-off | R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report setup +39.5 ps at SS. R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R22, R20, R17 |
+| Engine sign-off, whole run | SIGNOFF PASS | OPEN (R26): slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R22, R24, R20, `runs/signoff.csv` |
+| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R27's and R26's final netlists (R16's before) | `make signoff-checks` (`scan-shift-top`) |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF_TOP_ROW | runs R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
 | Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R22's sign-off -6.6 ps (R20's stage reports, whose placement and tree R22 keeps); top not yet compared | `tools/stage_margins.py`, runs R20, R22 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
-| Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.47% VDD, 0.58% VSS (R22 sign-off; R20 0.47%, 0.60%); top 1.31% VDD, 2.49% VSS with its new grid laid on R16's database (estimate) | runs R22, R20, `signoff --only ir` |
-| Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold | runs R19, R21, T22, T23, T24, R23 |
+| Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.50% (R26 sign-off; R22 0.47% VDD, 0.58% VSS); top 1.31% VDD, 2.49% VSS with its new grid laid on R16's database (estimate) | runs R22, R20, `signoff --only ir` |
+| Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
 | Flat timing across the levels | 0 | setup -207.9 ps at SS, hold -94.9 ps at FF (R13 and R16 final netlists) | `make flat-slack` |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
-| CI time | 20 minutes aimed at | 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
+| CI time | 20 minutes aimed at | 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
 
 ## Layout of the repository
 
