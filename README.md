@@ -70,7 +70,8 @@ engine's sign-off and the top's scan shift simulation) read, of the checks that 
 * macros: the engine's abstract written from R26 differs from R22's, which R27's layout holds,
   in the extent of its obstructions on 12 layers.
 
-SIGNOFF_TOP_PLACEHOLDER
+A second sign-off run of R27, alone on the machine, was running when this was written; until its
+record lands, the top's last complete sign-off is R16's.
 
 The scan shift passes through all 272 chains of R27's and R26's final netlists (16 of the top's
 own, 256 through the engines), and the top's floorplan check meets every target. The open items
@@ -102,7 +103,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine ECO round | sign-off | R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report setup +39.5 ps at SS. R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R22, R20, R17 |
 | Engine sign-off, whole run | SIGNOFF PASS | OPEN (R26): slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R22, R24, R20, `runs/signoff.csv` |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R27's and R26's final netlists (R16's before) | `make signoff-checks` (`scan-shift-top`) |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF_TOP_ROW | runs R27, R23, R16, `runs/signoff.csv` |
+| Top sign-off, whole run | SIGNOFF PASS | R27 (first try, stopped by the machine): clocks and grid pass; setup -15.1 ps on 12, hold -8.1 ps on 5, 20 slew pins, the engine abstract differs from the one in the layout; R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16 (whole run): FAIL | runs R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
 | Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R22's sign-off -6.6 ps (R20's stage reports, whose placement and tree R22 keeps); top not yet compared | `tools/stage_margins.py`, runs R20, R22 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
