@@ -105,7 +105,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R27's and R26's final netlists (R16's before) | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | R27 (first try, stopped by the machine): clocks and grid pass; setup -15.1 ps on 12, hold -8.1 ps on 5, 20 slew pins, the engine abstract differs from the one in the layout; R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16 (whole run): FAIL | runs R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
-| Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R22's sign-off -6.6 ps (R20's stage reports, whose placement and tree R22 keeps); top not yet compared | `tools/stage_margins.py`, runs R20, R22 |
+| Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R26's sign-off -33.6 ps (R20's stage reports, whose placement and tree R22 and R26 keep; R22: -6.6 ps); top not yet compared | `tools/stage_margins.py`, runs R20, R22 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
 | Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.50% (R26 sign-off; R22 0.47% VDD, 0.58% VSS); top 1.31% VDD, 2.49% VSS with its new grid laid on R16's database (estimate) | runs R22, R20, `signoff --only ir` |
 | Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
