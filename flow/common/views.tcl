@@ -42,4 +42,46 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_DIR)/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+
+# The obstruction of each layer is the bounding box of that layer's shapes,
+# which moves by a fraction of a micron from one ECO round to the next: R26's
+# abstract differed from R22's on 12 layers by up to 0.4 um, and the top's
+# sign-off compares the abstract that its layout was made with (R27). Each
+# obstruction is widened to the die, so that the abstract changes only with
+# the pins and the layers used.
+proc widen_obstructions {path box} {
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  set out {}
+  set in_obs 0
+  set widened 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "${indent}RECT  $box ;"
+      if {[lindex $out end] eq $line} continue
+      incr widened
+    }
+    lappend out $line
+  }
+  if {!$widened} {
+    error "views.tcl: no obstruction found in $path"
+  }
+  set handle [open $path w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
+  return $widened
+}
+if {![info exists ::views_test]} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set dbu   [$block getDbUnitsPerMicron]
+  set box   [format "%.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+               [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  widen_obstructions $::env(VIEW_DIR)/$design.lef $box
+}
 utl::info FLW 903 "Views of $design from $stage at $corner written to $::env(VIEW_DIR)."
