@@ -106,3 +106,23 @@ Stage              Cells     WNS (ps)    TNS (ns)    Hold (ps)  Elapsed
 =================  ========  ==========  ==========  =========  ==========
 final              42,507    +228.7      0.0         -45.2      11:20
 =================  ========  ==========  ==========  =========  ==========
+
+Long nets: a trial that failed
+==============================
+
+R27's 20 slew pins are mostly the far ends of two-pin nets of about 100 um between wire
+buffers, whose extracted wire carries about twice the capacitance that placement estimates for
+that length (``net38846``: 48 fF, 0.558 ns at ``_19975_/A2``; ``net43056``: 55 fF, 0.515 ns at
+``wire43059/A``). The round's ``repair_design`` judges buffering on its own estimate and left
+them. A scratch session on R27's database tried a step that puts a buffer at the middle of each
+two-pin net whose load sees more than 288 ps at SS. It found 104 such nets, most of them driving
+the engines' input pins, which the top's sign-off does not limit (only 20 pins are over at
+sign-off), and on the placement estimate the new buffers' inputs read up to 1.18 ns: the middle
+of such a net often lies over an engine or in a channel, where no buffer can stand. The step was
+not kept. Two weaknesses follow from the trial:
+
+* The engines' input pins see up to 0.54 ns of slew at SS from the top's nets, while each engine
+  was signed off with a BUFx4 driving its inputs. Only the flat timing across the levels would
+  read what that costs inside the engines, and it has not been run on R26 and R27.
+* Slew on long nets needs a repair that knows where a buffer can stand (the channel bay's rows,
+  the column), or routes that keep such nets off the resistive layers.
