@@ -126,3 +126,28 @@ not kept. Two weaknesses follow from the trial:
   read what that costs inside the engines, and it has not been run on R26 and R27.
 * Slew on long nets needs a repair that knows where a buffer can stand (the channel bay's rows,
   the column), or routes that keep such nets off the resistive layers.
+
+Flat timing across the levels
+=============================
+
+``make flat-slack`` on R27's and R26's final netlists with both sign-off runs' extractions
+(467,172 leaf instances, every driver annotated), run beside R27's second sign-off run under a
+20 GB memory cap, in 11:29:
+
+=========  ===============================  ==================================
+Corner     Setup                            Hold
+=========  ===============================  ==================================
+SS         -110.4 ps on 44 ``clk_core``     -23.2 ps on 6 ``clk_core`` endpoints
+           endpoints                        
+FF         met                              -15.6 ps on 89 ``clk_core`` endpoints,
+                                            -2.5 ps on 1 of ``clk_ds``
+=========  ===============================  ==================================
+
+R13 and R16 gave setup -207.9 ps and hold -94.9 ps. The worst setup paths cross into the
+engines' load port: ``u_channel_buffer.load_data[93]`` into ``u_engine_1/load_data_q[93]`` at
+-110.4 ps, and the other bits of ``load_data`` into ``load_data_q`` from -37.8 ps. That is the
+window that R26's sign-off shows from the engine's side (-33.6 ps at ``load_data_q[143]`` on the
+port budget), read flat: the top's wires into the engines and the engines' input slews (up to
+0.54 ns, see above) cost more than the budget that each level was signed against. The worst
+hold at FF is a status path out of ``u_engine_0`` into ``u_retirement.status_delayed`` (-0.5 ps
+there) and, below it, paths inside the engines.
