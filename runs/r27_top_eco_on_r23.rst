@@ -148,6 +148,7 @@ engines' load port: ``u_channel_buffer.load_data[93]`` into ``u_engine_1/load_da
 -110.4 ps, and the other bits of ``load_data`` into ``load_data_q`` from -37.8 ps. That is the
 window that R26's sign-off shows from the engine's side (-33.6 ps at ``load_data_q[143]`` on the
 port budget), read flat: the top's wires into the engines and the engines' input slews (up to
-0.54 ns, see above) cost more than the budget that each level was signed against. The worst
-hold at FF is a status path out of ``u_engine_0`` into ``u_retirement.status_delayed`` (-0.5 ps
-there) and, below it, paths inside the engines.
+0.54 ns, see above) cost more than the budget that each level was signed against. At FF the
+worst hold across a boundary is -0.5 ps, a status path out of ``u_engine_0`` into
+``u_retirement.status_delayed``; the report lists boundary paths only, so the -15.6 ps path lies
+inside one level, and which one was not read.
