@@ -152,3 +152,39 @@ port budget), read flat: the top's wires into the engines and the engines' input
 worst hold across a boundary is -0.5 ps, a status path out of ``u_engine_0`` into
 ``u_retirement.status_delayed``; the report lists boundary paths only, so the -15.6 ps path lies
 inside one level, and which one was not read.
+
+Sign-off
+========
+
+The first try (``-j 10``) was killed by the machine after 15 minutes when memory ran out: it ran
+beside the engine's sign-off, CI and the top's scan-shift simulation. Its checks up to then match
+the second run's. The second run, ``signoff run signoff/ldpc_dec.toml -D
+final=build/flow/ldpc_dec/eco_1/results -D engine=build/flow/ldpc_engine/eco_2/results --record
+-j 14``, ran after R26's sign-off had ended, beside the flat timing and CI, in 54:17 (its DRC ended
+at 3,248 s). It gives SIGNOFF OPEN: 24 checks pass, and macros, ir, slack, electrical and levels are
+open on their pending rows.
+
+=============  ========================================================  ==================================
+Check          R27                                                       R23 (stopped) / R16
+=============  ========================================================  ==================================
+slack          setup -15.1 ps at SS on 12 endpoints, ``dec_ready`` into  -22.0 ps on 49, -21.4 ps on 89 /
+               the skid's ``dec_data`` registers; hold -8.1 ps at FF on  -176.1 ps, -12.1 ps
+               5 scan inputs of ``u_retirement``'s read-data registers
+clocks         pass (port skew 49.7 ps, clock slew 47.8 ps)              54.4 ps, 95.8 ps / 152.1 ps
+electrical     slew up to 0.558 ns at SS on 20 pins (two-pin nets of     52 pins, 6 scan ports / 1,224
+               about 100 um); every port has its buffer                  pins up to 1.36 ns
+grid           pass                                                      1,800 pins on no net
+ir             VSS 1.85% at ``u_engine_2`` (limit 1.7%), VDD passes      not measured / 5.35%, 5.51%
+macros         the engine's abstract differs from R22's, which the       pass
+               layout holds, on 12 obstructions
+levels         the engine's run (R26) is OPEN                            fail
+drc, lvs,      pass                                                      lvs pass, drc not run / pass
+routing
+others         pass                                                      pass
+=============  ========================================================  ==================================
+
+The figures are in ``runs/signoff.csv`` (``--record``). The scan shift passes through all 272
+chains of R27's and R26's final netlists, the floorplan check meets every target, and
+``tools/stage_margins.py --level ldpc_dec`` passes against -15.1 ps: requirement 5 holds on the
+top's stage reports in its flow folder (placement -79.8 ps, clock tree -44.2 ps, global route
+-92.4 ps).

@@ -80,6 +80,7 @@ R26     ldpc_engine  det. route   106,148    +39.5       0.0         -65.8      
 R26     ldpc_engine  sign-off     106,148    -33.6       n/a         -8.0       0         0      17,113 um2
 R27     ldpc_dec     ECO edits    n/a        -10.6       n/a         +10.0      0         n/a    n/a
 R27     ldpc_dec     det. route   42,507     n/a         n/a         n/a        0         0      6,631 um2
+R27     ldpc_dec     sign-off     42,507     -15.1       n/a         -8.1       0         0      6,631 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -169,8 +170,8 @@ edits, repair, global    9:54; about 5.4 GB (process     6:42; about 5 GB (proce
 route                    size read during the run)       size read during the run)
 detailed route           57:15, both tries; 44.7 GB      44:07; 40.9 GB
 final and report         6:44                            11:20
-sign-off                 49:15 at 5 jobs, beside CI and  see R27's record
-                         the top's runs
+sign-off                 49:15 at 5 jobs, beside CI and  54:17 at 14 jobs, its DRC ending
+                         the top's runs                  at 3,248 s
 =======================  ==============================  ==============================
 
 R12's DRC count is the detailed route's after its second pass, where that run was stopped. R13's

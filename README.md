@@ -60,18 +60,25 @@ serial buffers on failing paths, puts 45 registers of the output skid behind 6 c
 `dec_ready`'s setup, and repairs hold with 33 buffers (R25, its first run: 587, whose crowded
 spot its route could not clear). Its incremental global route took 223 s (R25: 2,921 s) and its
 detailed route was clean after 7 passes (44 minutes, 40.9 GB). The final stage merged R26's
-engine GDS. Its sign-off (first try, stopped by the machine when memory ran out beside the
-engine's sign-off and the top's scan shift simulation) read, of the checks that had ended:
+engine GDS. Its first sign-off try was stopped by the machine when memory ran out beside the
+engine's sign-off and the top's scan shift simulation; the second, with `--record` after R26's
+had ended, gives SIGNOFF OPEN in 54 minutes: 24 checks pass, DRC, LVS, routing, both clock
+classes and the supply grid among them. Open:
 
-* clocks pass (both classes), grid passes (every supply pin connected), the scan ports pass;
 * setup -15.1 ps at SS on 12 endpoints, `dec_ready` into the skid's `dec_data` registers, whose
   skew is bounded by the port skew limit, and hold -8.1 ps at FF on 5 scan inputs;
 * slew up to 0.558 ns on 20 pins, two-pin nets of about 100 um between wire buffers;
+* IR 1.85% on VSS at `u_engine_2` (limit 1.7%; VDD passes). With the engine's 0.50% the two
+  levels add up to 2.35%, within 2.5% but not in the locked split, so both are pending;
 * macros: the engine's abstract written from R26 differs from R22's, which R27's layout holds,
-  in the extent of its obstructions on 12 layers.
+  in the extent of its obstructions on 12 layers (`flow/common/views.tcl` now widens them to the
+  die, so that the abstract no longer moves between the engine's rounds; the top must be built
+  again on it);
+* levels: the engine's run is OPEN.
 
-A second sign-off run of R27, alone on the machine, was running when this was written; until its
-record lands, the top's last complete sign-off is R16's.
+Flat timing across the levels on R26 and R27 reads setup -110.4 ps at SS on 44 endpoints, where
+the engines' load port meets `u_channel_buffer.load_data`, and hold -15.6 ps at FF on 89: the
+port budgets that each level is signed against do not yet hold across the boundary.
 
 The scan shift passes through all 272 chains of R27's and R26's final netlists (16 of the top's
 own, 256 through the engines), and the top's floorplan check meets every target. The open items
@@ -103,15 +110,15 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine ECO round | sign-off | R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report setup +39.5 ps at SS. R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R22, R20, R17 |
 | Engine sign-off, whole run | SIGNOFF PASS | OPEN (R26): slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R22, R24, R20, `runs/signoff.csv` |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R27's and R26's final netlists (R16's before) | `make signoff-checks` (`scan-shift-top`) |
-| Top sign-off, whole run | SIGNOFF PASS | R27 (first try, stopped by the machine): clocks and grid pass; setup -15.1 ps on 12, hold -8.1 ps on 5, 20 slew pins, the engine abstract differs from the one in the layout; R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16 (whole run): FAIL | runs R27, R23, R16, `runs/signoff.csv` |
+| Top sign-off, whole run | SIGNOFF PASS | OPEN (R27): slack (setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5), electrical (20 slew pins up to 0.558 ns), IR (VSS 1.85%), macros (engine abstract), levels; 24 checks pass, DRC, LVS, routing, clocks and grid among them. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
-| Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R26's sign-off -33.6 ps (R20's stage reports, whose placement and tree R22 and R26 keep; R22: -6.6 ps); top not yet compared | `tools/stage_margins.py`, runs R20, R22 |
+| Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R26's sign-off -33.6 ps (R20's stage reports, whose placement and tree R22 and R26 keep; R22: -6.6 ps); top: every stage at or below R27's sign-off -15.1 ps | `tools/stage_margins.py`, runs R20, R26, R27 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
-| Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.50% (R26 sign-off; R22 0.47% VDD, 0.58% VSS); top 1.31% VDD, 2.49% VSS with its new grid laid on R16's database (estimate) | runs R22, R20, `signoff --only ir` |
+| Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.50% (R26 sign-off; R22 0.47% VDD, 0.58% VSS); top 1.85% on VSS, VDD under 1.7% (R27 sign-off; R16 5.35%, 5.51%) | runs R26, R27, R22, R20 |
 | Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
 | Flat timing across the levels | 0 | setup -110.4 ps at SS on 44 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold -23.2 ps at SS and -15.6 ps at FF on 89 (R26 and R27 final netlists; R13 and R16: setup -207.9 ps, hold -94.9 ps) | `make flat-slack`, run R27 |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
-| CI time | 20 minutes aimed at | 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
+| CI time | 20 minutes aimed at | 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
 
 ## Layout of the repository
 
