@@ -381,7 +381,7 @@ and C15 in the ECO rounds R24 and R25.
      - low
      - The routed pictures hide the supply nets and draw blocks, SRAMs, bus and channel wires
        (``make images``).
-     - ``runs/img/top_route.png`` (R23) and ``runs/img/engine_route.png`` (R22).
+     - ``runs/img/top_route.png`` (R27) and ``runs/img/engine_route.png`` (R26).
    * - C11
      - CI took about 35 minutes against the 20 aimed at.
      - low
@@ -421,7 +421,7 @@ and C15 in the ECO rounds R24 and R25.
      - high
      - ``flow/common/supplies.tcl`` lifts the marks for the connection, puts them back, and stops
        the stage if any supply pin is left on no net; ``post_cts.tcl`` and ``eco.tcl`` run it.
-     - The top's ECO round R27 (its sign-off's grid and IR checks); the engine's placement has
+     - R27's sign-off: grid passes and IR is measured (1.85% on VSS); the engine's placement has
        no such pin (0 of its supply pins on no net at 3_place).
    * - C15
      - The ECO rounds that keep the wiring repaired on a picture in which every net that their

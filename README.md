@@ -11,11 +11,11 @@ standard is open.
 
 ![Decoder top level routed](runs/img/top_route.png)
 
-The routed top level (run R23) without its power mesh: the four engine partitions (blue), the
+The routed top level (run R27) without its power mesh: the four engine partitions (blue), the
 nine 256x256 SRAMs of the centre column (yellow), the pass-through bus wiring from the north and
 south edges of the column (magenta), and the port wires in the west and east channels between
 the engines (green), with other signal wiring in grey. `runs/img/engine_route.png` shows the
-routed engine of run R22 the same way: ten 256x128 SRAMs along the north edge (yellow) and six
+routed engine of run R26 the same way: ten 256x128 SRAMs along the north edge (yellow) and six
 64x64 register files along the south edge (magenta). Both are drawn by `make images`.
 
 ## Status
