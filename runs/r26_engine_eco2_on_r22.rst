@@ -132,3 +132,16 @@ its route is clean. What it left:
 
 The figures are in ``runs/signoff.csv`` (``--record``). The engine's chain now ends on R26, and
 its views and GDS are the top's (R27).
+
+Next
+====
+
+* The load port: R26's extraction covers every net, so a third round on it reads the window as
+  sign-off does. Take out the hold step's buffers where setup now fails, and repair the port on
+  the extraction. If the window stays under the two corners' spread, the cause is the length of
+  the ``ld_data`` nets: put ``load_data_q`` beside its pins at placement.
+* Split the leaf of the 72.3 ps clock pins, reading its slew at TT as sign-off does.
+* Flat timing shows the same port failing by up to 110 ps across the boundary, since the top
+  drives the engines' inputs with up to 0.54 ns of slew, where each engine was signed off with a
+  BUFx4 driving them. The port budgets and the engines' input driver need to agree with the top
+  as built.

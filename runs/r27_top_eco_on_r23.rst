@@ -188,3 +188,15 @@ chains of R27's and R26's final netlists, the floorplan check meets every target
 ``tools/stage_margins.py --level ldpc_dec`` passes against -15.1 ps: requirement 5 holds on the
 top's stage reports in its flow folder (placement -79.8 ps, clock tree -44.2 ps, global route
 -92.4 ps).
+
+Next
+====
+
+* Build the top again from its floorplan on R26's views, with the abstract that ``views.tcl``
+  now writes, so that the layout and the engine's GDS and abstract agree (macros), then run its
+  ECO round on that.
+* ``dec_ready``: the skew that its setup wants is bounded by the port skew limit, so the path
+  itself must get shorter: a faster channel chain, or ``dec_ready`` registered at the channel's
+  mouth (a change of the architecture, which needs a review against the requirements).
+* Slew on long nets needs a buffer step that places buffers only where they can stand.
+* IR: VSS reads 1.85% over ``u_engine_2``, where the dense M7 straps are dropped.
