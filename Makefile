@@ -36,12 +36,12 @@ results = $(WORK_HOME)/$(1)/results
 # A level is signed off, viewed and handed off from its last round.
 # Round 2 of the engine (2_extract) was out of the chain after R24, whose
 # sign-off failed on routing and LVS; run again as R26, it routed clean.
-ECO_ROUNDS_ldpc_engine := 1_repair 2_extract
+ECO_ROUNDS_ldpc_engine := 1_repair 2_extract 3_port
 ECO_ROUTE_TRIES        := 4
 # R24's route reached two violations after 13 passes and gained nothing in
 # thirty more, the last ones over ten minutes each.
 ECO_ROUTE_PASSES       := 18
-ECO_ROUNDS_ldpc_dec    := 1_timing
+ECO_ROUNDS_ldpc_dec    := 1_timing 2_timing
 
 eco_dir     = $(WORK_HOME)/$(1)/eco_$(firstword $(subst _, ,$(2)))
 orfs_eco    = $(call orfs,$(1)) RESULTS_DIR=$(call eco_dir,$(1),$(2))/results LOG_DIR=$(call eco_dir,$(1),$(2))/logs \
@@ -384,13 +384,23 @@ $(eval $(call eco_stages,ldpc_engine,1_repair,$(STAMPS)/ldpc_engine.final,$(call
 # (flow/ldpc_engine/eco_2_extract.tcl).
 $(eval $(call eco_stages,ldpc_engine,2_extract,$(STAMPS)/ldpc_engine.eco_1_repair_final,$(call eco_dir,ldpc_engine,1_repair)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_engine,1_repair)/results/6_final.spef))
+# Round 3 keeps R26's wiring: the load port's spare hold buffers and the
+# last misses of R26 (flow/ldpc_engine/eco_3_port.tcl).
+$(eval $(call eco_stages,ldpc_engine,3_port,$(STAMPS)/ldpc_engine.eco_2_extract_final,$(call eco_dir,ldpc_engine,2_extract)/results,\
+  ECO_SPEF=$(call eco_dir,ldpc_engine,2_extract)/results/6_final.spef))
 $(eval $(call eco_stages,ldpc_dec,1_timing,$(STAMPS)/ldpc_dec.final,$(call results,ldpc_dec),\
   ECO_SPEF=$(call results,ldpc_dec)/6_final.spef))
+# Round 2 keeps R27's wiring and takes the engine's current abstract
+# (flow/ldpc_dec/eco_2_timing.tcl).
+$(eval $(call eco_stages,ldpc_dec,2_timing,$(STAMPS)/ldpc_dec.eco_1_timing_final,$(call eco_dir,ldpc_dec,1_timing)/results,\
+  ECO_SPEF=$(call eco_dir,ldpc_dec,1_timing)/results/6_final.spef))
 
-.PHONY: eco-engine eco-engine-2 eco-top
+.PHONY: eco-engine eco-engine-2 eco-engine-3 eco-top eco-top-2
 eco-engine: $(call final_stamp,ldpc_engine)
 eco-engine-2: $(STAMPS)/ldpc_engine.eco_2_extract_final
+eco-engine-3: $(STAMPS)/ldpc_engine.eco_3_port_final
 eco-top:    $(call final_stamp,ldpc_dec)
+eco-top-2:  $(STAMPS)/ldpc_dec.eco_2_timing_final
 
 # ============================================================================
 # Checks

@@ -1,0 +1,109 @@
+# ============================================================================
+# eco_2_timing.tcl
+# Top-level ECO round 2: the engine's abstract and R27's misses
+# ============================================================================
+
+# The round keeps R27's wiring and reads R27's final extraction at both
+# corners. R27's sign-off missed:
+#   setup       -15.1 ps at SS on 12 endpoints, dec_ready into the output
+#               skid's dec_data registers, whose clocks already sit at the
+#               port skew limit; the west channel's four BUFx12f stages
+#               take 246 ps on about 100 um and 25 fF each
+#   hold        -8.1 ps at FF on 5 scan inputs of u_retirement's SRAM
+#               read-data registers
+#   slew        20 pins up to 0.558 ns at SS, nets of about 100 um that the
+#               round's own repair made and estimated with half the
+#               capacitance that the extraction gives them (net38846:
+#               48.0 fF on 101 um)
+#   macros      the layout holds R22's engine abstract
+set ::env(LDPC_ECO_PORT_SKEW) 50
+source $::env(FLOW_COMMON)/eco_clock.tcl
+
+# ----------------------------------------------------------------------------
+# Engine abstract
+# ----------------------------------------------------------------------------
+# The database keeps the abstract that it was first made with, and a
+# master's obstructions cannot be edited once read. The engine's current
+# abstract is read as a library of its own, every engine instance takes its
+# master, and the old master goes. Pins and size must match.
+proc eco_engine_abstract {} {
+  set db    [ord::get_db]
+  set old   [$db findMaster ldpc_engine]
+  set copy  $::env(OBJECTS_DIR)/ldpc_engine_abstract.lef
+  file copy -force $::env(ENGINE_VIEWS)/ldpc_engine.lef $copy
+  read_lef -library $copy
+  set new [[$db findLib ldpc_engine_abstract] findMaster ldpc_engine]
+  if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+    error "ECO: the engine abstract in $copy does not match the placed engine"
+  }
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] ne $old} continue
+    if {![$inst swapMaster $new]} {
+      error "ECO: [$inst getName] does not take the new engine abstract"
+    }
+    incr swapped
+  }
+  odb::dbMaster_destroy $old
+  utl::info FLW 937 "ECO: $swapped engines on the abstract of $::env(ENGINE_VIEWS)/ldpc_engine.lef."
+}
+
+# ----------------------------------------------------------------------------
+# Channel stages of failing inputs
+# ----------------------------------------------------------------------------
+# Every failing path that enters by a west or east channel chain gets that
+# chain's stages upsized to BUFx16f and its wires at twice the width and
+# spacing. The session times the larger drivers only, since the estimate
+# does not read the rule; the extraction reads both.
+proc eco_channel_stages {tag} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set rule   [$block findNonDefaultRule ${tag}_channel]
+  if {$rule eq "NULL"} {
+    create_ndr -name ${tag}_channel -spacing {M2:M7 *2} -width {M2:M7 *2}
+  }
+  set stages [dict create]
+  set ends [lmap end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    lmap point [get_property $end points] { get_full_name [get_property $point pin] }
+  }]
+  foreach pins $ends {
+    foreach pin $pins {
+      if {![regexp {^((west|east)_(rep|tail)_[0-9_]+|wire[0-9]+)/Y$} $pin -> name]} continue
+      dict set stages $name 1
+    }
+  }
+  set chains 0
+  dict for {name unused} $stages {
+    set inst [$block findInst $name]
+    # A wire buffer counts only where it drives a channel stage.
+    set net  [[$inst findITerm Y] getNet]
+    if {[string match wire* $name]} {
+      set into_channel 0
+      foreach iterm [$net getITerms] {
+        if {[string match *_rep_* [[$iterm getInst] getName]]} { set into_channel 1 }
+      }
+      if {!$into_channel} continue
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+    assign_ndr -ndr ${tag}_channel -net [$net getName]
+    incr chains
+    utl::info FLW 938 "ECO $tag: channel stage $name upsized, [$net getName] at twice the width."
+  }
+  utl::info FLW 939 "ECO $tag: $chains channel stages of failing paths upsized and widened."
+  report_worst_slack -max
+}
+
+eco_engine_abstract
+eco_port_buffers top2
+eco_clock_fixes top2
+eco_channel_stages top2
+eco_serial_buffers top2
+eco_setup_skew top2 25
+
+# New nets are estimated with about half the capacitance that the top's
+# extraction gives them, so the round repairs slew to 20% under the limit.
+set ::env(LDPC_GRT_SLEW_MARGIN) 20
+eco_repair
