@@ -176,6 +176,12 @@ foreach inst $changed {
     }
   }
 }
+# Nets whose rule the edits changed (::eco_reroute_nets)
+if {[info exists ::eco_reroute_nets]} {
+  foreach name $::eco_reroute_nets {
+    dict set touched $name 1
+  }
+}
 
 # Where the round keeps the wiring, a cell that abuts a new or moved one in
 # its row may lose its pins' access points to it: R20's round stopped in

@@ -290,12 +290,22 @@ proc eco_repair {} {
 # under zero gets buffers in series before its pin, one at a time, until its
 # hold slack reaches half the round's margin, as long as its setup slack stays
 # above the round's setup margin; at most four an endpoint.
-proc eco_hold_stragglers {} {
+#
+# Round 4 of the engine also runs it ahead of the repair, on the extraction,
+# with the whole margin as TARGET: the repair had mended the register-file
+# input wdata_in[43] (-8.3 ps at FF) in rounds 3 and 4 only by loading its
+# driver's net, whose placement estimate reads 7 fF over the extraction, so
+# sign-off found it unchanged. A buffer in series before the pin does not
+# rest on that estimate.
+proc eco_hold_stragglers {{target ""}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-  set target [expr {$::env(LDPC_ECO_HOLD_MARGIN) / 2.0}]
+  if {$target eq ""} {
+    set target [expr {$::env(LDPC_ECO_HOLD_MARGIN) / 2.0}]
+  }
   set floor  $::env(LDPC_ECO_SETUP_MARGIN)
   set index 0
+  set added_all 0
   set fixed 0
   set left 0
   # The path ends are read before the edits, which may free them.
@@ -309,15 +319,28 @@ proc eco_hold_stragglers {} {
     }
     set name [get_full_name $pin]
     set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      utl::warn FLW 940 "ECO hold: $name is not found in the database; left as it is."
+      incr left
+      continue
+    }
     set inst  [$iterm getInst]
     for {set added 0} {$added < 4} {incr added} {
       if {[get_property $pin slack_min] >= $target} break
       if {[get_property $pin slack_max] < $floor + 2 * ($target - [get_property $pin slack_min])} break
       set net    [$iterm getNet]
+      # Names of earlier rounds stay taken.
+      while {[$block findInst eco_hold_straggler_$index] ne "NULL" || [$block findNet eco_hold_straggler_net_$index] ne "NULL"} {
+        incr index
+      }
       set buffer [odb::dbInst_create $block $master eco_hold_straggler_$index]
       set output [odb::dbNet_create $block eco_hold_straggler_net_$index]
       incr index
-      lassign [$inst getLocation] x y
+      # Beside the pin: a macro's origin can lie far from it.
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [$inst getLocation] x y
+      }
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       $iterm disconnect
@@ -327,6 +350,7 @@ proc eco_hold_stragglers {} {
       foreach term {A Y} {
         est::estimate_parasitic_net [get_nets -of_objects [get_pins "[$buffer getName]/$term"]]
       }
+      incr added_all
     }
     set slack [get_property $pin slack_min]
     if {$slack >= 0} {
@@ -336,7 +360,7 @@ proc eco_hold_stragglers {} {
     }
     utl::info FLW 930 "ECO hold: $name with $added buffers, hold [format %.1f $slack] ps, setup [format %.1f [get_property $pin slack_max]] ps."
   }
-  utl::info FLW 931 "ECO hold: $index buffers in series at [expr {$fixed + $left}] endpoints, $fixed brought to zero or above, $left left."
+  utl::info FLW 931 "ECO hold: $added_all buffers in series at [expr {$fixed + $left}] endpoints, $fixed brought to zero or above, $left left."
   report_worst_slack -max
   report_worst_slack -min
 }

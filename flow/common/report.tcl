@@ -107,10 +107,12 @@ if {$stage ne "floorplan"} {
   if {$stage in {place cts grt}} {
     estimate_parasitics -placement
     note "parasitics         placement estimate"
-  } elseif {$stage in {route final eco}} {
+  } elseif {$stage in {route final} || [string match eco* $stage]} {
     # extract_parasitics alone leaves the timer on pin loads only (the
     # routed engine read +67.7 ps so, where sign-off read -170.9 ps on the
     # same database, run R15): the extraction is written and read back.
+    # An ECO round's stage is named eco_ROUND; until R28 its report matched
+    # only "eco" and timed pin loads alone (R26: +39.5 ps, sign-off -33.6).
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(REPORTS_DIR)/ldpc_$stage.spef
     write_spef $spef

@@ -49,17 +49,17 @@ proc eco_engine_abstract {} {
 }
 
 # ----------------------------------------------------------------------------
-# Channel stages of failing inputs
+# Channel wires of failing inputs
 # ----------------------------------------------------------------------------
 # Every failing path that enters by a west or east channel chain gets that
-# chain's stages upsized to BUFx16f and its wires at twice the width and
-# spacing. The session times the larger drivers only, since the estimate
-# does not read the rule; the extraction reads both.
-proc eco_channel_stages {tag} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-  set rule   [$block findNonDefaultRule ${tag}_channel]
-  if {$rule eq "NULL"} {
+# chain's wires at twice the width and spacing, which halves their
+# resistance. The estimate does not read the rule, so the session times
+# them as before; the extraction reads it. A first try also upsized the
+# chain's BUFx12f stages to BUFx16f, which cost 18 ps on dec_ready's path
+# through their input capacitance, and is not repeated.
+proc eco_channel_wires {tag} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule ${tag}_channel] eq "NULL"} {
     create_ndr -name ${tag}_channel -spacing {M2:M7 *2} -width {M2:M7 *2}
   }
   set stages [dict create]
@@ -68,39 +68,39 @@ proc eco_channel_stages {tag} {
   }]
   foreach pins $ends {
     foreach pin $pins {
-      if {![regexp {^((west|east)_(rep|tail)_[0-9_]+|wire[0-9]+)/Y$} $pin -> name]} continue
-      dict set stages $name 1
-    }
-  }
-  set chains 0
-  dict for {name unused} $stages {
-    set inst [$block findInst $name]
-    # A wire buffer counts only where it drives a channel stage.
-    set net  [[$inst findITerm Y] getNet]
-    if {[string match wire* $name]} {
-      set into_channel 0
-      foreach iterm [$net getITerms] {
-        if {[string match *_rep_* [[$iterm getInst] getName]]} { set into_channel 1 }
+      if {[regexp {^((west|east)_rep_[0-9_]+|wire[0-9]+)/Y$} $pin -> name]} {
+        dict set stages $name 1
       }
-      if {!$into_channel} continue
     }
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster $master
-    $inst setDoNotTouch $kept
-    assign_ndr -ndr ${tag}_channel -net [$net getName]
-    incr chains
-    utl::info FLW 938 "ECO $tag: channel stage $name upsized, [$net getName] at twice the width."
   }
-  utl::info FLW 939 "ECO $tag: $chains channel stages of failing paths upsized and widened."
-  report_worst_slack -max
+  set widened {}
+  dict for {name unused} $stages {
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    # A wire buffer counts only where it drives a channel stage.
+    set into_channel 0
+    foreach iterm [$net getITerms] {
+      if {[string match *_rep_* [[$iterm getInst] getName]]} {
+        set into_channel 1
+      }
+    }
+    if {!$into_channel} continue
+    assign_ndr -ndr ${tag}_channel -net [$net getName]
+    lappend widened [$net getName]
+  }
+  utl::info FLW 939 "ECO $tag: [llength $widened] channel wires of failing paths at twice the width: $widened"
+  return $widened
 }
 
 eco_engine_abstract
+set ::clock_tree_built 1
+read_sdc $::env(LDPC_SDC)
+set_propagated_clock [all_clocks]
 eco_port_buffers top2
-eco_clock_fixes top2
-eco_channel_stages top2
-eco_serial_buffers top2
+set ::eco_reroute_nets [eco_channel_wires top2]
+eco_parasitics_after_edits top2
+# The serial-buffer step of round 1 took out a chain of five place buffers
+# on a long net in the round's first try (-37.0 to -41.4 ps), so it stays
+# out of this round.
 eco_setup_skew top2 25
 
 # New nets are estimated with about half the capacitance that the top's
