@@ -293,10 +293,10 @@ proc eco_repair {} {
 #
 # Round 4 of the engine also runs it ahead of the repair, on the extraction,
 # with the whole margin as TARGET: the repair had mended the register-file
-# input wdata_in[43] (-8.3 ps at FF) in rounds 3 and 4 only by loading its
-# driver's net, whose placement estimate reads 7 fF over the extraction, so
-# sign-off found it unchanged. A buffer in series before the pin does not
-# rest on that estimate.
+# input wdata_in[43] (-8.3 ps at FF) in round 3 only by loading its driver's
+# net, whose placement estimate reads 7 fF over the extraction, so sign-off
+# found it unchanged (R28). A buffer in series before the pin does not rest
+# on that estimate. New buffers skip the names of earlier rounds.
 proc eco_hold_stragglers {{target ""}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]

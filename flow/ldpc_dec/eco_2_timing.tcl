@@ -103,7 +103,9 @@ eco_parasitics_after_edits top2
 # out of this round.
 eco_setup_skew top2 25
 
-# New nets are estimated with about half the capacitance that the top's
-# extraction gives them, so the round repairs slew to 20% under the limit.
-set ::env(LDPC_GRT_SLEW_MARGIN) 20
+# The round repairs slew at the flow's 10% margin. Its second try repaired
+# to 20% under the limit, for new nets estimated with about half of their
+# extracted capacitance: that put 326 buffers on 285 nets, and its detailed
+# route still had 1,745 violations after six passes, 1,658 of them in one
+# 40 by 20 um spot of the column at (360, 140) um.
 eco_repair
