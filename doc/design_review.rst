@@ -437,6 +437,28 @@ and C15 in the ECO rounds R24 and R25.
        only beyond the limit itself, which sign-off checks.
      - R26: 74 hold buffers and a clean route after 14 passes; R27: 33 hold buffers and an
        incremental global route of 223 s (R25: 2,921 s).
+   * - C16
+     - The ECO rounds' hold repair mends some endpoints only by loading a net that it has edited,
+       whose placement estimate is heavier than its extraction. R26 and R28 left the register-file
+       input ``u_v2c_buffer.g_plane[4].u_rf.u_macro/wdata_in[43]`` at -8.0 and -8.3 ps at FF
+       after rounds that read it as met; a trial on R28 read it at +14.5 ps after
+       ``repair_timing -hold`` with no cell added on its path, its driver's output net estimated
+       at 16.2 fF against 9.0 fF extracted. Round 3's setup repair likewise took hold buffers off
+       two load-port registers on the estimate of the merged nets.
+     - medium
+     - Round 4 puts a buffer in series before each endpoint under zero on the extraction, at the
+       pin, before any repair, and runs no setup repair (``eco_hold_stragglers``,
+       ``flow/ldpc_engine/eco_4_hold.tcl``). Not fixed for endpoints that the repair itself
+       pushes under the margin: R30 still misses by 0.3 ps on one register-file input.
+     - R30: the 4 endpoints of R28 pass; hold -0.3 ps on ``g_plane[2]`` ``wdata_in[3]``.
+   * - C17
+     - The stage report of an ECO round extracted nothing: ``report.tcl`` matched the stage name
+       ``eco_ROUND`` against ``eco`` only and timed pin loads. R26's report read +39.5 ps where
+       sign-off read -33.6 ps, and R27's top read +228.7 ps.
+     - medium
+     - It extracts for every ``eco_*`` stage (R28).
+     - R28's report: setup +0.2 ps and hold -8.3 ps, sign-off +3.7 and -8.3 ps; R30's: -0.2 and
+       -0.3 ps.
 
 The change of C13 was reviewed against the requirements, the specification (sections 6 and 7.6)
 and the interface specification (sections 1 and 3.3) by reading ``ldpc_dec_output_skid``, the

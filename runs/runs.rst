@@ -81,6 +81,12 @@ R26     ldpc_engine  sign-off     106,148    -33.6       n/a         -8.0       
 R27     ldpc_dec     ECO edits    n/a        -10.6       n/a         +10.0      0         n/a    n/a
 R27     ldpc_dec     det. route   42,507     n/a         n/a         n/a        0         0      6,631 um2
 R27     ldpc_dec     sign-off     42,507     -15.1       n/a         -8.1       0         0      6,631 um2
+R28     ldpc_engine  ECO edits    106,378    +1.8        n/a         +9.2       0         n/a    n/a
+R28     ldpc_engine  det. route   106,378    +0.2        0.0         -8.3       0         0      17,131 um2
+R28     ldpc_engine  sign-off     106,378    +3.7        n/a         -8.3       0         0      17,131 um2
+R29     ldpc_dec     ECO edits    n/a        -17.1       n/a         +10.1      0         n/a    n/a
+R30     ldpc_engine  ECO edits    106,402    +0.2        n/a         +9.7       0         n/a    n/a
+R30     ldpc_engine  det. route   106,402    -0.2        -0.2        -0.3       0         0      17,133 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -121,6 +127,12 @@ Records:
   (R26)
 * ``r27_top_eco_on_r23.rst``: the top's ECO round 1 again, with R23's sign-off misses as its
   targets (R27)
+* ``r28_engine_eco3_on_r26.rst``: the engine's ECO round 3, the load port's spare hold buffers
+  (R28), and the ECO stage report's extraction
+* ``r29_top_eco2_on_r27.rst``: the top's ECO round 2, the engine's abstract and the widened
+  ``dec_ready`` channel wires, to its global route (R29)
+* ``r30_engine_eco4_on_r28.rst``: the engine's ECO round 4, series hold buffers on the
+  extraction (R30)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -143,7 +155,13 @@ edits rows are their rounds' estimates after every repair, with the edited and n
 estimated from placement on top of the extraction; R26's routed row is the stage report on its
 extraction, read as R24's, and its sign-off row the sign-off run's. R27's routed row leaves the
 stage report's timing out: its setup figure (+228.7 ps) disagrees with the round's estimate and
-with R23's report, and was not read further.
+with R23's report, and was not read further. It was the stage report's fault: for an ECO stage
+it extracted nothing and timed pin loads only (fixed in R28, see its record). R28's and R30's
+routed rows are the fixed report's, on the extraction. R29's row is the third try's estimate
+after its repairs, without the widened wires' gain, which only the extraction reads; its detailed
+route was not run in that session. The engine's ECO routes took 44:59 at 44.9 GB (R28) and 37:45
+plus 38:57 at 45.4 GB (R30, two tries, the first stopped on DRT-1231); the global-route stages
+of the ECO rounds took about 6 minutes for the engine and 15 for the top.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.

@@ -25,24 +25,25 @@ was frozen at commit b2d7837 and has changed once since, for closure: the decode
 passes a two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`, commit d2d0350, design review C13,
 reviewed against the requirements), with every bench run ending on the same cycle as before.
 
-The engine's best routed database is now run R26 (`runs/r26_engine_eco2_on_r22.rst`): its second
-ECO round on R22, which keeps R22's wiring and repairs on R22's extraction. The round splits 21
-slow clock nets, buffers 11 early port registers, and repairs slew, setup and hold with the nets
-that its edits changed estimated from placement on top of the extraction (R24, the round's
-first run, had repaired them as if they had no wire, design review C15). It put in 74 hold
-buffers where R24 put in 1,057, and its detailed route was clean after 14 passes (57 minutes,
-44.7 GB). Its sign-off with `--record` (commit 2641545's flow) gives SIGNOFF OPEN: 25 checks
-pass, DRC, LVS and routing among them, and IR reads 0.50% against 0.8%. Open:
+The engine's best routed database is now run R30 (`runs/r30_engine_eco4_on_r28.rst`), its
+fourth ECO round, each round keeping the wiring of the one before and repairing on its
+extraction. Round 3 (R28, `runs/r28_engine_eco3_on_r26.rst`) found the cause of R26's load-port
+misses: the port's registers kept +20 to +55 ps of hold at FF behind hold buffers bought in R20's
+flow, when their leaf was clocked 95 ps after the mean, and round 2 had since moved that leaf to
+48 ps before it. The round took 22 of those buffers out where setup was short and split the
+75 ps leaf behind R26's clock-slew miss. Its route was clean after 7 passes (45 minutes,
+44.9 GB), and its sign-off with `--record` passes setup (+3.7 ps at SS, R26: -33.6 ps on 8),
+clocks (clock slew 51.2 ps at TT, port skew 47.6 ps), electrical, DRC, LVS, routing and IR
+(0.50%), and misses hold by 8.3 ps at FF on 4 endpoints. Those four had been read as mended by
+the round's repair on a placement estimate of nets that it had edited, which sign-off does not
+bear out (design review C16). Round 4 (R30) puts a buffer in series before each of them on the
+extraction, before any repair. Its route was clean after 6 passes (second try, after a stop on
+a pin without an access point, 39 minutes, 45.4 GB), and its stage report on the extraction
+reads setup -0.2 ps and hold -0.3 ps at a register-file input that the repair had left near its
+margin. R30's sign-off is in its record.
 
-* setup -33.6 ps at SS on 8 endpoints of the load port (`ld_data` into `load_data_q`), whose
-  registers sit in a window of about 40 ps between setup at SS and hold at FF, and hold -8.0 ps
-  at FF on 20 endpoints (R22: setup -6.6 ps on 1, hold -54.7 ps on 391);
-* clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps (R22: 57.6 ps, and 70.4 ps
-  of clock slew on 31 pins);
-* slew up to 0.334 ns on 3 scan inputs (R22: 7 pins up to 0.453 ns).
-
-The engine's floorplan check on R26 misses only utilization (56.8% against 52% plus or minus 2),
-and the scan shift passes through all 64 chains of its final netlist.
+The ECO stage reports had timed pin loads without any extraction since R22 (design review C17):
+R26's read +39.5 ps against sign-off's -33.6 ps, and R27's top +228.7 ps. They now extract.
 
 The top is routed again on R22's engine views (R23, `runs/r23_top_routed_on_r22.rst`: the
 25.92 um decoded-data channel, density stripes beside it, the clock range from M5 and a bounded
@@ -76,6 +77,15 @@ classes and the supply grid among them. Open:
   again on it);
 * levels: the engine's run is OPEN.
 
+The top's ECO round 2 (R29, `runs/r29_top_eco2_on_r27.rst`) gives the top the engine's current
+abstract (the macros miss) by swapping every engine instance onto a master read from it, and
+routes `dec_ready`'s four channel nets again at twice the width and spacing, which the session's
+estimate does not read. Its third try reached its global route (setup -17.1 ps and hold +10.1 ps
+on the estimate, 441 nets routed again); the second, which repaired slew 20% under the limit,
+left 1,745 route violations in one spot of the column after six passes and was stopped. Its
+detailed route was not run in this session: the engine's routes and sign-off take up to 45 GB
+each, and the machine has 47 GB. The top's figures above are R27's until R29 is routed and signed.
+
 Flat timing across the levels on R26 and R27 reads setup -110.4 ps at SS on 44 endpoints, where
 the engines' load port meets `u_channel_buffer.load_data`, and hold -15.6 ps at FF on 89: the
 port budgets that each level is signed against do not yet hold across the boundary.
@@ -107,8 +117,8 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup -170.9 ps at SS, hold -94.9 ps at FF on its extraction (the stage report as corrected in R16, equal to sign-off's; R13's own report gave +67.7 ps on pin loads only) | runs R13, R16 |
 | Top after its clock tree | 0 | setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps, on the placement estimate and the routed engine's views; global route 0 overflow | run R16 |
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
-| Engine ECO round | sign-off | R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report setup +39.5 ps at SS. R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R22, R20, R17 |
-| Engine sign-off, whole run | SIGNOFF PASS | OPEN (R26): slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R22, R24, R20, `runs/signoff.csv` |
+| Engine ECO round | sign-off | R30 (round 4 on R28): 4 series hold buffers on the extraction, detailed route 0 violations after 6 passes (38:57, 45.4 GB; first try stopped on DRT-1231), stage report setup -0.2 ps at SS, hold -0.3 ps. R28 (round 3 on R26): 22 spare hold buffers out of the load port's paths, 3 clock nets split, detailed route 0 violations after 7 passes (44:59, 44.9 GB), stage report setup +0.2 ps, hold -8.3 ps. R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report +39.5 ps at SS on pin loads only (design review C17). R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R30, R28, R26, R22, R20, R17 |
+| Engine sign-off, whole run | SIGNOFF PASS | R30: see its record. R28: FAIL only for two pending rows with nothing under them (clocks and electrical pass in full); slack open on hold alone, -8.3 ps at FF on 4 endpoints, setup +3.7 ps; clock slew 51.2 ps, port skew 47.6 ps, IR 0.50%, 25 other checks pass. R26: OPEN slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R30, R28, R26, R22, R24, R20, `runs/signoff.csv` |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R27's and R26's final netlists (R16's before) | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | OPEN (R27): slack (setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5), electrical (20 slew pins up to 0.558 ns), IR (VSS 1.85%), macros (engine abstract), levels; 24 checks pass, DRC, LVS, routing, clocks and grid among them. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
@@ -118,7 +128,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
 | Flat timing across the levels | 0 | setup -110.4 ps at SS on 44 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold -23.2 ps at SS and -15.6 ps at FF on 89 (R26 and R27 final netlists; R13 and R16: setup -207.9 ps, hold -94.9 ps) | `make flat-slack`, run R27 |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
-| CI time | 20 minutes aimed at | 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
+| CI time | 20 minutes aimed at | 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
 
 ## Layout of the repository
 
