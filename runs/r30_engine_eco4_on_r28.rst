@@ -68,4 +68,27 @@ out (signal 9, at 41.4 GB, 30% into its first pass).
 Sign-off
 ========
 
-(filled in from the run)
+``signoff run signoff/ldpc_engine.toml -D final=build/flow/ldpc_engine/eco_4/results --record -j 5``
+ran alone in 49 minutes and gives SIGNOFF OPEN: 27 checks pass, and slack is open on one hold
+endpoint.
+
+==============  ====================================================  ===================================
+Check           R30                                                   R28
+==============  ====================================================  ===================================
+slack, setup    +0.09 ps at SS                                         +3.7 ps
+slack, hold     -0.29 ps at FF on 1: ``u_v2c_buffer.g_plane[2]``        -8.3 ps on 4
+                register-file input ``wdata_in[3]``, from
+                ``g_lane[3].u_lane.v2c[2]`` through an INVx1, a hold
+                buffer and ``place15077``
+clocks          pass: clock slew 51.2 ps at TT, port skew 47.5 ps      pass
+electrical      pass: worst slew 0.288 ns                              pass
+IR              0.46% VDD, 0.50% VSS                                   0.46%, 0.50%
+DRC, LVS,       pass; 0 router violations                              pass
+routing, grid
+==============  ====================================================  ===================================
+
+The four endpoints of R28 pass. ``wdata_in[3]`` of ``g_plane[2]`` was at about +2 ps before the
+round, inside the repair's 10 ps margin, and the repair's estimate again read it as mended.
+Setup at SS passes by 0.09 ps on ``ld_data[181]``, which the round did not touch. A fifth round
+would put series buffers before every endpoint under the margin on the extraction, not only those
+under zero, and leave the load port's setup alone.

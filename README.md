@@ -39,8 +39,11 @@ the round's repair on a placement estimate of nets that it had edited, which sig
 bear out (design review C16). Round 4 (R30) puts a buffer in series before each of them on the
 extraction, before any repair. Its route was clean after 6 passes (second try, after a stop on
 a pin without an access point, 39 minutes, 45.4 GB), and its stage report on the extraction
-reads setup -0.2 ps and hold -0.3 ps at a register-file input that the repair had left near its
-margin. R30's sign-off is in its record.
+reads setup -0.2 ps and hold -0.3 ps. Its sign-off with `--record` gives SIGNOFF OPEN: 27
+checks pass, among them setup (+0.09 ps at SS), clocks, electrical, DRC, LVS, routing and IR
+(0.50%), and hold misses by 0.29 ps at FF on one register-file input
+(`u_v2c_buffer.g_plane[2].u_rf.u_macro/wdata_in[3]`), which sat inside the repair's margin
+before the round and which the repair again read as mended.
 
 The ECO stage reports had timed pin loads without any extraction since R22 (design review C17):
 R26's read +39.5 ps against sign-off's -33.6 ps, and R27's top +228.7 ps. They now extract.
@@ -75,7 +78,7 @@ classes and the supply grid among them. Open:
   in the extent of its obstructions on 12 layers (`flow/common/views.tcl` now widens them to the
   die, so that the abstract no longer moves between the engine's rounds; the top must be built
   again on it);
-* levels: the engine's run is OPEN.
+* levels: the engine's run is OPEN (R30: hold -0.29 ps on one endpoint).
 
 The top's ECO round 2 (R29, `runs/r29_top_eco2_on_r27.rst`) gives the top the engine's current
 abstract (the macros miss) by swapping every engine instance onto a master read from it, and
@@ -86,12 +89,17 @@ left 1,745 route violations in one spot of the column after six passes and was s
 detailed route was not run in this session: the engine's routes and sign-off take up to 45 GB
 each, and the machine has 47 GB. The top's figures above are R27's until R29 is routed and signed.
 
-Flat timing across the levels on R26 and R27 reads setup -110.4 ps at SS on 44 endpoints, where
-the engines' load port meets `u_channel_buffer.load_data`, and hold -15.6 ps at FF on 89: the
-port budgets that each level is signed against do not yet hold across the boundary.
+Flat timing across the levels on R30 and R27 reads setup -111.5 ps at SS on 40 endpoints, where
+the engines' load port meets `u_channel_buffer.load_data` (R26 and R27: -110.4 ps on 44), hold
+-27.0 ps at SS on 7 and -14.5 ps at FF on 13 (R26 and R27: -15.6 ps on 89): the port budgets
+that each level is signed against do not yet hold across the boundary. The top's own sign-off,
+with the engine's Liberty, reads the worst of those paths (`load_data[93]` into `u_engine_1`) at
+-11.3 ps, so about 100 ps lie in how the engine's inputs are driven (the engine is signed with a
+BUFx4 at each input, and the top's nets reach its pins with up to 0.54 ns of slew).
 
 The scan shift passes through all 272 chains of R27's and R26's final netlists (16 of the top's
-own, 256 through the engines), and the top's floorplan check meets every target. The open items
+own, 256 through the engines), and the top's floorplan check meets every target. Neither was run
+again on R28's or R30's netlists, whose rounds added buffers only and split three clock nets. The open items
 are listed in `signoff/pending` and in the table below.
 
 The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
@@ -118,7 +126,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Top after its clock tree | 0 | setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps, on the placement estimate and the routed engine's views; global route 0 overflow | run R16 |
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
 | Engine ECO round | sign-off | R30 (round 4 on R28): 4 series hold buffers on the extraction, detailed route 0 violations after 6 passes (38:57, 45.4 GB; first try stopped on DRT-1231), stage report setup -0.2 ps at SS, hold -0.3 ps. R28 (round 3 on R26): 22 spare hold buffers out of the load port's paths, 3 clock nets split, detailed route 0 violations after 7 passes (44:59, 44.9 GB), stage report setup +0.2 ps, hold -8.3 ps. R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report +39.5 ps at SS on pin loads only (design review C17). R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R30, R28, R26, R22, R20, R17 |
-| Engine sign-off, whole run | SIGNOFF PASS | R30: see its record. R28: FAIL only for two pending rows with nothing under them (clocks and electrical pass in full); slack open on hold alone, -8.3 ps at FF on 4 endpoints, setup +3.7 ps; clock slew 51.2 ps, port skew 47.6 ps, IR 0.50%, 25 other checks pass. R26: OPEN slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R30, R28, R26, R22, R24, R20, `runs/signoff.csv` |
+| Engine sign-off, whole run | SIGNOFF PASS | OPEN (R30): slack only, hold -0.29 ps at FF on 1 endpoint (a register-file input), setup +0.09 ps at SS; clocks (slew 51.2 ps, port skew 47.5 ps), electrical, DRC, LVS, routing and IR (0.50%) among the 27 checks that pass. R28: FAIL only for two pending rows with nothing under them (clocks and electrical pass in full); slack open on hold alone, -8.3 ps at FF on 4 endpoints, setup +3.7 ps; clock slew 51.2 ps, port skew 47.6 ps, IR 0.50%, 25 other checks pass. R26: OPEN slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R30, R28, R26, R22, R24, R20, `runs/signoff.csv` |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R27's and R26's final netlists (R16's before) | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | OPEN (R27): slack (setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5), electrical (20 slew pins up to 0.558 ns), IR (VSS 1.85%), macros (engine abstract), levels; 24 checks pass, DRC, LVS, routing, clocks and grid among them. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
@@ -126,7 +134,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
 | Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.50% (R26 sign-off; R22 0.47% VDD, 0.58% VSS); top 1.85% on VSS, VDD under 1.7% (R27 sign-off; R16 5.35%, 5.51%) | runs R26, R27, R22, R20 |
 | Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
-| Flat timing across the levels | 0 | setup -110.4 ps at SS on 44 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold -23.2 ps at SS and -15.6 ps at FF on 89 (R26 and R27 final netlists; R13 and R16: setup -207.9 ps, hold -94.9 ps) | `make flat-slack`, run R27 |
+| Flat timing across the levels | 0 | setup -111.5 ps at SS on 40 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold -27.0 ps at SS on 7 and -14.5 ps at FF on 13 (R30 and R27 final netlists; R26 and R27: -110.4 ps, -15.6 ps on 89; R13 and R16: setup -207.9 ps, hold -94.9 ps) | `make flat-timing`, runs R30, R27 |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
 | CI time | 20 minutes aimed at | 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
 
