@@ -57,4 +57,8 @@ Try    What it did                                            Outcome
 Route and sign-off
 ==================
 
-(filled in from the run)
+Not run in this session. The third try's global route is in ``build/flow/ldpc_dec/eco_2`` of the
+machine it ran on, and a clean build runs the round from R27 (``ECO_ROUNDS_ldpc_dec``). The
+engine's ECO route and sign-off each take up to 45 GB of the machine's 47 GB, and the engine's
+round 4 and its sign-off went first. The round reads the engine's Liberty of R28; the abstract
+is the same for R28 and R30, and the round's final stage merges the engine's last GDS (R30).
