@@ -59,7 +59,8 @@ Route and sign-off
 
 A detailed route of the third try was started at the end of the session, after the engine's
 sign-off. Its first pass took about 35 minutes and left 10,841 violations (try 2: 28,705; R27:
-14,920), and the session ended before its later passes. The third try's global route is in ``build/flow/ldpc_dec/eco_2`` of the
+14,920). It was then stopped, since its later passes and the final stage could not end before
+the session did, to give the machine to the CI run on the landed commit. The third try's global route is in ``build/flow/ldpc_dec/eco_2`` of the
 machine it ran on, and a clean build runs the round from R27 (``ECO_ROUNDS_ldpc_dec``). The
 engine's ECO route and sign-off each take up to 45 GB of the machine's 47 GB, and the engine's
 round 4 and its sign-off went first. The round reads the engine's Liberty of R28; the abstract
