@@ -36,7 +36,7 @@ results = $(WORK_HOME)/$(1)/results
 # A level is signed off, viewed and handed off from its last round.
 # Round 2 of the engine (2_extract) was out of the chain after R24, whose
 # sign-off failed on routing and LVS; run again as R26, it routed clean.
-ECO_ROUNDS_ldpc_engine := 1_repair 2_extract 3_port 4_hold
+ECO_ROUNDS_ldpc_engine := 1_repair 2_extract 3_port 4_hold 5_hold
 ECO_ROUTE_TRIES        := 4
 # R24's route reached two violations after 13 passes and gained nothing in
 # thirty more, the last ones over ten minutes each.
@@ -391,6 +391,10 @@ $(eval $(call eco_stages,ldpc_engine,3_port,$(STAMPS)/ldpc_engine.eco_2_extract_
 # Round 4 keeps R28's wiring: hold on R28's extraction (flow/ldpc_engine/eco_4_hold.tcl).
 $(eval $(call eco_stages,ldpc_engine,4_hold,$(STAMPS)/ldpc_engine.eco_3_port_final,$(call eco_dir,ldpc_engine,3_port)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_engine,3_port)/results/6_final.spef))
+# Round 5 keeps R30's wiring: hold under the margin on R30's extraction
+# (flow/ldpc_engine/eco_5_hold.tcl).
+$(eval $(call eco_stages,ldpc_engine,5_hold,$(STAMPS)/ldpc_engine.eco_4_hold_final,$(call eco_dir,ldpc_engine,4_hold)/results,\
+  ECO_SPEF=$(call eco_dir,ldpc_engine,4_hold)/results/6_final.spef))
 $(eval $(call eco_stages,ldpc_dec,1_timing,$(STAMPS)/ldpc_dec.final,$(call results,ldpc_dec),\
   ECO_SPEF=$(call results,ldpc_dec)/6_final.spef))
 # Round 2 keeps R27's wiring and takes the engine's current abstract
@@ -398,11 +402,12 @@ $(eval $(call eco_stages,ldpc_dec,1_timing,$(STAMPS)/ldpc_dec.final,$(call resul
 $(eval $(call eco_stages,ldpc_dec,2_timing,$(STAMPS)/ldpc_dec.eco_1_timing_final,$(call eco_dir,ldpc_dec,1_timing)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_dec,1_timing)/results/6_final.spef))
 
-.PHONY: eco-engine eco-engine-2 eco-engine-3 eco-engine-4 eco-top eco-top-2
+.PHONY: eco-engine eco-engine-2 eco-engine-3 eco-engine-4 eco-engine-5 eco-top eco-top-2
 eco-engine: $(call final_stamp,ldpc_engine)
 eco-engine-2: $(STAMPS)/ldpc_engine.eco_2_extract_final
 eco-engine-3: $(STAMPS)/ldpc_engine.eco_3_port_final
 eco-engine-4: $(STAMPS)/ldpc_engine.eco_4_hold_final
+eco-engine-5: $(STAMPS)/ldpc_engine.eco_5_hold_final
 eco-top:    $(call final_stamp,ldpc_dec)
 eco-top-2:  $(STAMPS)/ldpc_dec.eco_2_timing_final
 

@@ -297,7 +297,13 @@ proc eco_repair {} {
 # net, whose placement estimate reads 7 fF over the extraction, so sign-off
 # found it unchanged (R28). A buffer in series before the pin does not rest
 # on that estimate. New buffers skip the names of earlier rounds.
-proc eco_hold_stragglers {{target ""}} {
+#
+# SELECT is the hold slack under which an endpoint is taken (0 by default).
+# R30's round 4 brought every endpoint to +9.7 ps on its global route, and
+# the route of its edits left u_v2c_buffer.g_plane[2].u_rf.u_macro/wdata_in[3]
+# at -0.3 ps on the extraction and at sign-off: round 5 takes every endpoint
+# under the margin.
+proc eco_hold_stragglers {{target ""} {select 0}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   if {$target eq ""} {
@@ -308,8 +314,9 @@ proc eco_hold_stragglers {{target ""}} {
   set added_all 0
   set fixed 0
   set left 0
+  set undone 0
   # The path ends are read before the edits, which may free them.
-  set ends [lmap end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+  set ends [lmap end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $select] {
     get_property $end endpoint
   }]
   foreach pin $ends {
@@ -328,6 +335,7 @@ proc eco_hold_stragglers {{target ""}} {
     for {set added 0} {$added < 4} {incr added} {
       if {[get_property $pin slack_min] >= $target} break
       if {[get_property $pin slack_max] < $floor + 2 * ($target - [get_property $pin slack_min])} break
+      set slack_before [get_property $pin slack_min]
       set net    [$iterm getNet]
       # Names of earlier rounds stay taken.
       while {[$block findInst eco_hold_straggler_$index] ne "NULL" || [$block findNet eco_hold_straggler_net_$index] ne "NULL"} {
@@ -350,6 +358,20 @@ proc eco_hold_stragglers {{target ""}} {
       foreach term {A Y} {
         est::estimate_parasitic_net [get_nets -of_objects [get_pins "[$buffer getName]/$term"]]
       }
+      # An endpoint taken for its margin alone keeps no buffer that breaks
+      # its setup floor (R31's first try: load_valid_q went from hold
+      # under the margin to setup -12.0 ps at SS with one BUFx2).
+      if {$slack_before >= 0 && [get_property $pin slack_max] < $floor} {
+        $iterm disconnect
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $iterm connect $net
+        est::estimate_parasitic_net [get_nets -of_objects $pin]
+        incr undone
+        break
+      }
       incr added_all
     }
     set slack [get_property $pin slack_min]
@@ -360,7 +382,7 @@ proc eco_hold_stragglers {{target ""}} {
     }
     utl::info FLW 930 "ECO hold: $name with $added buffers, hold [format %.1f $slack] ps, setup [format %.1f [get_property $pin slack_max]] ps."
   }
-  utl::info FLW 931 "ECO hold: $added_all buffers in series at [expr {$fixed + $left}] endpoints, $fixed brought to zero or above, $left left."
+  utl::info FLW 931 "ECO hold: $added_all buffers in series at [expr {$fixed + $left}] endpoints, $fixed brought to zero or above, $left left, $undone buffers taken out again for setup."
   report_worst_slack -max
   report_worst_slack -min
 }
