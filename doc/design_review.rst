@@ -459,6 +459,25 @@ and C15 in the ECO rounds R24 and R25.
      - It extracts for every ``eco_*`` stage (R28).
      - R28's report: setup +0.2 ps and hold -8.3 ps, sign-off +3.7 and -8.3 ps; R30's: -0.2 and
        -0.3 ps.
+   * - C18
+     - The engine's timing views give each input pin its setup and hold as one number, written
+       at an ideal input transition: ``write_timing_model`` writes the inputs' constraints as
+       ``scalar`` tables (1,348 of them in the slow view), and the views' session sets no
+       driver (``LDPC_SDC_VIEWS``), while the engine is signed off with a BUFx4 at every input.
+       The top's sign-off therefore reads no cost for the slew that its nets deliver at the
+       engines' pins, up to 0.54 ns at SS. Failing case: flat timing on R30 and R27, setup
+       -111.5 ps at SS from ``u_channel_buffer.load_data[93]`` into ``u_engine_1``'s load port,
+       where the top's own sign-off reads the same path at -11.3 ps.
+     - high
+     - Not fixed. Planned: the views written at a stated input transition on every data input
+       (``set_input_transition`` on ``all_inputs -no_clocks``; the clock port keeps none, as the
+       views must not carry its driver into the arcs), and that figure written into the views as
+       each data pin's ``max_transition``, so that the top's repair buffers the channel nets to
+       it and its sign-off checks it (an SDC ``set_max_transition`` takes ports, clocks and
+       designs, not a macro's pins). The figure has to fit the engine's input budget, which
+       R30's sign-off meets by 0.09 ps with a BUFx4 at each input. Both need a new round of the
+       top.
+     - Flat timing at SS on the next top round (``make flat-timing``).
 
 The change of C13 was reviewed against the requirements, the specification (sections 6 and 7.6)
 and the interface specification (sections 1 and 3.3) by reading ``ldpc_dec_output_skid``, the

@@ -57,11 +57,29 @@ Try    What it did                                            Outcome
 Route and sign-off
 ==================
 
-A detailed route of the third try was started at the end of the session, after the engine's
-sign-off. Its first pass took about 35 minutes and left 10,841 violations (try 2: 28,705; R27:
-14,920). It was then stopped, since its later passes and the final stage could not end before
-the session did, to give the machine to the CI run on the landed commit. The third try's global route is in ``build/flow/ldpc_dec/eco_2`` of the
-machine it ran on, and a clean build runs the round from R27 (``ECO_ROUNDS_ldpc_dec``). The
-engine's ECO route and sign-off each take up to 45 GB of the machine's 47 GB, and the engine's
-round 4 and its sign-off went first. The round reads the engine's Liberty of R28; the abstract
-is the same for R28 and R30, and the round's final stage merges the engine's last GDS (R30).
+A detailed route of the third try was started at the end of the session before, after the
+engine's sign-off. Its first pass took about 35 minutes and left 10,841 violations (try 2: 28,705;
+R27: 14,920), and it was stopped there for the CI run on the landed commit.
+
+The next session routed the third try's global route again from the start (``make eco-top-2``,
+the same database): the first pass again ended at 10,841, and the route was clean after 14
+passes (10,841, 1,623, 1,062, 564, 313, 223, 181, 165, 107, 92, 27, 14, 14, 0) in 1:09:22 at a
+peak of 41.0 GB, alone on the machine apart from the engine's round-5 global route for its first
+minutes. With fill the stage took 4,360 s, and the final stage 739 s. The final stage was run once
+more after the engine's round 5 (R31), so that the top's GDS merges R31's engine.
+
+The final stage's report, on the flow's extraction at both corners:
+
+======================  ==========================================================
+Figure                  R29
+======================  ==========================================================
+setup, SS               +9.2 ps, at ``u_engine_2/ld_data[99]``; ``dec_data[33]`` of
+                        the output skid +31.8 ps
+setup, FF               +157.6 ps
+hold                    +3.6 ps
+static IR (the flow's)  1.32%
+======================  ==========================================================
+
+The widened channel wires of ``dec_ready`` are seen only on the extraction: the round's
+estimate read -17.1 ps on that path, the extraction +31.8 ps.
+

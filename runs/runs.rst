@@ -87,6 +87,11 @@ R28     ldpc_engine  sign-off     106,378    +3.7        n/a         -8.3       
 R29     ldpc_dec     ECO edits    n/a        -17.1       n/a         +10.1      0         n/a    n/a
 R30     ldpc_engine  ECO edits    106,402    +0.2        n/a         +9.7       0         n/a    n/a
 R30     ldpc_engine  det. route   106,402    -0.2        -0.2        -0.3       0         0      17,133 um2
+R30     ldpc_engine  sign-off     106,402    +0.09       n/a         -0.29      0         0      17,133 um2
+R29     ldpc_dec     det. route   42,604     +9.2        0.0         +3.6       0         0      6,642 um2
+R31     ldpc_engine  ECO edits    106,435    +0.04       n/a         +9.9       0         n/a    n/a
+R31     ldpc_engine  det. route   106,435    -0.0        -0.0        +6.2       0         0      17,136 um2
+R31     ldpc_engine  sign-off     106,435    +0.45       n/a         +6.2       0         0      17,136 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -133,6 +138,8 @@ Records:
   ``dec_ready`` channel wires, to its global route (R29)
 * ``r30_engine_eco4_on_r28.rst``: the engine's ECO round 4, series hold buffers on the
   extraction (R30)
+* ``r31_engine_eco5_on_r30.rst``: the engine's ECO round 5, series hold buffers before every
+  endpoint under the margin, and the engine's first SIGNOFF PASS (R31)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -159,8 +166,10 @@ with R23's report, and was not read further. It was the stage report's fault: fo
 it extracted nothing and timed pin loads only (fixed in R28, see its record). R28's and R30's
 routed rows are the fixed report's, on the extraction. R29's row is the third try's estimate
 after its repairs, without the widened wires' gain, which only the extraction reads; its detailed
-route was not run in that session. The engine's ECO routes took 44:59 at 44.9 GB (R28) and 37:45
-plus 38:57 at 45.4 GB (R30, two tries, the first stopped on DRT-1231); the global-route stages
+route was not run in that session; its routed row is the stage report on its extraction, from the
+next session, where it was routed in 1:09:22 at 41.0 GB. R31's rows are read as R30's. The
+engine's ECO routes took 44:59 at 44.9 GB (R28), 37:45 plus 38:57 at 45.4 GB (R30, two tries,
+the first stopped on DRT-1231) and 29:25 at 44.0 GB (R31); the global-route stages
 of the ECO rounds took about 6 minutes for the engine and 15 for the top.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
