@@ -401,8 +401,13 @@ $(eval $(call eco_stages,ldpc_dec,1_timing,$(STAMPS)/ldpc_dec.final,$(call resul
 # (flow/ldpc_dec/eco_2_timing.tcl).
 $(eval $(call eco_stages,ldpc_dec,2_timing,$(STAMPS)/ldpc_dec.eco_1_timing_final,$(call eco_dir,ldpc_dec,1_timing)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_dec,1_timing)/results/6_final.spef))
+# Round 3 keeps R29's wiring: the slew pins that R29's repair left
+# (flow/ldpc_dec/eco_3_slew.tcl). It is not yet in ECO_ROUNDS_ldpc_dec: it
+# has been run to its global route only.
+$(eval $(call eco_stages,ldpc_dec,3_slew,$(STAMPS)/ldpc_dec.eco_2_timing_final,$(call eco_dir,ldpc_dec,2_timing)/results,\
+  ECO_SPEF=$(call eco_dir,ldpc_dec,2_timing)/results/6_final.spef))
 
-.PHONY: eco-engine eco-engine-2 eco-engine-3 eco-engine-4 eco-engine-5 eco-top eco-top-2
+.PHONY: eco-engine eco-engine-2 eco-engine-3 eco-engine-4 eco-engine-5 eco-top eco-top-2 eco-top-3
 eco-engine: $(call final_stamp,ldpc_engine)
 eco-engine-2: $(STAMPS)/ldpc_engine.eco_2_extract_final
 eco-engine-3: $(STAMPS)/ldpc_engine.eco_3_port_final
@@ -410,6 +415,7 @@ eco-engine-4: $(STAMPS)/ldpc_engine.eco_4_hold_final
 eco-engine-5: $(STAMPS)/ldpc_engine.eco_5_hold_final
 eco-top:    $(call final_stamp,ldpc_dec)
 eco-top-2:  $(STAMPS)/ldpc_dec.eco_2_timing_final
+eco-top-3:  $(STAMPS)/ldpc_dec.eco_3_slew_final
 
 # ============================================================================
 # Checks
