@@ -89,6 +89,7 @@ R30     ldpc_engine  ECO edits    106,402    +0.2        n/a         +9.7       
 R30     ldpc_engine  det. route   106,402    -0.2        -0.2        -0.3       0         0      17,133 um2
 R30     ldpc_engine  sign-off     106,402    +0.09       n/a         -0.29      0         0      17,133 um2
 R29     ldpc_dec     det. route   42,604     +9.2        0.0         +3.6       0         0      6,642 um2
+R29     ldpc_dec     sign-off     42,604     +9.0        n/a         +3.6       0         0      6,642 um2
 R31     ldpc_engine  ECO edits    106,435    +0.04       n/a         +9.9       0         n/a    n/a
 R31     ldpc_engine  det. route   106,435    -0.0        -0.0        +6.2       0         0      17,136 um2
 R31     ldpc_engine  sign-off     106,435    +0.45       n/a         +6.2       0         0      17,136 um2
@@ -135,7 +136,8 @@ Records:
 * ``r28_engine_eco3_on_r26.rst``: the engine's ECO round 3, the load port's spare hold buffers
   (R28), and the ECO stage report's extraction
 * ``r29_top_eco2_on_r27.rst``: the top's ECO round 2, the engine's abstract and the widened
-  ``dec_ready`` channel wires, to its global route (R29)
+  ``dec_ready`` channel wires, routed and signed (R29), and the top's round 3 at its global
+  route
 * ``r30_engine_eco4_on_r28.rst``: the engine's ECO round 4, series hold buffers on the
   extraction (R30)
 * ``r31_engine_eco5_on_r30.rst``: the engine's ECO round 5, series hold buffers before every

@@ -11,100 +11,101 @@ standard is open.
 
 ![Decoder top level routed](runs/img/top_route.png)
 
-The routed top level (run R27) without its power mesh: the four engine partitions (blue), the
+The routed top level (run R29) without its power mesh: the four engine partitions (blue), the
 nine 256x256 SRAMs of the centre column (yellow), the pass-through bus wiring from the north and
 south edges of the column (magenta), and the port wires in the west and east channels between
 the engines (green), with other signal wiring in grey. `runs/img/engine_route.png` shows the
-routed engine of run R26 the same way: ten 256x128 SRAMs along the north edge (yellow) and six
+routed engine of run R31 the same way: ten 256x128 SRAMs along the north edge (yellow) and six
 64x64 register files along the south edge (magenta). Both are drawn by `make images`.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, model and constraints are complete. The RTL
-was frozen at commit b2d7837 and has changed once since, for closure: the decoded output now
-passes a two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`, commit d2d0350, design review C13,
-reviewed against the requirements), with every bench run ending on the same cycle as before.
+**The engine `ldpc_engine` is signed off: SIGNOFF PASS** (run R31, made by the flow of commit
+0f8ee42 and recorded in commit 31e6321). The top `ldpc_dec` is not: its latest sign-off (run
+R29) gives SIGNOFF FAIL on one check, port skew, by 1.9 ps, with slew and IR open. The RTL,
+testbench, model and constraints are complete. The RTL was frozen at commit b2d7837 and has changed once since, for
+closure: the decoded output passes a two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`,
+commit d2d0350, design review C13, reviewed against the requirements), with every bench run
+ending on the same cycle as before.
 
-The engine's best routed database is now run R30 (`runs/r30_engine_eco4_on_r28.rst`), its
-fourth ECO round, each round keeping the wiring of the one before and repairing on its
-extraction. Round 3 (R28, `runs/r28_engine_eco3_on_r26.rst`) found the cause of R26's load-port
-misses: the port's registers kept +20 to +55 ps of hold at FF behind hold buffers bought in R20's
-flow, when their leaf was clocked 95 ps after the mean, and round 2 had since moved that leaf to
-48 ps before it. The round took 22 of those buffers out where setup was short and split the
-75 ps leaf behind R26's clock-slew miss. Its route was clean after 7 passes (45 minutes,
-44.9 GB), and its sign-off with `--record` passes setup (+3.7 ps at SS, R26: -33.6 ps on 8),
-clocks (clock slew 51.2 ps at TT, port skew 47.6 ps), electrical, DRC, LVS, routing and IR
-(0.50%), and misses hold by 8.3 ps at FF on 4 endpoints. Those four had been read as mended by
-the round's repair on a placement estimate of nets that it had edited, which sign-off does not
-bear out (design review C16). Round 4 (R30) puts a buffer in series before each of them on the
-extraction, before any repair. Its route was clean after 6 passes (second try, after a stop on
-a pin without an access point, 39 minutes, 45.4 GB), and its stage report on the extraction
-reads setup -0.2 ps and hold -0.3 ps. Its sign-off with `--record` gives SIGNOFF OPEN: 27
-checks pass, among them setup (+0.09 ps at SS), clocks, electrical, DRC, LVS, routing and IR
-(0.50%), and hold misses by 0.29 ps at FF on one register-file input
-(`u_v2c_buffer.g_plane[2].u_rf.u_macro/wdata_in[3]`), which sat inside the repair's margin
-before the round and which the repair again read as mended.
+### Engine
 
-The ECO stage reports had timed pin loads without any extraction since R22 (design review C17):
-R26's read +39.5 ps against sign-off's -33.6 ps, and R27's top +228.7 ps. They now extract.
+The engine's signed-off database is its fifth ECO round (R31, `runs/r31_engine_eco5_on_r30.rst`),
+each round keeping the wiring of the one before and repairing on its extraction:
 
-The top is routed again on R22's engine views (R23, `runs/r23_top_routed_on_r22.rst`: the
-25.92 um decoded-data channel, density stripes beside it, the clock range from M5 and a bounded
-port-register step; clean after 7 passes in 46 minutes). R23's sign-off was stopped in its DRC
-to free memory for the engine's route. The checks that ended gave setup -22.0 ps on 49
-endpoints, hold -21.4 ps on 89, clock slew 95.8 ps on 10 pins, port skew 54.4 ps on one
-register, 52 slew pins, 6 scan ports without a buffer, and 1,800 supply pins on no net: since
-R19, `global_connect` had skipped the channel repeaters, which are marked dont_touch (design
-review C14, fixed in `flow/common/supplies.tcl`). R16's sign-off had read setup -176.1 ps and
-slew up to 1.36 ns.
+* round 3 (R28) took 22 spare hold buffers off the load port's paths, which R20's flow had
+  bought when the port's leaf was clocked 95 ps late;
+* round 4 (R30) put a buffer in series before each hold miss on the extraction, since the
+  rounds' hold repair had "mended" endpoints by loading nets whose placement estimate is heavier
+  than their extraction (design review C16);
+* round 5 (R31) does the same for every endpoint under the 10 ps hold margin, where R30 had lost
+  10 ps on one register-file input between the round's estimate and its route, and takes a
+  buffer out again where it would break the setup floor (33 buffers). Its route was clean after
+  6 passes in 29 minutes at 44.0 GB.
 
-The top's ECO round on R23 (R27, `runs/r27_top_eco_on_r23.rst`) takes those misses at their
-causes: it buffers 8 scan ports, splits 15 clock nets (leaves now from two registers), removes
-serial buffers on failing paths, puts 45 registers of the output skid behind 6 clock buffers for
-`dec_ready`'s setup, and repairs hold with 33 buffers (R25, its first run: 587, whose crowded
-spot its route could not clear). Its incremental global route took 223 s (R25: 2,921 s) and its
-detailed route was clean after 7 passes (44 minutes, 40.9 GB). The final stage merged R26's
-engine GDS. Its first sign-off try was stopped by the machine when memory ran out beside the
-engine's sign-off and the top's scan shift simulation; the second, with `--record` after R26's
-had ended, gives SIGNOFF OPEN in 54 minutes: 24 checks pass, DRC, LVS, routing, both clock
-classes and the supply grid among them. Open:
+R31's sign-off with `--record` (46 minutes) passes all 28 applicable checks: setup +0.45 ps at
+SS (`ld_data[181]`), hold +6.2 ps at FF, clock slew 51.2 ps at TT, port skew 47.6 ps, worst
+slew 0.288 ns, IR 0.50%, DRC, LVS and routing. The engine's scan shift passes all 64 chains of
+R31's final netlist. The floorplan check on R31's final database misses one target: utilization
+56.8% against 52% +- 2 (51.5% at placement, run R08; the clock tree and the ECO rounds' buffers
+add the rest). That miss stands as listed; the check is the project's own, not sign-off's.
 
-* setup -15.1 ps at SS on 12 endpoints, `dec_ready` into the skid's `dec_data` registers, whose
-  skew is bounded by the port skew limit, and hold -8.1 ps at FF on 5 scan inputs;
-* slew up to 0.558 ns on 20 pins, two-pin nets of about 100 um between wire buffers;
-* IR 1.85% on VSS at `u_engine_2` (limit 1.7%; VDD passes). With the engine's 0.50% the two
-  levels add up to 2.35%, within 2.5% but not in the locked split, so both are pending;
-* macros: the engine's abstract written from R26 differs from R22's, which R27's layout holds,
-  in the extent of its obstructions on 12 layers (`flow/common/views.tcl` now widens them to the
-  die, so that the abstract no longer moves between the engine's rounds; the top must be built
-  again on it);
-* levels: the engine's run is OPEN (R30: hold -0.29 ps on one endpoint).
+### Top
 
-The top's ECO round 2 (R29, `runs/r29_top_eco2_on_r27.rst`) gives the top the engine's current
-abstract (the macros miss) by swapping every engine instance onto a master read from it, and
-routes `dec_ready`'s four channel nets again at twice the width and spacing, which the session's
-estimate does not read. Its third try reached its global route (setup -17.1 ps and hold +10.1 ps
-on the estimate, 441 nets routed again); the second, which repaired slew 20% under the limit,
-left 1,745 route violations in one spot of the column after six passes and was stopped. Its
-detailed route was not run in this session: the engine's routes and sign-off take up to 45 GB
-each, and the machine has 47 GB. The top's figures above are R27's until R29 is routed and signed.
+The top's second ECO round (R29, `runs/r29_top_eco2_on_r27.rst`) gives the top the engine's
+current abstract, routes `dec_ready`'s four channel nets at twice the width and spacing, and
+repairs slew and hold on R27's extraction. Its route was clean after 14 passes (1:09:22,
+41.0 GB), and its final stage merges R31's engine. The stage report on the extraction reads
+setup +9.2 ps at SS and hold +3.6 ps; the widened wires took `dec_ready`'s path from R27's
+-15.1 ps at sign-off to +31.8 ps on the extraction.
 
-Flat timing across the levels on R30 and R27 reads setup -111.5 ps at SS on 40 endpoints, where
-the engines' load port meets `u_channel_buffer.load_data` (R26 and R27: -110.4 ps on 44), hold
--27.0 ps at SS on 7 and -14.5 ps at FF on 13 (R26 and R27: -15.6 ps on 89): the port budgets
-that each level is signed against do not yet hold across the boundary. The top's own sign-off,
-with the engine's Liberty, reads the worst of those paths (`load_data[93]` into `u_engine_1`) at
--11.3 ps, so about 100 ps lie in how the engine's inputs are driven (the engine is signed with a
-BUFx4 at each input, and the top's nets reach its pins with up to 0.54 ns of slew).
+R29's sign-off with `--record` (81 minutes, beside the engine's round-3 global route and the CI
+run) gives SIGNOFF FAIL: 26 checks pass, among them slack (setup +9.0 ps at SS into
+`u_engine_2/ld_data[99]`, hold +3.6 ps at FF), macros (the engine's abstract now matches),
+levels (the engine's R31 passes), DRC, LVS, routing and the supply grid. Open or failing:
 
-The scan shift passes through all 272 chains of R27's and R26's final netlists (16 of the top's
-own, 256 through the engines), and the top's floorplan check meets every target. Neither was run
-again on R28's or R30's netlists, whose rounds added buffers only and split three clock nets. The open items
-are listed in `signoff/pending` and in the table below.
+* clocks, failing: port skew 51.9 ps at SS on 14 of 174 port registers, limit 50 ps, the worst
+  the output skid's `dec_data[0]`. Round 1 (R27) put the skid's registers behind clock delay
+  stages for `dec_ready`'s setup, about 2 ps under the limit, and R29's route moved them. R27
+  passed this check. Clock slew passes at 47.8 ps.
+* electrical, pending: slew up to 0.547 ns at SS on 15 pins, two-pin nets of about 100 um
+  between wire buffers that no round's `repair_design` took up, and an INVx1 driving a
+  dont_touch channel repeater;
+* IR, pending: 1.85% on VSS at `u_engine_2` (limit 1.7%; VDD passes). With the engine's 0.50%
+  the two levels add up to 2.35%, within 2.5% but not in the locked split, so both are listed.
 
-The testbench figures come from `signoff run --only lock,design,bench,coverage,mutants` on
-commit b2d7837 (the RTL has not changed since); the layout figures name their run in `runs/`.
-Figures that rest on the fakeram macros' typical-only Liberty are estimates.
+The top's scan shift passes all 272 chains of R29's and R31's final netlists (16 of the top's
+own, 256 through the engines), its floorplan check on R29 meets every target, and the stage
+margins (requirement 5) hold at both levels against R31's and R29's sign-off slack.
+
+The top's third ECO round (`flow/ldpc_dec/eco_3_slew.tcl`, `make eco-top-3`) is scripted and
+judged at its global route, not yet routed: a buffer at the midpoint of each net with a slew
+miss, the weak driver of a dont_touch channel net upsized, and the output skid's two 17-register
+clock delay stages made faster (BUFx4 to BUFx8), with `dec_data[0]` taken out of its own stage.
+On the global-route estimate the worst port register then sits 45.6 ps from the mean (R29:
+52.0 ps) with 25 ps of clock slew on that leaf, and setup and hold stand as R29's.
+
+### Across the levels
+
+Flat timing across the levels on R31's and R29's final netlists, with each level's sign-off
+extraction (`make flat-timing`), reads setup -93.5 ps at SS on 40 endpoints, all where the
+engines' load port meets `u_channel_buffer.load_data` (R30 and R27: -111.5 ps), hold -14.4 ps at
+SS on 7 and -8.1 ps at FF on 5 (R30 and R27: -27.0 and -14.5 ps). At the boundary itself the
+worst hold is -0.8 ps at FF, `u_engine_0`'s sequencer into `u_retirement`; the report does not
+name the other hold endpoints, which lie inside a level. The top's own sign-off reads the worst
+setup path (`load_data[99]` into `u_engine_2`) at +9.0 ps, so about 100 ps lie in how the
+engine's inputs are driven.
+
+Design review C18 gives the cause of the load-port gap: the engine's Liberty views give every
+input's setup and hold as one number, written at an ideal input slew (`write_timing_model`
+writes scalar constraint tables), while the top's nets reach the engines' pins with up to
+0.54 ns of slew at SS. The fix (views at a stated input slew, with that figure as each data
+pin's limit) needs a new round of the top.
+
+The open items are listed in `signoff/pending` and in the table below. The testbench figures come
+from `signoff run --only lock,design,bench,coverage,mutants` on commit b2d7837 (the RTL has not
+changed since); the layout figures name their run in `runs/`. Figures that rest on the fakeram
+macros' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -114,7 +115,7 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine cells | 26,000 planned (lock 52,000) | 86,599 at synthesis (67,273 without buffers, run R01), 82,551 placed (run R08), 95,898 after the clock tree with 10,446 hold buffers (run R10) | runs R01, R08, R10 |
 | Placed cells, whole decoder | about 117,000 planned | 416,236 routed (4 x 95,898 engine cells of R13 and 32,644 top cells of R16, as the stage reports count them) | runs R13, R16 |
 | Top cells of its own at synthesis | 13,000 planned (lock 26,000) | 16,774 (13,123 without buffers) | run R03 |
-| Engine outline | 1:1.5 at 52% | 294.3 x 196.3 um, 51.5% placed, 54.2% after the clock tree | runs R08, R10 |
+| Engine outline | 1:1.5 at 52% | 294.3 x 196.3 um, 51.5% placed, 54.2% after the clock tree; 56.8% in the final database of R31, which the floorplan check on the final database lists as a miss (target 52% +- 2) | runs R08, R10, R31 (`make signoff-checks`, `check-engine-final`) |
 | Top outline | 2:1, channels at most 10 um | 810 x 405 um, channels 8.04 to 8.05 um | run R11, `make check-top` |
 | Engine setup WNS at placement, SS, OCV | at least -50 ps this round, 0 at sign-off | -38.7 ps, scan ports included (TNS -1.8 ns) | run R08 |
 | Top setup WNS at placement, SS, OCV | at least -50 ps this round, 0 at sign-off | -43.9 ps, all on `dec_ready` (TNS -2.6 ns) | run R11 |
@@ -125,18 +126,18 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates.
 | Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup -170.9 ps at SS, hold -94.9 ps at FF on its extraction (the stage report as corrected in R16, equal to sign-off's; R13's own report gave +67.7 ps on pin loads only) | runs R13, R16 |
 | Top after its clock tree | 0 | setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps, on the placement estimate and the routed engine's views; global route 0 overflow | run R16 |
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
-| Engine ECO round | sign-off | R30 (round 4 on R28): 4 series hold buffers on the extraction, detailed route 0 violations after 6 passes (38:57, 45.4 GB; first try stopped on DRT-1231), stage report setup -0.2 ps at SS, hold -0.3 ps. R28 (round 3 on R26): 22 spare hold buffers out of the load port's paths, 3 clock nets split, detailed route 0 violations after 7 passes (44:59, 44.9 GB), stage report setup +0.2 ps, hold -8.3 ps. R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report +39.5 ps at SS on pin loads only (design review C17). R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R30, R28, R26, R22, R20, R17 |
-| Engine sign-off, whole run | SIGNOFF PASS | OPEN (R30): slack only, hold -0.29 ps at FF on 1 endpoint (a register-file input), setup +0.09 ps at SS; clocks (slew 51.2 ps, port skew 47.5 ps), electrical, DRC, LVS, routing and IR (0.50%) among the 27 checks that pass. R28: FAIL only for two pending rows with nothing under them (clocks and electrical pass in full); slack open on hold alone, -8.3 ps at FF on 4 endpoints, setup +3.7 ps; clock slew 51.2 ps, port skew 47.6 ps, IR 0.50%, 25 other checks pass. R26: OPEN slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R30, R28, R26, R22, R24, R20, `runs/signoff.csv` |
-| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R27's and R26's final netlists (R16's before) | `make signoff-checks` (`scan-shift-top`) |
-| Top sign-off, whole run | SIGNOFF PASS | OPEN (R27): slack (setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5), electrical (20 slew pins up to 0.558 ns), IR (VSS 1.85%), macros (engine abstract), levels; 24 checks pass, DRC, LVS, routing, clocks and grid among them. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R27, R23, R16, `runs/signoff.csv` |
+| Engine ECO round | sign-off | R31 (round 5 on R30): 33 series hold buffers before the endpoints under the 10 ps margin on the extraction, 2 taken out again for setup, detailed route 0 violations after 6 passes (29:25, 44.0 GB), stage report setup -0.0 ps at SS, hold +6.2 ps. R30 (round 4 on R28): 4 series hold buffers on the extraction, detailed route 0 violations after 6 passes (38:57, 45.4 GB; first try stopped on DRT-1231), stage report setup -0.2 ps at SS, hold -0.3 ps. R28 (round 3 on R26): 22 spare hold buffers out of the load port's paths, 3 clock nets split, detailed route 0 violations after 7 passes (44:59, 44.9 GB), stage report setup +0.2 ps, hold -8.3 ps. R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report +39.5 ps at SS on pin loads only (design review C17). R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R30, R28, R26, R22, R20, R17 |
+| Engine sign-off, whole run | SIGNOFF PASS | **PASS (R31)**: 28 checks pass, setup +0.45 ps at SS, hold +6.2 ps at FF, clock slew 51.2 ps, port skew 47.6 ps, worst slew 0.288 ns, IR 0.50%. R30: OPEN, slack only, hold -0.29 ps at FF on 1 endpoint (a register-file input), setup +0.09 ps at SS; clocks (slew 51.2 ps, port skew 47.5 ps), electrical, DRC, LVS, routing and IR (0.50%) among the 27 checks that pass. R28: FAIL only for two pending rows with nothing under them (clocks and electrical pass in full); slack open on hold alone, -8.3 ps at FF on 4 endpoints, setup +3.7 ps; clock slew 51.2 ps, port skew 47.6 ps, IR 0.50%, 25 other checks pass. R26: OPEN slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R31, R30, R28, R26, R22, R24, R20, `runs/signoff.csv` |
+| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R29's and R31's final netlists (R27's and R26's, R16's before) | `make signoff-checks` (`scan-shift-top`) |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL (R29): clocks (port skew 51.9 ps at SS on 14 port registers, limit 50), open electrical (15 slew pins up to 0.547 ns) and IR (VSS 1.85%); 26 checks pass, slack (setup +9.0 ps, hold +3.6 ps), macros, levels, DRC, LVS, routing and grid among them. R27: OPEN, setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5, 20 slew pins, IR, macros, levels. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R29, R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
-| Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R26's sign-off -33.6 ps (R20's stage reports, whose placement and tree R22 and R26 keep; R22: -6.6 ps); top: every stage at or below R27's sign-off -15.1 ps | `tools/stage_margins.py`, runs R20, R26, R27 |
+| Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R31's sign-off +0.4 ps (R20's stage reports, whose placement and tree the ECO rounds keep); top: every stage at or below R29's sign-off +9.0 ps (the top's stage reports in its flow folder) | `tools/stage_margins.py`, runs R20, R31, R29 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
-| Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.50% (R26 sign-off; R22 0.47% VDD, 0.58% VSS); top 1.85% on VSS, VDD under 1.7% (R27 sign-off; R16 5.35%, 5.51%) | runs R26, R27, R22, R20 |
+| Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.50% (R31 sign-off; R22 0.47% VDD, 0.58% VSS); top 1.85% on VSS, VDD under 1.7% (R29 and R27 sign-off; R16 5.35%, 5.51%) | runs R31, R29, R27, R22 |
 | Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
-| Flat timing across the levels | 0 | setup -111.5 ps at SS on 40 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold -27.0 ps at SS on 7 and -14.5 ps at FF on 13 (R30 and R27 final netlists; R26 and R27: -110.4 ps, -15.6 ps on 89; R13 and R16: setup -207.9 ps, hold -94.9 ps) | `make flat-timing`, runs R30, R27 |
+| Flat timing across the levels | 0 | setup -93.5 ps at SS on 40 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold -14.4 ps at SS on 7 and -8.1 ps at FF on 5 (R31 and R29 final netlists; R30 and R27: -111.5 ps, -27.0 ps, -14.5 ps; R13 and R16: setup -207.9 ps, hold -94.9 ps); cause of the setup gap in design review C18 | `make flat-timing`, runs R31, R29 |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
-| CI time | 20 minutes aimed at | 21 of 21 in 22.9 minutes on a clean clone of 151e39a, alone on the machine; 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
+| CI time | 20 minutes aimed at | 21 of 21 in 23.6 minutes on a clean clone of ea49fd1, beside the top's sign-off; 21 of 21 in 22.9 minutes on a clean clone of 151e39a, alone on the machine; 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
 
 ## Layout of the repository
 
