@@ -41,7 +41,7 @@ ECO_ROUTE_TRIES        := 4
 # R24's route reached two violations after 13 passes and gained nothing in
 # thirty more, the last ones over ten minutes each.
 ECO_ROUTE_PASSES       := 18
-ECO_ROUNDS_ldpc_dec    := 1_timing 2_timing
+ECO_ROUNDS_ldpc_dec    := 1_timing 2_timing 3_slew
 
 eco_dir     = $(WORK_HOME)/$(1)/eco_$(firstword $(subst _, ,$(2)))
 orfs_eco    = $(call orfs,$(1)) RESULTS_DIR=$(call eco_dir,$(1),$(2))/results LOG_DIR=$(call eco_dir,$(1),$(2))/logs \
@@ -401,9 +401,8 @@ $(eval $(call eco_stages,ldpc_dec,1_timing,$(STAMPS)/ldpc_dec.final,$(call resul
 # (flow/ldpc_dec/eco_2_timing.tcl).
 $(eval $(call eco_stages,ldpc_dec,2_timing,$(STAMPS)/ldpc_dec.eco_1_timing_final,$(call eco_dir,ldpc_dec,1_timing)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_dec,1_timing)/results/6_final.spef))
-# Round 3 keeps R29's wiring: the slew pins that R29's repair left
-# (flow/ldpc_dec/eco_3_slew.tcl). It is not yet in ECO_ROUNDS_ldpc_dec: it
-# has been run to its global route only.
+# Round 3 keeps R29's wiring: the slew pins and port skew that R29 left
+# (flow/ldpc_dec/eco_3_slew.tcl). Its route, R32, ended with 3 markers on M2.
 $(eval $(call eco_stages,ldpc_dec,3_slew,$(STAMPS)/ldpc_dec.eco_2_timing_final,$(call eco_dir,ldpc_dec,2_timing)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_dec,2_timing)/results/6_final.spef))
 

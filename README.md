@@ -21,8 +21,9 @@ routed engine of run R31 the same way: ten 256x128 SRAMs along the north edge (y
 ## Status
 
 **The engine `ldpc_engine` is signed off: SIGNOFF PASS** (run R31, made by the flow of commit
-0f8ee42 and recorded in commit 31e6321). The top `ldpc_dec` is not: its latest sign-off (run
-R29) gives SIGNOFF FAIL on one check, port skew, by 1.9 ps, with slew and IR open. The RTL,
+0f8ee42 and recorded in commit 31e6321). The top `ldpc_dec` is not. Its last recorded sign-off
+(run R29) fails on port skew by 1.9 ps, with slew and IR open. Its third round (R32) passes port
+skew and slew, and fails routing on 3 markers of one net, in a sign-off run without DRC. The RTL,
 testbench, model and constraints are complete. The RTL was frozen at commit b2d7837 and has changed once since, for
 closure: the decoded output passes a two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`,
 commit d2d0350, design review C13, reviewed against the requirements), with every bench run
@@ -78,12 +79,16 @@ The top's scan shift passes all 272 chains of R29's and R31's final netlists (16
 own, 256 through the engines), its floorplan check on R29 meets every target, and the stage
 margins (requirement 5) hold at both levels against R31's and R29's sign-off slack.
 
-The top's third ECO round (`flow/ldpc_dec/eco_3_slew.tcl`, `make eco-top-3`) is scripted and
-judged at its global route, not yet routed: a buffer at the midpoint of each net with a slew
-miss, the weak driver of a dont_touch channel net upsized, and the output skid's two 17-register
-clock delay stages made faster (BUFx4 to BUFx8), with `dec_data[0]` taken out of its own stage.
-On the global-route estimate the worst port register then sits 45.6 ps from the mean (R29:
-52.0 ps) with 25 ps of clock slew on that leaf, and setup and hold stand as R29's.
+The top's third ECO round (R32, `runs/r32_top_eco3_on_r29.rst`, `flow/ldpc_dec/eco_3_slew.tcl`)
+puts a buffer at the midpoint of each net with a slew miss, upsizes the weak driver of a
+dont_touch channel net, and makes the output skid's two 17-register clock delay stages faster
+(BUFx4 to BUFx8), with `dec_data[0]` taken out of its own stage. Its route reached the pass limit
+with 3 markers left (57 minutes, 41.2 GB). A sign-off run without DRC and the RTL-only checks, not
+recorded, reads: port skew 43.6 ps and slew at most 0.318 ns, both passing; slack passing
+(setup +7.7 ps, hold +3.6 ps); routing failing on the 3 markers, "Rect Only" on M2 of one of
+`dec_ready`'s widened channel nets; IR open as before. The top's chain (`ECO_ROUNDS_ldpc_dec`)
+now ends on R32. The next round gives those nets their wide rule on M3 to M7 only, and then a
+whole sign-off with DRC and `--record` follows.
 
 ### Across the levels
 
@@ -129,7 +134,7 @@ macros' typical-only Liberty are estimates.
 | Engine ECO round | sign-off | R31 (round 5 on R30): 33 series hold buffers before the endpoints under the 10 ps margin on the extraction, 2 taken out again for setup, detailed route 0 violations after 6 passes (29:25, 44.0 GB), stage report setup -0.0 ps at SS, hold +6.2 ps. R30 (round 4 on R28): 4 series hold buffers on the extraction, detailed route 0 violations after 6 passes (38:57, 45.4 GB; first try stopped on DRT-1231), stage report setup -0.2 ps at SS, hold -0.3 ps. R28 (round 3 on R26): 22 spare hold buffers out of the load port's paths, 3 clock nets split, detailed route 0 violations after 7 passes (44:59, 44.9 GB), stage report setup +0.2 ps, hold -8.3 ps. R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report +39.5 ps at SS on pin loads only (design review C17). R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R30, R28, R26, R22, R20, R17 |
 | Engine sign-off, whole run | SIGNOFF PASS | **PASS (R31)**: 28 checks pass, setup +0.45 ps at SS, hold +6.2 ps at FF, clock slew 51.2 ps, port skew 47.6 ps, worst slew 0.288 ns, IR 0.50%. R30: OPEN, slack only, hold -0.29 ps at FF on 1 endpoint (a register-file input), setup +0.09 ps at SS; clocks (slew 51.2 ps, port skew 47.5 ps), electrical, DRC, LVS, routing and IR (0.50%) among the 27 checks that pass. R28: FAIL only for two pending rows with nothing under them (clocks and electrical pass in full); slack open on hold alone, -8.3 ps at FF on 4 endpoints, setup +3.7 ps; clock slew 51.2 ps, port skew 47.6 ps, IR 0.50%, 25 other checks pass. R26: OPEN slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R31, R30, R28, R26, R22, R24, R20, `runs/signoff.csv` |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R29's and R31's final netlists (R27's and R26's, R16's before) | `make signoff-checks` (`scan-shift-top`) |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL (R29): clocks (port skew 51.9 ps at SS on 14 port registers, limit 50), open electrical (15 slew pins up to 0.547 ns) and IR (VSS 1.85%); 26 checks pass, slack (setup +9.0 ps, hold +3.6 ps), macros, levels, DRC, LVS, routing and grid among them. R27: OPEN, setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5, 20 slew pins, IR, macros, levels. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R29, R27, R23, R16, `runs/signoff.csv` |
+| Top sign-off, whole run | SIGNOFF PASS | R32 (without DRC and the RTL-only checks, not recorded): routing fails on 3 Rect Only markers on M2 of `west_rep_84_1_net`, IR open (VSS 1.85%); port skew 43.6 ps, slew at most 0.318 ns, setup +7.7 ps and hold +3.6 ps pass. FAIL (R29, recorded): clocks (port skew 51.9 ps at SS on 14 port registers, limit 50), open electrical (15 slew pins up to 0.547 ns) and IR (VSS 1.85%); 26 checks pass, slack (setup +9.0 ps, hold +3.6 ps), macros, levels, DRC, LVS, routing and grid among them. R27: OPEN, setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5, 20 slew pins, IR, macros, levels. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R32, R29, R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
 | Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R31's sign-off +0.4 ps (R20's stage reports, whose placement and tree the ECO rounds keep); top: every stage at or below R29's sign-off +9.0 ps (the top's stage reports in its flow folder) | `tools/stage_margins.py`, runs R20, R31, R29 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
