@@ -405,8 +405,13 @@ $(eval $(call eco_stages,ldpc_dec,2_timing,$(STAMPS)/ldpc_dec.eco_1_timing_final
 # (flow/ldpc_dec/eco_3_slew.tcl). Its route, R32, ended with 3 markers on M2.
 $(eval $(call eco_stages,ldpc_dec,3_slew,$(STAMPS)/ldpc_dec.eco_2_timing_final,$(call eco_dir,ldpc_dec,2_timing)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_dec,2_timing)/results/6_final.spef))
+# Round 4 keeps R32's wiring: dec_ready's channel nets on a wide rule
+# without M2 (flow/ldpc_dec/eco_4_ndr.tcl). It is not yet in
+# ECO_ROUNDS_ldpc_dec: it has not been routed.
+$(eval $(call eco_stages,ldpc_dec,4_ndr,$(STAMPS)/ldpc_dec.eco_3_slew_final,$(call eco_dir,ldpc_dec,3_slew)/results,\
+  ECO_SPEF=$(call eco_dir,ldpc_dec,3_slew)/results/6_final.spef))
 
-.PHONY: eco-engine eco-engine-2 eco-engine-3 eco-engine-4 eco-engine-5 eco-top eco-top-2 eco-top-3
+.PHONY: eco-engine eco-engine-2 eco-engine-3 eco-engine-4 eco-engine-5 eco-top eco-top-2 eco-top-3 eco-top-4
 eco-engine: $(call final_stamp,ldpc_engine)
 eco-engine-2: $(STAMPS)/ldpc_engine.eco_2_extract_final
 eco-engine-3: $(STAMPS)/ldpc_engine.eco_3_port_final
@@ -415,6 +420,7 @@ eco-engine-5: $(STAMPS)/ldpc_engine.eco_5_hold_final
 eco-top:    $(call final_stamp,ldpc_dec)
 eco-top-2:  $(STAMPS)/ldpc_dec.eco_2_timing_final
 eco-top-3:  $(STAMPS)/ldpc_dec.eco_3_slew_final
+eco-top-4:  $(STAMPS)/ldpc_dec.eco_4_ndr_final
 
 # ============================================================================
 # Checks
