@@ -71,6 +71,8 @@ thin margin: ``wire43975/A`` was one of the pins that ``repair_design`` took at 
 global route (26 nets on the estimate, 5 buffers).
 
 After the run, ``ECO_ROUNDS_ldpc_dec`` takes round 3, so that the top's chain ends on R32, and
-``signoff/pending`` loses the clocks and electrical rows. The next step is a fourth round that
-gives the four ``dec_ready`` channel nets their wide rule on M3 to M7 only and routes them again,
-then a whole sign-off with DRC and ``--record``.
+``signoff/pending`` loses the clocks and electrical rows. The fourth round
+(``flow/ldpc_dec/eco_4_ndr.tcl``) gives the four ``dec_ready`` channel nets their wide rule on M3
+to M7 only and routes them again; at its global route it touched those 4 nets alone (1 s), with
+slack as R32's. Its detailed route was started at the end of the session. A whole sign-off with
+DRC and ``--record`` is to follow it.

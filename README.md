@@ -87,8 +87,11 @@ with 3 markers left (57 minutes, 41.2 GB). A sign-off run without DRC and the RT
 recorded, reads: port skew 43.6 ps and slew at most 0.318 ns, both passing; slack passing
 (setup +7.7 ps, hold +3.6 ps); routing failing on the 3 markers, "Rect Only" on M2 of one of
 `dec_ready`'s widened channel nets; IR open as before. The top's chain (`ECO_ROUNDS_ldpc_dec`)
-now ends on R32. The next round gives those nets their wide rule on M3 to M7 only, and then a
-whole sign-off with DRC and `--record` follows.
+now ends on R32. Round 4 (`flow/ldpc_dec/eco_4_ndr.tcl`, `make eco-top-4`) gives the four
+widened nets a rule of the same width and spacing on M3 to M7 only, and routes them again. It was
+judged at its global route (4 nets, 1 s, slack as R32's); its detailed route was started at
+the end of the session and is not part of these figures. A whole sign-off with DRC and
+`--record` is to follow it.
 
 ### Across the levels
 
