@@ -145,7 +145,7 @@ macros' typical-only Liberty are estimates.
 | Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
 | Flat timing across the levels | 0 | setup -93.5 ps at SS on 40 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold -14.4 ps at SS on 7 and -8.1 ps at FF on 5 (R31 and R29 final netlists; R30 and R27: -111.5 ps, -27.0 ps, -14.5 ps; R13 and R16: setup -207.9 ps, hold -94.9 ps); cause of the setup gap in design review C18 | `make flat-timing`, runs R31, R29 |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
-| CI time | 20 minutes aimed at | 21 of 21 in 23.6 minutes on a clean clone of ea49fd1, beside the top's sign-off; 21 of 21 in 22.9 minutes on a clean clone of 151e39a, alone on the machine; 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
+| CI time | 20 minutes aimed at | 21 of 21 in 25.0 minutes on a clean clone of fc7dc81, beside the top's round-4 global route; 21 of 21 in 23.6 minutes on a clean clone of ea49fd1, beside the top's sign-off; 21 of 21 in 22.9 minutes on a clean clone of 151e39a, alone on the machine; 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
 
 ## Layout of the repository
 
