@@ -215,6 +215,9 @@ final-engine:     $(STAMPS)/ldpc_engine.final
 # differs between stages.
 
 ENGINE_VIEW_STAGE ?= 6_final
+# Transition in ps at which the slow and typical views time each data input,
+# and each data pin's max_transition in all three (design review C18).
+VIEW_INPUT_SLEW   := 150
 ENGINE_VIEWS      := $(WORK_HOME)/ldpc_engine/views
 view_source.3_place = place
 view_source.4_cts   = cts
@@ -231,7 +234,7 @@ VIEW_RESULTS := $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(call final_dir,ldp
 # The digest also holds the stage, so that a change of stage writes the views again.
 $(STAMPS)/ldpc_engine.views.inputs: flow/common/views.tcl flow/common/route.mk constraints/ldpc_engine.sdc FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo "stage $(ENGINE_VIEW_STAGE)"; sha1sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "stage $(ENGINE_VIEW_STAGE) input slew $(VIEW_INPUT_SLEW)"; sha1sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the engine views changed"; fi
 
 $(ENGINE_VIEWS)/ldpc_engine.lef: $(VIEW_STAMP) $(STAMPS)/ldpc_engine.views.inputs
@@ -239,7 +242,8 @@ $(ENGINE_VIEWS)/ldpc_engine.lef: $(VIEW_STAMP) $(STAMPS)/ldpc_engine.views.input
 	rm -f $(ENGINE_VIEWS)/*
 	for corner in slow typical fast; do \
 	  $(call orfs_run,ldpc_engine,flow/common/views.tcl,views_$$corner) \
-	    RESULTS_DIR=$(VIEW_RESULTS) VIEW_STAGE=$(ENGINE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS); \
+	    RESULTS_DIR=$(VIEW_RESULTS) VIEW_STAGE=$(ENGINE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS) \
+	    VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW); \
 	done
 
 .PHONY: views-engine

@@ -469,14 +469,25 @@ and C15 in the ECO rounds R24 and R25.
        -111.5 ps at SS from ``u_channel_buffer.load_data[93]`` into ``u_engine_1``'s load port,
        where the top's own sign-off reads the same path at -11.3 ps.
      - high
-     - Not fixed. Planned: the views written at a stated input transition on every data input
-       (``set_input_transition`` on ``all_inputs -no_clocks``; the clock port keeps none, as the
-       views must not carry its driver into the arcs), and that figure written into the views as
-       each data pin's ``max_transition``, so that the top's repair buffers the channel nets to
-       it and its sign-off checks it (an SDC ``set_max_transition`` takes ports, clocks and
-       designs, not a macro's pins). The figure has to fit the engine's input budget, which
-       R30's sign-off meets by 0.09 ps with a BUFx4 at each input. Both need a new round of the
-       top.
+     - Fixed in the views, not yet in a top run. ``flow/common/views.tcl`` times every data
+       input of the slow and typical views at 150 ps (``VIEW_INPUT_SLEW`` in the Makefile,
+       ``set_input_transition`` on ``all_inputs -no_clocks``; the clock port keeps none, as the
+       views must not carry its driver into the arcs), and writes that figure into all three
+       views as each data pin's ``max_transition`` (``flow/common/view_limits.tcl``, tested by
+       ``tests/cases/view_limits_bad.sh``), so that the top's repair buffers its nets to it and
+       its sign-off checks it: an SDC ``set_max_transition`` takes ports, clocks and designs,
+       not a macro's pins. The fast view keeps the ideal slew, the pessimistic side for hold.
+       On R31's database the slow view's ``ld_data`` setup rises by 36.5 ps on average (23.5 to
+       40.2 ps) and its hold falls by 34.7 ps. R32's top delivers 287 to 427 ps on average at
+       the four engines' load pins, and 847 ps at worst, with 967 of 1,028 pins over 150 ps:
+       for most ``load_data`` bits the last buffer stands in the centre column and drives the
+       facing pins of two engines, up to 200 um apart (``place30941``, a BUFx5 on 77 fF, 173 ps
+       of wire into ``u_engine_2``). The top therefore needs a run from placement on the new
+       views. The load port also launches late: ``u_channel_buffer.load_data``'s registers are
+       clocked 763 to 810 ps after the clock port at SS, about 150 ps after the engines' port
+       registers that capture them (637 ps), while the paths into them keep at least 68.6 ps
+       of setup slack on the top's sign-off extraction; useful skew there is the second part of
+       the top's next run.
      - Flat timing at SS on the next top round (``make flat-timing``).
 
 The change of C13 was reviewed against the requirements, the specification (sections 6 and 7.6)

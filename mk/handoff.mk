@@ -74,7 +74,7 @@ for corner in $(HANDOFF_CORNERS); do \
 done
 for corner in $(HANDOFF_CORNERS); do \
   $(call handoff_run,$(1),flow/common/views.tcl,views_$$corner) \
-    VIEW_STAGE=6_final VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF)/$(1); \
+    VIEW_STAGE=6_final VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF)/$(1) VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW); \
 done
 for mode in $(HANDOFF_MODES); do \
   $(call handoff_run,$(1),flow/common/handoff_sdc.tcl,sdc_$$mode) \

@@ -18,7 +18,7 @@ mkdir -p "$CI_DIR"
 checks=(
   generated_code model_selftest model_rules model_rules_bad_case
   signoff_dec_function signoff_engine_function four_state hazard reset_edges reset_edges_bad_case
-  flat_slack_bad_case
+  flat_slack_bad_case view_limits_bad_case
   flow_engine_place reset_structure reset_structure_bad_case floorplan_bad_case library library_bad_case early_dec
   scan_shift_engine scan_shift_bad_case early_engine
 )
@@ -127,6 +127,7 @@ lane_rtl() {
   check reset_edges env JOBS="$CHECK_CORES" bash tests/reset_edges.sh
   check reset_edges_bad_case env JOBS="$CHECK_CORES" bash tests/cases/reset_edges_bad.sh
   check flat_slack_bad_case bash tests/cases/flat_slack_bad.sh
+  check view_limits_bad_case bash tests/cases/view_limits_bad.sh
   check signoff_engine_function signoff_check signoff/ldpc_engine.toml "$CI_DIR/so_engine" "$CHECK_CORES" \
     --only lock,design,bench,coverage,mutants
 }
