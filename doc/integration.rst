@@ -295,7 +295,11 @@ LEF               ``write_abstract_lef -bloat_occupied_layers`` on the final dat
 Liberty           ``write_timing_model`` (``flow/common/views.tcl``), one file per
                   corner, each written in a session with that corner alone, on the
                   flow's extraction with propagated clocks, source latency 0 and no
-                  port drivers or derates
+                  port drivers or derates. The slow and typical views time every
+                  data input at a 150 ps transition, the fast view at an ideal one,
+                  and all three give each data input a ``max_transition`` of
+                  150 ps, which the level above must meet at the pin (design
+                  review C18). The clock inputs carry no transition and no limit
 Netlist           the final Verilog netlist, with the scan chains stitched
 SPEF              the flow's extraction of the final database, one copy per corner
                   name: the kit has one set of extraction rules
