@@ -41,7 +41,7 @@ ECO_ROUTE_TRIES        := 4
 # R24's route reached two violations after 13 passes and gained nothing in
 # thirty more, the last ones over ten minutes each.
 ECO_ROUTE_PASSES       := 18
-ECO_ROUNDS_ldpc_dec    := 1_timing 2_timing 3_slew
+ECO_ROUNDS_ldpc_dec    := 1_timing 2_timing 3_slew 4_ndr
 
 eco_dir     = $(WORK_HOME)/$(1)/eco_$(firstword $(subst _, ,$(2)))
 orfs_eco    = $(call orfs,$(1)) RESULTS_DIR=$(call eco_dir,$(1),$(2))/results LOG_DIR=$(call eco_dir,$(1),$(2))/logs \
@@ -410,8 +410,7 @@ $(eval $(call eco_stages,ldpc_dec,2_timing,$(STAMPS)/ldpc_dec.eco_1_timing_final
 $(eval $(call eco_stages,ldpc_dec,3_slew,$(STAMPS)/ldpc_dec.eco_2_timing_final,$(call eco_dir,ldpc_dec,2_timing)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_dec,2_timing)/results/6_final.spef))
 # Round 4 keeps R32's wiring: dec_ready's channel nets on a wide rule
-# without M2 (flow/ldpc_dec/eco_4_ndr.tcl). It is not yet in
-# ECO_ROUNDS_ldpc_dec: it has not been routed.
+# without M2 (flow/ldpc_dec/eco_4_ndr.tcl). Its route, R33, was clean.
 $(eval $(call eco_stages,ldpc_dec,4_ndr,$(STAMPS)/ldpc_dec.eco_3_slew_final,$(call eco_dir,ldpc_dec,3_slew)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_dec,3_slew)/results/6_final.spef))
 
@@ -494,10 +493,26 @@ signoff_corner.slow = SS
 signoff_corner.fast = FF
 flat_spef    = $(firstword $(wildcard $(CURDIR)/build/signoff/$(1)/parasitics/$(signoff_corner.$(2)).spef) $(call final_dir,$(1))/6_final.spef)
 
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, as its sign-off and its hand-off SDC take them. Read on the
+# flat design, the project SDC counts the engines' registers too, which on
+# R32 moved the reference 135 ps earlier at SS and failed hold at the top's
+# input ports that its sign-off passes. The routed flat run therefore reads
+# the top's SDC as the hand-off writes it, resolved on the top's own final
+# database with plain budgets and reference registers.
+FLAT_TOP_SDC := $(FLAT_DIR)/ldpc_dec_func.sdc
+flat_sdc      = $(if $(and $(filter final,$(FLAT_STAGE)),$(filter ldpc_dec,$(1))),$(FLAT_TOP_SDC),$(CURDIR)/constraints/$(1).sdc)
+
+$(FLAT_TOP_SDC): $(call final_stamp,ldpc_dec) flow/common/handoff_sdc.tcl constraints/ldpc_dec.sdc $(HANDOFF_SEQ_LIBS)
+	@mkdir -p $(FLAT_DIR)
+	$(call timing_run,ldpc_dec,flow/common/handoff_sdc.tcl,flat_sdc) RESULTS_DIR=$(call final_dir,ldpc_dec) \
+	  HANDOFF_MODE=func HANDOFF_SDC=$@ HANDOFF_LIBERTY=$(HANDOFF_LIBERTY)
+	test -s $@
+
 # $(call flat_corner,CORNER,DESIGN,NETLISTS,TOP_SPEF,LOG_NAME)
 flat_corner = $(call timing_run,ldpc_engine,tools/flat_timing.tcl,$(5),$(STA_EXE)) \
                 FLAT_CORNER=$(1) FLAT_STAGE=$(FLAT_STAGE) FLAT_DESIGN=$(2) \
-                FLAT_SDC=$(CURDIR)/constraints/$(2).sdc FLAT_NETLISTS="$(3)" \
+                FLAT_SDC=$(call flat_sdc,$(2)) FLAT_NETLISTS="$(3)" \
                 FLAT_ENGINES="$(if $(filter ldpc_dec,$(2)),u_engine_0 u_engine_1 u_engine_2 u_engine_3)" \
                 FLAT_EXTRA_LIBS=$(PLATFORM_LIB_DIR)/fakeram7_256x256.lib \
                 FLAT_TOP_SPEF=$(4) FLAT_ENGINE_SPEF=$(call flat_spef,ldpc_engine,$(1)) \
@@ -511,7 +526,8 @@ $(FLAT_DIR)/%_3_place.v: $(STAMPS)/%.place
 	test -s $@
 
 .PHONY: flat-timing flat-timing-case
-flat-timing: $(if $(filter place,$(FLAT_STAGE)),$(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level))))
+flat-timing: $(if $(filter place,$(FLAT_STAGE)),$(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level)))) \
+             $(filter-out $(CURDIR)/constraints/%,$(call flat_sdc,$(FLAT_DESIGN)))
 	@mkdir -p $(FLAT_DIR)
 	$(call flat_corner,slow,$(FLAT_DESIGN),$(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level))),$(call flat_spef,$(FLAT_DESIGN),slow),flat_slow)
 	$(call flat_corner,fast,$(FLAT_DESIGN),$(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level))),$(call flat_spef,$(FLAT_DESIGN),fast),flat_fast)

@@ -83,7 +83,8 @@ check.check-engine-final = $(call floorplan_final,ldpc_engine)
 check.check-top-final    = $(call floorplan_final,ldpc_dec)
 check.stage-margins      = python3 tools/stage_margins.py --level ldpc_engine
 check.stage-margins-top  = python3 tools/stage_margins.py --level ldpc_dec
-check.flat-slack         = mkdir -p $(FLAT_DIR) && rm -f $(flat_reports) && \
+check.flat-slack         = mkdir -p $(FLAT_DIR) && rm -f $(flat_reports) $(FLAT_TOP_SDC) && \
+                           $(CHECK_MAKE) $(FLAT_TOP_SDC) && \
                            $(call flat_corner,slow,ldpc_dec,$(flat_netlists),$(call flat_spef,ldpc_dec,slow),flat_slow) && \
                            $(call flat_corner,fast,ldpc_dec,$(flat_netlists),$(call flat_spef,ldpc_dec,fast),flat_fast) && \
                            python3 tools/flat_slack.py $(flat_reports)

@@ -189,6 +189,18 @@ set code [catch {
     set_propagated_clock [all_clocks]
   }
 
+  # The engine's SRAM and register-file views are typical only, and the
+  # engine's own SDC gives them 10% where the level's SDC gives its cells
+  # 5%. The top's SDC names only its own SRAM, so the engine's macros get
+  # their 10% here.
+  foreach macro {fakeram_256x128 fakeregfile_64x64} {
+    set cells [get_lib_cells -quiet */$macro]
+    if {[llength $cells]} {
+      set_timing_derate -early 0.90 -cell_delay $cells
+      set_timing_derate -late  1.10 -cell_delay $cells
+    }
+  }
+
   if {$routed} {
     lassign [unannotated_loads] missing unloaded
     set unannotated "[llength $missing] ($unloaded more without loads)"
@@ -256,6 +268,21 @@ set code [catch {
     lappend lines [format "%-10s %12s %12s %9s %12s %12s %9s" $clock \
                      $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing]
     set ::flat_slack($clock) [list $setup_wns $hold_wns]
+  }
+
+  # ==========================================================================
+  # Worst endpoints anywhere
+  # ==========================================================================
+
+  lappend lines ""
+  lappend lines [format "%-5s %9s  %s" check slack "startpoint -> endpoint (worst endpoints of the design)"]
+  foreach side {max min} check {setup hold} {
+    set ends [find_timing_paths -path_delay $side -group_path_count $count \
+                -endpoint_path_count 1 -sort_by_slack]
+    foreach end [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $ends] 0 [expr {$count - 1}]] {
+      lappend lines [format "%-5s %9s  %s -> %s" $check [ps [$end slack]] \
+                       [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]]]
+    }
   }
 
   # ==========================================================================
