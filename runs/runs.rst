@@ -96,6 +96,9 @@ R32     ldpc_dec     sign-off     42,631     +7.7        n/a         +3.6       
 R31     ldpc_engine  ECO edits    106,435    +0.04       n/a         +9.9       0         n/a    n/a
 R31     ldpc_engine  det. route   106,435    -0.0        -0.0        +6.2       0         0      17,136 um2
 R31     ldpc_engine  sign-off     106,435    +0.45       n/a         +6.2       0         0      17,136 um2
+R33     ldpc_dec     ECO edits    42,631     +7.7        n/a         +3.6       0         n/a    n/a
+R33     ldpc_dec     det. route   42,631     +7.8        0.0         +3.6       0         0      6,645 um2
+R33     ldpc_dec     sign-off     42,631     +7.8        n/a         +3.6       0         0      6,645 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -146,6 +149,8 @@ Records:
 * ``r31_engine_eco5_on_r30.rst``: the engine's ECO round 5, series hold buffers before every
   endpoint under the margin, and the engine's first SIGNOFF PASS (R31)
 * ``r32_top_eco3_on_r29.rst``: the top's ECO round 3, slew pins and port skew (R32)
+* ``r33_top_eco4_on_r32.rst``: the top's ECO round 4, ``dec_ready``'s channel rule without M2,
+  routed clean and signed with only IR open (R33), and flat timing with the top's own budgets
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -174,7 +179,8 @@ routed rows are the fixed report's, on the extraction. R29's row is the third tr
 after its repairs, without the widened wires' gain, which only the extraction reads; its detailed
 route was not run in that session; its routed row is the stage report on its extraction, from the
 next session, where it was routed in 1:09:22 at 41.0 GB. R31's rows are read as R30's. R32's sign-off row is a run without DRC and the RTL-only checks;
-its DRC column is the router's three markers. The
+its DRC column is the router's three markers. R33's edits row is R32's extraction, which the
+round's four rerouted nets do not change; its route took 43:45 at 40.3 GB. The
 engine's ECO routes took 44:59 at 44.9 GB (R28), 37:45 plus 38:57 at 45.4 GB (R30, two tries,
 the first stopped on DRT-1231) and 29:25 at 44.0 GB (R31); the global-route stages
 of the ECO rounds took about 6 minutes for the engine and 15 for the top.

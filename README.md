@@ -11,7 +11,7 @@ standard is open.
 
 ![Decoder top level routed](runs/img/top_route.png)
 
-The routed top level (run R29) without its power mesh: the four engine partitions (blue), the
+The routed top level (run R33) without its power mesh: the four engine partitions (blue), the
 nine 256x256 SRAMs of the centre column (yellow), the pass-through bus wiring from the north and
 south edges of the column (magenta), and the port wires in the west and east channels between
 the engines (green), with other signal wiring in grey. `runs/img/engine_route.png` shows the
@@ -21,10 +21,12 @@ routed engine of run R31 the same way: ten 256x128 SRAMs along the north edge (y
 ## Status
 
 **The engine `ldpc_engine` is signed off: SIGNOFF PASS** (run R31, made by the flow of commit
-0f8ee42 and recorded in commit 31e6321). The top `ldpc_dec` is not. Its last recorded sign-off
-(run R29) fails on port skew by 1.9 ps, with slew and IR open. Its third round (R32) passes port
-skew and slew, and fails routing on 3 markers of one net, in a sign-off run without DRC. The RTL,
-testbench, model and constraints are complete. The RTL was frozen at commit b2d7837 and has changed once since, for
+0f8ee42 and recorded in commit 31e6321). **The top `ldpc_dec` passes every sign-off check but
+static IR drop**: SIGNOFF OPEN, 28 checks passing, with IR listed in `signoff/pending` (run R33,
+made by the flow of commit fc7dc81 and recorded with this README's commit). Flat timing across
+the levels, the project's own check, still fails setup at the engines' load port by 109.4 ps
+(design review C18), and the views that carry that cost (commit fbbd7df) have not yet had a top
+run from placement. The RTL, testbench, model and constraints are complete. The RTL was frozen at commit b2d7837 and has changed once since, for
 closure: the decoded output passes a two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`,
 commit d2d0350, design review C13, reviewed against the requirements), with every bench run
 ending on the same cycle as before.
@@ -53,62 +55,51 @@ add the rest). That miss stands as listed; the check is the project's own, not s
 
 ### Top
 
-The top's second ECO round (R29, `runs/r29_top_eco2_on_r27.rst`) gives the top the engine's
-current abstract, routes `dec_ready`'s four channel nets at twice the width and spacing, and
-repairs slew and hold on R27's extraction. Its route was clean after 14 passes (1:09:22,
-41.0 GB), and its final stage merges R31's engine. The stage report on the extraction reads
-setup +9.2 ps at SS and hold +3.6 ps; the widened wires took `dec_ready`'s path from R27's
--15.1 ps at sign-off to +31.8 ps on the extraction.
+The top's signed database is its fourth ECO round (R33, `runs/r33_top_eco4_on_r32.rst`), each
+round keeping the wiring of the one before and repairing on its extraction:
 
-R29's sign-off with `--record` (81 minutes, beside the engine's round-3 global route and the CI
-run) gives SIGNOFF FAIL: 26 checks pass, among them slack (setup +9.0 ps at SS into
-`u_engine_2/ld_data[99]`, hold +3.6 ps at FF), macros (the engine's abstract now matches),
-levels (the engine's R31 passes), DRC, LVS, routing and the supply grid. Open or failing:
+* round 1 (R27) put the output skid's registers behind clock delay stages for `dec_ready`'s
+  setup;
+* round 2 (R29) gave the top the engine's current abstract and routed `dec_ready`'s four
+  channel nets at twice the width and spacing, which took that path from -15.1 ps to +31.8 ps;
+* round 3 (R32) put a buffer at the midpoint of each net with a slew miss, upsized the weak
+  driver of a dont_touch channel net, and made the output skid's two clock delay stages faster,
+  for port skew; its route left 3 "Rect Only" markers on M2 of one widened channel net;
+* round 4 (R33) gives those four nets their wide rule on M3 to M7 only. Its route was clean
+  after 6 passes (43:45, 40.3 GB), and its final stage merges R31's engine.
 
-* clocks, failing: port skew 51.9 ps at SS on 14 of 174 port registers, limit 50 ps, the worst
-  the output skid's `dec_data[0]`. Round 1 (R27) put the skid's registers behind clock delay
-  stages for `dec_ready`'s setup, about 2 ps under the limit, and R29's route moved them. R27
-  passed this check. Clock slew passes at 47.8 ps.
-* electrical, pending: slew up to 0.547 ns at SS on 15 pins, two-pin nets of about 100 um
-  between wire buffers that no round's `repair_design` took up, and an INVx1 driving a
-  dont_touch channel repeater;
-* IR, pending: 1.85% on VSS at `u_engine_2` (limit 1.7%; VDD passes). With the engine's 0.50%
-  the two levels add up to 2.35%, within 2.5% but not in the locked split, so both are listed.
+R33's sign-off with `--record` (75 minutes) gives SIGNOFF OPEN: 28 checks pass, among them slack
+(setup +7.8 ps at SS into `u_engine_2/ld_data[99]`, hold +3.6 ps at FF), clocks (port skew
+43.7 ps against 50, clock slew 45.3 ps against 60), electrical (worst slew 0.3177 ns against
+0.32), macros, levels (the engine's R31 passes), DRC, LVS and routing. IR is open: 1.85% on VSS
+at `u_engine_2` (limit 1.7%; VDD passes). With the engine's 0.50% the two levels add up to
+2.35%, within 2.5% but not in the locked split, so both are listed in `signoff/pending`. The
+setup and slew margins are thin.
 
-The top's scan shift passes all 272 chains of R29's and R31's final netlists (16 of the top's
-own, 256 through the engines), its floorplan check on R29 meets every target, and the stage
-margins (requirement 5) hold at both levels against R31's and R29's sign-off slack.
-
-The top's third ECO round (R32, `runs/r32_top_eco3_on_r29.rst`, `flow/ldpc_dec/eco_3_slew.tcl`)
-puts a buffer at the midpoint of each net with a slew miss, upsizes the weak driver of a
-dont_touch channel net, and makes the output skid's two 17-register clock delay stages faster
-(BUFx4 to BUFx8), with `dec_data[0]` taken out of its own stage. Its route reached the pass limit
-with 3 markers left (57 minutes, 41.2 GB). A sign-off run without DRC and the RTL-only checks, not
-recorded, reads: port skew 43.6 ps and slew at most 0.318 ns, both passing; slack passing
-(setup +7.7 ps, hold +3.6 ps); routing failing on the 3 markers, "Rect Only" on M2 of one of
-`dec_ready`'s widened channel nets; IR open as before. The top's chain (`ECO_ROUNDS_ldpc_dec`)
-now ends on R32. Round 4 (`flow/ldpc_dec/eco_4_ndr.tcl`, `make eco-top-4`) gives the four
-widened nets a rule of the same width and spacing on M3 to M7 only, and routes them again. It was
-judged at its global route (4 nets, 1 s, slack as R32's); its detailed route was started at
-the end of the session and is not part of these figures. A whole sign-off with DRC and
-`--record` is to follow it.
+On R33 the top's scan shift passes all 272 chains, its floorplan check on the final database
+meets every target, and the stage margins (requirement 5) hold against R33's sign-off.
 
 ### Across the levels
 
-Flat timing across the levels on R31's and R29's final netlists, with each level's sign-off
-extraction (`make flat-timing`), reads setup -93.5 ps at SS on 40 endpoints, all where the
-engines' load port meets `u_channel_buffer.load_data` (R30 and R27: -111.5 ps), hold -14.4 ps at
-SS on 7 and -8.1 ps at FF on 5 (R30 and R27: -27.0 and -14.5 ps). At the boundary itself the
-worst hold is -0.8 ps at FF, `u_engine_0`'s sequencer into `u_retirement`; the report does not
-name the other hold endpoints, which lie inside a level. The top's own sign-off reads the worst
-setup path (`load_data[99]` into `u_engine_2`) at +9.0 ps, so about 100 ps lie in how the
-engine's inputs are driven.
+Flat timing across the levels on R31's and R33's final netlists, with each level's sign-off
+extraction (`make flat-timing`), reads setup -109.4 ps at SS on 42 endpoints, all where the
+engines' load port meets `u_channel_buffer.load_data`, and hold +12.5 ps at SS and -1.1 ps at FF
+on one endpoint (`u_engine_0`'s sequencer into `u_retirement`). The run now takes the top's port
+budgets from the top's own registers, as its sign-off and hand-off do: read on the flat design,
+the top's SDC had counted the engines' registers in its mean clock arrival, which moved the
+budgets' reference about 135 ps earlier and gave false hold misses at the top's input ports
+(R29's -14.4 ps at SS and -8.1 ps at FF came mostly from there). The report now lists the worst
+endpoints of the whole design.
 
-Design review C18 gives the cause of the load-port gap: the engine's Liberty views give every
-input's setup and hold as one number, written at an ideal input slew (`write_timing_model`
-writes scalar constraint tables), while the top's nets reach the engines' pins with up to
-0.54 ns of slew at SS. The fix (views at a stated input slew, with that figure as each data
-pin's limit) needs a new round of the top.
+Design review C18 gives the cause of the load-port gap. The top's sign-off reads the same path at
++7.8 ps: the engine's views gave each input's setup and hold at an ideal input slew, while the
+top's nets reach the engines' load pins with 287 to 427 ps of slew on average and 847 ps at
+worst, since for most bits one buffer in the centre column drives the facing pins of two
+engines. The views now time every data input at 150 ps and carry that figure as each data pin's
+`max_transition` (commit fbbd7df; the slow view's `ld_data` setup rises by 36.5 ps on average),
+so that the top's repair buffers to it and its sign-off checks it. The routed top was made on
+the previous views; trial T34 (`runs/t34_top_on_c18_views.rst`) runs the top from placement on
+the new ones.
 
 The open items are listed in `signoff/pending` and in the table below. The testbench figures come
 from `signoff run --only lock,design,bench,coverage,mutants` on commit b2d7837 (the RTL has not
@@ -136,14 +127,14 @@ macros' typical-only Liberty are estimates.
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
 | Engine ECO round | sign-off | R31 (round 5 on R30): 33 series hold buffers before the endpoints under the 10 ps margin on the extraction, 2 taken out again for setup, detailed route 0 violations after 6 passes (29:25, 44.0 GB), stage report setup -0.0 ps at SS, hold +6.2 ps. R30 (round 4 on R28): 4 series hold buffers on the extraction, detailed route 0 violations after 6 passes (38:57, 45.4 GB; first try stopped on DRT-1231), stage report setup -0.2 ps at SS, hold -0.3 ps. R28 (round 3 on R26): 22 spare hold buffers out of the load port's paths, 3 clock nets split, detailed route 0 violations after 7 passes (44:59, 44.9 GB), stage report setup +0.2 ps, hold -8.3 ps. R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report +39.5 ps at SS on pin loads only (design review C17). R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R30, R28, R26, R22, R20, R17 |
 | Engine sign-off, whole run | SIGNOFF PASS | **PASS (R31)**: 28 checks pass, setup +0.45 ps at SS, hold +6.2 ps at FF, clock slew 51.2 ps, port skew 47.6 ps, worst slew 0.288 ns, IR 0.50%. R30: OPEN, slack only, hold -0.29 ps at FF on 1 endpoint (a register-file input), setup +0.09 ps at SS; clocks (slew 51.2 ps, port skew 47.5 ps), electrical, DRC, LVS, routing and IR (0.50%) among the 27 checks that pass. R28: FAIL only for two pending rows with nothing under them (clocks and electrical pass in full); slack open on hold alone, -8.3 ps at FF on 4 endpoints, setup +3.7 ps; clock slew 51.2 ps, port skew 47.6 ps, IR 0.50%, 25 other checks pass. R26: OPEN slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R31, R30, R28, R26, R22, R24, R20, `runs/signoff.csv` |
-| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R29's and R31's final netlists (R27's and R26's, R16's before) | `make signoff-checks` (`scan-shift-top`) |
-| Top sign-off, whole run | SIGNOFF PASS | R32 (without DRC and the RTL-only checks, not recorded): routing fails on 3 Rect Only markers on M2 of `west_rep_84_1_net`, IR open (VSS 1.85%); port skew 43.6 ps, slew at most 0.318 ns, setup +7.7 ps and hold +3.6 ps pass. FAIL (R29, recorded): clocks (port skew 51.9 ps at SS on 14 port registers, limit 50), open electrical (15 slew pins up to 0.547 ns) and IR (VSS 1.85%); 26 checks pass, slack (setup +9.0 ps, hold +3.6 ps), macros, levels, DRC, LVS, routing and grid among them. R27: OPEN, setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5, 20 slew pins, IR, macros, levels. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R32, R29, R27, R23, R16, `runs/signoff.csv` |
+| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R33's and R31's final netlists (R29's, R27's and R26's, R16's before) | `make signoff-checks` (`scan-shift-top`) |
+| Top sign-off, whole run | SIGNOFF PASS | **OPEN (R33, recorded)**: 28 checks pass, IR open and pending (VSS 1.85%); setup +7.8 ps at SS, hold +3.6 ps at FF, port skew 43.7 ps, clock slew 45.3 ps, worst slew 0.3177 ns, DRC, LVS and routing clean. R32 (without DRC and the RTL-only checks, not recorded): routing failed on 3 Rect Only markers on M2 of `west_rep_84_1_net`. FAIL (R29, recorded): clocks (port skew 51.9 ps at SS on 14 port registers, limit 50), open electrical (15 slew pins up to 0.547 ns) and IR (VSS 1.85%); 26 checks pass. R27: OPEN, setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5, 20 slew pins, IR, macros, levels. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R33, R32, R29, R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
-| Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R31's sign-off +0.4 ps (R20's stage reports, whose placement and tree the ECO rounds keep); top: every stage at or below R29's sign-off +9.0 ps (the top's stage reports in its flow folder) | `tools/stage_margins.py`, runs R20, R31, R29 |
+| Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R31's sign-off +0.4 ps (R20's stage reports, whose placement and tree the ECO rounds keep); top: every stage at or below R33's sign-off +7.8 ps (the top's stage reports in its flow folder) | `tools/stage_margins.py`, runs R20, R31, R33 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
-| Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.50% (R31 sign-off; R22 0.47% VDD, 0.58% VSS); top 1.85% on VSS, VDD under 1.7% (R29 and R27 sign-off; R16 5.35%, 5.51%) | runs R31, R29, R27, R22 |
+| Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.50% (R31 sign-off; R22 0.47% VDD, 0.58% VSS); top 1.85% on VSS, VDD under 1.7% (R33, R29 and R27 sign-off; R16 5.35%, 5.51%) | runs R31, R33, R29, R27, R22 |
 | Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
-| Flat timing across the levels | 0 | setup -93.5 ps at SS on 40 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold -14.4 ps at SS on 7 and -8.1 ps at FF on 5 (R31 and R29 final netlists; R30 and R27: -111.5 ps, -27.0 ps, -14.5 ps; R13 and R16: setup -207.9 ps, hold -94.9 ps); cause of the setup gap in design review C18 | `make flat-timing`, runs R31, R29 |
+| Flat timing across the levels | 0 | setup -109.4 ps at SS on 42 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold +12.5 ps at SS and -1.1 ps at FF on 1 (R31 and R33 final netlists, with the top's own port budgets). With the budgets taken from the flat design's mean: R31 and R29 -93.5 ps, -14.4 ps, -8.1 ps; R30 and R27: -111.5 ps, -27.0 ps, -14.5 ps; R13 and R16: setup -207.9 ps, hold -94.9 ps. Cause of the setup gap in design review C18 | `make flat-timing`, runs R31, R33 |
 | Hand-off views | reproduce sign-off | every mode and corner within 5 ps of sign-off's slack, both levels (R13, R16) | `make handoff-views` |
 | CI time | 20 minutes aimed at | 21 of 21 in 25.0 minutes on a clean clone of fc7dc81, beside the top's round-4 global route; 21 of 21 in 23.6 minutes on a clean clone of ea49fd1, beside the top's sign-off; 21 of 21 in 22.9 minutes on a clean clone of 151e39a, alone on the machine; 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
 
