@@ -487,8 +487,17 @@ and C15 in the ECO rounds R24 and R25.
        clocked 763 to 810 ps after the clock port at SS, about 150 ps after the engines' port
        registers that capture them (637 ps), while the paths into them keep at least 68.6 ps
        of setup slack on the top's sign-off extraction; useful skew there is the second part of
-       the top's next run.
-     - Flat timing at SS on the next top round (``make flat-timing``).
+       the top's next run. Trial T34 ran the top from synthesis on the new views: after the
+       tree it read setup -25.7 ps (the previous flow -44.2 ps), but its global route detoured
+       the load port's new nets in the centre column (before repair -485.6 ps and slews up to
+       1.37 ns, against -197.2 ps and 0.92 ns), and its repair took 84 minutes to reach
+       -90.0 ps (the previous flow -13.2 ps). Flat timing on that estimate fails on 10
+       load-port endpoints instead of 42. The next run must repair those nets at placement
+       with margin against the global route.
+       Flat timing on R33 (the old views) still reads -109.4 ps at SS on 42 load-port
+       endpoints.
+     - Flat timing at SS on the next top run from placement (``make flat-timing``); T34,
+       R33.
 
 The change of C13 was reviewed against the requirements, the specification (sections 6 and 7.6)
 and the interface specification (sections 1 and 3.3) by reading ``ldpc_dec_output_skid``, the

@@ -99,6 +99,9 @@ R31     ldpc_engine  sign-off     106,435    +0.45       n/a         +6.2       
 R33     ldpc_dec     ECO edits    42,631     +7.7        n/a         +3.6       0         n/a    n/a
 R33     ldpc_dec     det. route   42,631     +7.8        0.0         +3.6       0         0      6,645 um2
 R33     ldpc_dec     sign-off     42,631     +7.8        n/a         +3.6       0         0      6,645 um2
+T34     ldpc_dec     placement    41,887     -62.8       -4.0        -3.6       n/a       n/a    6,439 um2
+T34     ldpc_dec     clock tree   45,259     -25.7       -0.5        +7.2       n/a       n/a    6,847 um2
+T34     ldpc_dec     global rt.   46,629     -90.0       -0.1        -53.8      0         n/a    7,121 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -149,6 +152,8 @@ Records:
 * ``r31_engine_eco5_on_r30.rst``: the engine's ECO round 5, series hold buffers before every
   endpoint under the margin, and the engine's first SIGNOFF PASS (R31)
 * ``r32_top_eco3_on_r29.rst``: the top's ECO round 3, slew pins and port skew (R32)
+* ``t34_top_on_c18_views.rst``: the top from synthesis to global route on the engine views of
+  design review C18 (T34)
 * ``r33_top_eco4_on_r32.rst``: the top's ECO round 4, ``dec_ready``'s channel rule without M2,
   routed clean and signed with only IR open (R33), and flat timing with the top's own budgets
 
@@ -180,7 +185,10 @@ after its repairs, without the widened wires' gain, which only the extraction re
 route was not run in that session; its routed row is the stage report on its extraction, from the
 next session, where it was routed in 1:09:22 at 41.0 GB. R31's rows are read as R30's. R32's sign-off row is a run without DRC and the RTL-only checks;
 its DRC column is the router's three markers. R33's edits row is R32's extraction, which the
-round's four rerouted nets do not change; its route took 43:45 at 40.3 GB. The
+round's four rerouted nets do not change; its route took 43:45 at 40.3 GB. T34's global-route
+row is the end of its repair on the global-route estimate, hold not repaired at that stage; its
+first global route had no overflow, and the repair's incremental routes ended with congestion
+(GRT-0115) without a count. The
 engine's ECO routes took 44:59 at 44.9 GB (R28), 37:45 plus 38:57 at 45.4 GB (R30, two tries,
 the first stopped on DRT-1231) and 29:25 at 44.0 GB (R31); the global-route stages
 of the ECO rounds took about 6 minutes for the engine and 15 for the top.

@@ -98,8 +98,13 @@ worst, since for most bits one buffer in the centre column drives the facing pin
 engines. The views now time every data input at 150 ps and carry that figure as each data pin's
 `max_transition` (commit fbbd7df; the slow view's `ld_data` setup rises by 36.5 ps on average),
 so that the top's repair buffers to it and its sign-off checks it. The routed top was made on
-the previous views; trial T34 (`runs/t34_top_on_c18_views.rst`) runs the top from placement on
-the new ones.
+the previous views. Trial T34 (`runs/t34_top_on_c18_views.rst`) ran the top from synthesis to
+global route on the new views: after the tree it read setup -25.7 ps (the previous flow
+-44.2 ps), but its global route detoured the load port's new buffers' nets through the centre
+column, and its repair took 84 minutes to reach -90.0 ps (the previous flow -13.2 ps). Flat
+timing on that estimate fails on 10 load-port endpoints instead of R33's 42. The next top run
+must repair those nets at placement with margin against the global route; the routed top is
+still R33, on the previous views.
 
 The open items are listed in `signoff/pending` and in the table below. The testbench figures come
 from `signoff run --only lock,design,bench,coverage,mutants` on commit b2d7837 (the RTL has not
