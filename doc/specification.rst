@@ -1020,7 +1020,11 @@ File                                Contents
 ``flow/common/grt_repair.tcl``      repair on the global-route estimate
 ``tools/grt_resume.tcl``            the same repair from the route saved ahead of it
 ``flow/common/report.tcl``          stage report (``build/flow/LEVEL/reports/ldpc_STAGE.txt``)
-``flow/common/views.tcl``           abstract and one-corner Liberty of a hardened level
+``flow/common/views.tcl``           abstract and one-corner Liberty of a hardened level, data
+                                    inputs timed at ``VIEW_INPUT_SLEW`` (150 ps) in the slow and
+                                    typical views
+``flow/common/view_limits.tcl``     that figure as each data input's ``max_transition`` in the
+                                    Liberty, which the level above must meet
 ``flow/common/eco.tcl``             ECO round on the routed database
 ``flow/common/ci_checks.tcl``       CI checks of a placed level
 ``flow/common/stage_margins.toml``  setup margin of each stage and level, with its reason
