@@ -23,10 +23,12 @@ routed engine of run R31 the same way: ten 256x128 SRAMs along the north edge (y
 **The engine `ldpc_engine` is signed off: SIGNOFF PASS** (run R31, made by the flow of commit
 0f8ee42 and recorded in commit 31e6321). **The top `ldpc_dec` passes every sign-off check but
 static IR drop**: SIGNOFF OPEN, 28 checks passing, with IR listed in `signoff/pending` (run R33,
-made by the flow of commit fc7dc81 and recorded with this README's commit). Flat timing across
+made by the flow of commit fc7dc81 and recorded in commit f2a7119). Flat timing across
 the levels, the project's own check, still fails setup at the engines' load port by 109.4 ps
-(design review C18), and the views that carry that cost (commit fbbd7df) have not yet had a top
-run from placement. The RTL, testbench, model and constraints are complete. The RTL was frozen at commit b2d7837 and has changed once since, for
+(design review C18). The engine views that carry that cost (commit fbbd7df) have had one top
+trial, to global route (T34), and no routed top. A build of the current commit from a clean
+checkout therefore makes the top on the new views, as T34 did, and does not reproduce R33,
+whose flow is that of commit fc7dc81. The RTL, testbench, model and constraints are complete. The RTL was frozen at commit b2d7837 and has changed once since, for
 closure: the decoded output passes a two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`,
 commit d2d0350, design review C13, reviewed against the requirements), with every bench run
 ending on the same cycle as before.
