@@ -187,8 +187,8 @@ next session, where it was routed in 1:09:22 at 41.0 GB. R31's rows are read as 
 its DRC column is the router's three markers. R33's edits row is R32's extraction, which the
 round's four rerouted nets do not change; its route took 43:45 at 40.3 GB. T34's global-route
 row is the end of its repair on the global-route estimate, hold not repaired at that stage; its
-first global route had no overflow, and the repair's incremental routes ended with congestion
-(GRT-0115) without a count. The
+first global route had no overflow after 30 extra iterations, and the repair's incremental
+routes ended with 2 overflows at (473.1, 207 to 212) um (GRT-0115). The
 engine's ECO routes took 44:59 at 44.9 GB (R28), 37:45 plus 38:57 at 45.4 GB (R30, two tries,
 the first stopped on DRT-1231) and 29:25 at 44.0 GB (R31); the global-route stages
 of the ECO rounds took about 6 minutes for the engine and 15 for the top.

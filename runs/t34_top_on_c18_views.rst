@@ -57,12 +57,16 @@ worst path 290 ps worse than the previous flow's before repair: ``_15718_``, an 
 ``ld_data[70]`` to two loads, carries 72.6 fF on the global route, and the next buffer
 (``place36334``) takes 647 ps behind a 1.37 ns slew. The placement estimate had seen a much
 lighter net, so the wires that the new buffers brought into the centre column were detoured.
+The route's report after 5 extra iterations places 111 of its 142 overflowing gcells at x 350
+to 500 um and y 150 to 250 um: the middle of the column, around the channel buffer, where each
+``load_data`` bit fans out towards the four engines.
 
 The global-route repair (``flow/common/grt_repair.tcl``) took 84 minutes (5,045 s; the previous
 flow's 13). Its ``repair_design`` ran for about 70 minutes: a backtrace of the process showed
 each new repeater calling the incremental global route (``ensureWireParasitic``,
 ``updateDirtyRoutes``, ``FastRouteCore::run``), one repeater at a time. It put in 1,334 buffers on
-826 nets, after which the incremental route ended with congestion (GRT-0115) and setup read
+826 nets, after which the incremental route ended with congestion (GRT-0115; 2 overflows at
+(473.1, 207 to 212) um in the last report) and setup read
 -260.1 ps on 631 endpoints (the previous flow: -170.3 ps on 365). The setup repair ended at
 -90.0 ps on 7 endpoints (TNS -91.7 ps), the worst into ``u_engine_1/ld_data[132]``, with hold
 -53.8 ps (not repaired at this stage, as in the previous flow, which ended at -13.2 ps and
