@@ -57,7 +57,7 @@ worst path 290 ps worse than the previous flow's before repair: ``_15718_``, an 
 ``ld_data[70]`` to two loads, carries 72.6 fF on the global route, and the next buffer
 (``place36334``) takes 647 ps behind a 1.37 ns slew. The placement estimate had seen a much
 lighter net, so the wires that the new buffers brought into the centre column were detoured.
-The route's report after 5 extra iterations places 111 of its 142 overflowing gcells at x 350
+The route's report after 5 extra iterations places 111 of its 142 overflowing gcells at x 400
 to 500 um and y 150 to 250 um: the middle of the column, around the channel buffer, where each
 ``load_data`` bit fans out towards the four engines.
 
