@@ -317,7 +317,7 @@ and C15 in the ECO rounds R24 and R25.
        Routed with its grid, the engine passes: 0.47% on VDD and 0.60% on VSS (R20's sign-off).
        The top stays at 1.85% on VSS at ``u_engine_2`` (R27 to R33). Counted on R33's database,
        the M7 straps over the engines stand every 1.35 um but for 27 gaps of 2.70 um on each
-       rail where a core strap's track falls, so that VSS has about 190 straps over every
+       rail, one every 10.8 um, the core straps' pitch (not traced further), so that VSS has about 190 straps over every
        engine against 218 for VDD over ``u_engine_0`` and ``u_engine_2`` (VDD over
        ``u_engine_1`` and ``u_engine_3`` also has 27 gaps). Filling those gaps is the next
        grid change to try; it needs the top's next run from its floorplan.
