@@ -95,3 +95,19 @@ Project checks on R33
   +7.8 ps, and the flat run adds the cost of the up to 0.85 ns of slew that the top's nets
   deliver at the engines' pins. The views now carry that cost and limit (commit fbbd7df); the
   top needs a run from placement on them, which trial T34 judges.
+
+Hand-off views
+==============
+
+``make handoff-views`` (28.5 minutes, 1,711 s) wrote the hand-off views of R31 and R33 with the
+current views script, and checked each level's hand-off SDC, netlist, SPEF and Liberty in a fresh
+``sta`` session a mode and corner against that level's sign-off (``build/handoff/LEVEL/timing_check.txt``):
+
+* the engine (R31): all 12 sessions within 0.8 ps of sign-off's slack; its functional setup at
+  slow reads -0.0 ps against sign-off's +0.45 ps, within the 5 ps tolerance;
+* the top (R33): 9 of 12 sessions within 2.5 ps; setup at slow fails in both modes (func
+  -30.9 ps against +7.8 ps, at ``u_engine_2/ld_data[80]``; shift -50.5 ps apart, at
+  ``u_engine_3/scan_in[15]``) and at typical in shift mode (-52.1 ps apart). The hand-off's engine
+  views carry the 150 ps input transition of design review C18, and R33 was signed with the
+  previous views, so the hand-off reads the engines' inputs up to about 50 ps dearer. The check
+  fails as it should until the top is run on the new views.
