@@ -167,7 +167,10 @@ use_sdc = cp constraints/$(1).sdc $(call results,$(1))/1_synth.sdc
 # Detailed routing starts again from the saved global route.
 clean_detail = rm -f $(call results,$(1))/5_2_* $(call results,$(1))/5_3_* $(call results,$(1))/5_route.*
 
-ENGINE_SYNTH_INPUTS := $(RTL) $(SYNTH_FLOW) flow/ldpc_engine/config.mk
+# The engine's synthesis digests the engine's own sources, so that a change
+# to the top's RTL keeps the engine's layout.
+ENGINE_RTL          := $(shell python3 -c "import json; print(*json.load(open('designs/ldpc_engine.json'))['files'])")
+ENGINE_SYNTH_INPUTS := $(ENGINE_RTL) $(STAMPS)/design_files.txt $(SYNTH_FLOW) flow/ldpc_engine/config.mk
 ENGINE_FLOOR_INPUTS := constraints/ldpc_engine.sdc $(FLOOR_FLOW) $(addprefix flow/ldpc_engine/,floorplan.tcl pins.tcl pdn.tcl)
 ENGINE_PLACE_INPUTS := $(PLACE_FLOW)
 ENGINE_CTS_INPUTS   := $(CTS_FLOW) flow/ldpc_engine/clock.tcl

@@ -23,6 +23,18 @@ STAGES = [
 SIGNOFF_FIGURES = ["setup_slack_func_slow_ns", "setup_slack_ns"]
 
 
+# The global-route stage is judged on its global-route estimate, which the
+# stage report names; a placement estimate under that stage is refused.
+STAGE_PARASITICS = {"grt": "global-route estimate"}
+
+
+def stage_parasitics(report):
+    for line in report.read_text().splitlines():
+        if line.startswith("parasitics"):
+            return line.split(None, 1)[1].strip() if len(line.split(None, 1)) > 1 else ""
+    return None
+
+
 def stage_wns(report, corner):
     pattern = re.compile(r"^setup WNS\s+" + re.escape(corner) + r"\s+(-?[0-9.]+)\s+ps\s*$")
     for line in report.read_text().splitlines():
@@ -81,6 +93,12 @@ def main():
         wns = stage_wns(report, args.corner) if report.is_file() else None
         if wns is None:
             problems.append(f"no 'setup WNS {args.corner}' in {report}")
+        elif stage in STAGE_PARASITICS:
+            parasitics = stage_parasitics(report)
+            if parasitics is None or not parasitics.startswith(STAGE_PARASITICS[stage]):
+                problems.append(f"{name}: {report} reads '{parasitics or 'no parasitics line'}', "
+                                f"not the {STAGE_PARASITICS[stage]}")
+                wns = None
         rows.append((stage, name, wns))
 
     print(f"stage margins of {args.level} at the {args.corner} corner (ps)")

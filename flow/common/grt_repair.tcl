@@ -18,6 +18,11 @@ proc reroute_changed {} {
   estimate_parasitics -global_routing
 }
 
+# The stage report takes its slack from this repair's last estimate, since
+# a later session can't estimate from the saved guides (GRT-0008).
+set estimate_file $::env(REPORTS_DIR)/ldpc_grt_estimate.txt
+file delete $estimate_file
+
 # The global route before repair is kept, so that a repair can be run
 # again without routing the block again.
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
@@ -51,3 +56,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
+
+# global-route estimate after repair
+set channel [open $estimate_file w]
+puts $channel "parasitics         global-route estimate after repair"
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  puts $channel [format "setup WNS %-8s %.1f ps" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+  puts $channel [format "setup TNS %-8s %.1f ps" $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+}
+puts $channel [format "hold WNS           %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $channel

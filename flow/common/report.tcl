@@ -100,11 +100,23 @@ if {$core_area > 0} {
 # Before placement the scan enable (22,000 loads at the engine) has no
 # buffer tree yet, so slack is reported from synthesis (no wires) and from
 # placement on.
-if {$stage ne "floorplan"} {
-  # Parasitics: the placement estimate up to global routing, whose saved
-  # guides allow no estimate in a later session (GRT-0008), and extraction
-  # once routed. The global-route estimate is in the stage's own log.
-  if {$stage in {place cts grt}} {
+if {$stage eq "grt"} {
+  # The saved guides allow no estimate in a later session (GRT-0008), so
+  # the figures are those that the stage's repair step wrote on its
+  # global-route estimate.
+  set estimate $::env(REPORTS_DIR)/ldpc_grt_estimate.txt
+  if {![file exists $estimate]} {
+    error "report: $estimate is missing, so the global-route stage has no estimate"
+  }
+  set channel [open $estimate]
+  foreach line [split [string trimright [read $channel]] \n] {
+    note "%s" $line
+  }
+  close $channel
+} elseif {$stage ne "floorplan"} {
+  # Parasitics: the placement estimate up to the clock tree, and extraction
+  # once routed.
+  if {$stage in {place cts}} {
     estimate_parasitics -placement
     note "parasitics         placement estimate"
   } elseif {$stage in {route final} || [string match eco* $stage]} {

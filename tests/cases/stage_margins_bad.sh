@@ -32,6 +32,9 @@ expect() {
 # Global route 12.0 ps less 20 is above the sign-off slack of -48 ps.
 expect "optimistic global route" "FAIL: global route: WNS 12.0" -- --signoff $case_dir/report.json
 
+# A global-route stage report on the placement estimate
+expect "placement estimate at global route" "FAIL: global route: .* not the global-route estimate" -- --signoff $case_dir/report.json --reports $case_dir/placement_estimate
+
 # No setup figure in the sign-off report
 expect "missing sign-off figure" "has none of" -- --signoff $case_dir/report_no_setup.json
 
