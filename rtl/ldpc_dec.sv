@@ -279,6 +279,8 @@ module ldpc_dec #(
     .marker_valid      (marker_valid),
     .input_blocked     (input_blocked),
     .load_busy         (load_busy),
+    .load_target       (read_engine),
+    .load_release      (slot_release),
     .load_start        (load_start),
     .load_slot         (load_slot),
     .load_length       (load_length),

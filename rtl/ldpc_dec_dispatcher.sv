@@ -19,6 +19,8 @@ module ldpc_dec_dispatcher (
   input  logic        input_blocked,
   // load sequencer
   input  logic        load_busy,
+  input  logic [3:0]  load_target,
+  input  logic        load_release,
   output logic        load_start,
   output logic [2:0]  load_slot,
   output logic [8:0]  load_length,
@@ -55,6 +57,7 @@ module ldpc_dec_dispatcher (
   logic [1:0]       pick_index;
   logic             dispatch;
   logic             head_flushed;
+  logic [3:0]       loading;
   logic [3:0]       oldest_hit;
 
   // lowest-numbered idle engine
@@ -121,10 +124,14 @@ module ldpc_dec_dispatcher (
   end
 
   // Buffer pressure stops the engine of the oldest unretired codeword while
-  // it is still decoding.
+  // it is still decoding. A codeword under load is not decoding yet: its
+  // engine is masked through the cycle of the slot release, because the
+  // slot count falls one cycle later.
+  assign loading = load_target & {4{load_busy | load_release}};
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      oldest_hit[k] = input_blocked & oldest_decoding & (oldest_engine == 2'(k)) & ~job_stopped[k];
+      oldest_hit[k] = input_blocked & oldest_decoding & (oldest_engine == 2'(k)) & ~loading[k] & ~job_stopped[k];
     end
   end
 

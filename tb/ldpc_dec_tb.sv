@@ -330,6 +330,20 @@ module ldpc_dec_tb;
   int          last_hold;
   int          last_held;
 
+  // offered beat and register port edges
+  longint      core_cycle;
+  logic        offer_armed;
+  logic        offer_pending;
+  int          offer_accepts;
+  longint      offer_taken_cycle;
+  logic        request_high;
+  logic        ack_high;
+  longint      request_cycle;
+  longint      ack_cycle;
+  longint      write_request_cycle;
+  longint      write_ack_cycle;
+  logic [1:0]  engine_expected [int];
+
   function automatic logic status_matches(input logic [15:0] status, input logic [63:0] candidate);
     logic [15:0] mask;
     mask = candidate[31:16] & ~ENGINE_BITS;
@@ -444,6 +458,10 @@ module ldpc_dec_tb;
       fail("expectation file: drop marker met without a core reset");
       return;
     end
+    if (engine_expected.exists(int'(header[30:0])) && out_status[12:11] != engine_expected[int'(header[30:0])]) begin
+      fail($sformatf("codeword %0d reports engine %0d, expected engine %0d",
+                     header[30:0], out_status[12:11], engine_expected[int'(header[30:0])]));
+    end
 
     matched   = -1;
     first_bad = -1;
@@ -506,6 +524,20 @@ module ldpc_dec_tb;
     // transfers at this edge
     input_taken  = core_known && sb_valid && (sb_ready === 1'b1);
     output_taken = core_known && (dec_valid === 1'b1) && dec_ready;
+
+    // register port edges and the offered beat, in clk_core cycles
+    core_cycle = core_cycle + 1;
+    if (cfg_req === 1'b1 && !request_high) begin
+      request_cycle = core_cycle;
+    end
+    if (cfg_ack === 1'b1 && !ack_high) begin
+      ack_cycle = core_cycle;
+    end
+    request_high = (cfg_req === 1'b1);
+    ack_high     = (cfg_ack === 1'b1);
+    if (input_taken && offer_pending) begin
+      offer_taken_cycle = core_cycle;
+    end
 
     // Steady state starts when the buffers are full and the input is first
     // held off. A decoder that never holds the input off keeps up with it.
@@ -595,9 +627,10 @@ module ldpc_dec_tb;
       core_samples = core_samples + 1;
     end
 
-    // With the output ready, buffer pressure stops the oldest codeword, so
-    // the input is held off for little more than one iteration (888
-    // cycles). The limit allows for the syndrome pass, unload and load.
+    // With the output ready, buffer pressure stops the oldest codeword, and
+    // the input waits for its syndrome pass, its unload and the next load,
+    // about 1,380 cycles. The limit also allows for other engines' unloads
+    // and a full decoded-data buffer.
     if (core_known && !core_reset_before && sb_valid && sb_ready === 1'b0 && !enable_off
         && ready_mode == 0 && dec_ready) begin
       holdoff_cycles = holdoff_cycles + 1;
@@ -617,6 +650,16 @@ module ldpc_dec_tb;
       end
     end else begin
       stall_cycles = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Offered beat
+  // ==========================================================================
+  always @(negedge clk_core) begin
+    if (offer_pending && sb_accepts != offer_accepts) begin
+      sb_valid      = 1'b0;
+      offer_pending = 1'b0;
     end
   end
 
@@ -837,6 +880,8 @@ module ldpc_dec_tb;
     rdata = cfg_rdata;
     if (write) begin
       write_completed(addr, data);
+      write_request_cycle = request_cycle;
+      write_ack_cycle     = ack_cycle;
     end
 
     // the master may keep the request high; it is still served only once
@@ -1149,13 +1194,32 @@ module ldpc_dec_tb;
   // ==========================================================================
   // Script
   // ==========================================================================
+  // an offered beat stays on the input until it is taken
+  function automatic void input_idle();
+    if (!offer_pending) begin
+      sb_valid = 1'b0;
+    end
+  endfunction
+
+  task automatic offer_beat(input logic [63:0] data);
+    sb_data       = data;
+    sb_flush      = 1'b0;
+    sb_valid      = 1'b1;
+    offer_accepts = sb_accepts;
+    offer_pending = 1'b1;
+    @(negedge clk_core);
+  endtask
+
   task automatic send_beat(input logic [63:0] data, input logic flush);
     int start;
+    waiting_for_design = 1'b1;
+    while (offer_pending && errors == 0) begin
+      @(negedge clk_core);
+    end
     sb_data  = data;
     sb_flush = flush;
     sb_valid = 1'b1;
     start    = sb_accepts;
-    waiting_for_design = 1'b1;
     do begin
       @(negedge clk_core);
     end while (sb_accepts == start && errors == 0);
@@ -1165,7 +1229,7 @@ module ldpc_dec_tb;
   endtask
 
   task automatic drain();
-    sb_valid = 1'b0;
+    input_idle();
     waiting_for_design = 1'b1;
     while (out_codewords < in_codewords && errors == 0) begin
       @(negedge clk_core);
@@ -1173,13 +1237,60 @@ module ldpc_dec_tb;
     waiting_for_design = 1'b0;
   endtask
 
+  task automatic wait_output(input int count);
+    input_idle();
+    waiting_for_design = 1'b1;
+    while (out_codewords < count && errors == 0) begin
+      @(negedge clk_core);
+    end
+    waiting_for_design = 1'b0;
+  endtask
+
   task automatic script_write(input logic [7:0] addr, input logic [31:0] data);
-    sb_valid = 1'b0;
+    input_idle();
     cfg_acquire();
     cfg_write_reg(addr, data);
     cfg_read(addr, 1'b0);
     cfg_release();
     @(negedge clk_core);
+  endtask
+
+  task automatic script_read(input logic [7:0] addr, input logic [31:0] expected);
+    logic [31:0] value;
+    logic        done;
+    input_idle();
+    cfg_acquire();
+    cfg_handshake(1'b0, addr, 32'h0, 1'b0, 0, value, done);
+    cfg_release();
+    if (!done) begin
+      fail($sformatf("read of register %h was cut off by a reset", addr));
+    end else if (value !== expected) begin
+      fail($sformatf("register %h reads %h, expected %h", addr, value, expected));
+    end else begin
+      $display("register %h reads %h", addr, value);
+    end
+    @(negedge clk_core);
+  endtask
+
+  // offered beat taken within a window of the last register write
+  task automatic check_taken(input int earliest, input int latest);
+    longint after_request;
+    longint after_ack;
+
+    waiting_for_design = 1'b1;
+    while (offer_pending && errors == 0) begin
+      @(negedge clk_core);
+    end
+    waiting_for_design = 1'b0;
+
+    after_request = offer_taken_cycle - write_request_cycle;
+    after_ack     = offer_taken_cycle - write_ack_cycle;
+    if (offer_taken_cycle < 0 || after_request < longint'(earliest) || after_ack > longint'(latest)) begin
+      fail($sformatf("offered beat taken %0d cycles after the write request and %0d after its acknowledge, expected at least %0d and at most %0d",
+                     after_request, after_ack, earliest, latest));
+    end else begin
+      $display("offered beat taken %0d cycles after the write request, %0d after its acknowledge", after_request, after_ack);
+    end
   endtask
 
   task automatic run_script();
@@ -1192,10 +1303,17 @@ module ldpc_dec_tb;
     while (running && errors == 0) begin
       word = stim_mem[pc];
       case (word[67:64])
-        4'h0: send_beat(word[63:0], 1'b0);
+        4'h0: begin
+          if (offer_armed) begin
+            offer_armed = 1'b0;
+            offer_beat(word[63:0]);
+          end else begin
+            send_beat(word[63:0], 1'b0);
+          end
+        end
         4'h1: send_beat(64'h0, 1'b1);
         4'h2: begin
-          sb_valid = 1'b0;
+          input_idle();
           repeat (word[31:0]) @(negedge clk_core);
         end
         4'h3: script_write(word[39:32], word[31:0]);
@@ -1229,6 +1347,11 @@ module ldpc_dec_tb;
             default: reset_core(pc, 1'b1);
           endcase
         end
+        4'h8: offer_armed = 1'b1;
+        4'h9: wait_output(int'(word[31:0]));
+        4'hA: script_read(word[39:32], word[31:0]);
+        4'hB: check_taken(int'(word[63:32]), int'(word[31:0]));
+        4'hC: engine_expected[int'(word[31:0])] = word[33:32];
         4'hF: running = 1'b0;
         default: begin
           fail($sformatf("stimulus word %0d has unknown command %h", pc, word[67:64]));
@@ -1363,7 +1486,7 @@ module ldpc_dec_tb;
         end
         4'h1: script_cycles = script_cycles + 1;
         4'h2: script_cycles = script_cycles + longint'(word[31:0]);
-        4'h3: script_cycles = script_cycles + 200;
+        4'h3, 4'hA: script_cycles = script_cycles + 200;
         4'h5: script_cycles = script_cycles + longint'(word[47:16]);
         4'h7: script_cycles = script_cycles + 20000;
         4'hF: break;
@@ -1423,6 +1546,17 @@ module ldpc_dec_tb;
     ready_cycles_left = 0;
     last_held       = 0;
     alone_checked   = 0;
+    core_cycle      = 0;
+    offer_armed     = 1'b0;
+    offer_pending   = 1'b0;
+    offer_accepts   = 0;
+    offer_taken_cycle = -1;
+    request_high    = 1'b0;
+    ack_high        = 1'b0;
+    request_cycle   = 0;
+    ack_cycle       = 0;
+    write_request_cycle = 0;
+    write_ack_cycle = 0;
     cfg_sync_1      = 1'b1;
     cfg_sync_2      = 1'b1;
     cfg_samples     = 0;

@@ -20,8 +20,21 @@ Command  Meaning
          [47:16] = cycles before returning to always ready (0 = until the next mode)
 6        flags, [0] = pressure stops allowed (candidates include them)
 7        reset hook, [1:0] = 0 core, 1 ds, 2 cfg, 3 all
+8        the next data beat is offered and the script goes on. Idle,
+         register transfers and drains leave it on the input, and the next
+         beat waits until it has been taken
+9        wait until [31:0] codewords have been output since the last core
+         reset
+A        register read, [39:32] = cfg_addr, [31:0] = the value it must return
+B        wait until the offered beat is taken, which must be at least
+         [63:32] clk_core cycles after cfg_req of the last register write
+         rose and at most [31:0] cycles after its cfg_ack rose
+C        codeword [31:0], numbered as in the expectations, must report
+         engine [33:32] in dec_status
 F        end of script
 =======  ==================================================================
+
+The model passes over commands 8 to C, as it does over idle and ready mode.
 
 NAME_exp.hex holds 64-bit words (16 hex digits). For each codeword in
 retirement order there is a header, [63:48] = C0DE, [47:32] = number of
@@ -80,6 +93,15 @@ SIGMA_FOR = {1: 0.20, 2: 0.28, 3: 0.35, 4: 0.41, 5: 0.43, 6: 0.44, 7: 0.45,
 SIGMA_FAIL = 0.52
 NEVER = 0
 
+# commands of the testbench alone
+OFFER  = 0x8
+OUTPUT = 0x9
+READ   = 0xA
+TAKEN  = 0xB
+ENGINE = 0xC
+
+REG_STATUS = 0x03
+
 
 # ----------------------------------------------------------------------------
 # Script
@@ -116,6 +138,21 @@ class Script:
 
     def reset(self, which):
         self.commands.append((top.RESET, which))
+
+    def offer(self):
+        self.commands.append((OFFER, 0))
+
+    def output(self, count):
+        self.commands.append((OUTPUT, count))
+
+    def read(self, address, data):
+        self.commands.append((READ, (address << 32) | data))
+
+    def taken(self, earliest, latest):
+        self.commands.append((TAKEN, (earliest << 32) | latest))
+
+    def engine(self, index, engine):
+        self.commands.append((ENGINE, (engine << 32) | index))
 
     def end(self):
         self.commands.append((top.END, 0))
@@ -522,6 +559,52 @@ def termination(code):
     return script
 
 
+# A codeword's channel slot is freed when the last of its 270 words has been
+# read, one word a cycle at most from its dispatch. A beat waiting for that
+# slot is therefore taken no sooner than 270 cycles after the request of the
+# write that allows the dispatch, and it must be taken within 270 + 16 cycles
+# of that write's acknowledge. The 16 cycles cover the dispatch, the buffer
+# read and the sb_ready flop.
+LOAD_WORDS    = 270
+LOAD_HANDOVER = 16
+
+# eight decoded-data slots and six channel slots in use, engines idle
+STATUS_FULL   = (8 << 7) | (6 << 4)
+
+
+def pressure_load(code):
+    source = Source(code, 113)
+    script = Script()
+    script.flags(False)
+
+    # 0 to 7 in the decoded slots, 8 to 13 in the channel slots
+    script.ready(1)
+    for _ in range(14):
+        script.codeword(source.with_iterations(3))
+
+    # first beat of 14 waits with every slot in use
+    beats = lm.line_beats(source.with_iterations(3))
+    script.offer()
+    script.beats(beats[:1])
+    script.idle(1000)
+    script.read(REG_STATUS, STATUS_FULL)
+
+    # output drains with dispatch held off
+    script.write(top.REG_CTRL, 0)
+    script.ready(0)
+    script.output(8)
+    script.idle(500)
+
+    # A pressure stop during codeword 8's load would free no slot sooner, so
+    # codeword 8 must decode as if alone, on engine 0.
+    script.write(top.REG_CTRL, 1)
+    script.taken(LOAD_WORDS, LOAD_WORDS + LOAD_HANDOVER)
+    script.engine(8, 0)
+    script.beats(beats[1:])
+    script.drain()
+    return script
+
+
 RUNS = [
     ("workload", workload),
     ("pressure", pressure),
@@ -534,6 +617,7 @@ RUNS = [
     ("reset_cfg", reset_cfg),
     ("reset_all", reset_all),
     ("termination", termination),
+    ("pressure_load", pressure_load),
 ]
 
 
