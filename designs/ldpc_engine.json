@@ -70,7 +70,8 @@
       "+test=reset_ds",
       "+test=reset_cfg",
       "+test=reset_all +seed=3",
-      "+test=termination"
+      "+test=termination",
+      "+test=pressure_load"
     ],
     "instance": "dut.u_engine_0"
   },

@@ -13,7 +13,9 @@ table is open (specification, section 2.1).
 
 The ports and their transfer rules are given in the interface specification. The decoder is not
 signed off: the open items are listed in ``signoff/pending`` with their figures, and the figures
-below name the run that made them (``runs/runs.rst``).
+below name the run that made them, as listed in the project's run table. The top's figures come
+from R33, which was laid out before the buffer-pressure correction of the RTL (specification,
+section 7.4), and the top is to be laid out again.
 
 2. Pins
 =======
@@ -21,9 +23,11 @@ below name the run that made them (``runs/runs.rst``).
 2.1 Top level
 -------------
 
-The die of ``ldpc_dec`` measures 812.16 x 407.16 um. Its pins, read from the routed database of
-run R16 (``build/flow/ldpc_dec/results/6_final.odb``), are placed as in this table. Positions are
-pin centres in um from the die's lower left corner, along the edge.
+The die of ``ldpc_dec`` measures 812.16 x 407.16 um. The flow fixes each pin's edge and layer, and
+the pin placer sets its position in each run, so positions move between runs by a few um. The
+table gives the positions read from the routed database of run R16. The routed database of R33 is
+not at hand, and the top is to be laid out again for the current RTL, whose final database will
+give this table. Positions are pin centres in um from the die's lower left corner, along the edge.
 
 =====  =================================  ======  =====  ==================  ==============================
 Edge   Pins                               Layer   Count  Position (um)       Note
@@ -54,17 +58,20 @@ The clock, reset and test pins stand on the north edge of the centre column besi
 pass-through bus, since only M7 crosses a partition. The supply pins are the M9 straps, 101 of
 ``VDD`` and 102 of ``VSS`` across the die.
 
-The top's pin layers are set in ``flow/ldpc_dec/pins.tcl`` by interface and edge: M4 and M6 on
-the west and east edges, M5 and M7 on the north and south edges. The placer put every west pin
-except ``dec_ready`` on M4 and every east pin on M6.
+The top's pin regions are set in ``flow/ldpc_dec/pins.tcl`` by interface and edge, and the pin
+layers by the flow's ``IO_PLACER_H`` and ``IO_PLACER_V`` (``flow/ldpc_dec/config.mk``): M4 and M6
+on the west and east edges, M5 and M7 on the north and south edges. In R16 the placer put every
+west pin except ``dec_ready`` on M4 and every east pin on M6.
 
 2.2 Engine partition
 --------------------
 
 The engine is handed over for reference and for flat timing. Its die measures 296.46 x 198.48 um,
-and all 486 signal pins stand on its east edge on M4, read from the routed database of run R13
-(``build/flow/ldpc_engine/results/6_final.odb``) and equal in its abstract
-(``build/flow/ldpc_engine/views/ldpc_engine.lef``). The pin groups are placed as in this table,
+and all 486 signal pins stand on its east edge on M4. The pin placer sets them at placement, and
+they do not move after it. The table was read from the routed database of run R13 and equals the
+placed database of the current flow at commit a5f2cef, whose cell count and slack equal those of
+R18's placement, which runs R20 to R31 keep. The abstract
+(``build/flow/ldpc_engine/views/ldpc_engine.lef``) carries the same pins. The pin groups are placed as in this table,
 with positions in the engine's own R0 frame. In the top the partitions are placed R0
 (``u_engine_0``), MX (``u_engine_1``), MY (``u_engine_2``) and R180 (``u_engine_3``).
 
@@ -133,10 +140,11 @@ Macro                  Power     Per partition    Top          Total
 Sum                              62 mW            72 mW        320 mW
 =====================  ========  ===============  ===========  ==========
 
-The drop measured so far misses both shares. The engine read 1.68% on ``VDD`` and 1.54% on ``VSS``
-at a V2C register file (run R15, limit 0.8%), and the top read 5.35% on ``VDD`` and 5.51% on
-``VSS`` inside ``u_engine_0`` at the bump map's sources (run R16, limit 1.7%). Both are estimates
-(section 8). With logic the power density is about 2.3 W/mm2 (estimate).
+The engine reads 0.50% at its sign-off (run R31), within its 0.8%. The top reads 1.85% on ``VSS``
+at ``u_engine_2`` and less than 1.7% on ``VDD`` (run R33), so it misses its share on ``VSS``. The
+two levels add up to 2.35% on ``VSS``, within the budget of 2.5% but not in the split above, and
+the top's drop is listed in ``signoff/pending``. Both figures are estimates (section 8). With logic
+the power density is about 2.3 W/mm2 (estimate).
 
 4. Clocks and port budgets
 ==========================
@@ -145,8 +153,10 @@ at a V2C register file (run R15, limit 0.8%), and the top read 5.35% on ``VDD`` 
 ----------
 
 The decoder takes three clocks, which are asynchronous to one another. Each must run while its
-reset is asserted. No port is on a divided or forwarded clock. The clocks are listed in this table
-with the uncertainty of the constraints (``constraints/ldpc_dec.sdc``).
+reset is asserted. Outside its reset, ``clk_ds`` or ``clk_cfg`` may stop while its interface is
+idle (for ``clk_cfg``, ``cfg_req`` and ``cfg_ack`` low). No port is on a divided or forwarded
+clock. The clocks are listed in this table with the uncertainty of the constraints
+(``constraints/ldpc_dec.sdc``).
 
 ============  ==========  ===========  ===============  ===========================================
 Clock         Period      Setup unc.   Hold unc.        Source expected
@@ -181,11 +191,16 @@ Ports                                                      Clock      Direction 
 ``scan_en``, ``test_mode``                                 clk_core   input      both   0 (held)
 =========================================================  =========  =========  =====  ==============
 
-Every port except the clocks, the resets, the test pins and ``dec_ready`` is registered at the pin.
-``dec_ready`` drives the load enables of the output registers and the valid bit of the output
-stage's skid entry directly, so its 400 ps is the
-tightest input of the block. The reset inputs are bounded to one period of their own clock on their
-way to the synchroniser. The register-port crossings inside the block are bounded to 1.0 ns.
+Every port except the clocks, the resets, the test pins and ``dec_ready`` is registered. The
+pass-through ports are registered next to their pins on the north and south edges of the centre
+column. The soft-bit, decoded-output and register ports are registered at the mouths of their
+channels, where the channels meet the centre column, about 300 um from their pins. A buffer at each
+pin and ``BUFx12f`` repeaters at a third and two thirds of the channel and at the mouth drive each
+of these 225 wires (design review C1). ``dec_ready`` runs through the same repeater chain and drives
+the load enables of the output registers and the valid bit of the output stage's skid entry
+directly, so its 400 ps is the tightest input of the block. The reset inputs are bounded to one
+period of their own clock on their way to the synchroniser. The register-port crossings inside the
+block are bounded to 1.0 ns.
 
 Inside the hierarchy the engine keeps 35% of the core period for its pin-to-register and
 register-to-pin paths, and its SDC (``constraints/ldpc_engine.sdc``) puts 650 ps outside every
@@ -211,9 +226,9 @@ card counts the decoder as two of its own stages. The decoder does not check the
 buffer-pressure stop trades decoding effort for input, so a soft-bit source that cannot wait should
 expect pressure-stopped codewords when the sink stalls.
 
-The routed top misses the west budgets (run R16): setup -176.1 ps at SS on ``dec_data`` outputs and
--105.8 ps on ``sb_data`` inputs, because the 300 um channel wires have no repeater. Until that is
-closed, the west budgets are not met as stated.
+The routed top meets the budgets of this section at its sign-off (run R33), whose worst setup slack
+is +7.8 ps at SS and worst hold slack +3.6 ps at FF, with a port skew of 43.7 ps against the limit
+of 50 ps. These figures are estimates (section 8).
 
 5. Resets
 =========
@@ -255,7 +270,9 @@ Every chain holds the flops of one clock, so no lockup latch is needed, and runs
 to ``scan_out[k]``. The chains are stitched after global placement by location
 (``flow/common/scan_stitch.tcl``), in the numbers that ``LDPC_CHAINS`` of each level's
 ``config.mk`` gives. The chains are listed in this table, with their lengths from the placement
-logs of runs R10 (engine) and R16 (top).
+logs of runs R10 (engine) and R16 (top). The chains of the engine of run R31 and the top of run R33
+were stitched in later placements (run R18 and trial T23), whose chain lengths the run records do
+not give.
 
 =========================================  ============  =====  ======  =======
 Chains                                     Clock         Count  Flops   Longest
@@ -270,9 +287,10 @@ The engine's count and flops are those of each engine.
 
 The scan flop (``SDFH``) has only an inverted output, so every stage inverts, and a pattern comes
 out of a chain inverted once per flop. ``make check-engine`` and ``make check-top`` hold the placed
-levels to at most 400 flops a chain and every scan flop on a chain. ``tests/scan_shift.sh``
-shifted a pattern through all 272 chains of the top on the global-route netlists of run R14. It
-was not repeated on R16's.
+levels to at most 400 flops a chain and every scan flop on a chain. The scan shift simulation
+(``tests/scan_shift.sh``) shifts a pattern through all 64 chains of the engine's final netlist of
+run R31, and through all 272 chains of the top's final netlist of run R33 with R31's engines, 16 of
+the top's own and 256 through the engines.
 
 7. Hand-off views
 =================
@@ -321,22 +339,26 @@ nearest the mean arrival at each corner. ``tools/handoff_gds.py`` checks that th
 the top's GDS equals the engine's own GDS. ``make handoff-case`` shows the check failing on an SDC
 with one port budget raised by 50 ps.
 
-On the engine of run R13 and the top of run R16 the check passed at every mode and corner. These
-slacks are given in ps, hand-off against sign-off.
+On the engine of run R31 the check passed at every mode and corner, with all 12 sessions within
+0.8 ps of sign-off's slack. Its functional setup at slow reads -0.0 ps against sign-off's
++0.45 ps. On the top of run R33, 9 of the 12 sessions came within 2.5 ps, and the three
+sessions in this table failed on setup.
 
-======  =====  =======  =====================  =====================
-Level   Mode   Corner   Setup                  Hold
-======  =====  =======  =====================  =====================
-engine  func   slow     -170.9 / -170.9        -87.6 / -87.6
-engine  func   typical  12.7 / 9.8             -91.2 / -91.2
-engine  func   fast     93.8 / 92.1            -94.9 / -94.9
-top     func   slow     -176.5 / -176.1        -6.4 / -7.7
-top     func   typical  -98.3 / -97.8          -7.0 / -7.0
-top     func   fast     -55.1 / -54.4          -12.1 / -12.1
-======  =====  =======  =====================  =====================
+=====  =======  ===========  ====================================================================
+Mode   Corner   Difference   Worst setup in the hand-off session
+=====  =======  ===========  ====================================================================
+func   slow     38.7 ps      -30.9 ps at ``u_engine_2/ld_data[80]``, against +7.8 ps at sign-off
+shift  slow     50.5 ps      at ``u_engine_3/scan_in[15]``
+shift  typical  52.1 ps      not recorded
+=====  =======  ===========  ====================================================================
 
-In shift mode the slack of both levels agreed within 3.9 ps. Neither level is signed off, so these
-views are of the best routed databases (engine R13, top R16) and not a release.
+The hand-off's engine views time every data input at the 150 ps transition of design review C18,
+while R33 was signed with the previous views, which timed them at an ideal transition. The
+hand-off session therefore reads the paths into the engines' inputs up to about 50 ps slower, and
+the check fails on the top. These slacks are estimates (section 8). The engine is signed off
+(run R31). The top is not: R33 leaves its static IR drop open and was laid out before the
+buffer-pressure correction of the RTL (specification, section 7.4), so the top's views are of its
+best routed database and not a release.
 
 8. Estimates
 ============

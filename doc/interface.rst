@@ -11,10 +11,13 @@ can meet on one address or resource. The decoding itself, the resets and the tim
 specification, and the pin positions in the integration notes, section 2.
 
 A transfer happens on a rising edge of the interface's clock. Signals are active high unless the
-name ends in ``_n``. Every top port is registered right at the port (a flop behind each input and
-ahead of each output), except the clocks, the resets, the test pins and ``dec_ready``, which
-drives the load enables of the output registers and the valid bit of the output stage's skid entry
-directly so that a beat can change on the edge that takes it. Every engine port, the reset included, is registered inside the engine. Bit 0 of a
+name ends in ``_n``. Every top port is registered (a flop behind each input and ahead of each
+output), except the clocks, the resets, the test pins and ``dec_ready``, which drives the load
+enables of the output registers and the valid bit of the output stage's skid entry directly so that
+a beat can change on the edge that takes it. The pass-through ports are registered next to their
+pins. The soft-bit, decoded-output and register ports are registered at the mouths of their
+channels between the engines, behind repeater chains about 300 um long (integration notes,
+section 4.2). Every engine port, the reset included, is registered inside the engine. Bit 0 of a
 bus is its least significant bit, and LLRs are 4-bit two's complement values.
 
 2. Top-level ports
@@ -157,8 +160,9 @@ Index    Name          Access  Bits     Reset       Description
 =======  ============  ======  =======  ==========  ================================================
 0x00     ``CTRL``      RW      [0]      1           enable; 0 stops intake (``sb_ready`` low) and
                                                     dispatch
-0x01     ``ITER_CAP``  RW      [4:0]    8           iteration cap, 1 to 16; a write of 0 stores 1
-                                                    and a write of any value above 16 stores 16
+0x01     ``ITER_CAP``  RW      [4:0]    8           iteration cap, 1 to 16; a write of 0 stores 1,
+                                                    and a write whose 32-bit value is above 16
+                                                    stores 16
 0x02     ``OFFSET``    RW      [2:0]    1           offset beta of the min-sum update
 0x03     ``STATUS``    RO      [3:0]    0           engine busy, bit e for ``u_engine_<e>``
                                [6:4]    0           channel slots in use, 0 to 6
@@ -279,9 +283,10 @@ Where the order is free, every listed outcome is correct, and the testbench acce
      - A beat accepted before ``sb_ready`` falls is kept. A partly received codeword stays in its
        slot until intake resumes. A dispatch in the cycle of the write goes ahead, and later
        ones, flushed codewords too, wait for the enable. Engines that are running finish their
-       codewords, and the output goes on. Buffer pressure still applies: while all six channel
-       slots are in use, none partly received, and a beat waits at the input, the oldest
-       codeword still decoding is pressure-stopped, as with the enable at 1.
+       codewords, and the output goes on. Buffer pressure still applies (specification, section
+       7.4). While all six channel slots are in use, none partly received, and a beat waits at
+       the input, the oldest unretired codeword is pressure-stopped if it is still decoding, as
+       with the enable at 1.
    * - Input write and load read on one channel-buffer macro
      - The write goes first and the read follows one cycle later. The engine sees a gap in
        ``ld_valid``, and the data is unchanged.

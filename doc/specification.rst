@@ -25,7 +25,7 @@ about 370,000 placed cells for the decoder, within the size limit of each level,
 cut. The lane count ``LANES`` is 64 (section 6.3).
 
 The ports and registers, and every rule that a transfer at a port obeys, are given in the interface
-specification (``doc/interface.rst``). Integration notes are in ``doc/integration.rst``.
+specification. What chip integration needs is given in the integration notes.
 
 2. Code
 =======
@@ -417,12 +417,39 @@ macro are arbitrated with the write first (interface specification, section 7).
 7.4 Buffer pressure
 -------------------
 
-When all six channel slots are in use and a beat waits at the input (``sb_valid`` high,
-``sb_ready`` low), the engine holding the oldest unretired codeword receives ``job_stop``, provided
-that codeword is still decoding. ``job_stop`` is held until that engine's ``job_done``. The codeword
-stops once the layers whose reads have started are written back (section 4.2) and retires with the
-status of its syndrome pass, so with the output ready the input is held off for little more than one
-iteration.
+When all six channel slots are in use, none partly received, and a beat waits at the input
+(``sb_valid`` high, ``sb_ready`` low), the engine holding the oldest unretired codeword receives
+``job_stop``, provided that codeword is still decoding, and otherwise no codeword is stopped. A
+codeword is still decoding from the end of its load until it stops. A codeword under load is not
+stopped, because its slot is freed when the last word of its load has been read (section 7.2), and
+a stop would free no slot sooner. ``job_stop`` is held until that engine's ``job_done``. The rule
+is the same with the ``CTRL`` enable at 1 and at 0.
+
+The stopped codeword completes the layers whose phase-1 reads had all started (section 4.2), runs
+its syndrome pass, unloads and retires with the status of that pass. Its engine then takes the next
+codeword, whose slot is freed when its load has been read. With the output ready, a free
+decoded-data slot and no other engine waiting to unload, the input is held off for about 1,380
+cycles at most, about one and a half iterations of 888 cycles. The terms of that figure are given
+in this table.
+
+=====================================================  ============
+Step                                                   Cycles
+=====================================================  ============
+Last layer in flight, from its last phase-1 read to    at most 10
+its first write-back (section 5.2)
+Phase 2 of that layer (section 3.1)                    64
+Syndrome pass (section 4.2)                            768
+Unload (section 5.7)                                   228
+Reads of the next codeword's load (section 7.2)        270
+Sum                                                    1,340
+Hand-over: stop, unload grant, dispatch, slot release  about 40
+Hold-off, worst case                                   about 1,380
+=====================================================  ============
+
+The load of 276 cycles in section 6.1 includes the six slices that the engine writes as zero, which
+do not delay the reads. Each unload of another engine that is granted first adds 228 cycles. When
+no decoded-data slot is free, the next codeword is dispatched only after the stopped codeword's
+last beat has been accepted, which adds its 228 beats of output.
 
 7.5 Flush
 ---------
@@ -527,8 +554,8 @@ Reset           Effect when asserted alone
 ``rst_cfg_n``   ``cfg_ack`` and ``cfg_rdata`` are 0 from the third ``clk_cfg`` edge after assertion,
                 and the request register clears. A request in progress is abandoned by the master.
                 A write whose request had already reached ``clk_core`` may or may not take effect,
-                and the master must repeat it. A request can start on the third edge after the
-                release.
+                and the master must repeat it. ``cfg_req`` is first sampled on the third edge after
+                the release.
 ==============  ===============================================================================
 
 The minimum length of each reset, long enough for its synchroniser and for every pipeline and
@@ -630,7 +657,7 @@ Item                                Size               Note
 ==================================  =================  ====================================
 Partition                           248 x 165 um       working outline, section 10.1
 Centre column                       160 um wide        nine 256x256 macros, top logic, bus
-Channels                            10 um              plain, between partitions and column
+Channels                            10 um              between partitions and column
 Width                               2 x 248 + 160 +    core edge margins bring it to
                                     2 x 10 = 676 um    about 690 um
 Height                              2 x 165 + 10 =     about 345 um with margins
@@ -648,23 +675,27 @@ enters at the north edge of the column, is registered there, runs south on M5 an
 macros and is registered again near the south pins. The soft-bit and decoded-output paths run from
 the west pins through the 10 um channel between ``u_engine_0`` and ``u_engine_1``, and the register
 port through the channel between ``u_engine_2`` and ``u_engine_3``. Every channel between
-partitions, and between a partition and the column, is plain and at most 10 um wide. The top routes
-to M7, which is the only signal layer over a partition, and M8 and M9 carry power only.
+partitions, and between a partition and the column, is at most 10 um wide. The channels between a
+partition and the column are plain. The west and east channels are not: each holds a bay of 12 rows
+along its middle, 2.4 um clear of each engine, with taps and the fixed repeater chains of the
+225 port wires (design review C1). That misses the requirement of plain channels, and the miss is
+listed in ``signoff/pending``. The top routes to M7, which is the only signal layer over a
+partition, and M8 and M9 carry power only.
 
-The top's pins are placed as in this table.
+The top's pins are placed as in this table. The clock, reset and test pins stand beside the
+pass-through input because only M7 crosses a partition.
 
 ===========  ==========================================================================  ======
 Edge         Pins                                                                        Count
 ===========  ==========================================================================  ======
-West         soft-bit input, decoded output, ``clk_core``, ``rst_core_n``, at the          152
-             channel between ``u_engine_0`` and ``u_engine_1``
-East         register port, ``clk_cfg``, ``rst_cfg_n``, at the channel between             77
-             ``u_engine_2`` and ``u_engine_3``
-North        pass-through input, ``clk_ds``, ``rst_ds_n``, in the centre column;           779
-             scan ports of ``u_engine_0`` and ``u_engine_2`` at their channels
-South        pass-through output, in the centre column; scan ports of ``u_engine_1``      811
-             and ``u_engine_3`` at their channels, the top's own chains, ``scan_en``,
-             ``test_mode``
+West         soft-bit input and decoded output, at the channel between ``u_engine_0``    150
+             and ``u_engine_1``
+East         register port, at the channel between ``u_engine_2`` and ``u_engine_3``     75
+North        pass-through input, ``clk_core``, ``clk_ds``, ``clk_cfg``, ``rst_core_n``,  801
+             ``rst_ds_n``, ``rst_cfg_n``, ``scan_en``, ``test_mode`` and ``scan_in``,
+             in the centre column
+South        pass-through output and ``scan_out``, in the centre column                  793
+Total                                                                                    1,819
 ===========  ==========================================================================  ======
 
 The pins on the west and east edges use the horizontal layers M4 and M6, and those on the north
@@ -757,10 +788,10 @@ With logic the power density is about 2.3 W/mm2 (estimate). A reference grid on 
 12.1 Constraints
 ----------------
 
-Timing is signed off at SS with maximum RC and at FF with minimum RC, with 5% OCV early and late on
-cells and nets and 10% on the macros, which have only a typical view. Figures that rest on the
-macros' timing are estimates. The uncertainty is 3% of each period for setup and 8 ps for hold, as
-in this table.
+Timing is signed off at SS and at FF, with 5% OCV early and late on cells and nets and 10% on the
+macros, which have only a typical view. The kit has one set of extraction rules, so both corners use
+the same extracted RC, with the 5% derate on nets. Figures that rest on the macros' timing are
+estimates. The uncertainty is 3% of each period for setup and 8 ps for hold, as in this table.
 
 ============  ========  ==========  =================  ================
 Clock         Mode      Period      Setup uncertainty  Hold uncertainty
@@ -771,9 +802,13 @@ Clock         Mode      Period      Setup uncertainty  Hold uncertainty
 every clock   shift     10.0 ns     300 ps             8 ps
 ============  ========  ==========  =================  ================
 
-The port budgets count from the mean clock arrival at the port registers. Every port is registered
-at the port. The budgets are given in this table, with a 5 fF load and a ``BUFx4_ASAP7_75t_R``
-driver on every port.
+The port budgets count from the mean clock arrival at the port registers. The pass-through ports
+are registered next to their pins. The soft-bit, decoded-output and register ports are registered
+at the mouths of their channels, where the channels meet the centre column, about 300 um from their
+pins. A buffer at each pin and ``BUFx12f`` repeaters at a third and two thirds of the channel and at
+the mouth drive each of these 225 wires (design review C1). The ports without a register are given
+in the interface specification, section 1. The budgets are given in this table, with a 5 fF load
+and a ``BUFx4_ASAP7_75t_R`` driver on every port.
 
 ======================  ==========  ======  ===========  =================
 Ports                   Clock       Edge    Direction    External delay
@@ -801,22 +836,21 @@ margins of both levels are given in this table.
 ==================  ======================================  ==========  ==========
 Stage               Estimate in the stage report            Engine      Top
 ==================  ======================================  ==========  ==========
-Synthesis           no wires, ideal clocks                  360 ps      400 ps
-Placement           placement estimate, ideal clocks        140 ps      130 ps
-Clock tree          placement estimate, built tree          100 ps      30 ps
-Global route        placement estimate, routed database     100 ps      30 ps
+Synthesis           no wires, ideal clocks                  200 ps      350 ps
+Placement           placement estimate, ideal clocks        40 ps       60 ps
+Clock tree          placement estimate, built tree          0 ps        0 ps
+Global route        global-route estimate after repair      0 ps        10 ps
 ==================  ======================================  ==========  ==========
 
 Each margin is the gap between the stage's slack and the sign-off slack of the level's first
-routed run, rounded up to 10 ps: the engine's from R13 against -170.9 ps (sign-off R15), with the
-stages at +183.1, -38.7, -73.3 and -73.3 ps, and the top's from R16 against -176.1 ps, with the
-stages at +222.9, -51.3, -148.0 and -148.0 ps. Those runs meet their margins by construction; the
-check bites on the next routed run of each level. The engine's margins rest on the platform's
-layer RC and are to be set again from its first routed run on the fitted RC. The global-route
-stage report reads the placement estimate, because a later session cannot rebuild the
-global-route estimate from the saved guides (GRT-0008); the global-route estimate is printed by
-the stage's own repair step. The top's placement margin is large because its unbuffered channel
-wires (section 10.2) were not seen by the placement estimate.
+routed run on the fitted layer RC, rounded up to 10 ps, and 0 where the stage read below sign-off.
+The engine's come from R20 against -8.0 ps, with the stages at +183.1, -45.1, -73.6 and -38.5 ps.
+The top's come from R23 against -22.0 ps, with placement at -79.8 ps (T23), the clock tree at
+-44.2 ps and global route at -13.2 ps (T24), and synthesis at +325.8 ps, read on R21 because the
+synthesis figure of T23 was not kept. The global-route stage report takes its figures from the
+stage's repair step, which writes the slack of its last global-route estimate, because a later
+session cannot rebuild that estimate from the saved guides (GRT-0008). ``make stage-margins``
+refuses a global-route report that does not name the global-route estimate.
 
 The layer RC of the placement and global-route estimates is fitted to extraction of the engine by
 ``make rc-fit``. The 500 worst setup paths of the routed engine at SS are timed again, pin for pin,
@@ -882,6 +916,11 @@ termination     cap 2, codewords whose status would differ with a sign change ta
                 V2C sign or a cap status taken without the syndrome pass, then a codeword
                 flushed in its first iteration in each of 65 steps, the marker one cycle later
                 a step, which covers every cycle of layer 0's phase 2
+pressure_load   fourteen codewords fill the decoded-data and channel slots with a beat
+                waiting, ``STATUS`` read, ``CTRL`` cleared while the output drains and set
+                again; the codeword dispatched then must decode on engine 0 as if alone, and
+                the waiting beat must be taken at least 270 cycles after the write's
+                request and at most 286 after its acknowledge (section 7.4)
 ==============  ===========================================================================
 
 For stops whose timing the model cannot predict (pressure and flush), the model lists every
@@ -974,13 +1013,12 @@ such run passes at every level and the own scripts pass. Until then each miss is
 15. Open items
 ==============
 
-The RTL is frozen at the state of its last change (the engine's register stages for the placed
-long paths). Later changes need a failing test or a report that calls for them, and are recorded
+The RTL is frozen at the state of its last change (the buffer-pressure rule of section 7.4). Later changes need a failing test or a report that calls for them, and are recorded
 with that reason. The following items are open:
 
 * conformance to the standard's base matrix, for which a stand-in of the same shape is used;
-* the stage margins of section 12.2, which are first values until the first routed run of each
-  level;
+* the stage margins of section 12.2, set from each level's first routed run on the fitted RC, and
+  not yet met on a final run of the top laid out with the current RTL;
 * the stall path of the pending-write scoreboard, which the stand-in table's schedule does not reach
   (section 5.5).
 
@@ -1074,8 +1112,8 @@ on the same layers, and a block that routes M1 or M7 uses the platform's values 
 
 The stage margins are kept per level in ``flow/common/stage_margins.toml``, each with its reason,
 and ``make stage-margins`` (``tools/stage_margins.py``) holds them to the level's sign-off slack. A
-new block gets its own table there from its first routed run. Until then its margins are not set,
-and the check fails for it.
+new block gets its own table there from its first routed run on the fitted RC. Until then its
+margins are not set, and the check fails for it.
 
 16.4 A new block
 ----------------
