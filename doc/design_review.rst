@@ -317,10 +317,15 @@ and C15 in the ECO rounds R24 and R25.
        Routed with its grid, the engine passes: 0.47% on VDD and 0.60% on VSS (R20's sign-off).
        The top stays at 1.85% on VSS at ``u_engine_2`` (R27 to R33). Counted on R33's database,
        the M7 straps over the engines stand every 1.35 um but for 27 gaps of 2.70 um on each
-       rail, one every 10.8 um, the core straps' pitch (not traced further), so that VSS has about 190 straps over every
+       rail, one every 10.8 um, the core straps' pitch, so that VSS has about 190 straps over every
        engine against 218 for VDD over ``u_engine_0`` and ``u_engine_2`` (VDD over
-       ``u_engine_1`` and ``u_engine_3`` also has 27 gaps). Filling those gaps is the next
-       grid change to try; it needs the top's next run from its floorplan.
+       ``u_engine_1`` and ``u_engine_3`` also has 27 gaps). Trial T35 traced them on the current
+       flow's floorplan (191 to 193 straps of each rail where 219 fit): the second pass of
+       ``pdn.tcl`` leaves out the strap of each rail next to the core grid's pair, because pdngen
+       keeps a new grid clear of existing shapes by more than the spacing it uses inside one
+       grid. Laying the engines' M7 straps in one pass with the core's pairs, or keeping the core
+       grid's M7 off the engines, is the next grid change; it needs the top's next run from its
+       floorplan.
    * - C7
      - The ECO round of R17 took every signal wire off and routed the engine globally again: it
        lost 530 ps of setup to detoured nets (-703.8 ps).

@@ -102,6 +102,8 @@ R33     ldpc_dec     sign-off     42,631     +7.8        n/a         +3.6       
 T34     ldpc_dec     placement    41,887     -62.8       -4.0        -3.6       n/a       n/a    6,439 um2
 T34     ldpc_dec     clock tree   45,259     -25.7       -0.5        +7.2       n/a       n/a    6,847 um2
 T34     ldpc_dec     global rt.   46,629     -90.0       -0.1        -53.8      0         n/a    7,121 um2
+T35     ldpc_dec     synthesis    17,139     +325.7      0.0         n/a        n/a       n/a    n/a
+T35     ldpc_dec     placement    37,991     -134.7      -6.8        -7.9       n/a       n/a    7,057 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -156,6 +158,9 @@ Records:
   design review C18 (T34)
 * ``r33_top_eco4_on_r32.rst``: the top's ECO round 4, ``dec_ready``'s channel rule without M2,
   routed clean and signed with only IR open (R33), and flat timing with the top's own budgets
+* ``t35_top_place_on_placed_views.rst``: the top with the buffer-pressure mend placed on the
+  engine's placed views, the stop in timing-driven placement, the channels' contents and the M7
+  strap gaps over the engines (T35)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after

@@ -20,18 +20,32 @@ routed engine of run R31 the same way: ten 256x128 SRAMs along the north edge (y
 
 ## Status
 
-**The engine `ldpc_engine` is signed off: SIGNOFF PASS** (run R31, made by the flow of commit
-0f8ee42 and recorded in commit 31e6321). **The top `ldpc_dec` passes every sign-off check but
-static IR drop**: SIGNOFF OPEN, 28 checks passing, with IR listed in `signoff/pending` (run R33,
-made by the flow of commit fc7dc81 and recorded in commit f2a7119). Flat timing across
-the levels, the project's own check, still fails setup at the engines' load port by 109.4 ps
-(design review C18). The engine views that carry that cost (commit fbbd7df) have had one top
-trial, to global route (T34), and no routed top. A build of the current commit from a clean
-checkout therefore makes the top on the new views, as T34 did, and does not reproduce R33,
-whose flow is that of commit fc7dc81. The RTL, testbench, model and constraints are complete. The RTL was frozen at commit b2d7837 and has changed once since, for
-closure: the decoded output passes a two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`,
-commit d2d0350, design review C13, reviewed against the requirements), with every bench run
-ending on the same cycle as before.
+**The engine `ldpc_engine` is signed off: SIGNOFF PASS** (run R31, made by the engine's five ECO
+rounds on R20's placement and clock tree and recorded in commit 31e6321). **The top `ldpc_dec` has
+no sign-off of the current RTL.** Its last layout, R33, passes every sign-off check but static IR
+drop (SIGNOFF OPEN, 28 checks passing), but it was laid out before the RTL's buffer-pressure
+correction (commit a5f2cef, specification 7.4), so the top is to be laid out again from synthesis.
+That run is also to carry the global-route stage's own estimate (requirement 5) and the engine
+views' 150 ps input transition (design review C18). Two targets are listed as missed in
+`signoff/pending`: the top's channels are not plain, and requirement 5 is not yet met on a final
+run with its margins set from the fitted RC. Flat timing across the levels, the project's own
+check, still fails setup at the engines' load port by 109.4 ps on R31 and R33.
+
+The RTL was frozen at commit b2d7837 and has changed twice since. The decoded output passes a
+two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`, commit d2d0350, design review C13) for
+closure. Buffer pressure no longer stops a codeword during its own load (commit a5f2cef): a
+codeword counts as decoding from the end of its load, and the testbench run `pressure_load`
+fails without the change. The testbench figures come from `signoff run --only
+lock,design,bench,coverage,mutants` on commit a5f2cef: the bench passes 17 of 17 items, with
+coverage of 99.3% of lines and 99.4% of branches, and the mutants pass at 26 of 30 (18 of 20 in
+control logic). The surviving mutants are listed under "Open and weak points" below.
+
+Neither level's database is kept. A build of the current commit from a clean checkout does not
+reproduce R31. The clock tree's port-register step was bounded after R20 (commit dc75ccd, for the
+top), and the common scripts of the ECO rounds changed after rounds 1 to 4 had run, so the build
+makes another engine through the same five rounds, which needs its own sign-off. Such a build
+from commit 64cb9ca placed the engine exactly as R18 did (84,442 cells, setup -45.1 ps), and its
+clock tree read -63.0 ps where R20's read -73.6 ps.
 
 ### Engine
 
@@ -57,8 +71,9 @@ add the rest). That miss stands as listed; the check is the project's own, not s
 
 ### Top
 
-The top's signed database is its fourth ECO round (R33, `runs/r33_top_eco4_on_r32.rst`), each
-round keeping the wiring of the one before and repairing on its extraction:
+The top's last layout is its fourth ECO round (R33, `runs/r33_top_eco4_on_r32.rst`), made by the
+flow of commit fc7dc81 on the RTL before commit a5f2cef, each round keeping the wiring of the one
+before and repairing on its extraction:
 
 * round 1 (R27) put the output skid's registers behind clock delay stages for `dec_ready`'s
   setup;
@@ -78,8 +93,10 @@ at `u_engine_2` (limit 1.7%; VDD passes). With the engine's 0.50% the two levels
 2.35%, within 2.5% but not in the locked split, so both are listed in `signoff/pending`. The
 setup and slew margins are thin.
 
-On R33 the top's scan shift passes all 272 chains, its floorplan check on the final database
-meets every target, and the stage margins (requirement 5) hold against R33's sign-off.
+On R33 the top's scan shift passes all 272 chains and its floorplan check on the final database
+meets every target it measures. That check measures the channels' width only, and the channels are
+not plain (see the table). The stage margins were met against R33's sign-off with the global-route
+stage read on the placement estimate, so that result no longer counts for requirement 5.
 
 ### Across the levels
 
@@ -108,21 +125,37 @@ timing on that estimate fails on 10 load-port endpoints instead of R33's 42. The
 must repair those nets at placement with margin against the global route; the routed top is
 still R33, on the previous views.
 
+### Open and weak points
+
+* The top must be laid out again for the current RTL, on the engine's final views with their
+  150 ps input transition, and signed off. Its placement on the engine's placed views (trial T35,
+  `runs/t35_top_place_on_placed_views.rst`) stopped in timing-driven global placement on an
+  OpenROAD logger error after warning RSZ-2007. Whether it recurs on the final views is not known.
+* The signed engine R31 cannot be rebuilt from the committed files (see Status). The next engine
+  from the current flow needs its own ECO rounds' results and sign-off.
+* Mutants that survive (commit a5f2cef): two in the dispatcher's slot bookkeeping (`slot_cut` when
+  its close condition is inverted, `slot_length` when `close_valid` is stuck at 1), one in the
+  register port's request detection (`request_synced` inverted in the access address), a clock
+  gate's latched enable stuck at 1 in `u_engine_1`, a rotation gate's enable in `u_engine_1`'s
+  sequencer, and the layer-0 test of `u_engine_2`'s commit check. No better test catches them yet.
+* The integration notes give the top's pin positions of R16, since R33's database is not kept.
+* Requirement 5 and the plain channels are missed, as the table and `signoff/pending` give.
+
 The open items are listed in `signoff/pending` and in the table below. The testbench figures come
-from `signoff run --only lock,design,bench,coverage,mutants` on commit b2d7837 (the RTL has not
-changed since); the layout figures name their run in `runs/`. Figures that rest on the fakeram
-macros' typical-only Liberty are estimates.
+from `signoff run --only lock,design,bench,coverage,mutants` on commit a5f2cef; the layout figures
+name their run in `runs/`. Figures that rest on the fakeram macros' typical-only Liberty are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, steady state, mean about 4 iterations | at least 12.5 Gb/s | 13.26 Gb/s (3.82 iterations) | testbench workload, `signoff --only bench` |
-| Bit-exact decoding | equal to the model | 10 of 10 runs pass | `signoff --only bench`, both levels |
-| Mutants | 85% of 30, 70% of 20 control | passed | `signoff --only mutants` |
+| Bit-exact decoding | equal to the model | 12 of 12 runs pass (17 of 17 bench items) | `signoff --only bench`, both levels |
+| Mutants | 85% of 30, 70% of 20 control | passed: 26 of 30, 18 of 20 in control logic (commit a5f2cef); 4 survivors outside control logic and 2 in the dispatcher's slot bookkeeping, listed below | `signoff --only mutants` |
 | Engine cells | 26,000 planned (lock 52,000) | 86,599 at synthesis (67,273 without buffers, run R01), 82,551 placed (run R08), 95,898 after the clock tree with 10,446 hold buffers (run R10) | runs R01, R08, R10 |
 | Placed cells, whole decoder | about 117,000 planned | 416,236 routed (4 x 95,898 engine cells of R13 and 32,644 top cells of R16, as the stage reports count them) | runs R13, R16 |
 | Top cells of its own at synthesis | 13,000 planned (lock 26,000) | 16,774 (13,123 without buffers) | run R03 |
 | Engine outline | 1:1.5 at 52% | 294.3 x 196.3 um, 51.5% placed, 54.2% after the clock tree; 56.8% in the final database of R31, which the floorplan check on the final database lists as a miss (target 52% +- 2) | runs R08, R10, R31 (`make signoff-checks`, `check-engine-final`) |
-| Top outline | 2:1, channels at most 10 um | 810 x 405 um, channels 8.04 to 8.05 um | run R11, `make check-top` |
+| Top outline | "a 2:1 rectangle routing to M7, with plain channels of at most 10 um" | **missed**: 810 x 405 um and channels 8.04 to 8.05 um wide (run R11), but the channels between `u_engine_0` and `u_engine_1` and between `u_engine_2` and `u_engine_3` are not plain: each holds a bay of 12 rows, with 204 taps and 900 fixed port-chain cells (225 pin buffers, 675 BUFx12f repeaters) in the two (run R19; the current flow's floorplan gives the same rows and taps). Listed in `signoff/pending` | runs R11, R19, `make check-top` (width only) |
 | Engine setup WNS at placement, SS, OCV | at least -50 ps this round, 0 at sign-off | -38.7 ps, scan ports included (TNS -1.8 ns) | run R08 |
 | Top setup WNS at placement, SS, OCV | at least -50 ps this round, 0 at sign-off | -43.9 ps, all on `dec_ready` (TNS -2.6 ns) | run R11 |
 | Engine after the clock tree, SS and FF | 0 | setup -73.3 ps on the `ld_data` inputs, hold -2.5 ps | run R10 |
@@ -137,7 +170,7 @@ macros' typical-only Liberty are estimates.
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R33's and R31's final netlists (R29's, R27's and R26's, R16's before) | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | **OPEN (R33, recorded)**: 28 checks pass, IR open and pending (VSS 1.85%); setup +7.8 ps at SS, hold +3.6 ps at FF, port skew 43.7 ps, clock slew 45.3 ps, worst slew 0.3177 ns, DRC, LVS and routing clean. R32 (without DRC and the RTL-only checks, not recorded): routing failed on 3 Rect Only markers on M2 of `west_rep_84_1_net`. FAIL (R29, recorded): clocks (port skew 51.9 ps at SS on 14 port registers, limit 50), open electrical (15 slew pins up to 0.547 ns) and IR (VSS 1.85%); 26 checks pass. R27: OPEN, setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5, 20 slew pins, IR, macros, levels. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R33, R32, R29, R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
-| Stage margins (requirement 5) | no stage optimistic against sign-off | engine: every stage's slack less its margin at or below R31's sign-off +0.4 ps (R20's stage reports, whose placement and tree the ECO rounds keep); top: every stage at or below R33's sign-off +7.8 ps (the top's stage reports in its flow folder) | `tools/stage_margins.py`, runs R20, R31, R33 |
+| Stage margins (requirement 5) | on the final run, no stage's slack less its margin above the extracted sign-off slack | **open**: the global-route stage report now takes the global-route estimate after repair, and the margins are set from the first routed run on the fitted RC (engine R20 against -8.0 ps: 200, 40, 0 and 0 ps; top R23 against -22.0 ps: 350, 60, 0 and 10 ps). Not yet checked on a final run: the top is to be laid out again, and the engine's R20 stage reports and R31 sign-off report are not kept. Before, the global-route stage was read on the placement estimate (R13: -73.3 ps, where its global-route estimate read about -123.4 ps) against margins that R13 met by construction. Listed in `signoff/pending` | `tools/stage_margins.py`, runs R20, R23, R13 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
 | Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.50% (R31 sign-off; R22 0.47% VDD, 0.58% VSS); top 1.85% on VSS, VDD under 1.7% (R33, R29 and R27 sign-off; R16 5.35%, 5.51%) | runs R31, R33, R29, R27, R22 |
 | Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
