@@ -274,6 +274,10 @@ def pressure(code):
     script = Script()
     script.flags(True)
     script.write(top.REG_ITER_CAP, 16)
+
+    # One codeword first puts the oldest waiting codeword in the last
+    # channel slot when the slots fill, so the fill pointer waits on it.
+    script.codeword(Source(code, 114).with_iterations(2))
     script.drain()
 
     # four long jobs hold the engines while the channel slots fill
@@ -284,6 +288,12 @@ def pressure(code):
         script.codeword(source.with_iterations(target))
     script.drain()
     return script
+
+
+# Six partly received codewords in a row take the six channel slots in turn.
+# The lengths end on every beat of a 256-bit word, and the last is one beat
+# short of a whole codeword.
+CUT_LENGTHS = [1, 2, 3, 4, 5, 1079]
 
 
 def flush(code):
@@ -325,6 +335,12 @@ def flush(code):
     script.idle(3000)
     script.marker()
     script.codeword(source.with_iterations(2))
+    script.drain()
+
+    # cut short in each of the six channel slots
+    for length in CUT_LENGTHS:
+        script.beats(lm.line_beats(source.noisy(0.3))[:length])
+        script.marker()
     script.drain()
     return script
 
@@ -425,6 +441,18 @@ def registers(code):
     return script
 
 
+# A core reset leaves an engine's write-back block and shift registers as
+# they were, and the next job on that engine must not depend on them. In
+# each step the second codeword of a pair goes to engine 1, which is writing
+# back circulant 10 of layer 0 (block 46, an information block) when the
+# reset hook starts 388 to 391 cycles after that codeword's last beat. Each
+# step starts with a reset of the empty decoder, so the engines' cycle phase
+# is the same in every step, and a second pair then decodes on engines 0
+# and 1. The steps follow the run's first six codewords.
+WRITE_BACK_FIRST  = 388
+WRITE_BACK_POINTS = 4
+
+
 def reset_core(code):
     source = Source(code, 107)
     script = Script()
@@ -440,6 +468,20 @@ def reset_core(code):
     script.write(0x04, 0)
     script.codeword(source.with_iterations(2))
     script.drain()
+
+    # write-back in engine 1 cut by a reset
+    index = 6
+    for gap in range(WRITE_BACK_FIRST, WRITE_BACK_FIRST + WRITE_BACK_POINTS):
+        script.reset(top.RESET_CORE)
+        script.codeword(source.with_iterations(3))
+        script.codeword(source.with_iterations(3))
+        script.idle(gap)
+        script.reset(top.RESET_CORE)
+        script.codeword(source.with_iterations(3))
+        script.codeword(source.with_iterations(2))
+        script.engine(index + 3, 1)
+        script.drain()
+        index += 4
     return script
 
 
