@@ -53,6 +53,63 @@ pdngen
 # with straps of its own clears the core grid over its macro on every
 # layer, so these straps are added in a second pass over the finished mesh.
 # Each engine's offset keeps the core straps on the same pitch.
+# The core grid's M7 pairs over the engines are cut out first: pdngen keeps
+# the second pass clear of existing shapes by more than its own spacing, so
+# beside each pair it left one strap of each rail out (trial T35).
+set block [ord::get_db_block]
+set engine_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ldpc_engine"} {
+    lappend engine_boxes [$inst getBBox]
+  }
+}
+proc via_layers {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL" || $via eq ""} {
+    set via [$box getBlockVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+set cut_wires 0
+set cut_vias  0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        foreach engine $engine_boxes {
+          if {[$box xMax] <= [$engine xMin] || [$box xMin] >= [$engine xMax]} continue
+          if {[$box yMax] <= [$engine yMin] || [$box yMin] >= [$engine yMax]} continue
+          if {[$box isVia]} {
+            if {"M7" ni [via_layers $box]} continue
+            if {[$box xMin] < [$engine xMin] || [$box xMax] > [$engine xMax]} continue
+            if {[$box yMin] < [$engine yMin] || [$box yMax] > [$engine yMax]} continue
+            odb::dbSBox_destroy $box
+            incr cut_vias
+            break
+          }
+          if {[[$box getTechLayer] getName] ne "M7"} continue
+          set layer [$box getTechLayer]
+          set shape [$box getWireShapeType]
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+          odb::dbSBox_destroy $box
+          if {$y0 < [$engine yMin]} {
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 [$engine yMin] $shape
+          }
+          if {$y1 > [$engine yMax]} {
+            odb::dbSBox_create $swire $layer $x0 [$engine yMax] $x1 $y1 $shape
+          }
+          incr cut_wires
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+}
+puts "M7CUT $cut_wires wires and $cut_vias vias"
+
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name mesh -existing
