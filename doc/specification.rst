@@ -897,16 +897,20 @@ Run             Covers
 workload        24 codewords of continuous input with the output ready, cap 16, a
                 spread of iterations with a mean of about four including codewords that never
                 converge; prints ``FIGURE throughput_gbps`` and ``FIGURE avg_iterations``
-pressure        output stalled until the six channel slots fill and input waits, then released
+pressure        output stalled until the six channel slots fill, with the oldest waiting codeword
+                in the last slot, and input waits, then released
 flush           markers in each state of section 7.5, the output stalled, two markers in a row,
-                codewords after the marker
+                codewords after the marker, a codeword cut short in each of the six channel
+                slots
 saturation      all +7, all -7, -8 inputs, zeros, alternating signs; offsets 0 and 7
 rotation        cap 1, stops in the first iteration, the unload rotation of a cap-0 job
 registers       every register, cap clamping, counters and their clear, ``ID``, unmapped
                 addresses, register writes meeting traffic
 reset_core      ``rst_core_n`` alone in mid-codeword at its minimum length, asserted and released at
                 a random point of the ``clk_core`` cycle with the next beat offered throughout,
-                an access in the first cycle after it ends
+                an access in the first cycle after it ends; then resets in each cycle of one
+                circulant's write-back in ``u_engine_1``, each followed by decodes on engines
+                0 and 1
 reset_ds        ``rst_ds_n`` alone in mid-traffic on the pass-through bus, the first beat after
                 the release
 reset_cfg       ``rst_cfg_n`` alone, in each cycle of a register transfer between clocks

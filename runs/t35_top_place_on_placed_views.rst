@@ -72,8 +72,11 @@ These are the gaps of 2.70 um every 10.8 um that design review C6 counted on R33
 the ``VSS`` gaps stand at the same places (x = 101.358 and 112.158 um over ``u_engine_0``). pdngen
 keeps the second pass clear of the core grid's existing shapes by more than the spacing that it
 uses inside one grid. Shifting the second pass by 0.403 um filled ``VDD`` to 219 and left ``VSS``
-at 191. The engines' M7 straps must therefore be laid in one pass with the core grid's pairs, or
-the core grid's M7 kept off the engines.
+at 191. A single pass, in which each engine's macro grid carried its own M7 straps and an M8 and
+M9 mesh on the core's phase, grew past 20 GB in pdngen and was stopped. Cutting the core grid's
+M7 pieces and their V6 and V7 vias out over the engines before the second pass (commit f74691c)
+gave 219 straps of each rail over every engine with no gap, and 8,066 M6-M7 vias of each rail
+over ``u_engine_0`` and ``u_engine_2`` where the flow had 7,030 to 7,094.
 
 Not run
 =======

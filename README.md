@@ -35,10 +35,12 @@ The RTL was frozen at commit b2d7837 and has changed twice since. The decoded ou
 two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`, commit d2d0350, design review C13) for
 closure. Buffer pressure no longer stops a codeword during its own load (commit a5f2cef): a
 codeword counts as decoding from the end of its load, and the testbench run `pressure_load`
-fails without the change. The testbench figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on commit a5f2cef: the bench passes 17 of 17 items, with
-coverage of 99.3% of lines and 99.4% of branches, and the mutants pass at 26 of 30 (18 of 20 in
-control logic). The surviving mutants are listed under "Open and weak points" below.
+fails without the change. The flush, pressure and reset_core runs were then extended for three
+mutants that had survived (commit 8eec2cb). The testbench figures come from `signoff run --only
+lock,design,bench,coverage` and `--only mutants` on the tree of commit 8eec2cb: all 12 runs
+pass, with coverage of 99.3% of lines and 99.4% of branches, and the mutants pass at 27 of 30
+(20 of 20 in control logic). The surviving mutants are listed under "Open and weak points"
+below.
 
 Neither level's database is kept. A build of the current commit from a clean checkout does not
 reproduce R31. The clock tree's port-register step was bounded after R20 (commit dc75ccd, for the
@@ -133,24 +135,30 @@ still R33, on the previous views.
   OpenROAD logger error after warning RSZ-2007. Whether it recurs on the final views is not known.
 * The signed engine R31 cannot be rebuilt from the committed files (see Status). The next engine
   from the current flow needs its own ECO rounds' results and sign-off.
-* Mutants that survive (commit a5f2cef): two in the dispatcher's slot bookkeeping (`slot_cut` when
-  its close condition is inverted, `slot_length` when `close_valid` is stuck at 1), one in the
-  register port's request detection (`request_synced` inverted in the access address), a clock
-  gate's latched enable stuck at 1 in `u_engine_1`, a rotation gate's enable in `u_engine_1`'s
-  sequencer, and the layer-0 test of `u_engine_2`'s commit check. No better test catches them yet.
+* Three mutants survive the extended bench, and no input at the ports was found that tells them
+  apart from the design. `request_synced` inverted in the register port's access address loads the
+  address on idle cycles, while the master holds it through the transfer (interface 4.1) and the
+  request is never low for a single core cycle. A latched clock-gate enable stuck at 1 in
+  `u_engine_1`'s final row-state bank only adds edges that shift out contents before any read. The
+  layer-0 term of `u_engine_2`'s commit check is redundant, since a pending decision is set only
+  with the layer at 0 and the layer cannot move while it is pending. The first was not proved
+  unreachable by a tool, only argued.
 * The integration notes give the top's pin positions of R16, since R33's database is not kept.
+* The top's static IR drop (1.85% on `VSS` in R33) is open. The M7 straps over the engines now
+  come out complete on the floorplan (commit f74691c, design review C6), which has not been routed
+  or analysed yet.
 * Requirement 5 and the plain channels are missed, as the table and `signoff/pending` give.
 
 The open items are listed in `signoff/pending` and in the table below. The testbench figures come
-from `signoff run --only lock,design,bench,coverage,mutants` on commit a5f2cef; the layout figures
-name their run in `runs/`. Figures that rest on the fakeram macros' typical-only Liberty are
+from `signoff run --only lock,design,bench,coverage` and `--only mutants` on commit 8eec2cb; the
+layout figures name their run in `runs/`. Figures that rest on the fakeram macros' typical-only Liberty are
 estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, steady state, mean about 4 iterations | at least 12.5 Gb/s | 13.26 Gb/s (3.82 iterations) | testbench workload, `signoff --only bench` |
-| Bit-exact decoding | equal to the model | 12 of 12 runs pass (17 of 17 bench items) | `signoff --only bench`, both levels |
-| Mutants | 85% of 30, 70% of 20 control | passed: 26 of 30, 18 of 20 in control logic (commit a5f2cef); 4 survivors outside control logic and 2 in the dispatcher's slot bookkeeping, listed below | `signoff --only mutants` |
+| Bit-exact decoding | equal to the model | 12 of 12 runs of the top's bench pass (commit 8eec2cb); the engine's configuration runs the same bench (15 of 15 items on a5f2cef) | `signoff --only bench`, both levels |
+| Mutants | 85% of 30, 70% of 20 control | passed: 27 of 30, 20 of 20 in control logic, with the flush, pressure and reset_core runs extended for three survivors of a5f2cef's draw; 3 survivors left, listed below | `signoff --only mutants` |
 | Engine cells | 26,000 planned (lock 52,000) | 86,599 at synthesis (67,273 without buffers, run R01), 82,551 placed (run R08), 95,898 after the clock tree with 10,446 hold buffers (run R10) | runs R01, R08, R10 |
 | Placed cells, whole decoder | about 117,000 planned | 416,236 routed (4 x 95,898 engine cells of R13 and 32,644 top cells of R16, as the stage reports count them) | runs R13, R16 |
 | Top cells of its own at synthesis | 13,000 planned (lock 26,000) | 16,774 (13,123 without buffers) | run R03 |
