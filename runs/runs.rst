@@ -102,6 +102,10 @@ R33     ldpc_dec     sign-off     42,631     +7.8        n/a         +3.6       
 T34     ldpc_dec     placement    41,887     -62.8       -4.0        -3.6       n/a       n/a    6,439 um2
 T34     ldpc_dec     clock tree   45,259     -25.7       -0.5        +7.2       n/a       n/a    6,847 um2
 T34     ldpc_dec     global rt.   46,629     -90.0       -0.1        -53.8      0         n/a    7,121 um2
+R34     ldpc_engine  synthesis    81,217     +183.1      0.0         -18.9      n/a       n/a    12,234 um2
+R34     ldpc_engine  placement    84,442     -45.1       -0.82       -12.6      n/a       n/a    14,312 um2
+R34     ldpc_engine  clock tree   98,962     -63.0       -1.33       -20.8      n/a       n/a    16,315 um2
+R34     ldpc_engine  global rt.   100,266    -83.9       -0.08       -91.9      0         n/a    16,519 um2
 T35     ldpc_dec     synthesis    17,139     +325.7      0.0         n/a        n/a       n/a    n/a
 T35     ldpc_dec     placement    37,991     -134.7      -6.8        -7.9       n/a       n/a    7,057 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
@@ -158,6 +162,8 @@ Records:
   design review C18 (T34)
 * ``r33_top_eco4_on_r32.rst``: the top's ECO round 4, ``dec_ready``'s channel rule without M2,
   routed clean and signed with only IR open (R33), and flat timing with the top's own budgets
+* ``r34_engine_clean_build.rst``: the engine built again from a clean checkout, which does not
+  give back R31 (R34)
 * ``t35_top_place_on_placed_views.rst``: the top with the buffer-pressure mend placed on the
   engine's placed views, the stop in timing-driven placement, the channels' contents and the M7
   strap gaps over the engines (T35)

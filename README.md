@@ -44,10 +44,11 @@ below.
 
 Neither level's database is kept. A build of the current commit from a clean checkout does not
 reproduce R31. The clock tree's port-register step was bounded after R20 (commit dc75ccd, for the
-top), and the common scripts of the ECO rounds changed after rounds 1 to 4 had run, so the build
-makes another engine through the same five rounds, which needs its own sign-off. Such a build
-from commit 64cb9ca placed the engine exactly as R18 did (84,442 cells, setup -45.1 ps), and its
-clock tree read -63.0 ps where R20's read -73.6 ps.
+top), and the common scripts of the ECO rounds changed after the first rounds had run, so the
+build makes another engine through the same five rounds, which needs its own sign-off. Such a
+build from commit 64cb9ca (R34, `runs/r34_engine_clean_build.rst`) placed the engine exactly as
+R18 did (84,442 cells, setup -45.1 ps); its clock tree read -63.0 ps where R20's read -73.6 ps,
+and its global-route estimate after repair -83.9 ps where R20's read -38.5 ps.
 
 ### Engine
 
