@@ -270,9 +270,10 @@ Every chain holds the flops of one clock, so no lockup latch is needed, and runs
 to ``scan_out[k]``. The chains are stitched after global placement by location
 (``flow/common/scan_stitch.tcl``), in the numbers that ``LDPC_CHAINS`` of each level's
 ``config.mk`` gives. The chains are listed in this table, with their lengths from the placement
-logs of runs R10 (engine) and R16 (top). The chains of the engine of run R31 and the top of run R33
-were stitched in later placements (run R18 and trial T23), whose chain lengths the run records do
-not give.
+logs of runs R10 (engine) and R16 (top). The engine of run R31 keeps R18's placement, whose
+chains the placement of R34 repeats with the same counts (64 chains of at most 355 of the 22,687
+flops). The top of run R33 was stitched in trial T23's placement, whose chain lengths were not
+kept.
 
 =========================================  ============  =====  ======  =======
 Chains                                     Clock         Count  Flops   Longest

@@ -22,6 +22,8 @@ when run again, and with ``GPL_KEEP_OVERFLOW=0.3``, whose iteration was virtual:
    [WARNING RSZ-2007] buffering pin wire11829/Y: wire step options empty at round 0, falling back to last valid options
    [*** LOG ERROR #0001 ***] [2026-12-27 10:24:25] [logger] argument not found
 
+With every message from RSZ-2000 to RSZ-2099 suppressed, the warning was gone but the step still
+exited with status 1 at the same point, so the fault lies in the tool and not in a message alone.
 T34 placed on the final views of R31 without it, so whether the final views bring it back is not
 known. With ``GPL_TIMING_DRIVEN=0`` the placement finished. These figures are from the stage report
 on that placement.
