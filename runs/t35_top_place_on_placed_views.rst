@@ -23,7 +23,13 @@ when run again, and with ``GPL_KEEP_OVERFLOW=0.3``, whose iteration was virtual:
    [*** LOG ERROR #0001 ***] [2026-12-27 10:24:25] [logger] argument not found
 
 With every message from RSZ-2000 to RSZ-2099 suppressed, the warning was gone but the step still
-exited with status 1 at the same point, so the fault lies in the tool and not in a message alone.
+exited with status 1 at the same point. Under gdb, with a catchpoint on the formatting library's
+``format_error``, the throw comes from ``utl::Logger::log`` called with no arguments inside
+``rsz::Rebuffer::bufferForTiming``, under ``Rebuffer::fullyRebuffer``,
+``Resizer::findResizeSlacks`` and ``gpl::TimingBase::executeTimingDriven``. The rebuffering that
+timing-driven placement runs over every driver thus reaches a message whose template has
+placeholders but no arguments, right after it found no wire-step option at round 0 and had no
+earlier option to fall back on. The fault lies in the tool.
 T34 placed on the final views of R31 without it, so whether the final views bring it back is not
 known. With ``GPL_TIMING_DRIVEN=0`` the placement finished. These figures are from the stage report
 on that placement.
