@@ -32,6 +32,10 @@ global route      0 overflow after 23 extra             0 overflow; -38.5 ps aft
                   (``load_data_q[45]`` into an APP
                   SRAM), -83.9 ps on one endpoint
                   after repair, hold -91.9 ps
+detailed route    0 violations after 5 passes, 1:07     0 violations in 1:24 at 44.1 GB;
+                  of routing at 42.5 GB peak; setup     setup -8.0 ps, hold -131.2 ps (R20)
+                  -70.9 ps at SS (TNS -0.09 ns), hold
+                  -51.6 ps at FF on its extraction
 ================  ====================================  ====================================
 
 The global-route row is the first stage report that reads the global-route estimate after the
@@ -41,5 +45,6 @@ estimate. Its repair treated half of 257 failing endpoints, as the flow's 50% TN
 Not run
 =======
 
-The detailed route was started and held while the CI run went on beside it. How far the build got
-is given in the README. No sign-off check was run on R34.
+The detailed route was held for 21 minutes while the CI run went on beside it. The flow's final
+stage followed (7:25), and the first ECO round's global route had started when this record was
+written. How far the build got is given in the README. No sign-off check was run on R34.

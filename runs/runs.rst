@@ -106,6 +106,7 @@ R34     ldpc_engine  synthesis    81,217     +183.1      0.0         -18.9      
 R34     ldpc_engine  placement    84,442     -45.1       -0.82       -12.6      n/a       n/a    14,312 um2
 R34     ldpc_engine  clock tree   98,962     -63.0       -1.33       -20.8      n/a       n/a    16,315 um2
 R34     ldpc_engine  global rt.   100,266    -83.9       -0.08       -91.9      0         n/a    16,519 um2
+R34     ldpc_engine  det. route   100,266    -70.9       -0.09       -51.6      0         0      16,519 um2
 T35     ldpc_dec     synthesis    17,139     +325.7      0.0         n/a        n/a       n/a    n/a
 T35     ldpc_dec     placement    37,991     -134.7      -6.8        -7.9       n/a       n/a    7,057 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========

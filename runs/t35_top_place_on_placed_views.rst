@@ -30,8 +30,9 @@ exited with status 1 at the same point. Under gdb, with a catchpoint on the form
 timing-driven placement runs over every driver thus reaches a message whose template has
 placeholders but no arguments, right after it found no wire-step option at round 0 and had no
 earlier option to fall back on. The fault lies in the tool.
-T34 placed on the final views of R31 without it, so whether the final views bring it back is not
-known. With ``GPL_TIMING_DRIVEN=0`` the placement finished. These figures are from the stage report
+T34 placed on the final views of R31 without it. A second trial, T36, wrote the views from R34's
+global-route database, whose clocks are propagated, and stopped at the same point
+(``wire11878/Y``), so the placed views are not the cause. With ``GPL_TIMING_DRIVEN=0`` the placement finished. These figures are from the stage report
 on that placement.
 
 =========================  ======================================  ==============================
