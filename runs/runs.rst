@@ -109,6 +109,7 @@ R34     ldpc_engine  global rt.   100,266    -83.9       -0.08       -91.9      
 R34     ldpc_engine  det. route   100,266    -70.9       -0.09       -51.6      0         0      16,519 um2
 T35     ldpc_dec     synthesis    17,139     +325.7      0.0         n/a        n/a       n/a    n/a
 T35     ldpc_dec     placement    37,991     -134.7      -6.8        -7.9       n/a       n/a    7,057 um2
+T36     ldpc_dec     placement    37,735     -108.2      -8.3        -9.8       n/a       n/a    n/a
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -166,8 +167,8 @@ Records:
 * ``r34_engine_clean_build.rst``: the engine built again from a clean checkout, which does not
   give back R31 (R34)
 * ``t35_top_place_on_placed_views.rst``: the top with the buffer-pressure mend placed on the
-  engine's placed views, the stop in timing-driven placement, the channels' contents and the M7
-  strap gaps over the engines (T35)
+  engine's placed views, the stop in timing-driven placement and its trigger (T35, T36), the
+  channels' contents and the M7 strap gaps over the engines
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after

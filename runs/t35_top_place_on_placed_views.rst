@@ -30,9 +30,23 @@ exited with status 1 at the same point. Under gdb, with a catchpoint on the form
 timing-driven placement runs over every driver thus reaches a message whose template has
 placeholders but no arguments, right after it found no wire-step option at round 0 and had no
 earlier option to fall back on. The fault lies in the tool.
-T34 placed on the final views of R31 without it. A second trial, T36, wrote the views from R34's
-global-route database, whose clocks are propagated, and stopped at the same point
-(``wire11878/Y``), so the placed views are not the cause. With ``GPL_TIMING_DRIVEN=0`` the placement finished. These figures are from the stage report
+T34 placed on the final views of R31 without it. Trial T36 then placed the top on views written
+from R34's global-route database, whose clocks are propagated:
+
+==================================================  ==========================================
+T36 variant                                         Timing-driven global placement
+==================================================  ==========================================
+current RTL, pin limit 150 ps                       stopped at ``wire11878/Y``
+RTL before the buffer-pressure mend, limit 150 ps   stopped at ``wire11704/Y``
+RTL before the mend, limit 1000 ps                  finished: 37,735 cells, setup -108.2 ps
+                                                    (``u_channel_buffer.load_data`` inputs),
+                                                    TNS -8.3 ns, hold -9.8 ps
+==================================================  ==========================================
+
+Neither the mend nor the placed views cause the stop. The engines' 150 ps ``max_transition`` on
+their data pins (design review C18) does: with the views' limit raised to 1000 ps
+(``VIEW_INPUT_SLEW=1000``), both timing-driven iterations ran and RSZ-2007 did not appear. Why
+T34 placed with the same limit on R31's views is not known. With ``GPL_TIMING_DRIVEN=0`` the placement finished. These figures are from the stage report
 on that placement.
 
 =========================  ======================================  ==============================
@@ -46,9 +60,9 @@ worst endpoints            ``u_channel_buffer`` ``macro_ce[4]``,   load port
 =========================  ======================================  ==============================
 
 Placement without the timing drive loses about 70 ps at the channel buffer's read registers,
-whose nets reach all seven channel SRAMs. It is no substitute, and the next top run must first see
-whether its timing-driven placement stops. An error in the logger is a fault of the tool, and
-the flow cannot mend it.
+whose nets reach all seven channel SRAMs. It is no substitute. An error in the logger is a fault
+of the tool, and the flow cannot mend it, but it can keep the rebuffering away from the pin
+limit that triggers it (below).
 
 Channels
 ========

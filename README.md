@@ -131,9 +131,12 @@ still R33, on the previous views.
 ### Open and weak points
 
 * The top must be laid out again for the current RTL, on the engine's final views with their
-  150 ps input transition, and signed off. Its placement on the engine's placed views (trial T35,
-  `runs/t35_top_place_on_placed_views.rst`) stopped in timing-driven global placement on an
-  OpenROAD logger error after warning RSZ-2007. Whether it recurs on the final views is not known.
+  150 ps input transition, and signed off. On R34's placed and global-route views its
+  timing-driven global placement stops on an OpenROAD fault after warning RSZ-2007 (trials T35
+  and T36, `runs/t35_top_place_on_placed_views.rst`), with or without the buffer-pressure mend.
+  The engines' 150 ps pin limit triggers it: with the limit at 1000 ps the placement finished
+  (setup -108.2 ps). T34 had placed with the limit on R31's views. The next top run needs a way
+  round it that keeps the limit in the top's repair and sign-off.
 * The signed engine R31 cannot be rebuilt from the committed files (see Status). The next engine
   from the current flow needs its own ECO rounds' results and sign-off.
 * Three mutants survive the extended bench, and no input at the ports was found that tells them
