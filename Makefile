@@ -254,6 +254,28 @@ views-engine: $(ENGINE_VIEWS)/ldpc_engine.lef
 
 $(ENGINE_VIEWS)/ldpc_engine_%.lib: $(ENGINE_VIEWS)/ldpc_engine.lef ;
 
+# The top's timing-driven global placement rebuffers every driver, and
+# OpenROAD stops in that rebuffering (a logger call without its arguments in
+# rsz::Rebuffer::bufferForTiming) where the engines' 150 ps data-pin limit
+# leaves a net no buffering option (trials T35 and T36). That one step reads
+# copies of the views with the data pins' limit raised. The placement's own
+# repair and every later stage read the views with the limit.
+PLACEMENT_VIEWS     := $(WORK_HOME)/ldpc_engine/views_placement
+PLACEMENT_VIEW_SLEW := 1000
+
+$(PLACEMENT_VIEWS)/ldpc_engine.lef: $(ENGINE_VIEWS)/ldpc_engine.lef
+	rm -rf $(PLACEMENT_VIEWS)
+	mkdir -p $(PLACEMENT_VIEWS)
+	cp $(ENGINE_VIEWS)/ldpc_engine.lef $(PLACEMENT_VIEWS)/
+	for corner in slow typical fast; do \
+	  sed 's/max_transition : $(VIEW_INPUT_SLEW).0;/max_transition : $(PLACEMENT_VIEW_SLEW).0;/' \
+	    $(ENGINE_VIEWS)/ldpc_engine_$$corner.lib > $(PLACEMENT_VIEWS)/ldpc_engine_$$corner.lib; \
+	  if grep -q 'max_transition : $(VIEW_INPUT_SLEW).0;' $(PLACEMENT_VIEWS)/ldpc_engine_$$corner.lib || \
+	     ! grep -q 'max_transition : $(PLACEMENT_VIEW_SLEW).0;' $(PLACEMENT_VIEWS)/ldpc_engine_$$corner.lib; then \
+	    echo "placement views: the $$corner view's pin limits were not raised"; exit 1; \
+	  fi; \
+	done
+
 # ============================================================================
 # Top level
 # ============================================================================
@@ -269,7 +291,11 @@ DEC_FINAL_INPUTS := $(FINAL_FLOW) flow/ldpc_dec/final_report.tcl
 
 $(eval $(call stage,ldpc_dec,synth,,$(DEC_SYNTH_INPUTS),clean_synth synth,1_synth.odb,,$(call synth_netlist,ldpc_dec)))
 $(eval $(call stage,ldpc_dec,floorplan,$(STAMPS)/ldpc_dec.synth,$(DEC_FLOOR_INPUTS),clean_floorplan floorplan,2_floorplan.odb,$(call use_sdc,ldpc_dec)))
-$(eval $(call stage,ldpc_dec,place,$(STAMPS)/ldpc_dec.floorplan,$(DEC_PLACE_INPUTS),clean_place place,3_place.odb))
+# Global placement runs on its own with the placement views; the flow's
+# place target then goes on from its result.
+dec_global_place = $(call orfs,ldpc_dec) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop $(call keep_previous,ldpc_dec,place) && \
+                   $(call orfs,ldpc_dec) do-3_3_place_gp ENGINE_VIEWS=$(PLACEMENT_VIEWS) $(call keep_previous,ldpc_dec,place)
+$(eval $(call stage,ldpc_dec,place,$(STAMPS)/ldpc_dec.floorplan $(PLACEMENT_VIEWS)/ldpc_engine.lef,$(DEC_PLACE_INPUTS),place,3_place.odb,$(dec_global_place)))
 $(eval $(call stage,ldpc_dec,cts,$(STAMPS)/ldpc_dec.place,$(DEC_CTS_INPUTS),clean_cts cts,4_cts.odb))
 $(eval $(call stage,ldpc_dec,grt,$(STAMPS)/ldpc_dec.cts,$(DEC_GRT_INPUTS) flow/common/global_route.tcl,clean_route,5_1_grt.odb,,$(call orfs_run,ldpc_dec,flow/common/global_route.tcl,5_1_grt)))
 $(eval $(call stage,ldpc_dec,route,$(STAMPS)/ldpc_dec.grt,$(DEC_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_dec)))

@@ -110,6 +110,7 @@ R34     ldpc_engine  det. route   100,266    -70.9       -0.09       -51.6      
 T35     ldpc_dec     synthesis    17,139     +325.7      0.0         n/a        n/a       n/a    n/a
 T35     ldpc_dec     placement    37,991     -134.7      -6.8        -7.9       n/a       n/a    7,057 um2
 T36     ldpc_dec     placement    37,735     -108.2      -8.3        -9.8       n/a       n/a    n/a
+T36     ldpc_dec     placement    39,085     -57.7       -7.8        -7.0       n/a       n/a    n/a
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:

@@ -41,6 +41,11 @@ RTL before the buffer-pressure mend, limit 150 ps   stopped at ``wire11704/Y``
 RTL before the mend, limit 1000 ps                  finished: 37,735 cells, setup -108.2 ps
                                                     (``u_channel_buffer.load_data`` inputs),
                                                     TNS -8.3 ns, hold -9.8 ps
+RTL before the mend, limit 1000 ps in global        finished: 39,085 cells, setup -57.7 ps
+placement alone and 150 ps in the rest of the       (``u_channel_buffer.load_data`` and the
+stage (the flow of this record's fix)               output skid), TNS -7.8 ns, hold -7.0 ps;
+                                                    the resize step repaired 3,435 slew nets
+                                                    with 11,143 buffers
 ==================================================  ==========================================
 
 Neither the mend nor the placed views cause the stop. The engines' 150 ps ``max_transition`` on
@@ -62,7 +67,10 @@ worst endpoints            ``u_channel_buffer`` ``macro_ce[4]``,   load port
 Placement without the timing drive loses about 70 ps at the channel buffer's read registers,
 whose nets reach all seven channel SRAMs. It is no substitute. An error in the logger is a fault
 of the tool, and the flow cannot mend it, but it can keep the rebuffering away from the pin
-limit that triggers it (below).
+limit that triggers it. The top's placement stage now runs global placement on its own, on copies
+of the engine views whose data-pin limit is raised to 1000 ps (``views_placement``, made by sed
+from the views and checked), and the flow's resize and detailed placement then go on with the
+views that carry the 150 ps limit. The last row of the table below is that flow.
 
 Channels
 ========

@@ -134,9 +134,11 @@ still R33, on the previous views.
   150 ps input transition, and signed off. On R34's placed and global-route views its
   timing-driven global placement stops on an OpenROAD fault after warning RSZ-2007 (trials T35
   and T36, `runs/t35_top_place_on_placed_views.rst`), with or without the buffer-pressure mend.
-  The engines' 150 ps pin limit triggers it: with the limit at 1000 ps the placement finished
-  (setup -108.2 ps). T34 had placed with the limit on R31's views. The next top run needs a way
-  round it that keeps the limit in the top's repair and sign-off.
+  The engines' 150 ps pin limit triggers it. The top's placement stage therefore runs global
+  placement alone on copies of the views with the limit raised to 1000 ps, and the rest of the
+  stage on the real views (commit after fa2868f). So run, T36 placed at -57.7 ps, with the
+  resize step repairing 3,435 slew nets to the limit. T34 had placed with the limit on R31's
+  views.
 * The signed engine R31 cannot be rebuilt from the committed files (see Status). The next engine
   from the current flow needs its own ECO rounds' results and sign-off.
 * Three mutants survive the extended bench, and no input at the ports was found that tells them
