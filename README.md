@@ -136,7 +136,7 @@ still R33, on the previous views.
   and T36, `runs/t35_top_place_on_placed_views.rst`), with or without the buffer-pressure mend.
   The engines' 150 ps pin limit triggers it. The top's placement stage therefore runs global
   placement alone on copies of the views with the limit raised to 1000 ps, and the rest of the
-  stage on the real views (commit after fa2868f). So run, T36 placed at -57.7 ps, with the
+  stage on the real views (commit 4bcfe7b). So run, T36 placed at -57.7 ps, with the
   resize step repairing 3,435 slew nets to the limit. T34 had placed with the limit on R31's
   views.
 * The signed engine R31 cannot be rebuilt from the committed files (see Status). The next engine
