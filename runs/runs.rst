@@ -111,6 +111,7 @@ T35     ldpc_dec     synthesis    17,139     +325.7      0.0         n/a        
 T35     ldpc_dec     placement    37,991     -134.7      -6.8        -7.9       n/a       n/a    7,057 um2
 T36     ldpc_dec     placement    37,735     -108.2      -8.3        -9.8       n/a       n/a    n/a
 T36     ldpc_dec     placement    39,085     -57.7       -7.8        -7.0       n/a       n/a    n/a
+T36     ldpc_dec     clock tree   42,394     -59.6       -2.3        +8.2       n/a       n/a    n/a
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:

@@ -70,7 +70,9 @@ of the tool, and the flow cannot mend it, but it can keep the rebuffering away f
 limit that triggers it. The top's placement stage now runs global placement on its own, on copies
 of the engine views whose data-pin limit is raised to 1000 ps (``views_placement``, made by sed
 from the views and checked), and the flow's resize and detailed placement then go on with the
-views that carry the 150 ps limit. The last row of the table below is that flow.
+views that carry the 150 ps limit. The last row of the table below is that flow. Its clock tree
+stage then ran without a stop: 42,394 cells, setup -59.6 ps at SS (TNS -2.3 ns) into the output
+skid's ``dec_data`` registers, hold +8.2 ps, on the placement estimate.
 
 Channels
 ========
@@ -112,4 +114,5 @@ over ``u_engine_0`` and ``u_engine_2`` where the flow had 7,030 to 7,094.
 Not run
 =======
 
-The clock tree and the later stages were not run, and no sign-off check was run on T35.
+The global route and later stages were not run, and no sign-off check was run on T35 or T36.
+T36's placement and clock tree ran on the RTL before the mend, which its stop did not depend on.
