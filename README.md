@@ -48,7 +48,9 @@ top), and the common scripts of the ECO rounds changed after the first rounds ha
 build makes another engine through the same five rounds, which needs its own sign-off. Such a
 build from commit 64cb9ca (R34, `runs/r34_engine_clean_build.rst`) placed the engine exactly as
 R18 did (84,442 cells, setup -45.1 ps); its clock tree read -63.0 ps where R20's read -73.6 ps,
-and its global-route estimate after repair -83.9 ps where R20's read -38.5 ps.
+its global-route estimate after repair -83.9 ps where R20's read -38.5 ps, and its detailed
+route came out clean at setup -70.9 ps and hold -51.6 ps on its extraction. Its ECO rounds and
+sign-off have not run to the end.
 
 ### Engine
 
