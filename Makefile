@@ -24,7 +24,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
          PROJECT_DIR=$(CURDIR) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
          RESULTS_DIR=$(WORK_HOME)/$(1)/results LOG_DIR=$(WORK_HOME)/$(1)/logs \
          REPORTS_DIR=$(WORK_HOME)/$(1)/reports OBJECTS_DIR=$(WORK_HOME)/$(1)/objects \
-         DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)'
+         DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)' $(if $(filter ldpc_dec,$(1)),ENGINE_VIEWS=$(ENGINE_VIEWS))
 
 # An OpenROAD script of the project in a level's flow set-up:
 # $(call orfs_run,LEVEL,SCRIPT,LOG_NAME) followed by NAME=VALUE settings
@@ -218,10 +218,25 @@ final-engine:     $(STAMPS)/ldpc_engine.final
 # differs between stages.
 
 ENGINE_VIEW_STAGE ?= 6_final
+# ENGINE_VIEW_ROUND picks the engine database behind 6_final: last, that of
+# the engine's last ECO round, which is signed off, or 0, the flow's own
+# routed database before any round. Round 0 lets the top be laid out while
+# the engine's rounds run (about an hour each): its views go to a folder of
+# their own, and the top's final stage merges round 0's GDS. The rounds
+# change the engine's interior, not its abstract, so a top laid out on
+# round 0 has the pins and obstructions of the last round; its timing and
+# GDS are not the last round's, and a default make lays it out again.
+ENGINE_VIEW_ROUND ?= last
+ifeq ($(filter last 0,$(ENGINE_VIEW_ROUND)),)
+$(error ENGINE_VIEW_ROUND must be last or 0)
+endif
+round0 = $(filter 0,$(ENGINE_VIEW_ROUND))
+ENGINE_ROUND_STAMP := $(if $(round0),$(STAMPS)/ldpc_engine.final,$(call final_stamp,ldpc_engine))
+ENGINE_ROUND_DIR   := $(if $(round0),$(call results,ldpc_engine),$(call final_dir,ldpc_engine))
 # Transition in ps at which the slow and typical views time each data input,
 # and each data pin's max_transition in all three (design review C18).
 VIEW_INPUT_SLEW   := 150
-ENGINE_VIEWS      := $(WORK_HOME)/ldpc_engine/views
+ENGINE_VIEWS      := $(WORK_HOME)/ldpc_engine/views$(if $(round0),_round0)
 view_source.3_place = place
 view_source.4_cts   = cts
 view_source.5_1_grt = grt
@@ -230,17 +245,18 @@ VIEW_SOURCE       := $(view_source.$(ENGINE_VIEW_STAGE))
 ifeq ($(VIEW_SOURCE),)
 $(error ENGINE_VIEW_STAGE must be 3_place, 4_cts, 5_1_grt or 6_final)
 endif
-# 6_final is the database of the engine's last ECO round.
-VIEW_STAMP   := $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(call final_stamp,ldpc_engine),$(STAMPS)/ldpc_engine.$(VIEW_SOURCE))
-VIEW_RESULTS := $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(call final_dir,ldpc_engine),$(call results,ldpc_engine))
+# 6_final is the database of the round that ENGINE_VIEW_ROUND picks.
+VIEW_STAMP   := $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(ENGINE_ROUND_STAMP),$(STAMPS)/ldpc_engine.$(VIEW_SOURCE))
+VIEW_RESULTS := $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(ENGINE_ROUND_DIR),$(call results,ldpc_engine))
+VIEW_DIGEST  := $(STAMPS)/ldpc_engine.$(notdir $(ENGINE_VIEWS)).inputs
 
 # The digest also holds the stage, so that a change of stage writes the views again.
-$(STAMPS)/ldpc_engine.views.inputs: flow/common/views.tcl flow/common/route.mk constraints/ldpc_engine.sdc FORCE
+$(VIEW_DIGEST): flow/common/views.tcl flow/common/route.mk constraints/ldpc_engine.sdc FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo "stage $(ENGINE_VIEW_STAGE) input slew $(VIEW_INPUT_SLEW)"; sha1sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "stage $(ENGINE_VIEW_STAGE) round $(ENGINE_VIEW_ROUND) input slew $(VIEW_INPUT_SLEW)"; sha1sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the engine views changed"; fi
 
-$(ENGINE_VIEWS)/ldpc_engine.lef: $(VIEW_STAMP) $(STAMPS)/ldpc_engine.views.inputs
+$(ENGINE_VIEWS)/ldpc_engine.lef: $(VIEW_STAMP) $(VIEW_DIGEST)
 	@mkdir -p $(ENGINE_VIEWS)
 	rm -f $(ENGINE_VIEWS)/*
 	for corner in slow typical fast; do \
@@ -260,7 +276,7 @@ $(ENGINE_VIEWS)/ldpc_engine_%.lib: $(ENGINE_VIEWS)/ldpc_engine.lef ;
 # leaves a net no buffering option (trials T35 and T36). That one step reads
 # copies of the views with the data pins' limit raised. The placement's own
 # repair and every later stage read the views with the limit.
-PLACEMENT_VIEWS     := $(WORK_HOME)/ldpc_engine/views_placement
+PLACEMENT_VIEWS     := $(ENGINE_VIEWS)_placement
 PLACEMENT_VIEW_SLEW := 1000
 
 $(PLACEMENT_VIEWS)/ldpc_engine.lef: $(ENGINE_VIEWS)/ldpc_engine.lef
@@ -300,8 +316,8 @@ $(eval $(call stage,ldpc_dec,cts,$(STAMPS)/ldpc_dec.place,$(DEC_CTS_INPUTS),clea
 $(eval $(call stage,ldpc_dec,grt,$(STAMPS)/ldpc_dec.cts,$(DEC_GRT_INPUTS) flow/common/global_route.tcl,clean_route,5_1_grt.odb,,$(call orfs_run,ldpc_dec,flow/common/global_route.tcl,5_1_grt)))
 $(eval $(call stage,ldpc_dec,route,$(STAMPS)/ldpc_dec.grt,$(DEC_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_dec)))
 # The top's GDS takes the engine's in, as a cell that the abstract names.
-ENGINE_GDS := $(call final_dir,ldpc_engine)/6_final.gds
-$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route $(call final_stamp,ldpc_engine),$(DEC_FINAL_INPUTS),clean_finish finish ADDITIONAL_GDS=$(ENGINE_GDS),6_final.odb))
+ENGINE_GDS := $(ENGINE_ROUND_DIR)/6_final.gds
+$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route $(ENGINE_ROUND_STAMP),$(DEC_FINAL_INPUTS),clean_finish finish ADDITIONAL_GDS=$(ENGINE_GDS),6_final.odb))
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top
 synth-top:     $(STAMPS)/ldpc_dec.synth
@@ -346,7 +362,7 @@ include mk/library.mk
 # -D final=build/flow/LEVEL/eco_N/results.
 
 # The top's GDS takes the engine's last round in, in its rounds as in its flow.
-eco_final_deps.ldpc_dec = $(call final_stamp,ldpc_engine)
+eco_final_deps.ldpc_dec = $(ENGINE_ROUND_STAMP)
 eco_final_args.ldpc_dec = ADDITIONAL_GDS=$(ENGINE_GDS)
 
 # $(call eco_stages,LEVEL,ROUND,START_STAMP,START_RESULTS,TIMING)

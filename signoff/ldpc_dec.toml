@@ -10,10 +10,13 @@ patience = 6
 
 # The routed databases: the top's own or that of its last ECO round
 # (-D final=...), and the engine's last round, whose GDS the top's merges
-# (-D engine=...). make signoff passes both.
+# (-D engine=...). make signoff passes both. The engine's views are those of
+# its last round; a top laid out on another round's views (make
+# ENGINE_VIEW_ROUND=0) is read with -D views=... of that round.
 [vars]
 final  = "build/flow/ldpc_dec/results"
 engine = "build/flow/ldpc_engine/results"
+views  = "build/flow/ldpc_engine/views"
 
 [files]
 synth = "build/flow/ldpc_dec/results/1_synth.v"
@@ -26,9 +29,9 @@ gds   = "$final/6_final.gds"
 # The hardened engine by its abstract and its Liberty of each corner.
 [[macro]]
 name  = "ldpc_engine"
-lef   = "build/flow/ldpc_engine/views/ldpc_engine.lef"
+lef   = "$views/ldpc_engine.lef"
 gds   = "$engine/6_final.gds"
-lib   = { slow = "build/flow/ldpc_engine/views/ldpc_engine_slow.lib", typical = "build/flow/ldpc_engine/views/ldpc_engine_typical.lib", fast = "build/flow/ldpc_engine/views/ldpc_engine_fast.lib" }
+lib   = { slow = "$views/ldpc_engine_slow.lib", typical = "$views/ldpc_engine_typical.lib", fast = "$views/ldpc_engine_fast.lib" }
 
 [[macro]]
 name  = "fakeram7_256x256"
