@@ -22,5 +22,34 @@
 # hold are repaired on the extraction.
 
 source $::env(FLOW_COMMON)/eco_clock.tcl
+
+# The detailed route of the round before can stop at its pass limit with
+# markers left: round 1 on R34 (R35) ended after 18 passes with two M3
+# spacing markers and one M3 short against the rails, at the east edge
+# beside the load port. The signal nets that its DRC report names are
+# routed again in this round. The report is the route's own, beside the
+# extraction that the round reads; a round without it stops.
+proc eco_marker_nets {report} {
+  if {![file exists $report]} {
+    error "eco_2_extract.tcl: no detailed-route DRC report at $report"
+  }
+  set handle [open $report]
+  set nets {}
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} {
+        lappend nets $name
+      }
+    }
+  }
+  close $handle
+  set nets [lsort -unique $nets]
+  utl::info FLW 944 "ECO: [llength $nets] nets with markers in [file tail $report] routed again: $nets"
+  return $nets
+}
+set marker_report [file join [file dirname [file dirname $::env(ECO_SPEF)]] reports 5_route_drc.rpt]
+lappend ::eco_reroute_nets {*}[eco_marker_nets $marker_report]
+
 eco_clock_fixes eco2
 eco_repair
