@@ -24,10 +24,10 @@ section 7.4), and the top is to be laid out again.
 -------------
 
 The die of ``ldpc_dec`` measures 812.16 x 407.16 um. The flow fixes each pin's edge and layer, and
-the pin placer sets its position in each run, so positions move between runs by a few um. The
-table gives the positions read from the routed database of run R16. The routed database of R33 is
-not at hand, and the top is to be laid out again for the current RTL, whose final database will
-give this table. Positions are pin centres in um from the die's lower left corner, along the edge.
+the pin placer sets its position at placement, so positions move between runs by a few um. The
+table gives the positions read from the placed database of run R36, the top laid out from
+synthesis on the current RTL; pins do not move after placement. Positions are pin centres in um
+from the die's lower left corner, along the edge.
 
 =====  =================================  ======  =====  ==================  ==============================
 Edge   Pins                               Layer   Count  Position (um)       Note
@@ -40,18 +40,18 @@ West   ``dec_data``, ``dec_valid``,       M4      82     y 199.60 to 206.70
 West   ``dec_ready``                      M6      1      y 203.60            fixed on M6 for its wire
 East   ``cfg_*``                          M6      75     y 199.57 to 204.30  channel between ``u_engine_2``
                                                                              and ``u_engine_3``
-North  ``ds_in_data``, ``ds_in_parity``,  M5, M7  521    x 389.5 to 483.4    313 on M5, 208 on M7
+North  ``ds_in_data``, ``ds_in_parity``,  M5, M7  521    x 389.00 to 479.15  336 on M5, 185 on M7
        ``ds_in_valid``
-North  ``clk_core``, ``clk_ds``,          M5      6      x 441.66 to 500.41
-       ``clk_cfg``, ``rst_core_n``,
+North  ``clk_core``, ``clk_ds``,          M5, M7  6      x 422.74 to 500.41  ``rst_ds_n`` on M7 at x 422.74,
+       ``clk_cfg``, ``rst_core_n``,                                          the others on M5
        ``rst_ds_n``, ``rst_cfg_n``
 North  ``scan_en``, ``test_mode``         M5      2      x 499.55, 500.36
 North  ``scan_in``                        M5      272    x 305.63 to 506.56  the whole centre column
                                                                              (x 305.58 to 506.58)
-South  ``ds_out_data``,                   M5, M7  521    x 383.0 to 482.7    340 on M5, 181 on M7
+South  ``ds_out_data``,                   M5, M7  521    x 353.55 to 455.82  317 on M5, 204 on M7
        ``ds_out_parity``,
        ``ds_out_valid``
-South  ``scan_out``                       M5, M7  272    x 305.58 to 506.58  137 on M5, 135 on M7
+South  ``scan_out``                       M5, M7  272    x 305.58 to 506.58  135 on M5, 137 on M7
 =====  =================================  ======  =====  ==================  ==============================
 
 The clock, reset and test pins stand on the north edge of the centre column beside the
@@ -60,7 +60,7 @@ pass-through bus, since only M7 crosses a partition. The supply pins are the M9 
 
 The top's pin regions are set in ``flow/ldpc_dec/pins.tcl`` by interface and edge, and the pin
 layers by the flow's ``IO_PLACER_H`` and ``IO_PLACER_V`` (``flow/ldpc_dec/config.mk``): M4 and M6
-on the west and east edges, M5 and M7 on the north and south edges. In R16 the placer put every
+on the west and east edges, M5 and M7 on the north and south edges. In R36 the placer put every
 west pin except ``dec_ready`` on M4 and every east pin on M6.
 
 2.2 Engine partition

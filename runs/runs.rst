@@ -112,6 +112,11 @@ T35     ldpc_dec     placement    37,991     -134.7      -6.8        -7.9       
 T36     ldpc_dec     placement    37,735     -108.2      -8.3        -9.8       n/a       n/a    n/a
 T36     ldpc_dec     placement    39,085     -57.7       -7.8        -7.0       n/a       n/a    n/a
 T36     ldpc_dec     clock tree   42,394     -59.6       -2.3        +8.2       n/a       n/a    n/a
+R35     ldpc_engine  det. route   105,855    -25.4       -0.24       -57.4      0         3      16,966 um2
+R36     ldpc_dec     synthesis    17,139     +325.7      0.0         -59.1      n/a       n/a    2,650 um2
+R36     ldpc_dec     placement    38,280     -115.6      -25.5       -4.3       n/a       n/a    6,181 um2
+R36     ldpc_dec     clock tree   39,995     -58.5       -2.56       +7.1       n/a       n/a    6,462 um2
+R36     ldpc_dec     global rt.   39,995     -456.3      n/a         n/a        62        n/a    6,462 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -171,6 +176,10 @@ Records:
 * ``t35_top_place_on_placed_views.rst``: the top with the buffer-pressure mend placed on the
   engine's placed views, the stop in timing-driven placement and its trigger (T35, T36), the
   channels' contents and the M7 strap gaps over the engines
+* ``r35_engine_eco1_on_r34.rst``: the engine's first ECO round on R34, its route ended at the
+  pass limit with three markers, and the router's memory (R35)
+* ``r36_top_on_r34_round0.rst``: the top from synthesis on the current RTL and R34's routed
+  views, to global route, the load port's detour there and a useful-skew step that failed (R36)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -236,6 +245,11 @@ final and report         6:44                            11:20
 sign-off                 49:15 at 5 jobs, beside CI and  54:17 at 14 jobs, its DRC ending
                          the top's runs                  at 3,248 s
 =======================  ==============================  ==============================
+
+R35's row is its final report on the extraction, with hold after the round's repair and the three
+markers that its detailed route left at its pass limit. R36's global-route row is the estimate
+before repair, whose repair was stopped; its overflow is the global route's total after 30 extra
+iterations. R36's stages ran at four threads, the engine's at eight.
 
 R12's DRC count is the detailed route's after its second pass, where that run was stopped. R13's
 timing is the stage report's on extracted parasitics, and its hold is before any hold repair.

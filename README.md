@@ -22,14 +22,16 @@ routed engine of run R31 the same way: ten 256x128 SRAMs along the north edge (y
 
 **The engine `ldpc_engine` is signed off: SIGNOFF PASS** (run R31, made by the engine's five ECO
 rounds on R20's placement and clock tree and recorded in commit 31e6321). **The top `ldpc_dec` has
-no sign-off of the current RTL.** Its last layout, R33, passes every sign-off check but static IR
-drop (SIGNOFF OPEN, 28 checks passing), but it was laid out before the RTL's buffer-pressure
-correction (commit a5f2cef, specification 7.4), so the top is to be laid out again from synthesis.
-That run is also to carry the global-route stage's own estimate (requirement 5) and the engine
-views' 150 ps input transition (design review C18). Two targets are listed as missed in
-`signoff/pending`: the top's channels are not plain, and requirement 5 is not yet met on a final
-run with its margins set from the fitted RC. Flat timing across the levels, the project's own
-check, still fails setup at the engines' load port by 109.4 ps on R31 and R33.
+no sign-off of the current RTL.** Its last signed layout, R33, passes every sign-off check but
+static IR drop (SIGNOFF OPEN, 28 checks passing), but it was laid out before the RTL's
+buffer-pressure correction (commit a5f2cef, specification 7.4). The top's new layout from
+synthesis, R36 (`runs/r36_top_on_r34_round0.rst`), reached global route and stopped there: the
+engines' load-port nets detour over M2 and M3 in the centre column, which puts setup at -456.3 ps
+before repair, and `dec_ready` into the output skid misses by 58.5 ps after the clock tree. Two
+targets are listed as missed in `signoff/pending`: the top's channels are not plain, and
+requirement 5 is not yet met on a final run with its margins set from the fitted RC. Flat timing
+across the levels, the project's own check, still fails setup at the engines' load port by
+109.4 ps on R31 and R33.
 
 The RTL was frozen at commit b2d7837 and has changed twice since. The decoded output passes a
 two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`, commit d2d0350, design review C13) for
@@ -49,8 +51,16 @@ build makes another engine through the same five rounds, which needs its own sig
 build from commit 64cb9ca (R34, `runs/r34_engine_clean_build.rst`) placed the engine exactly as
 R18 did (84,442 cells, setup -45.1 ps); its clock tree read -63.0 ps where R20's read -73.6 ps,
 its global-route estimate after repair -83.9 ps where R20's read -38.5 ps, and its detailed
-route came out clean at setup -70.9 ps and hold -51.6 ps on its extraction. Its ECO rounds and
-sign-off have not run to the end.
+route came out clean at setup -70.9 ps and hold -51.6 ps on its extraction. Its first ECO round,
+R35 (`runs/r35_engine_eco1_on_r34.rst`), reads setup -25.4 ps and hold -57.4 ps on its
+extraction, and its detailed route stopped at the round's limit of 18 passes with three M3
+markers against the rails beside the load port; round 2 now routes such nets again. Rounds 2 to 5
+and the sign-off of R34's line have not run to the end.
+
+The top no longer waits for the engine's rounds to be laid out: `make ... ENGINE_VIEW_ROUND=0`
+reads the views of the engine's own routed database (commit c39b8ec). The rounds leave the
+abstract as it is, so such a top has the last round's pins and obstructions, but neither its
+timing nor its GDS; a default make lays the top out again on the last round's views.
 
 ### Engine
 
@@ -141,6 +151,15 @@ still R33, on the previous views.
   stage on the real views (commit 4bcfe7b). So run, T36 placed at -57.7 ps, with the
   resize step repairing 3,435 slew nets to the limit. T34 had placed with the limit on R31's
   views.
+* R36, the top from synthesis on R34's routed views, stopped at global route. Two paths need
+  work in the flow before the top is routed. The load port's nets from `u_channel_buffer` detour
+  over M2 and M3 in the centre column (about 393 um of route for a 161 um span on the worst,
+  -456.3 ps before repair); the pass-through bus holds M5 and M7 in that column, which is a
+  likely cause that has not been tested. And `dec_ready` reaches the output skid 58.5 ps late
+  after the clock tree, which the old layout met only by an ECO round's clock delay stages (R27).
+  The stage's repair was stopped after `repair_design` to give the memory to the engine's round
+  2: the detailed router takes 40 to 45 GB of the machine's 47 at either level, so only one route
+  runs at a time.
 * The signed engine R31 cannot be rebuilt from the committed files (see Status). The next engine
   from the current flow needs its own ECO rounds' results and sign-off.
 * Three mutants survive the extended bench, and no input at the ports was found that tells them
@@ -151,7 +170,8 @@ still R33, on the previous views.
   layer-0 term of `u_engine_2`'s commit check is redundant, since a pending decision is set only
   with the layer at 0 and the layer cannot move while it is pending. The first was not proved
   unreachable by a tool, only argued.
-* The integration notes give the top's pin positions of R16, since R33's database is not kept.
+* The integration notes give the top's pin positions of R36's placement. The pin placer sets
+  them in each run, so a later layout may move the north and south pins by some um.
 * The top's static IR drop (1.85% on `VSS` in R33) is open. The M7 straps over the engines now
   come out complete on the floorplan (commit f74691c, design review C6), which has not been routed
   or analysed yet.
@@ -179,12 +199,12 @@ estimates.
 | Scan chains | at most 400 flops | engine 64 chains, longest 355; top 16 own chains, longest 366; every engine chain shifts in simulation | `make check-engine`, `make check-top`, `tests/scan_shift.sh` |
 | Engine global route | no overflow | 0 overflow, M3 at 46.7% of its tracks, 1.37 m of wire | run R12 |
 | Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup -170.9 ps at SS, hold -94.9 ps at FF on its extraction (the stage report as corrected in R16, equal to sign-off's; R13's own report gave +67.7 ps on pin loads only) | runs R13, R16 |
-| Top after its clock tree | 0 | setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps, on the placement estimate and the routed engine's views; global route 0 overflow | run R16 |
+| Top after its clock tree | 0 | R36 (current RTL, R34's routed views): setup -58.5 ps (TNS -2.56 ns), all 66 endpoints `dec_ready` into the output skid, hold +7.1 ps; its global route ended at 62 overflow on M6 after 30 extra iterations, with setup -456.3 ps before repair on the load port, whose repair was stopped. R16: setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps; global route 0 overflow | runs R36, R16 |
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
 | Engine ECO round | sign-off | R31 (round 5 on R30): 33 series hold buffers before the endpoints under the 10 ps margin on the extraction, 2 taken out again for setup, detailed route 0 violations after 6 passes (29:25, 44.0 GB), stage report setup -0.0 ps at SS, hold +6.2 ps. R30 (round 4 on R28): 4 series hold buffers on the extraction, detailed route 0 violations after 6 passes (38:57, 45.4 GB; first try stopped on DRT-1231), stage report setup -0.2 ps at SS, hold -0.3 ps. R28 (round 3 on R26): 22 spare hold buffers out of the load port's paths, 3 clock nets split, detailed route 0 violations after 7 passes (44:59, 44.9 GB), stage report setup +0.2 ps, hold -8.3 ps. R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report +39.5 ps at SS on pin loads only (design review C17). R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R30, R28, R26, R22, R20, R17 |
 | Engine sign-off, whole run | SIGNOFF PASS | **PASS (R31)**: 28 checks pass, setup +0.45 ps at SS, hold +6.2 ps at FF, clock slew 51.2 ps, port skew 47.6 ps, worst slew 0.288 ns, IR 0.50%. R30: OPEN, slack only, hold -0.29 ps at FF on 1 endpoint (a register-file input), setup +0.09 ps at SS; clocks (slew 51.2 ps, port skew 47.5 ps), electrical, DRC, LVS, routing and IR (0.50%) among the 27 checks that pass. R28: FAIL only for two pending rows with nothing under them (clocks and electrical pass in full); slack open on hold alone, -8.3 ps at FF on 4 endpoints, setup +3.7 ps; clock slew 51.2 ps, port skew 47.6 ps, IR 0.50%, 25 other checks pass. R26: OPEN slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R31, R30, R28, R26, R22, R24, R20, `runs/signoff.csv` |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R33's and R31's final netlists (R29's, R27's and R26's, R16's before) | `make signoff-checks` (`scan-shift-top`) |
-| Top sign-off, whole run | SIGNOFF PASS | **none on the current RTL**: R33 predates the buffer-pressure mend (commit a5f2cef). **OPEN (R33, recorded)**: 28 checks pass, IR open and pending (VSS 1.85%); setup +7.8 ps at SS, hold +3.6 ps at FF, port skew 43.7 ps, clock slew 45.3 ps, worst slew 0.3177 ns, DRC, LVS and routing clean. R32 (without DRC and the RTL-only checks, not recorded): routing failed on 3 Rect Only markers on M2 of `west_rep_84_1_net`. FAIL (R29, recorded): clocks (port skew 51.9 ps at SS on 14 port registers, limit 50), open electrical (15 slew pins up to 0.547 ns) and IR (VSS 1.85%); 26 checks pass. R27: OPEN, setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5, 20 slew pins, IR, macros, levels. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R33, R32, R29, R27, R23, R16, `runs/signoff.csv` |
+| Top sign-off, whole run | SIGNOFF PASS | **none on the current RTL**: R33 predates the buffer-pressure mend (commit a5f2cef), and R36, laid out on the current RTL, stopped at global route. **OPEN (R33, recorded)**: 28 checks pass, IR open and pending (VSS 1.85%); setup +7.8 ps at SS, hold +3.6 ps at FF, port skew 43.7 ps, clock slew 45.3 ps, worst slew 0.3177 ns, DRC, LVS and routing clean. R32 (without DRC and the RTL-only checks, not recorded): routing failed on 3 Rect Only markers on M2 of `west_rep_84_1_net`. FAIL (R29, recorded): clocks (port skew 51.9 ps at SS on 14 port registers, limit 50), open electrical (15 slew pins up to 0.547 ns) and IR (VSS 1.85%); 26 checks pass. R27: OPEN, setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5, 20 slew pins, IR, macros, levels. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R33, R32, R29, R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
 | Stage margins (requirement 5) | on the final run, no stage's slack less its margin above the extracted sign-off slack | **missed**: no final run meets it with the global-route stage on its own estimate. The global-route stage report now takes the global-route estimate after repair, and the margins are set from the first routed run on the fitted RC (engine R20 against -8.0 ps: 200, 40, 0 and 0 ps; top R23 against -22.0 ps: 350, 60, 0 and 10 ps). The check has not run on a final run: the top is to be laid out again, and the engine's R20 stage reports and R31 sign-off report are not kept. R34's global-route estimate reads -83.9 ps. Before, the global-route stage was read on the placement estimate (R13: -73.3 ps, where its global-route estimate read about -123.4 ps) against margins that R13 met by construction. Listed in `signoff/pending` | `tools/stage_margins.py`, runs R20, R23, R13 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
@@ -192,7 +212,7 @@ estimates.
 | Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
 | Flat timing across the levels | 0 | setup -109.4 ps at SS on 42 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold +12.5 ps at SS and -1.1 ps at FF on 1 (R31 and R33 final netlists, with the top's own port budgets). With the budgets taken from the flat design's mean: R31 and R29 -93.5 ps, -14.4 ps, -8.1 ps; R30 and R27: -111.5 ps, -27.0 ps, -14.5 ps; R13 and R16: setup -207.9 ps, hold -94.9 ps. Cause of the setup gap in design review C18 | `make flat-timing`, runs R31, R33 |
 | Hand-off views | reproduce sign-off | engine (R31): all 12 mode and corner sessions within 0.8 ps of sign-off's slack (func slow setup -0.0 ps against +0.45 ps); top (R33): 9 of 12 within 2.5 ps, 3 fail by 38.7 to 52.1 ps on setup at slow and typical (the load port, and `scan_in` into the engines in shift mode), because the hand-off's engine views carry the 150 ps input transition of design review C18 and R33 was signed with the previous ones (`make handoff-views`, this session). R13 and R16: every session within 5 ps | `make handoff-views` |
-| CI time | 20 minutes aimed at | 22 of 22 in 25.2 minutes (1,511 s) on a clean clone of b772af8 and in 21.0 minutes (1,262 s) on a clean clone of cc1997f, each beside the engine's build with its detailed route held (flow lane 1,431 s and 1,170 s); 22 of 22 in 28.4 minutes on a clean clone of 7d026f7, alone on the machine (the engine's placement lane 26.8 minutes); 22 of 22 in 28.8 minutes on a clean clone of 5c41a16, beside the top's R33 sign-off (DRC), trial T34's global-route repair and R33's scan shift; 21 of 21 in 25.0 minutes on a clean clone of fc7dc81, beside the top's round-4 global route; 21 of 21 in 23.6 minutes on a clean clone of ea49fd1, beside the top's sign-off; 21 of 21 in 22.9 minutes on a clean clone of 151e39a, alone on the machine; 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
+| CI time | 20 minutes aimed at | 22 of 22 in 24.2 minutes (about 1,450 s, from the clone to the last line) on a clean clone of c39b8ec, beside the top's global route and the engine's final stage (flow lane 1,373 s); 22 of 22 in 25.2 minutes (1,511 s) on a clean clone of b772af8 and in 21.0 minutes (1,262 s) on a clean clone of cc1997f, each beside the engine's build with its detailed route held (flow lane 1,431 s and 1,170 s); 22 of 22 in 28.4 minutes on a clean clone of 7d026f7, alone on the machine (the engine's placement lane 26.8 minutes); 22 of 22 in 28.8 minutes on a clean clone of 5c41a16, beside the top's R33 sign-off (DRC), trial T34's global-route repair and R33's scan shift; 21 of 21 in 25.0 minutes on a clean clone of fc7dc81, beside the top's round-4 global route; 21 of 21 in 23.6 minutes on a clean clone of ea49fd1, beside the top's sign-off; 21 of 21 in 22.9 minutes on a clean clone of 151e39a, alone on the machine; 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
 
 ## Layout of the repository
 
@@ -226,6 +246,7 @@ off.
 | `make place-engine` | synthesis, floorplan and global placement of the engine |
 | `make cts-engine grt-engine route-engine final-engine` | the engine's clock tree, global and detailed routing, and GDS |
 | `make views-engine place-top` | the engine's views (from 6_final, or `ENGINE_VIEW_STAGE=3_place`, `4_cts` or `5_1_grt` before the engine is routed; give the same setting to every later make call of the top), then the top through placement |
+| `make route-top ENGINE_VIEW_ROUND=0` | the top laid out on the views of the engine's own routed database, before its ECO rounds (views in `build/flow/ldpc_engine/views_round0`); give the same setting to every later make call of the top, and `-D views=build/flow/ldpc_engine/views_round0 -D engine=build/flow/ldpc_engine/results` to its sign-off |
 | `bash tests/scan_shift.sh ldpc_engine` | flushes a pattern through every chain of the placed engine |
 | `make check-engine` | floorplan and scan targets of the placed engine |
 | `python3 tests/cases/gen_cases.py` | regenerates the case files from the model |
@@ -250,8 +271,9 @@ on a good model and two bad ones (`tests/cases/view_limits_bad.sh`), `signoff --
 and the checks of the second plan review with their bad cases: `tests/model_rules.py`
 (saturation, stop rule, syndrome pass and flush states in the model), `tests/reset_edges.sh` (an
 edge checker on every synchroniser and engine reset register) and `tests/reset_structure.py` (no
-asynchronous clear or set in either synthesised netlist). In a clean clone of commit b772af8 it
-passed 22 of 22 in 1,511 s (25.2 minutes), beside the engine's build with its detailed route held;
-the flow lane (the engine's placement, its CI checks, its views and the top's synthesis) took
-1,431 s of that, so the 20 minutes aimed at are not reached. On cc1997f it took 1,262 s. On 7d026f7, alone on another
+asynchronous clear or set in either synthesised netlist). In a clean clone of commit c39b8ec it
+passed 22 of 22 in about 1,450 s (24.2 minutes), beside the top's global route and the engine's
+final stage; the flow lane (the engine's placement, its CI checks, its views and the top's
+synthesis) took 1,373 s of that, so the 20 minutes aimed at are not reached. On b772af8 it took
+1,511 s and on cc1997f 1,262 s. On 7d026f7, alone on another
 machine, it took 1,705 s. A check that runs without being on the summary's list fails the run.
