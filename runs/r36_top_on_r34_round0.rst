@@ -44,6 +44,14 @@ across to the west engine) adds 417 ps. On the placement estimate after the tree
 path was under -58.5 ps. Trial T34 had met the same detour on R31's views, and its repair took
 84 minutes.
 
+The column's upright layers are not full where that net runs. A count of the unrepaired route's
+guides that cross y = 200 um between x = 330 and 470 um, with a script of this run (not
+committed), gives 1,308 on M3, 1,193 on M5 and 695 on M7, of which 167, 122 and 76 belong to the
+pass-through bus, against about 3,900, 2,900 and 2,200 tracks in that width before the grid's
+share. So the pass-through bus does not crowd the load port off M5 and M7 there. The column's
+SRAMs, whose obstructions cover M1 to M4, lie between the channel buffer's drivers and the
+engines' pins; whether the detours go round them has not been tested.
+
 The repair ran ``repair_design`` and then its incremental route of the changed nets, which had run
 for 15 minutes without a line of output when the stage was stopped, at 18:45, to give the
 machine's memory to the engine's second round (R37). The stage's database before repair is
