@@ -49,8 +49,13 @@ guides that cross y = 200 um between x = 330 and 470 um, with a script of this r
 committed), gives 1,308 on M3, 1,193 on M5 and 695 on M7, of which 167, 122 and 76 belong to the
 pass-through bus, against about 3,900, 2,900 and 2,200 tracks in that width before the grid's
 share. So the pass-through bus does not crowd the load port off M5 and M7 there. The column's
-SRAMs, whose obstructions cover M1 to M4, lie between the channel buffer's drivers and the
-engines' pins; whether the detours go round them has not been tested.
+SRAMs lie between the channel buffer's drivers and the engines' pins. The guides of
+``ld_data[186]`` (listed with a script of this run, not committed) go round two of them: from the
+driver at x 394 um the net runs west on M2 to the column's west edge at x 305 um, north on M3
+beside ``u_engine_1`` and ``u_engine_0`` from y 156 to 259 um, past ``u_retirement``'s two SRAMs
+(y 161.5 to 245.5 um, at x 335.6 to 368.8 and 394.8 to 428.0 um), and back east on M2 at y 259 to
+273 um. All its upright pieces are on M3 and all its level ones on M2, though M5 and M7 have room
+in the column. Why the router keeps the net on M2 and M3 has not been found.
 
 The repair ran ``repair_design`` and then its incremental route of the changed nets, which had run
 for 15 minutes without a line of output when the stage was stopped, at 18:45, to give the

@@ -156,8 +156,9 @@ still R33, on the previous views.
   over M2 and M3 in the centre column (about 393 um of route for a 161 um span on the worst,
   -456.3 ps before repair). The column's upright layers are not full where that net runs: across
   y = 200 um between x = 330 and 470 um, the unrepaired route's guides hold about 1,200 M5 and 700
-  M7 crossings against about 2,900 and 2,200 tracks. The SRAMs of the column, whose obstructions
-  cover M1 to M4, are the next suspect, not yet tested. And `dec_ready` reaches the output skid 58.5 ps late
+  M7 crossings against about 2,900 and 2,200 tracks. The worst net goes round `u_retirement`'s
+  two SRAMs by the column's west edge, on M2 and M3 only; why the router keeps it there has not
+  been found. And `dec_ready` reaches the output skid 58.5 ps late
   after the clock tree, which the old layout met only by an ECO round's clock delay stages (R27).
   The stage's repair was stopped after `repair_design` to give the memory to the engine's round
   2: the detailed router takes 40 to 45 GB of the machine's 47 at either level, so only one route
