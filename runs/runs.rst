@@ -117,6 +117,7 @@ R36     ldpc_dec     synthesis    17,139     +325.7      0.0         -59.1      
 R36     ldpc_dec     placement    38,280     -115.6      -25.5       -4.3       n/a       n/a    6,181 um2
 R36     ldpc_dec     clock tree   39,995     -58.5       -2.56       +7.1       n/a       n/a    6,462 um2
 R36     ldpc_dec     global rt.   39,995     -456.3      n/a         n/a        62        n/a    6,462 um2
+R37     ldpc_engine  det. route   107,226    -51.7       -0.30       -28.7      0         9      17,074 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -180,6 +181,8 @@ Records:
   pass limit with three markers, and the router's memory (R35)
 * ``r36_top_on_r34_round0.rst``: the top from synthesis on the current RTL and R34's routed
   views, to global route, the load port's detour there and a useful-skew step that failed (R36)
+* ``r37_engine_eco2_on_r35.rst``: the engine's second ECO round on R35, nine markers against the
+  rails at the pass limit (R37)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -246,8 +249,8 @@ sign-off                 49:15 at 5 jobs, beside CI and  54:17 at 14 jobs, its D
                          the top's runs                  at 3,248 s
 =======================  ==============================  ==============================
 
-R35's row is its final report on the extraction, with hold after the round's repair and the three
-markers that its detailed route left at its pass limit. R36's global-route row is the estimate
+R35's and R37's rows are their final reports on the extraction, with hold after each round's
+repair and the markers that their detailed routes left at the pass limit. R36's global-route row is the estimate
 before repair, whose repair was stopped; its overflow is the global route's total after 30 extra
 iterations. R36's stages ran at four threads, the engine's at eight.
 

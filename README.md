@@ -54,8 +54,11 @@ its global-route estimate after repair -83.9 ps where R20's read -38.5 ps, and i
 route came out clean at setup -70.9 ps and hold -51.6 ps on its extraction. Its first ECO round,
 R35 (`runs/r35_engine_eco1_on_r34.rst`), reads setup -25.4 ps and hold -57.4 ps on its
 extraction, and its detailed route stopped at the round's limit of 18 passes with three M3
-markers against the rails beside the load port; round 2 now routes such nets again. Rounds 2 to 5
-and the sign-off of R34's line have not run to the end.
+markers against the rails beside the load port; round 2 now routes such nets again. Round 2,
+R37 (`runs/r37_engine_eco2_on_r35.rst`), reads setup -51.7 ps and hold -28.7 ps on its
+extraction and ended at the pass limit with 9 markers of the same kind inside the block; its
+clock step left 10 port registers up to 83.6 ps late, beyond the port-skew limit of 50 ps.
+Rounds 3 to 5 and a whole sign-off of R34's line have not run.
 
 The top no longer waits for the engine's rounds to be laid out: `make ... ENGINE_VIEW_ROUND=0`
 reads the views of the engine's own routed database (commit c39b8ec). The rounds leave the
@@ -164,7 +167,9 @@ still R33, on the previous views.
   2: the detailed router takes 40 to 45 GB of the machine's 47 at either level, so only one route
   runs at a time.
 * The signed engine R31 cannot be rebuilt from the committed files (see Status). The next engine
-  from the current flow needs its own ECO rounds' results and sign-off.
+  from the current flow needs its own ECO rounds' results and sign-off. Its rounds 1 and 2 (R35,
+  R37) ended their detailed routes at the pass limit with 3 and 9 markers between signal nets
+  and the rails on M3, and round 2 left 10 port registers beyond the port-skew limit.
 * Three mutants survive the extended bench, and no input at the ports was found that tells them
   apart from the design. `request_synced` inverted in the register port's access address loads the
   address on idle cycles, while the master holds it through the transfer (interface 4.1) and the
