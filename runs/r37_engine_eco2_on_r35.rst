@@ -40,6 +40,17 @@ moves them: the round's clock step found no leaf of their clock gate within its 
 Sign-off
 ========
 
-A partial sign-off run (``--only parasitics,slack,clocks,electrical,routing``, its own
-``--out``) was started on R37; its figures are given in the README where it finished before this
-record was committed. No whole sign-off run was made on R35 or R37.
+A partial sign-off run on R37 (``--only parasitics,slack,clocks,electrical,routing`` with its own
+``--out``, 20 minutes at 12 jobs) gives SIGNOFF FAIL, parasitics alone passing:
+
+* slack: setup -50.0 ps at SS on 12 endpoints, ``ld_data[211]`` into ``load_data_q[211]``; hold
+  -28.7 ps at FF on 93 endpoints and -6.9 ps at TT on 5, ``g_lane[38].u_lane.hard`` into
+  ``u_check_memory.g_capture[4].app_bits[38]``, in both modes;
+* clocks: port skew 80.8 ps at SS on 6 of 472 port registers (``u_app_memory.low_word[424]``)
+  and 50.2 ps at TT on 1; clock slew 78.0 ps at TT on 10 register pins of
+  ``u_check_memory.g_capture``;
+* electrical: 17 pins over the 0.32 ns slew limit at SS, the worst ``place18332/A`` at
+  0.958 ns;
+* routing: the 9 markers, 3 of them shorts to ``VDD``.
+
+No whole sign-off run was made on R35 or R37.

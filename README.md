@@ -57,8 +57,11 @@ extraction, and its detailed route stopped at the round's limit of 18 passes wit
 markers against the rails beside the load port; round 2 now routes such nets again. Round 2,
 R37 (`runs/r37_engine_eco2_on_r35.rst`), reads setup -51.7 ps and hold -28.7 ps on its
 extraction and ended at the pass limit with 9 markers of the same kind inside the block; its
-clock step left 10 port registers up to 83.6 ps late, beyond the port-skew limit of 50 ps.
-Rounds 3 to 5 and a whole sign-off of R34's line have not run.
+clock step left 10 port registers up to 83.6 ps late, beyond the port-skew limit of 50 ps. A
+partial sign-off run on R37 (slack, clocks, electrical, routing and parasitics) fails: setup
+-50.0 ps at SS, hold -28.7 ps at FF on 93 endpoints, port skew 80.8 ps, clock slew 78.0 ps at
+TT, 17 slew pins up to 0.958 ns and the 9 markers. Rounds 3 to 5 and a whole sign-off of R34's
+line have not run.
 
 The top no longer waits for the engine's rounds to be laid out: `make ... ENGINE_VIEW_ROUND=0`
 reads the views of the engine's own routed database (commit c39b8ec). The rounds leave the
