@@ -213,7 +213,7 @@ estimates.
 | Top after its clock tree | 0 | R36 (current RTL, R34's routed views): setup -58.5 ps (TNS -2.56 ns), all 66 endpoints `dec_ready` into the output skid, hold +7.1 ps; its global route ended at 62 overflow on M6 after 30 extra iterations, with setup -456.3 ps before repair on the load port, whose repair was stopped. R16: setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps; global route 0 overflow | runs R36, R16 |
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
 | Engine ECO round | sign-off | R31 (round 5 on R30): 33 series hold buffers before the endpoints under the 10 ps margin on the extraction, 2 taken out again for setup, detailed route 0 violations after 6 passes (29:25, 44.0 GB), stage report setup -0.0 ps at SS, hold +6.2 ps. R30 (round 4 on R28): 4 series hold buffers on the extraction, detailed route 0 violations after 6 passes (38:57, 45.4 GB; first try stopped on DRT-1231), stage report setup -0.2 ps at SS, hold -0.3 ps. R28 (round 3 on R26): 22 spare hold buffers out of the load port's paths, 3 clock nets split, detailed route 0 violations after 7 passes (44:59, 44.9 GB), stage report setup +0.2 ps, hold -8.3 ps. R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report +39.5 ps at SS on pin loads only (design review C17). R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R30, R28, R26, R22, R20, R17 |
-| Engine sign-off, whole run | SIGNOFF PASS | **PASS (R31)**: 28 checks pass, setup +0.45 ps at SS, hold +6.2 ps at FF, clock slew 51.2 ps, port skew 47.6 ps, worst slew 0.288 ns, IR 0.50%. R30: OPEN, slack only, hold -0.29 ps at FF on 1 endpoint (a register-file input), setup +0.09 ps at SS; clocks (slew 51.2 ps, port skew 47.5 ps), electrical, DRC, LVS, routing and IR (0.50%) among the 27 checks that pass. R28: FAIL only for two pending rows with nothing under them (clocks and electrical pass in full); slack open on hold alone, -8.3 ps at FF on 4 endpoints, setup +3.7 ps; clock slew 51.2 ps, port skew 47.6 ps, IR 0.50%, 25 other checks pass. R26: OPEN slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R31, R30, R28, R26, R22, R24, R20, `runs/signoff.csv` |
+| Engine sign-off, whole run | SIGNOFF PASS | **PASS (R31)**, not rebuilt by the current flow. R37 (round 2 of the clean build's line, partial run of slack, clocks, electrical, routing and parasitics): FAIL, setup -50.0 ps at SS on 12, hold -28.7 ps at FF on 93, port skew 80.8 ps, clock slew 78.0 ps, 17 slew pins, 9 route markers. R31: 28 checks pass, setup +0.45 ps at SS, hold +6.2 ps at FF, clock slew 51.2 ps, port skew 47.6 ps, worst slew 0.288 ns, IR 0.50%. R30: OPEN, slack only, hold -0.29 ps at FF on 1 endpoint (a register-file input), setup +0.09 ps at SS; clocks (slew 51.2 ps, port skew 47.5 ps), electrical, DRC, LVS, routing and IR (0.50%) among the 27 checks that pass. R28: FAIL only for two pending rows with nothing under them (clocks and electrical pass in full); slack open on hold alone, -8.3 ps at FF on 4 endpoints, setup +3.7 ps; clock slew 51.2 ps, port skew 47.6 ps, IR 0.50%, 25 other checks pass. R26: OPEN slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R31, R30, R28, R26, R22, R24, R20, `runs/signoff.csv` |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R33's and R31's final netlists (R29's, R27's and R26's, R16's before) | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | **none on the current RTL**: R33 predates the buffer-pressure mend (commit a5f2cef), and R36, laid out on the current RTL, stopped at global route. **OPEN (R33, recorded)**: 28 checks pass, IR open and pending (VSS 1.85%); setup +7.8 ps at SS, hold +3.6 ps at FF, port skew 43.7 ps, clock slew 45.3 ps, worst slew 0.3177 ns, DRC, LVS and routing clean. R32 (without DRC and the RTL-only checks, not recorded): routing failed on 3 Rect Only markers on M2 of `west_rep_84_1_net`. FAIL (R29, recorded): clocks (port skew 51.9 ps at SS on 14 port registers, limit 50), open electrical (15 slew pins up to 0.547 ns) and IR (VSS 1.85%); 26 checks pass. R27: OPEN, setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5, 20 slew pins, IR, macros, levels. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R33, R32, R29, R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
