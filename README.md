@@ -223,7 +223,7 @@ estimates.
 | Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
 | Flat timing across the levels | 0 | setup -109.4 ps at SS on 42 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold +12.5 ps at SS and -1.1 ps at FF on 1 (R31 and R33 final netlists, with the top's own port budgets). With the budgets taken from the flat design's mean: R31 and R29 -93.5 ps, -14.4 ps, -8.1 ps; R30 and R27: -111.5 ps, -27.0 ps, -14.5 ps; R13 and R16: setup -207.9 ps, hold -94.9 ps. Cause of the setup gap in design review C18 | `make flat-timing`, runs R31, R33 |
 | Hand-off views | reproduce sign-off | engine (R31): all 12 mode and corner sessions within 0.8 ps of sign-off's slack (func slow setup -0.0 ps against +0.45 ps); top (R33): 9 of 12 within 2.5 ps, 3 fail by 38.7 to 52.1 ps on setup at slow and typical (the load port, and `scan_in` into the engines in shift mode), because the hand-off's engine views carry the 150 ps input transition of design review C18 and R33 was signed with the previous ones (`make handoff-views`, this session). R13 and R16: every session within 5 ps | `make handoff-views` |
-| CI time | 20 minutes aimed at | 22 of 22 in 24.2 minutes (about 1,450 s, from the clone to the last line) on a clean clone of c39b8ec, beside the top's global route and the engine's final stage (flow lane 1,373 s); 22 of 22 in 25.2 minutes (1,511 s) on a clean clone of b772af8 and in 21.0 minutes (1,262 s) on a clean clone of cc1997f, each beside the engine's build with its detailed route held (flow lane 1,431 s and 1,170 s); 22 of 22 in 28.4 minutes on a clean clone of 7d026f7, alone on the machine (the engine's placement lane 26.8 minutes); 22 of 22 in 28.8 minutes on a clean clone of 5c41a16, beside the top's R33 sign-off (DRC), trial T34's global-route repair and R33's scan shift; 21 of 21 in 25.0 minutes on a clean clone of fc7dc81, beside the top's round-4 global route; 21 of 21 in 23.6 minutes on a clean clone of ea49fd1, beside the top's sign-off; 21 of 21 in 22.9 minutes on a clean clone of 151e39a, alone on the machine; 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
+| CI time | 20 minutes aimed at | 22 of 22 in 25.7 minutes (1,540 s) on a clean clone of ce009f9, beside R37's partial sign-off run for its first 20 minutes (flow lane 1,456 s); 22 of 22 in 24.2 minutes (about 1,450 s, from the clone to the last line) on a clean clone of c39b8ec, beside the top's global route and the engine's final stage (flow lane 1,373 s); 22 of 22 in 25.2 minutes (1,511 s) on a clean clone of b772af8 and in 21.0 minutes (1,262 s) on a clean clone of cc1997f, each beside the engine's build with its detailed route held (flow lane 1,431 s and 1,170 s); 22 of 22 in 28.4 minutes on a clean clone of 7d026f7, alone on the machine (the engine's placement lane 26.8 minutes); 22 of 22 in 28.8 minutes on a clean clone of 5c41a16, beside the top's R33 sign-off (DRC), trial T34's global-route repair and R33's scan shift; 21 of 21 in 25.0 minutes on a clean clone of fc7dc81, beside the top's round-4 global route; 21 of 21 in 23.6 minutes on a clean clone of ea49fd1, beside the top's sign-off; 21 of 21 in 22.9 minutes on a clean clone of 151e39a, alone on the machine; 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
 
 ## Layout of the repository
 
@@ -282,9 +282,9 @@ on a good model and two bad ones (`tests/cases/view_limits_bad.sh`), `signoff --
 and the checks of the second plan review with their bad cases: `tests/model_rules.py`
 (saturation, stop rule, syndrome pass and flush states in the model), `tests/reset_edges.sh` (an
 edge checker on every synchroniser and engine reset register) and `tests/reset_structure.py` (no
-asynchronous clear or set in either synthesised netlist). In a clean clone of commit c39b8ec it
-passed 22 of 22 in about 1,450 s (24.2 minutes), beside the top's global route and the engine's
-final stage; the flow lane (the engine's placement, its CI checks, its views and the top's
-synthesis) took 1,373 s of that, so the 20 minutes aimed at are not reached. On b772af8 it took
-1,511 s and on cc1997f 1,262 s. On 7d026f7, alone on another
+asynchronous clear or set in either synthesised netlist). In a clean clone of commit ce009f9 it
+passed 22 of 22 in 1,540 s (25.7 minutes), beside a partial sign-off run; the flow lane (the
+engine's placement, its CI checks, its views and the top's synthesis) took 1,456 s of that, so
+the 20 minutes aimed at are not reached. The commits after ce009f9 change only the README and the
+run records. On c39b8ec it took about 1,450 s, on b772af8 1,511 s and on cc1997f 1,262 s. On 7d026f7, alone on another
 machine, it took 1,705 s. A check that runs without being on the summary's list fails the run.
