@@ -118,6 +118,7 @@ R36     ldpc_dec     placement    38,280     -115.6      -25.5       -4.3       
 R36     ldpc_dec     clock tree   39,995     -58.5       -2.56       +7.1       n/a       n/a    6,462 um2
 R36     ldpc_dec     global rt.   39,995     -456.3      n/a         n/a        62        n/a    6,462 um2
 R37     ldpc_engine  det. route   107,226    -51.7       -0.30       -28.7      0         9      17,074 um2
+R38     ldpc_engine  det. route   107,551    -21.4       -0.06       -8.9       0         4      17,104 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -183,6 +184,7 @@ Records:
   views, to global route, the load port's detour there and a useful-skew step that failed (R36)
 * ``r37_engine_eco2_on_r35.rst``: the engine's second ECO round on R35, nine markers against the
   rails at the pass limit (R37)
+* ``r38_engine_eco3_on_r37.rst``: the engine's third ECO round on R37 (R38)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -249,7 +251,7 @@ sign-off                 49:15 at 5 jobs, beside CI and  54:17 at 14 jobs, its D
                          the top's runs                  at 3,248 s
 =======================  ==============================  ==============================
 
-R35's and R37's rows are their final reports on the extraction, with hold after each round's
+R35's, R37's and R38's rows are their final reports on the extraction, with hold after each round's
 repair and the markers that their detailed routes left at the pass limit. R36's global-route row is the estimate
 before repair, whose repair was stopped; its overflow is the global route's total after 30 extra
 iterations. R36's stages ran at four threads, the engine's at eight.

@@ -60,8 +60,10 @@ extraction and ended at the pass limit with 9 markers of the same kind inside th
 clock step left 10 port registers up to 83.6 ps late, beyond the port-skew limit of 50 ps. A
 partial sign-off run on R37 (slack, clocks, electrical, routing and parasitics) fails: setup
 -50.0 ps at SS, hold -28.7 ps at FF on 93 endpoints, port skew 80.8 ps, clock slew 78.0 ps at
-TT, 17 slew pins up to 0.958 ns and the 9 markers. Rounds 3 to 5 and a whole sign-off of R34's
-line have not run.
+TT, 17 slew pins up to 0.958 ns and the 9 markers. Round 3, R38
+(`runs/r38_engine_eco3_on_r37.rst`), reads setup -21.4 ps and hold -8.9 ps on its extraction,
+with 4 markers of the same kind at its pass limit and the late port registers not moved; no
+sign-off check ran on it. Rounds 4 and 5 and a whole sign-off of R34's line have not run.
 
 The top no longer waits for the engine's rounds to be laid out: `make ... ENGINE_VIEW_ROUND=0`
 reads the views of the engine's own routed database (commit c39b8ec). The rounds leave the
@@ -170,9 +172,9 @@ still R33, on the previous views.
   2: the detailed router takes 40 to 45 GB of the machine's 47 at either level, so only one route
   runs at a time.
 * The signed engine R31 cannot be rebuilt from the committed files (see Status). The next engine
-  from the current flow needs its own ECO rounds' results and sign-off. Its rounds 1 and 2 (R35,
-  R37) ended their detailed routes at the pass limit with 3 and 9 markers between signal nets
-  and the rails on M3, and round 2 left 10 port registers beyond the port-skew limit.
+  from the current flow needs its own ECO rounds' results and sign-off. Its rounds 1 to 3 (R35,
+  R37, R38) ended their detailed routes at the pass limit with 3, 9 and 4 markers between signal
+  nets and the rails on M3, and rounds 2 and 3 left 10 port registers beyond the port-skew limit.
 * Three mutants survive the extended bench, and no input at the ports was found that tells them
   apart from the design. `request_synced` inverted in the register port's access address loads the
   address on idle cycles, while the master holds it through the transfer (interface 4.1) and the
