@@ -365,10 +365,13 @@ include mk/library.mk
 eco_final_deps.ldpc_dec = $(ENGINE_ROUND_STAMP)
 eco_final_args.ldpc_dec = ADDITIONAL_GDS=$(ENGINE_GDS)
 
+# Files that a round's script sources beyond those of every round
+eco_inputs.ldpc_engine.4_hold := flow/ldpc_engine/eco_late.tcl
+
 # $(call eco_stages,LEVEL,ROUND,START_STAMP,START_RESULTS,TIMING)
 # TIMING gives the round's timing source (see flow/common/eco.tcl).
 define eco_stages
-$(call digest,$(1).eco_$(2)_grt,flow/common/eco.tcl flow/common/eco_nets.tcl flow/common/eco_clock.tcl flow/common/port_skew.tcl flow/$(1)/eco_$(2).tcl flow/common/route.mk)
+$(call digest,$(1).eco_$(2)_grt,flow/common/eco.tcl flow/common/eco_nets.tcl flow/common/eco_clock.tcl flow/common/port_skew.tcl flow/$(1)/eco_$(2).tcl flow/common/route.mk $(eco_inputs.$(1).$(2)))
 
 $(call digest,$(1).eco_$(2)_groute,flow/common/eco_groute.tcl flow/common/route.mk)
 

@@ -1,35 +1,39 @@
 # ============================================================================
 # eco_4_hold.tcl
-# Engine ECO round 4: hold after round 3
+# Engine ECO round 4: the misses of round 3
 # ============================================================================
 
-# The round keeps R28's wiring and reads R28's final extraction at both
-# corners. R28's sign-off passes setup and misses hold at FF on 4 endpoints
-# by up to 8.3 ps:
-#   load_data_q[223], [131]   +110 and +88 ps of setup at SS; round 3 and
-#                             its setup repair took buffers off their paths
-#                             on an estimate of the merged nets that read
-#                             their hold as met
-#   u_v2c_buffer.g_plane[4].u_rf.u_macro/wdata_in[43] and g_plane[3]
-#                             register-file inputs; round 3 and this
-#                             round's first try read them as mended by
-#                             loading their drivers' nets (see
-#                             eco_hold_stragglers)
-# Every endpoint under the hold margin on the extraction gets series buffers
-# before its pin first, and slew and hold are repaired after. Setup passes
-# at sign-off (+3.7 ps), and the round runs no setup repair: in round 3 its
-# unbuffering took the hold buffers off load_data_q[223] and [131].
+# The round keeps round 3's wiring and reads its final extraction at both
+# corners. On R38 (round 3 on R37, the line of R34) that extraction reads:
+#   setup       -21.4 ps at SS, ld_data into load_data_q, behind BUFx2 hold
+#               buffers that drive the long wire to the register
+#   hold        -8.9 ps at FF, load_data_q[87] and four more
+#   port skew   ten port registers +41 to +84 ps from the clock's mean at
+#               SS behind gates whose whole subtree is late, which the
+#               clock step of rounds 2 and 3 could not move (FLW 923)
+#   markers     4 on M3 against VDD at the pass limit
+# R37's partial sign-off also read clock slew (78.0 ps at TT) and 17 slew
+# pins; round 3 split their clock nets and repaired slew.
+#
+# The marker nets are routed again, the clock misses are taken at their
+# cause, late port registers are connected higher up their own gate's
+# subtree (flow/ldpc_engine/eco_late.tcl), weak drivers of long wires on
+# paths short of setup are upsized where hold allows, every endpoint under
+# the hold margin gets series buffers before its pin, and slew, setup and
+# hold are repaired on the extraction. Setup is aimed 15 ps over zero: the
+# route of round 2's edits read up to 26 ps worse than their estimate.
 source $::env(FLOW_COMMON)/eco_clock.tcl
+source [file join [file dirname $::env(ECO_EDITS)] eco_late.tcl]
 
+eco_marker_nets eco4
 eco_clock_fixes eco4
+eco_late_port_climb eco4
+eco_parasitics_after_edits eco4
+eco_upsize_weak_drivers eco4 15.0 80.0 [expr {$::env(LDPC_ECO_HOLD_MARGIN) + 5.0}]
 eco_hold_stragglers $::env(LDPC_ECO_HOLD_MARGIN)
 
 # The buffers' nets were estimated one by one, which repair_design stops on
 # (EST-0104), so the block is estimated again around the extraction.
 eco_parasitics_after_edits eco4
-repair_design -slew_margin $::env(LDPC_GRT_SLEW_MARGIN) -cap_margin $::env(LDPC_GRT_CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(LDPC_ECO_HOLD_MARGIN) \
-  -max_buffer_percent $::env(LDPC_GRT_HOLD_BUFFER_PERCENT)
-report_worst_slack -max
-report_worst_slack -min
-eco_hold_stragglers
+set ::env(LDPC_ECO_SETUP_MARGIN) 15
+eco_repair
