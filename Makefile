@@ -367,6 +367,7 @@ eco_final_args.ldpc_dec = ADDITIONAL_GDS=$(ENGINE_GDS)
 
 # Files that a round's script sources beyond those of every round
 eco_inputs.ldpc_engine.4_hold := flow/ldpc_engine/eco_late.tcl
+eco_inputs.ldpc_engine.5_hold := flow/ldpc_engine/eco_late.tcl
 
 # $(call eco_stages,LEVEL,ROUND,START_STAMP,START_RESULTS,TIMING)
 # TIMING gives the round's timing source (see flow/common/eco.tcl).

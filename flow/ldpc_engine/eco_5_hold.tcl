@@ -1,31 +1,34 @@
 # ============================================================================
 # eco_5_hold.tcl
-# Engine ECO round 5: hold under the margin after round 4
+# Engine ECO round 5: the misses of round 4
 # ============================================================================
 
-# The round keeps R30's wiring and reads R30's final extraction at both
-# corners. R30's sign-off misses hold at FF by 0.29 ps on one endpoint,
-# u_v2c_buffer.g_plane[2].u_rf.u_macro/wdata_in[3]; its setup passes by
-# 0.09 ps (ld_data[181] into load_data_q[181]). Round 4 had brought every
-# endpoint to +9.7 ps on its global route, and the route of its edits moved
-# this one by 10 ps on the extraction. On R30's extraction 50 endpoints
-# lie under the 10 ps hold margin, 6 under 5 ps.
+# The round keeps round 4's wiring and reads its final extraction at both
+# corners, and makes the same steps as round 4 (eco_4_hold.tcl) on what
+# that extraction still misses: the marker nets of round 4's route are
+# routed again, the clock misses are taken at their cause, late port
+# registers are connected higher up their own gate's subtree, weak drivers
+# of long wires on paths short of setup are upsized where hold allows,
+# every endpoint under the hold margin gets series buffers before its pin,
+# and slew, setup and hold are repaired on the extraction, setup aimed
+# 15 ps over zero.
 #
-# Each endpoint under the margin gets series buffers before its pin until it
-# reaches the margin on the estimate, as long as its setup slack allows
-# (eco_hold_stragglers). Slew and hold are repaired after, and no setup
-# repair is run: the port paths have no setup to give.
+# On the line of R20 the round took every endpoint under the 10 ps hold
+# margin, since the route of round 4's edits had moved one register-file
+# input by 10 ps (R30 to R31); eco_hold_stragglers with the margin as its
+# selection does the same here.
 source $::env(FLOW_COMMON)/eco_clock.tcl
+source [file join [file dirname $::env(ECO_EDITS)] eco_late.tcl]
 
+eco_marker_nets eco5
 eco_clock_fixes eco5
+eco_late_port_climb eco5
+eco_parasitics_after_edits eco5
+eco_upsize_weak_drivers eco5 15.0 80.0 [expr {$::env(LDPC_ECO_HOLD_MARGIN) + 5.0}]
 eco_hold_stragglers $::env(LDPC_ECO_HOLD_MARGIN) $::env(LDPC_ECO_HOLD_MARGIN)
 
 # The buffers' nets were estimated one by one, which repair_design stops on
 # (EST-0104), so the block is estimated again around the extraction.
 eco_parasitics_after_edits eco5
-repair_design -slew_margin $::env(LDPC_GRT_SLEW_MARGIN) -cap_margin $::env(LDPC_GRT_CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(LDPC_ECO_HOLD_MARGIN) \
-  -max_buffer_percent $::env(LDPC_GRT_HOLD_BUFFER_PERCENT)
-report_worst_slack -max
-report_worst_slack -min
-eco_hold_stragglers
+set ::env(LDPC_ECO_SETUP_MARGIN) 15
+eco_repair
