@@ -20,8 +20,8 @@
 # subtree (flow/ldpc_engine/eco_late.tcl), weak drivers of long wires on
 # paths short of setup are upsized where hold allows, every endpoint under
 # the hold margin gets series buffers before its pin, and slew, setup and
-# hold are repaired on the extraction. Setup is aimed 15 ps over zero: the
-# route of round 2's edits read up to 26 ps worse than their estimate.
+# hold are repaired on the extraction, with no buffer taken out by the
+# setup repair (eco_repair_keep_buffers).
 source $::env(FLOW_COMMON)/eco_clock.tcl
 source [file join [file dirname $::env(ECO_EDITS)] eco_late.tcl]
 
@@ -35,5 +35,4 @@ eco_hold_stragglers $::env(LDPC_ECO_HOLD_MARGIN)
 # The buffers' nets were estimated one by one, which repair_design stops on
 # (EST-0104), so the block is estimated again around the extraction.
 eco_parasitics_after_edits eco4
-set ::env(LDPC_ECO_SETUP_MARGIN) 15
-eco_repair
+eco_repair_keep_buffers

@@ -10,8 +10,8 @@
 # registers are connected higher up their own gate's subtree, weak drivers
 # of long wires on paths short of setup are upsized where hold allows,
 # every endpoint under the hold margin gets series buffers before its pin,
-# and slew, setup and hold are repaired on the extraction, setup aimed
-# 15 ps over zero.
+# and slew, setup and hold are repaired on the extraction, with no buffer
+# taken out by the setup repair (eco_repair_keep_buffers).
 #
 # On the line of R20 the round took every endpoint under the 10 ps hold
 # margin, since the route of round 4's edits had moved one register-file
@@ -30,5 +30,4 @@ eco_hold_stragglers $::env(LDPC_ECO_HOLD_MARGIN) $::env(LDPC_ECO_HOLD_MARGIN)
 # The buffers' nets were estimated one by one, which repair_design stops on
 # (EST-0104), so the block is estimated again around the extraction.
 eco_parasitics_after_edits eco5
-set ::env(LDPC_ECO_SETUP_MARGIN) 15
-eco_repair
+eco_repair_keep_buffers

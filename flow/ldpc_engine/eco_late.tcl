@@ -161,3 +161,46 @@ proc eco_upsize_weak_drivers {tag goal slew keep} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# ----------------------------------------------------------------------------
+# Repair on the extraction without taking buffers out
+# ----------------------------------------------------------------------------
+# eco_repair (flow/common/eco_clock.tcl) with the setup repair's buffer
+# removal left out. Round 4's first run on R38 (R39) aimed setup 15 ps over
+# zero with every move: the repair took 64 buffers out, its estimate read
+# setup +2.9 ps, and the extraction of its route read -101.0 ps on
+# u_app_memory.g_plane[1]'s write data, behind a broadcast buffer that had
+# lost a stage (place17661, a BUFx3 at 268 ps into 27.5 fF), with 57
+# markers at the pin edge of u_app_memory.g_plane[5]. The repair here keeps
+# every buffer and the round's setup margin.
+proc eco_repair_keep_buffers {} {
+  set block [ord::get_db_block]
+  repair_design -slew_margin $::env(LDPC_GRT_SLEW_MARGIN) -cap_margin $::env(LDPC_GRT_CAP_MARGIN)
+  report_worst_slack -max
+
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend port_buffers $inst
+      }
+    }
+  }
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+  }
+  repair_timing -setup -setup_margin $::env(LDPC_ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
+  report_worst_slack -max
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+  }
+
+  repair_timing -hold -hold_margin $::env(LDPC_ECO_HOLD_MARGIN) \
+    -max_buffer_percent $::env(LDPC_GRT_HOLD_BUFFER_PERCENT)
+  report_worst_slack -max
+  report_worst_slack -min
+  eco_hold_stragglers
+}
