@@ -23,7 +23,7 @@ edits             the 3 nets of R38's markers routed again; 3 clock nets split; 
                   1,720 wires taken off; 13:44 for the stage
 estimate          setup +2.9 ps and hold +3.9 ps after the edits
 detailed route    ended at the 18-pass limit with 57 markers after 1:25:51 of routing, 44.7 GB
-                  peak (20,062 violations after the first pass, 85 from the 15th)
+                  peak (20,062 violations after the first pass, 85 after the 15th)
 final report      107,865 cells, 16,305 hold buffers, 56.8% utilization; setup -101.0 ps at
                   SS (TNS -6.62 ns), hold -26.9 ps at FF on the extraction; the flow's own
                   drop 0.53%

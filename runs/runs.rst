@@ -119,6 +119,12 @@ R36     ldpc_dec     clock tree   39,995     -58.5       -2.56       +7.1       
 R36     ldpc_dec     global rt.   39,995     -456.3      n/a         n/a        62        n/a    6,462 um2
 R37     ldpc_engine  det. route   107,226    -51.7       -0.30       -28.7      0         9      17,074 um2
 R38     ldpc_engine  det. route   107,551    -21.4       -0.06       -8.9       0         4      17,104 um2
+T37     ldpc_dec     global rt.   39,995     -92.8       -2.18       n/a        279       n/a    6,462 um2
+R39     ldpc_engine  ECO edits    n/a        +2.9        n/a         +3.9       n/a       n/a    n/a
+R39     ldpc_engine  det. route   107,865    -101.0      -6.62       -26.9      0         57     17,129 um2
+R40     ldpc_dec     global rt.   40,365     +21.6       0.0         -12.4      279       n/a    6,525 um2
+R41     ldpc_engine  ECO edits    n/a        +5.8        n/a         +6.5       n/a       n/a    n/a
+R41     ldpc_engine  det. route   107,901    -99.9       -5.31       -12.9      0         34     17,131 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -185,6 +191,14 @@ Records:
 * ``r37_engine_eco2_on_r35.rst``: the engine's second ECO round on R35, nine markers against the
   rails at the pass limit (R37)
 * ``r38_engine_eco3_on_r37.rst``: the engine's third ECO round on R37 (R38)
+* ``t37_top_grt_iterations.rst``: the top's global route on R36's clock tree with fewer
+  congestion iterations, which ends the load port's detour (T37)
+* ``r39_engine_eco4_on_r38.rst``: the engine's fourth ECO round on R38 with every setup move,
+  57 markers and setup -101.0 ps, not kept (R39)
+* ``r40_top_grt_on_r36.rst``: the top's global route on R36's clock tree with T37's settings and
+  the wide ``dec_ready`` wires (R40)
+* ``r41_engine_eco4_on_r38.rst``: the engine's fourth ECO round on R38 without buffer removal,
+  34 markers against the core grid's M3 pads beside an SRAM's pin edge (R41)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -220,7 +234,11 @@ first global route had no overflow after 30 extra iterations, and the repair's i
 routes ended with 2 overflows at (473.1, 207 to 212) um (GRT-0115). The
 engine's ECO routes took 44:59 at 44.9 GB (R28), 37:45 plus 38:57 at 45.4 GB (R30, two tries,
 the first stopped on DRT-1231) and 29:25 at 44.0 GB (R31); the global-route stages
-of the ECO rounds took about 6 minutes for the engine and 15 for the top.
+of the ECO rounds took about 6 minutes for the engine and 15 for the top. T37's row is trial F
+before any repair, on R36's clock tree. R39's and R41's edits rows are their rounds' estimates
+after every repair, and their routed rows the stage report on the extraction, with the markers
+left at the 18-pass limit. R40's row is the global-route stage report after repair, hold not
+repaired at that stage; its overflow column is the count before repair.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.

@@ -12,7 +12,7 @@ views, so the timing figures are estimates.
 
 =====  ==============================================  ========  =========  ===========  =========
 Trial  ``global_route`` arguments beyond the flow's    Overflow  Setup WNS  Setup TNS    Route
-       ``-verbose -allow_congestion``                                                  time
+       ``-verbose -allow_congestion``                                                    time
 =====  ==============================================  ========  =========  ===========  =========
 R36    ``-congestion_iterations 30`` (the flow's)      62        -456.3 ps  n/a          33:34
 A      ``-congestion_iterations 2``                    556       -42.8 ps   -2.00 ns     2:22

@@ -117,8 +117,12 @@ proc eco_late_port_climb {tag} {
 # cell and 32.8 ps in the wire. Each endpoint under GOAL ps of setup at SS
 # has the buffers on its path whose output slew exceeds SLEW ps upsized to
 # the next listed size, one at a time, as long as its hold at FF stays at
-# KEEP ps or more; a size that gains no setup or breaks that hold is taken
-# back.
+# KEEP ps or more; a size that gains less than 5 ps of setup or breaks that
+# hold is taken back. A buffer with more than four loads is left alone: in
+# R39 and R41 the step upsized place16020, which drives 36 write-data pins
+# of u_app_memory.g_plane[2], for 0.6 ps on the estimate; its net was
+# routed again beside the SRAMs' crowded pin edge, and the extraction read
+# 178.5 ps in that stage and -99.9 ps at wd_in[49] (R41).
 proc eco_upsize_weak_drivers {tag goal slew keep} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -142,6 +146,8 @@ proc eco_upsize_weak_drivers {tag goal slew keep} {
     foreach inst_name $weak {
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set loads [llength [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+      if {$loads > 4} continue
       set master [[$inst getMaster] getName]
       set step [lsearch -exact $ladder $master]
       if {$step < 0 || $step == [llength $ladder] - 1} continue
@@ -149,7 +155,7 @@ proc eco_upsize_weak_drivers {tag goal slew keep} {
       if {$setup >= $goal} break
       set bigger [lindex $ladder [expr {$step + 1}]]
       replace_cell [get_cells $inst_name] $bigger
-      if {[get_property $pin slack_max] <= $setup || [get_property $pin slack_min] < $keep} {
+      if {[get_property $pin slack_max] < $setup + 5.0 || [get_property $pin slack_min] < $keep} {
         replace_cell [get_cells $inst_name] $master
         continue
       }
