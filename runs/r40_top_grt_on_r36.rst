@@ -24,7 +24,11 @@ stage report      40,365 cells, 828 hold buffers, 81.5% of the free area; setup 
 R36's stage, from the same clock tree with the flow's 30 iterations, had read -456.3 ps before
 its repair and was stopped after 15 minutes of it; T34's like repair took 84 minutes to -90.0 ps.
 
-Not run
-=======
+Detailed route
+==============
 
-The detailed route of R40 has not run: the engine's round 4 (R41) held the machine's memory.
+The detailed route (``make route-top ENGINE_VIEW_ROUND=0`` at eight threads) started at once
+after the engine's R41, alone on the machine. Its first pass ended with 15,347 violations after
+about 25 minutes, with pin access, and its second with about 1,550 after 20 more. It had not
+ended when this record was written; its result, the final stage and any sign-off check on it are
+not in this record.

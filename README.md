@@ -25,9 +25,14 @@ rounds on R20's placement and clock tree and recorded in commit 31e6321). **The 
 no sign-off of the current RTL.** Its last signed layout, R33, passes every sign-off check but
 static IR drop (SIGNOFF OPEN, 28 checks passing), but it was laid out before the RTL's
 buffer-pressure correction (commit a5f2cef, specification 7.4). The top's new layout from
-synthesis, R36 (`runs/r36_top_on_r34_round0.rst`), reached global route and stopped there: the
-engines' load-port nets detour over M2 and M3 in the centre column, which puts setup at -456.3 ps
-before repair, and `dec_ready` into the output skid misses by 58.5 ps after the clock tree. Two
+synthesis on the current RTL reached global route in R36 with the engines' load-port nets detoured
+round the centre column's SRAMs (setup -456.3 ps before repair). Trial T37
+(`runs/t37_top_grt_iterations.rst`) found the cause in the global router's congestion iterations,
+and the top's global route now runs four of them in the router's resistance-aware mode and gives
+`dec_ready`'s channel wires the wide rule before routing: on R36's clock tree that stage, R40
+(`runs/r40_top_grt_on_r36.rst`), reads setup +21.6 ps after its repair, with hold -12.4 ps left
+to the routed database and 279 overflows left to the detailed router. R40's detailed route was
+started and had not ended when these figures were written (see its record). Two
 targets are listed as missed in `signoff/pending`: the top's channels are not plain, and
 requirement 5 is not yet met on a final run with its margins set from the fitted RC. Flat timing
 across the levels, the project's own check, still fails setup at the engines' load port by
@@ -63,7 +68,18 @@ partial sign-off run on R37 (slack, clocks, electrical, routing and parasitics) 
 TT, 17 slew pins up to 0.958 ns and the 9 markers. Round 3, R38
 (`runs/r38_engine_eco3_on_r37.rst`), reads setup -21.4 ps and hold -8.9 ps on its extraction,
 with 4 markers of the same kind at its pass limit and the late port registers not moved; no
-sign-off check ran on it. Rounds 4 and 5 and a whole sign-off of R34's line have not run.
+sign-off check ran on it. Round 4 was written again for R38's misses (commits eba0622 to
+bcbf2f0): it routes the marker nets again, connects late port registers higher up their own
+clock gate's subtree, upsizes weak drivers of long wires and repairs on the extraction. Its first
+version, R39 (`runs/r39_engine_eco4_on_r38.rst`), took 64 buffers out in its setup repair and
+read setup -101.0 ps, hold -26.9 ps and 57 markers; the second, R41
+(`runs/r41_engine_eco4_on_r38.rst`), without buffer removal, reads setup -99.9 ps (an upsized
+broadcast buffer whose net was routed again, now excluded from the step), hold -12.9 ps and 34
+markers. Rounds 2 to 4 all leave their markers in one place: beside the pin edge of
+`u_app_memory.g_plane[5]`'s SRAM, where the core grid's M3 via pads (every 0.54 um on straps
+3.6 um apart) meet the hold buffers that each round's repair crowds there (405 hold buffers in
+that 20 by 25 um on R34, 804 after R39's edits). No round of R34's line has been signed off,
+and round 5 has not run on it.
 
 The top no longer waits for the engine's rounds to be laid out: `make ... ENGINE_VIEW_ROUND=0`
 reads the views of the engine's own routed database (commit c39b8ec). The rounds leave the
@@ -159,22 +175,27 @@ still R33, on the previous views.
   stage on the real views (commit 4bcfe7b). So run, T36 placed at -57.7 ps, with the
   resize step repairing 3,435 slew nets to the limit. T34 had placed with the limit on R31's
   views.
-* R36, the top from synthesis on R34's routed views, stopped at global route. Two paths need
-  work in the flow before the top is routed. The load port's nets from `u_channel_buffer` detour
-  over M2 and M3 in the centre column (about 393 um of route for a 161 um span on the worst,
-  -456.3 ps before repair). The column's upright layers are not full where that net runs: across
-  y = 200 um between x = 330 and 470 um, the unrepaired route's guides hold about 1,200 M5 and 700
-  M7 crossings against about 2,900 and 2,200 tracks. The worst net goes round `u_retirement`'s
-  two SRAMs by the column's west edge, on M2 and M3 only; why the router keeps it there has not
-  been found. And `dec_ready` reaches the output skid 58.5 ps late
-  after the clock tree, which the old layout met only by an ECO round's clock delay stages (R27).
-  The stage's repair was stopped after `repair_design` to give the memory to the engine's round
-  2: the detailed router takes 40 to 45 GB of the machine's 47 at either level, so only one route
-  runs at a time.
+* The top from synthesis on R34's routed views (R36's clock tree) reached global route again in
+  R40 with T37's settings: setup +21.6 ps after repair on the global-route estimate, hold
+  -12.4 ps at FF not yet repaired (the top leaves hold to the routed database), and 279
+  overflows in four places of the centre column (the worst between x = 351.7 and 384.2 um and
+  y = 16.5 and 58.7 um, among `u_channel_buffer`'s SRAM read data) left to the detailed router.
+  `dec_ready` into the output skid, 58.5 ps short after R36's clock tree, is met on that
+  estimate, which does not read the wide rule of its channel wires. Whether the detailed router
+  clears the overflows, and what the top's extraction reads, R40's route has still to show. The
+  top's hold needs a repair on the routed database, and its sign-off needs the engine's final
+  views and a signed engine. The detailed router takes 40 to 45 GB of the machine's 47 at either
+  level, so only one route runs at a time.
 * The signed engine R31 cannot be rebuilt from the committed files (see Status). The next engine
-  from the current flow needs its own ECO rounds' results and sign-off. Its rounds 1 to 3 (R35,
-  R37, R38) ended their detailed routes at the pass limit with 3, 9 and 4 markers between signal
-  nets and the rails on M3, and rounds 2 and 3 left 10 port registers beyond the port-skew limit.
+  from the current flow needs its own ECO rounds' results and sign-off. Its rounds 1 to 4 (R35,
+  R37, R38, R41) ended their detailed routes at the pass limit with 3, 9, 4 and 34 markers
+  between signal nets and the rails on M3; from round 2 on they lie beside the pin edge of
+  `u_app_memory.g_plane[5]`'s SRAM, where the core grid's via pads meet the hold buffers that
+  the rounds add there. That crowding has to be relieved before a round can route clean: the
+  rounds' hold repair puts its buffers beside the SRAM pins, and nothing spreads them. R41 also
+  misses setup by 99.9 ps and hold by 12.9 ps on its extraction. Round 4 moves the late port
+  registers (8 of 8 on R38's extraction); whether they then pass the port-skew check has not been
+  measured on a route.
 * Three mutants survive the extended bench, and no input at the ports was found that tells them
   apart from the design. `request_synced` inverted in the register port's access address loads the
   address on idle cycles, while the master holds it through the transfer (interface 4.1) and the
@@ -212,7 +233,7 @@ estimates.
 | Scan chains | at most 400 flops | engine 64 chains, longest 355; top 16 own chains, longest 366; every engine chain shifts in simulation | `make check-engine`, `make check-top`, `tests/scan_shift.sh` |
 | Engine global route | no overflow | 0 overflow, M3 at 46.7% of its tracks, 1.37 m of wire | run R12 |
 | Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup -170.9 ps at SS, hold -94.9 ps at FF on its extraction (the stage report as corrected in R16, equal to sign-off's; R13's own report gave +67.7 ps on pin loads only) | runs R13, R16 |
-| Top after its clock tree | 0 | R36 (current RTL, R34's routed views): setup -58.5 ps (TNS -2.56 ns), all 66 endpoints `dec_ready` into the output skid, hold +7.1 ps; its global route ended at 62 overflow on M6 after 30 extra iterations, with setup -456.3 ps before repair on the load port, whose repair was stopped. R16: setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps; global route 0 overflow | runs R36, R16 |
+| Top after its clock tree | 0 | R36 (current RTL, R34's routed views): setup -58.5 ps (TNS -2.56 ns), all 66 endpoints `dec_ready` into the output skid, hold +7.1 ps; its global route ended at 62 overflow on M6 after 30 extra iterations, with setup -456.3 ps before repair on the load port, whose repair was stopped. R40 (R36's clock tree, the global route of trial T37): 279 overflows after 4 iterations, setup +21.6 ps after repair, hold -12.4 ps not repaired at that stage. R16: setup -148.0 ps (TNS -10.2 ns) into the output streamer, hold +8.3 ps; global route 0 overflow | runs R36, T37, R40, R16 |
 | Top detailed route | no violations | 0 violations after 26 passes, 0 antenna violations; setup -176.8 ps at SS and -55.7 ps at FF on the west outputs, hold -12.1 ps at FF on its extraction (stage report) | run R16 |
 | Engine ECO round | sign-off | R31 (round 5 on R30): 33 series hold buffers before the endpoints under the 10 ps margin on the extraction, 2 taken out again for setup, detailed route 0 violations after 6 passes (29:25, 44.0 GB), stage report setup -0.0 ps at SS, hold +6.2 ps. R30 (round 4 on R28): 4 series hold buffers on the extraction, detailed route 0 violations after 6 passes (38:57, 45.4 GB; first try stopped on DRT-1231), stage report setup -0.2 ps at SS, hold -0.3 ps. R28 (round 3 on R26): 22 spare hold buffers out of the load port's paths, 3 clock nets split, detailed route 0 violations after 7 passes (44:59, 44.9 GB), stage report setup +0.2 ps, hold -8.3 ps. R26 (round 2 on R22, keeping its wiring, edited nets estimated): 21 clock nets split, 74 hold buffers, detailed route 0 violations after 14 passes (57:15, 44.7 GB), stage report +39.5 ps at SS on pin loads only (design review C17). R22 on R20: the engine routed again globally (0 overflow) and in detail (0 violations, 1:35, 44.8 GB) after leaf twins, scan-port buffers and repair; stage report setup +43.2 ps at SS, hold -63.0 ps at FF. Three rounds that kept R20's wiring stopped on DRT-1231 (R17 from a whole new global route of an overflowing placement: -703.8 ps) | runs R30, R28, R26, R22, R20, R17 |
 | Engine sign-off, whole run | SIGNOFF PASS | **PASS (R31)**, not rebuilt by the current flow. R37 (round 2 of the clean build's line, partial run of slack, clocks, electrical, routing and parasitics): FAIL, setup -50.0 ps at SS on 12, hold -28.7 ps at FF on 93, port skew 80.8 ps, clock slew 78.0 ps, 17 slew pins, 9 route markers. R31: 28 checks pass, setup +0.45 ps at SS, hold +6.2 ps at FF, clock slew 51.2 ps, port skew 47.6 ps, worst slew 0.288 ns, IR 0.50%. R30: OPEN, slack only, hold -0.29 ps at FF on 1 endpoint (a register-file input), setup +0.09 ps at SS; clocks (slew 51.2 ps, port skew 47.5 ps), electrical, DRC, LVS, routing and IR (0.50%) among the 27 checks that pass. R28: FAIL only for two pending rows with nothing under them (clocks and electrical pass in full); slack open on hold alone, -8.3 ps at FF on 4 endpoints, setup +3.7 ps; clock slew 51.2 ps, port skew 47.6 ps, IR 0.50%, 25 other checks pass. R26: OPEN slack (setup -33.6 ps at SS on 8 load-port endpoints, hold -8.0 ps at FF on 20), clocks (clock slew 72.3 ps at TT on 9 pins; port skew passes at 47.6 ps), electrical (3 pins up to 0.334 ns); 25 checks pass, IR 0.50%. R22: OPEN, slack (setup -6.6 ps at SS on 1 endpoint, hold -54.7 ps at FF on 391), clocks (port skew 57.6 ps, clock slew 70.4 ps at TT on 31 pins), electrical (7 pins up to 0.453 ns); 24 other checks pass, IR 0.47% / 0.58%. R20: setup -7.96 ps, hold -126.9 ps, port skew 143.9 ps ; R24 (round 2 on R22): FAIL, setup -73.8 ps on 40, hold -24.7 ps on 91, clocks pass, 18 slew pins, 2 route violations (one short) | runs R31, R30, R28, R26, R22, R24, R20, `runs/signoff.csv` |
@@ -225,7 +246,7 @@ estimates.
 | Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
 | Flat timing across the levels | 0 | setup -109.4 ps at SS on 42 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold +12.5 ps at SS and -1.1 ps at FF on 1 (R31 and R33 final netlists, with the top's own port budgets). With the budgets taken from the flat design's mean: R31 and R29 -93.5 ps, -14.4 ps, -8.1 ps; R30 and R27: -111.5 ps, -27.0 ps, -14.5 ps; R13 and R16: setup -207.9 ps, hold -94.9 ps. Cause of the setup gap in design review C18 | `make flat-timing`, runs R31, R33 |
 | Hand-off views | reproduce sign-off | engine (R31): all 12 mode and corner sessions within 0.8 ps of sign-off's slack (func slow setup -0.0 ps against +0.45 ps); top (R33): 9 of 12 within 2.5 ps, 3 fail by 38.7 to 52.1 ps on setup at slow and typical (the load port, and `scan_in` into the engines in shift mode), because the hand-off's engine views carry the 150 ps input transition of design review C18 and R33 was signed with the previous ones (`make handoff-views`, this session). R13 and R16: every session within 5 ps | `make handoff-views` |
-| CI time | 20 minutes aimed at | 22 of 22 in 25.7 minutes (1,540 s) on a clean clone of ce009f9, beside R37's partial sign-off run for its first 20 minutes (flow lane 1,456 s); 22 of 22 in 24.2 minutes (about 1,450 s, from the clone to the last line) on a clean clone of c39b8ec, beside the top's global route and the engine's final stage (flow lane 1,373 s); 22 of 22 in 25.2 minutes (1,511 s) on a clean clone of b772af8 and in 21.0 minutes (1,262 s) on a clean clone of cc1997f, each beside the engine's build with its detailed route held (flow lane 1,431 s and 1,170 s); 22 of 22 in 28.4 minutes on a clean clone of 7d026f7, alone on the machine (the engine's placement lane 26.8 minutes); 22 of 22 in 28.8 minutes on a clean clone of 5c41a16, beside the top's R33 sign-off (DRC), trial T34's global-route repair and R33's scan shift; 21 of 21 in 25.0 minutes on a clean clone of fc7dc81, beside the top's round-4 global route; 21 of 21 in 23.6 minutes on a clean clone of ea49fd1, beside the top's sign-off; 21 of 21 in 22.9 minutes on a clean clone of 151e39a, alone on the machine; 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
+| CI time | 20 minutes aimed at | 22 of 22 in 26.5 minutes (about 1,590 s, from the clone to the log's last line) on a clean clone of a9c1621, beside the engine's final stage for its first minutes; 22 of 22 in 25.7 minutes (1,540 s) on a clean clone of ce009f9, beside R37's partial sign-off run for its first 20 minutes (flow lane 1,456 s); 22 of 22 in 24.2 minutes (about 1,450 s, from the clone to the last line) on a clean clone of c39b8ec, beside the top's global route and the engine's final stage (flow lane 1,373 s); 22 of 22 in 25.2 minutes (1,511 s) on a clean clone of b772af8 and in 21.0 minutes (1,262 s) on a clean clone of cc1997f, each beside the engine's build with its detailed route held (flow lane 1,431 s and 1,170 s); 22 of 22 in 28.4 minutes on a clean clone of 7d026f7, alone on the machine (the engine's placement lane 26.8 minutes); 22 of 22 in 28.8 minutes on a clean clone of 5c41a16, beside the top's R33 sign-off (DRC), trial T34's global-route repair and R33's scan shift; 21 of 21 in 25.0 minutes on a clean clone of fc7dc81, beside the top's round-4 global route; 21 of 21 in 23.6 minutes on a clean clone of ea49fd1, beside the top's sign-off; 21 of 21 in 22.9 minutes on a clean clone of 151e39a, alone on the machine; 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
 
 ## Layout of the repository
 
@@ -284,9 +305,10 @@ on a good model and two bad ones (`tests/cases/view_limits_bad.sh`), `signoff --
 and the checks of the second plan review with their bad cases: `tests/model_rules.py`
 (saturation, stop rule, syndrome pass and flush states in the model), `tests/reset_edges.sh` (an
 edge checker on every synchroniser and engine reset register) and `tests/reset_structure.py` (no
-asynchronous clear or set in either synthesised netlist). In a clean clone of commit ce009f9 it
-passed 22 of 22 in 1,540 s (25.7 minutes), beside a partial sign-off run; the flow lane (the
-engine's placement, its CI checks, its views and the top's synthesis) took 1,456 s of that, so
-the 20 minutes aimed at are not reached. The commits after ce009f9 change only the README and the
-run records. On c39b8ec it took about 1,450 s, on b772af8 1,511 s and on cc1997f 1,262 s. On 7d026f7, alone on another
+asynchronous clear or set in either synthesised netlist). In a clean clone of commit a9c1621 it
+passed 22 of 22 in about 1,590 s (26.5 minutes), beside the engine's final stage for its first
+minutes, so the 20 minutes aimed at are not reached. The commits after a9c1621 change the
+engine's ECO round scripts, which CI does not run, the README and the run records. On ce009f9 it
+took 1,540 s (flow lane 1,456 s: the engine's placement, its CI checks, its views and the top's
+synthesis), on c39b8ec about 1,450 s, on b772af8 1,511 s and on cc1997f 1,262 s. On 7d026f7, alone on another
 machine, it took 1,705 s. A check that runs without being on the summary's list fails the run.
