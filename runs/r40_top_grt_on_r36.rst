@@ -29,6 +29,6 @@ Detailed route
 
 The detailed route (``make route-top ENGINE_VIEW_ROUND=0`` at eight threads) started at once
 after the engine's R41, alone on the machine. Its first pass ended with 15,347 violations after
-about 25 minutes, with pin access, and its second with about 1,550 after 20 more. It had not
+about 25 minutes, with pin access, and its second with 1,685 after 20 more. It had not
 ended when this record was written; its result, the final stage and any sign-off check on it are
 not in this record.
