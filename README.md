@@ -78,7 +78,7 @@ broadcast buffer whose net was routed again, now excluded from the step), hold -
 markers. Rounds 2 to 4 all leave their markers in one place: beside the pin edge of
 `u_app_memory.g_plane[5]`'s SRAM, where the core grid's M3 via pads (every 0.54 um on straps
 3.6 um apart) meet the hold buffers that each round's repair crowds there (405 hold buffers in
-that 20 by 25 um on R34, 804 after R39's edits). No round of R34's line has been signed off,
+that 20 by 25 um on R34, 804 after R39's edits), most of them on scan-chain links. No round of R34's line has been signed off,
 and round 5 has not run on it.
 
 The top no longer waits for the engine's rounds to be laid out: `make ... ENGINE_VIEW_ROUND=0`
@@ -191,8 +191,9 @@ still R33, on the previous views.
   R37, R38, R41) ended their detailed routes at the pass limit with 3, 9, 4 and 34 markers
   between signal nets and the rails on M3; from round 2 on they lie beside the pin edge of
   `u_app_memory.g_plane[5]`'s SRAM, where the core grid's via pads meet the hold buffers that
-  the rounds add there. That crowding has to be relieved before a round can route clean: the
-  rounds' hold repair puts its buffers beside the SRAM pins, and nothing spreads them. R41 also
+  the rounds add there. That crowding has to be relieved before a round can route clean. Of the
+  866 hold buffers in that area on R41, 574 lie on scan-chain links into the SI pins of the
+  `u_app_memory` registers there, so the chains' order or their hold repair is where to start. R41 also
   misses setup by 99.9 ps and hold by 12.9 ps on its extraction. Round 4 moves the late port
   registers (8 of 8 on R38's extraction); whether they then pass the port-skew check has not been
   measured on a route.
