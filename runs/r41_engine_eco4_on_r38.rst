@@ -42,8 +42,8 @@ the pin edge of ``u_app_memory.g_plane[5]``'s SRAM (x = 198.0 um), where R37, R3
 their markers too. A script of this run (not committed) followed each hold buffer between x = 180
 and 198 um and y = 113 and 140 um on R41's final database down its chain of single loads: of the
 866 there, 574 end at the scan input (SI) of an SDFHx1 register, 30 at a register's data input,
-179 at an inverter and 83 at a net of two loads. Most of the crowding is hold repair of the
-scan chains' links between the ``u_app_memory`` registers there, not of the SRAM's inputs.
+179 at an inverter and 83 at a net of two loads. Two thirds of the hold buffers there serve the
+scan chains' links between the ``u_app_memory`` registers, not the SRAM's inputs.
 
 Sign-off
 ========
