@@ -27,8 +27,22 @@ its repair and was stopped after 15 minutes of it; T34's like repair took 84 min
 Detailed route
 ==============
 
-The detailed route (``make route-top ENGINE_VIEW_ROUND=0`` at eight threads) started at once
-after the engine's R41, alone on the machine. Its first pass ended with 15,347 violations after
-about 25 minutes, with pin access, and its second with 1,685 after 20 more. It had not
-ended when this record was written; its result, the final stage and any sign-off check on it are
-not in this record.
+The detailed route (``make route-top ENGINE_VIEW_ROUND=0`` at eight threads) ran alone on the
+machine after the engine's R41. It cleared the global route's 279 overflows: 15,347 violations
+after the first pass, 1,685 after the second, 75 after the fourth, 8 from the seventh and 6 from
+the sixteenth, and it ended after 51 passes with those 6 (1:09:43, 38.9 GB peak). All 6 are
+"Rect Only" markers on M5 of ``west_rep_84_1_net``, one of ``dec_ready``'s widened channel wires,
+at its two ends (x = 95.2 and 191.0 um, y = 202.1 um), where the wire leaves the channel's
+repeaters: the same kind of marker that R32 met on M2 with the old wide rule. The channel's runs
+are horizontal, on M4 and M6; a rule on those two layers only would leave the upright jogs at the
+default width, and has not been tried.
+
+Final stage
+===========
+
+The final stage (``make final-top ENGINE_VIEW_ROUND=0``) merged R34's round-0 engine GDS and read,
+on its own extraction: 40,365 cells, 81.5% of the free area, setup -26.2 ps at SS (TNS -0.65 ns),
+the worst into ``u_output_streamer.fifo[3][46]``, setup +218.3 ps at FF, and hold -13.6 ps at FF;
+the flow's own drop analysis read 1.14%. No sign-off check has run on R40: its hold is not
+repaired, its route has the 6 markers, and it rests on the views of an engine that is not signed
+off.

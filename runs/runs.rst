@@ -125,6 +125,7 @@ R39     ldpc_engine  det. route   107,865    -101.0      -6.62       -26.9      
 R40     ldpc_dec     global rt.   40,365     +21.6       0.0         -12.4      279       n/a    6,525 um2
 R41     ldpc_engine  ECO edits    n/a        +5.8        n/a         +6.5       n/a       n/a    n/a
 R41     ldpc_engine  det. route   107,901    -99.9       -5.31       -12.9      0         34     17,131 um2
+R40     ldpc_dec     det. route   40,365     -26.2       -0.65       -13.6      0         6      6,525 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -196,7 +197,7 @@ Records:
 * ``r39_engine_eco4_on_r38.rst``: the engine's fourth ECO round on R38 with every setup move,
   57 markers and setup -101.0 ps, not kept (R39)
 * ``r40_top_grt_on_r36.rst``: the top's global route on R36's clock tree with T37's settings and
-  the wide ``dec_ready`` wires (R40)
+  the wide ``dec_ready`` wires, routed with 6 markers and read on its extraction (R40)
 * ``r41_engine_eco4_on_r38.rst``: the engine's fourth ECO round on R38 without buffer removal,
   34 markers against the core grid's M3 pads beside an SRAM's pin edge (R41)
 
@@ -238,7 +239,9 @@ of the ECO rounds took about 6 minutes for the engine and 15 for the top. T37's 
 before any repair, on R36's clock tree. R39's and R41's edits rows are their rounds' estimates
 after every repair, and their routed rows the stage report on the extraction, with the markers
 left at the 18-pass limit. R40's row is the global-route stage report after repair, hold not
-repaired at that stage; its overflow column is the count before repair.
+repaired at that stage; its overflow column is the count before repair. R40's routed row is the
+final stage's report on its extraction, its DRC column the router's six markers; its route took
+1:09:43 at 38.9 GB.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.

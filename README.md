@@ -31,8 +31,11 @@ round the centre column's SRAMs (setup -456.3 ps before repair). Trial T37
 and the top's global route now runs four of them in the router's resistance-aware mode and gives
 `dec_ready`'s channel wires the wide rule before routing: on R36's clock tree that stage, R40
 (`runs/r40_top_grt_on_r36.rst`), reads setup +21.6 ps after its repair, with hold -12.4 ps left
-to the routed database and 279 overflows left to the detailed router. R40's detailed route was
-started and had not ended when these figures were written (see its record). Two
+to the routed database and 279 overflows left to the detailed router. R40's detailed route
+cleared the overflows and ended after 51 passes (1:09:43, 38.9 GB) with 6 "Rect Only" markers on
+M5 at the two ends of one widened `dec_ready` channel wire. Its final stage reads setup -26.2 ps
+at SS (TNS -0.65 ns, into the output streamer's FIFO) and hold -13.6 ps at FF on its extraction,
+estimates on R34's round-0 views; no sign-off check ran on it. Two
 targets are listed as missed in `signoff/pending`: the top's channels are not plain, and
 requirement 5 is not yet met on a final run with its margins set from the fitted RC. Flat timing
 across the levels, the project's own check, still fails setup at the engines' load port by
@@ -181,10 +184,12 @@ still R33, on the previous views.
   overflows in four places of the centre column (the worst between x = 351.7 and 384.2 um and
   y = 16.5 and 58.7 um, among `u_channel_buffer`'s SRAM read data) left to the detailed router.
   `dec_ready` into the output skid, 58.5 ps short after R36's clock tree, is met on that
-  estimate, which does not read the wide rule of its channel wires. Whether the detailed router
-  clears the overflows, and what the top's extraction reads, R40's route has still to show. The
-  top's hold needs a repair on the routed database, and its sign-off needs the engine's final
-  views and a signed engine. The detailed router takes 40 to 45 GB of the machine's 47 at either
+  estimate, which does not read the wide rule of its channel wires. R40's detailed route cleared
+  the overflows but left 6 "Rect Only" markers on M5 of `west_rep_84_1_net`, where the widened
+  channel wire leaves its repeaters; a rule on the channel's horizontal layers (M4, M6) alone has
+  not been tried. Its extraction reads setup -26.2 ps at SS into the output streamer's FIFO and
+  hold -13.6 ps at FF. The top's hold needs a repair on the routed database, and its
+  sign-off needs the engine's final views and a signed engine. The detailed router takes 40 to 45 GB of the machine's 47 at either
   level, so only one route runs at a time.
 * The signed engine R31 cannot be rebuilt from the committed files (see Status). The next engine
   from the current flow needs its own ECO rounds' results and sign-off. Its rounds 1 to 4 (R35,
