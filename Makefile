@@ -24,7 +24,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
          PROJECT_DIR=$(CURDIR) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
          RESULTS_DIR=$(WORK_HOME)/$(1)/results LOG_DIR=$(WORK_HOME)/$(1)/logs \
          REPORTS_DIR=$(WORK_HOME)/$(1)/reports OBJECTS_DIR=$(WORK_HOME)/$(1)/objects \
-         DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)' $(if $(filter ldpc_dec,$(1)),ENGINE_VIEWS=$(ENGINE_VIEWS))
+         DONT_USE_CELLS='$(TECH_DONT_USE_CELLS)' $(if $(filter ldpc_dec,$(1)),ENGINE_VIEWS=$(LAYOUT_VIEWS))
 
 # An OpenROAD script of the project in a level's flow set-up:
 # $(call orfs_run,LEVEL,SCRIPT,LOG_NAME) followed by NAME=VALUE settings
@@ -41,11 +41,17 @@ ECO_ROUTE_TRIES        := 4
 # R24's route reached two violations after 13 passes and gained nothing in
 # thirty more, the last ones over ten minutes each.
 ECO_ROUTE_PASSES       := 18
-ECO_ROUNDS_ldpc_dec    := 1_timing 2_timing 3_slew 4_ndr
+# The top's rounds 1 to 4 (flow/ldpc_dec/eco_1_timing.tcl to eco_4_ndr.tcl)
+# made R33 on the layout of commit fc7dc81, whose Makefile runs them; the
+# current layout takes round 5 alone.
+ECO_ROUNDS_ldpc_dec    := 5_views
 
 eco_dir     = $(WORK_HOME)/$(1)/eco_$(firstword $(subst _, ,$(2)))
+# The top's rounds read the views of the engine's last round (ENGINE_VIEWS
+# below): the later setting on make's command line wins.
 orfs_eco    = $(call orfs,$(1)) RESULTS_DIR=$(call eco_dir,$(1),$(2))/results LOG_DIR=$(call eco_dir,$(1),$(2))/logs \
-                REPORTS_DIR=$(call eco_dir,$(1),$(2))/reports OBJECTS_DIR=$(call eco_dir,$(1),$(2))/objects
+                REPORTS_DIR=$(call eco_dir,$(1),$(2))/reports OBJECTS_DIR=$(call eco_dir,$(1),$(2))/objects \
+                $(if $(filter ldpc_dec,$(1)),ENGINE_VIEWS=$(ENGINE_VIEWS))
 # The results of a level as signed off: those of its last round
 final_dir   = $(call eco_dir,$(1),$(lastword $(ECO_ROUNDS_$(1))))/results
 final_stamp = $(STAMPS)/$(1).eco_$(lastword $(ECO_ROUNDS_$(1)))_final
@@ -211,32 +217,27 @@ final-engine:     $(STAMPS)/ldpc_engine.final
 #
 # The top reads the engine by its abstract and one Liberty per corner. Each
 # corner is written in a session of its own, because with both corners
-# loaded every view gets the slow clock-to-output. ENGINE_VIEW_STAGE picks
-# the database: 6_final for the hand-off and the routed top, 3_place or
-# 5_1_grt to bring the top up while the engine is not routed yet. The
-# abstract blocks M1 to M6 whole from placement on, so only the Liberty
-# differs between stages.
+# loaded every view gets the slow clock-to-output. There are two sets:
+#   views_round0  the views of the engine's own flow database, before its
+#                 ECO rounds, at ENGINE_VIEW_STAGE: 6_final, or 3_place or
+#                 5_1_grt to bring the top up while the engine is not routed
+#                 yet. The top's layout, from synthesis to its own 6_final,
+#                 reads these, and its 6_final merges round 0's GDS.
+#   views         the views of the engine's last ECO round, the one that is
+#                 signed off. The top's ECO round, its sign-off and the
+#                 hand-off read these, and the round's final stage merges
+#                 that round's GDS.
+# The rounds change the engine's interior, not its abstract: the abstract
+# blocks M1 to M6 whole from placement on and keeps the pins, so a top laid
+# out on round 0 has the last round's pins and obstructions, and the top's
+# ECO round checks that the two abstracts match. The top is thus laid out
+# while the engine's rounds run (about two hours each), and its ECO round
+# repairs it on the signed engine's timing.
 
 ENGINE_VIEW_STAGE ?= 6_final
-# ENGINE_VIEW_ROUND picks the engine database behind 6_final: last, that of
-# the engine's last ECO round, which is signed off, or 0, the flow's own
-# routed database before any round. Round 0 lets the top be laid out while
-# the engine's rounds run (about an hour each): its views go to a folder of
-# their own, and the top's final stage merges round 0's GDS. The rounds
-# change the engine's interior, not its abstract, so a top laid out on
-# round 0 has the pins and obstructions of the last round; its timing and
-# GDS are not the last round's, and a default make lays it out again.
-ENGINE_VIEW_ROUND ?= last
-ifeq ($(filter last 0,$(ENGINE_VIEW_ROUND)),)
-$(error ENGINE_VIEW_ROUND must be last or 0)
-endif
-round0 = $(filter 0,$(ENGINE_VIEW_ROUND))
-ENGINE_ROUND_STAMP := $(if $(round0),$(STAMPS)/ldpc_engine.final,$(call final_stamp,ldpc_engine))
-ENGINE_ROUND_DIR   := $(if $(round0),$(call results,ldpc_engine),$(call final_dir,ldpc_engine))
 # Transition in ps at which the slow and typical views time each data input,
 # and each data pin's max_transition in all three (design review C18).
 VIEW_INPUT_SLEW   := 150
-ENGINE_VIEWS      := $(WORK_HOME)/ldpc_engine/views$(if $(round0),_round0)
 view_source.3_place = place
 view_source.4_cts   = cts
 view_source.5_1_grt = grt
@@ -245,30 +246,40 @@ VIEW_SOURCE       := $(view_source.$(ENGINE_VIEW_STAGE))
 ifeq ($(VIEW_SOURCE),)
 $(error ENGINE_VIEW_STAGE must be 3_place, 4_cts, 5_1_grt or 6_final)
 endif
-# 6_final is the database of the round that ENGINE_VIEW_ROUND picks.
-VIEW_STAMP   := $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(ENGINE_ROUND_STAMP),$(STAMPS)/ldpc_engine.$(VIEW_SOURCE))
-VIEW_RESULTS := $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(ENGINE_ROUND_DIR),$(call results,ldpc_engine))
-VIEW_DIGEST  := $(STAMPS)/ldpc_engine.$(notdir $(ENGINE_VIEWS)).inputs
+LAYOUT_VIEWS      := $(WORK_HOME)/ldpc_engine/views_round0
+ENGINE_VIEWS      := $(WORK_HOME)/ldpc_engine/views
+# The engine's GDS in the top's own 6_final (round 0) and in its ECO round
+# (the last round)
+LAYOUT_GDS        := $(call results,ldpc_engine)/6_final.gds
+ENGINE_GDS        := $(call final_dir,ldpc_engine)/6_final.gds
 
-# The digest also holds the stage, so that a change of stage writes the views again.
-$(VIEW_DIGEST): flow/common/views.tcl flow/common/route.mk constraints/ldpc_engine.sdc FORCE
+# $(call engine_views,DIR,STAMP,RESULTS,STAGE,ROUND)
+# The digest also holds the stage and round, so that a change of either
+# writes the views again.
+define engine_views
+$(STAMPS)/ldpc_engine.$(notdir $(1)).inputs: flow/common/views.tcl flow/common/route.mk constraints/ldpc_engine.sdc FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo "stage $(ENGINE_VIEW_STAGE) round $(ENGINE_VIEW_ROUND) input slew $(VIEW_INPUT_SLEW)"; sha1sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the engine views changed"; fi
+	@{ echo "stage $(4) round $(5) input slew $(VIEW_INPUT_SLEW)"; sha1sum $$(filter-out FORCE,$$^); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of the engine views $(notdir $(1)) changed"; fi
 
-$(ENGINE_VIEWS)/ldpc_engine.lef: $(VIEW_STAMP) $(VIEW_DIGEST)
-	@mkdir -p $(ENGINE_VIEWS)
-	rm -f $(ENGINE_VIEWS)/*
+$(1)/ldpc_engine.lef: $(2) $(STAMPS)/ldpc_engine.$(notdir $(1)).inputs
+	@mkdir -p $(1)
+	rm -f $(1)/*
 	for corner in slow typical fast; do \
-	  $(call orfs_run,ldpc_engine,flow/common/views.tcl,views_$$corner) \
-	    RESULTS_DIR=$(VIEW_RESULTS) VIEW_STAGE=$(ENGINE_VIEW_STAGE) VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS) \
+	  $$(call orfs_run,ldpc_engine,flow/common/views.tcl,views_$$$$corner) \
+	    RESULTS_DIR=$(3) VIEW_STAGE=$(4) VIEW_CORNER=$$$$corner VIEW_DIR=$(1) \
 	    VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW); \
 	done
 
-.PHONY: views-engine
-views-engine: $(ENGINE_VIEWS)/ldpc_engine.lef
+$(1)/ldpc_engine_%.lib: $(1)/ldpc_engine.lef ;
+endef
 
-$(ENGINE_VIEWS)/ldpc_engine_%.lib: $(ENGINE_VIEWS)/ldpc_engine.lef ;
+$(eval $(call engine_views,$(LAYOUT_VIEWS),$(STAMPS)/ldpc_engine.$(VIEW_SOURCE),$(call results,ldpc_engine),$(ENGINE_VIEW_STAGE),0))
+$(eval $(call engine_views,$(ENGINE_VIEWS),$(call final_stamp,ldpc_engine),$(call final_dir,ldpc_engine),6_final,last))
+
+.PHONY: views-engine views-engine-layout
+views-engine:        $(ENGINE_VIEWS)/ldpc_engine.lef
+views-engine-layout: $(LAYOUT_VIEWS)/ldpc_engine.lef
 
 # The top's timing-driven global placement rebuffers every driver, and
 # OpenROAD stops in that rebuffering (a logger call without its arguments in
@@ -276,16 +287,16 @@ $(ENGINE_VIEWS)/ldpc_engine_%.lib: $(ENGINE_VIEWS)/ldpc_engine.lef ;
 # leaves a net no buffering option (trials T35 and T36). That one step reads
 # copies of the views with the data pins' limit raised. The placement's own
 # repair and every later stage read the views with the limit.
-PLACEMENT_VIEWS     := $(ENGINE_VIEWS)_placement
+PLACEMENT_VIEWS     := $(LAYOUT_VIEWS)_placement
 PLACEMENT_VIEW_SLEW := 1000
 
-$(PLACEMENT_VIEWS)/ldpc_engine.lef: $(ENGINE_VIEWS)/ldpc_engine.lef
+$(PLACEMENT_VIEWS)/ldpc_engine.lef: $(LAYOUT_VIEWS)/ldpc_engine.lef
 	rm -rf $(PLACEMENT_VIEWS)
 	mkdir -p $(PLACEMENT_VIEWS)
-	cp $(ENGINE_VIEWS)/ldpc_engine.lef $(PLACEMENT_VIEWS)/
+	cp $(LAYOUT_VIEWS)/ldpc_engine.lef $(PLACEMENT_VIEWS)/
 	for corner in slow typical fast; do \
 	  sed 's/max_transition : $(VIEW_INPUT_SLEW).0;/max_transition : $(PLACEMENT_VIEW_SLEW).0;/' \
-	    $(ENGINE_VIEWS)/ldpc_engine_$$corner.lib > $(PLACEMENT_VIEWS)/ldpc_engine_$$corner.lib; \
+	    $(LAYOUT_VIEWS)/ldpc_engine_$$corner.lib > $(PLACEMENT_VIEWS)/ldpc_engine_$$corner.lib; \
 	  if grep -q 'max_transition : $(VIEW_INPUT_SLEW).0;' $(PLACEMENT_VIEWS)/ldpc_engine_$$corner.lib || \
 	     ! grep -q 'max_transition : $(PLACEMENT_VIEW_SLEW).0;' $(PLACEMENT_VIEWS)/ldpc_engine_$$corner.lib; then \
 	    echo "placement views: the $$corner view's pin limits were not raised"; exit 1; \
@@ -296,10 +307,10 @@ $(PLACEMENT_VIEWS)/ldpc_engine.lef: $(ENGINE_VIEWS)/ldpc_engine.lef
 # Top level
 # ============================================================================
 
-DEC_SYNTH_INPUTS := $(RTL) $(SYNTH_FLOW) flow/ldpc_dec/config.mk $(ENGINE_VIEWS)/ldpc_engine.lef
+DEC_SYNTH_INPUTS := $(RTL) $(SYNTH_FLOW) flow/ldpc_dec/config.mk $(LAYOUT_VIEWS)/ldpc_engine.lef
 DEC_FLOOR_INPUTS := constraints/ldpc_dec.sdc $(FLOOR_FLOW) $(addprefix flow/ldpc_dec/,floorplan.tcl tapcell.tcl pins.tcl pdn.tcl)
 DEC_PLACE_INPUTS := $(PLACE_FLOW) $(addprefix flow/ldpc_dec/,port_registers.tcl place_repair.tcl) \
-                    $(addprefix $(ENGINE_VIEWS)/ldpc_engine_,slow.lib typical.lib fast.lib)
+                    $(addprefix $(LAYOUT_VIEWS)/ldpc_engine_,slow.lib typical.lib fast.lib)
 DEC_CTS_INPUTS   := $(CTS_FLOW) flow/ldpc_dec/clock.tcl
 DEC_GRT_INPUTS   := $(GRT_FLOW) flow/ldpc_dec/global_route.tcl
 DEC_ROUTE_INPUTS := $(ROUTE_FLOW) flow/ldpc_dec/fill.tcl
@@ -315,9 +326,9 @@ $(eval $(call stage,ldpc_dec,place,$(STAMPS)/ldpc_dec.floorplan $(PLACEMENT_VIEW
 $(eval $(call stage,ldpc_dec,cts,$(STAMPS)/ldpc_dec.place,$(DEC_CTS_INPUTS),clean_cts cts,4_cts.odb))
 $(eval $(call stage,ldpc_dec,grt,$(STAMPS)/ldpc_dec.cts,$(DEC_GRT_INPUTS) flow/common/global_route.tcl,clean_route,5_1_grt.odb,,$(call orfs_run,ldpc_dec,flow/common/global_route.tcl,5_1_grt)))
 $(eval $(call stage,ldpc_dec,route,$(STAMPS)/ldpc_dec.grt,$(DEC_ROUTE_INPUTS),route,5_route.odb,$(call clean_detail,ldpc_dec)))
-# The top's GDS takes the engine's in, as a cell that the abstract names.
-ENGINE_GDS := $(ENGINE_ROUND_DIR)/6_final.gds
-$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route $(ENGINE_ROUND_STAMP),$(DEC_FINAL_INPUTS),clean_finish finish ADDITIONAL_GDS=$(ENGINE_GDS),6_final.odb))
+# The top's GDS takes the engine's in, as a cell that the abstract names:
+# round 0's in the top's own 6_final, the last round's in its ECO round.
+$(eval $(call stage,ldpc_dec,final,$(STAMPS)/ldpc_dec.route $(STAMPS)/ldpc_engine.final,$(DEC_FINAL_INPUTS),clean_finish finish ADDITIONAL_GDS=$(LAYOUT_GDS),6_final.odb))
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top
 synth-top:     $(STAMPS)/ldpc_dec.synth
@@ -361,9 +372,13 @@ include mk/library.mk
 # A round's result is judged before the next: sign-off reads it with
 # -D final=build/flow/LEVEL/eco_N/results.
 
-# The top's GDS takes the engine's last round in, in its rounds as in its flow.
-eco_final_deps.ldpc_dec = $(ENGINE_ROUND_STAMP)
+# The top's round reads the engine's last round: its views in the edits,
+# its GDS in the final stage.
+eco_final_deps.ldpc_dec = $(call final_stamp,ldpc_engine)
 eco_final_args.ldpc_dec = ADDITIONAL_GDS=$(ENGINE_GDS)
+eco_inputs.ldpc_dec.5_views := $(ENGINE_VIEWS)/ldpc_engine.lef \
+                               $(addprefix $(ENGINE_VIEWS)/ldpc_engine_,slow.lib typical.lib fast.lib) \
+                               $(LAYOUT_VIEWS)/ldpc_engine.lef
 
 # Files that a round's script sources beyond those of every round
 eco_inputs.ldpc_engine.4_hold := flow/ldpc_engine/eco_late.tcl
@@ -448,31 +463,19 @@ $(eval $(call eco_stages,ldpc_engine,4_hold,$(STAMPS)/ldpc_engine.eco_3_port_fin
 # (flow/ldpc_engine/eco_5_hold.tcl).
 $(eval $(call eco_stages,ldpc_engine,5_hold,$(STAMPS)/ldpc_engine.eco_4_hold_final,$(call eco_dir,ldpc_engine,4_hold)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_engine,4_hold)/results/6_final.spef))
-$(eval $(call eco_stages,ldpc_dec,1_timing,$(STAMPS)/ldpc_dec.final,$(call results,ldpc_dec),\
-  ECO_SPEF=$(call results,ldpc_dec)/6_final.spef))
-# Round 2 keeps R27's wiring and takes the engine's current abstract
-# (flow/ldpc_dec/eco_2_timing.tcl).
-$(eval $(call eco_stages,ldpc_dec,2_timing,$(STAMPS)/ldpc_dec.eco_1_timing_final,$(call eco_dir,ldpc_dec,1_timing)/results,\
-  ECO_SPEF=$(call eco_dir,ldpc_dec,1_timing)/results/6_final.spef))
-# Round 3 keeps R29's wiring: the slew pins and port skew that R29 left
-# (flow/ldpc_dec/eco_3_slew.tcl). Its route, R32, ended with 3 markers on M2.
-$(eval $(call eco_stages,ldpc_dec,3_slew,$(STAMPS)/ldpc_dec.eco_2_timing_final,$(call eco_dir,ldpc_dec,2_timing)/results,\
-  ECO_SPEF=$(call eco_dir,ldpc_dec,2_timing)/results/6_final.spef))
-# Round 4 keeps R32's wiring: dec_ready's channel nets on a wide rule
-# without M2 (flow/ldpc_dec/eco_4_ndr.tcl). Its route, R33, was clean.
-$(eval $(call eco_stages,ldpc_dec,4_ndr,$(STAMPS)/ldpc_dec.eco_3_slew_final,$(call eco_dir,ldpc_dec,3_slew)/results,\
-  ECO_SPEF=$(call eco_dir,ldpc_dec,3_slew)/results/6_final.spef))
+# The top's round 5 keeps the wiring of its own flow, laid out on the
+# engine's round-0 views, and repairs it on the views of the engine's last
+# round (flow/ldpc_dec/eco_5_views.tcl).
+$(eval $(call eco_stages,ldpc_dec,5_views,$(STAMPS)/ldpc_dec.final,$(call results,ldpc_dec),\
+  ECO_SPEF=$(call results,ldpc_dec)/6_final.spef LDPC_LAYOUT_VIEWS=$(LAYOUT_VIEWS)))
 
-.PHONY: eco-engine eco-engine-2 eco-engine-3 eco-engine-4 eco-engine-5 eco-top eco-top-2 eco-top-3 eco-top-4
+.PHONY: eco-engine eco-engine-2 eco-engine-3 eco-engine-4 eco-engine-5 eco-top
 eco-engine: $(call final_stamp,ldpc_engine)
 eco-engine-2: $(STAMPS)/ldpc_engine.eco_2_extract_final
 eco-engine-3: $(STAMPS)/ldpc_engine.eco_3_port_final
 eco-engine-4: $(STAMPS)/ldpc_engine.eco_4_hold_final
 eco-engine-5: $(STAMPS)/ldpc_engine.eco_5_hold_final
 eco-top:    $(call final_stamp,ldpc_dec)
-eco-top-2:  $(STAMPS)/ldpc_dec.eco_2_timing_final
-eco-top-3:  $(STAMPS)/ldpc_dec.eco_3_slew_final
-eco-top-4:  $(STAMPS)/ldpc_dec.eco_4_ndr_final
 
 # ============================================================================
 # Checks

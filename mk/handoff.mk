@@ -131,7 +131,7 @@ endef
 # ============================================================================
 
 .PHONY: handoff handoff-views handoff-check handoff-case
-handoff: $(STAMPS)/ldpc_engine.final $(ENGINE_VIEWS)/ldpc_engine.lef $(STAMPS)/ldpc_dec.final
+handoff: $(call final_stamp,ldpc_engine) $(ENGINE_VIEWS)/ldpc_engine.lef $(call final_stamp,ldpc_dec)
 	$(MAKE) handoff-views
 
 handoff-views: $(HANDOFF_SEQ_LIBS)

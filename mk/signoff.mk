@@ -74,7 +74,7 @@ flat_netlists = $(foreach level,ldpc_engine ldpc_dec,$(call flat_netlist,$(level
 flat_reports  = $(FLAT_DIR)/ldpc_dec_$(FLAT_STAGE)_slow.txt $(FLAT_DIR)/ldpc_dec_$(FLAT_STAGE)_fast.txt
 
 check.signoff-engine     = $(call signoff_level,ldpc_engine,$(SIGNOFF_ENGINE_CORES))
-check.signoff-top        = $(call signoff_level,ldpc_dec,$(SIGNOFF_TOP_CORES),-D engine=$(ENGINE_ROUND_DIR) -D views=$(ENGINE_VIEWS))
+check.signoff-top        = $(call signoff_level,ldpc_dec,$(SIGNOFF_TOP_CORES),-D engine=$(call final_dir,ldpc_engine) -D views=$(ENGINE_VIEWS))
 check.four-state         = bash tests/four_state.sh
 scan_finals              = SCAN_FINAL_ldpc_engine=$(call final_dir,ldpc_engine) SCAN_FINAL_ldpc_dec=$(call final_dir,ldpc_dec)
 check.scan-shift-engine  = SCAN_STAGE=6_final $(scan_finals) bash tests/scan_shift.sh ldpc_engine

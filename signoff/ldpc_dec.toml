@@ -8,13 +8,13 @@ include = ["signoff/ldpc_dec.limits.toml", "signoff/ldpc_dec.bumps.toml"]
 design  = "designs/ldpc_dec.json"
 patience = 6
 
-# The routed databases: the top's own or that of its last ECO round
-# (-D final=...), and the engine's last round, whose GDS the top's merges
-# (-D engine=...). make signoff passes both. The engine's views are those of
-# its last round; a top laid out on another round's views (make
-# ENGINE_VIEW_ROUND=0) is read with -D views=... of that round.
+# The routed databases: the top's ECO round (-D final=...), and the engine's
+# last round (-D engine=...), whose GDS the top's round merges, with the
+# views of that round (-D views=...). make signoff passes all three. The
+# top's own 6_final, laid out on the views of the engine's round 0, merges
+# round 0's GDS and is not signed off.
 [vars]
-final  = "build/flow/ldpc_dec/results"
+final  = "build/flow/ldpc_dec/eco_5/results"
 engine = "build/flow/ldpc_engine/results"
 views  = "build/flow/ldpc_engine/views"
 

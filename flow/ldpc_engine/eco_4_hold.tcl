@@ -21,7 +21,9 @@
 # paths short of setup are upsized where hold allows, every endpoint under
 # the hold margin gets series buffers before its pin, and slew, setup and
 # hold are repaired on the extraction, with no buffer taken out by the
-# setup repair (eco_repair_keep_buffers).
+# setup repair (eco_repair_keep_buffers). The new cells on scan-chain links
+# are then kept out of the pin edge of u_app_memory.g_plane[5]'s SRAM, where
+# the routes of rounds 2 to 4 left all their markers (eco_scan_cells_out_of).
 source $::env(FLOW_COMMON)/eco_clock.tcl
 source [file join [file dirname $::env(ECO_EDITS)] eco_late.tcl]
 
@@ -36,3 +38,4 @@ eco_hold_stragglers $::env(LDPC_ECO_HOLD_MARGIN)
 # (EST-0104), so the block is estimated again around the extraction.
 eco_parasitics_after_edits eco4
 eco_repair_keep_buffers
+eco_scan_cells_out_of eco4 180.0 112.0 198.0 140.0

@@ -11,7 +11,10 @@
 # of long wires on paths short of setup are upsized where hold allows,
 # every endpoint under the hold margin gets series buffers before its pin,
 # and slew, setup and hold are repaired on the extraction, with no buffer
-# taken out by the setup repair (eco_repair_keep_buffers).
+# taken out by the setup repair (eco_repair_keep_buffers). The new cells on
+# scan-chain links are then kept out of the pin edge of
+# u_app_memory.g_plane[5]'s SRAM, where the routes of rounds 2 to 4 left
+# all their markers (eco_scan_cells_out_of).
 #
 # On the line of R20 the round took every endpoint under the 10 ps hold
 # margin, since the route of round 4's edits had moved one register-file
@@ -31,3 +34,4 @@ eco_hold_stragglers $::env(LDPC_ECO_HOLD_MARGIN) $::env(LDPC_ECO_HOLD_MARGIN)
 # (EST-0104), so the block is estimated again around the extraction.
 eco_parasitics_after_edits eco5
 eco_repair_keep_buffers
+eco_scan_cells_out_of eco5 180.0 112.0 198.0 140.0

@@ -146,11 +146,11 @@ proc eco_upsize_weak_drivers {tag goal slew keep} {
     foreach inst_name $weak {
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-      set loads [llength [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-      if {$loads > 4} continue
       set master [[$inst getMaster] getName]
       set step [lsearch -exact $ladder $master]
       if {$step < 0 || $step == [llength $ladder] - 1} continue
+      set loads [llength [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+      if {$loads > 4} continue
       set setup [get_property $pin slack_max]
       if {$setup >= $goal} break
       set bigger [lindex $ladder [expr {$step + 1}]]
@@ -209,4 +209,96 @@ proc eco_repair_keep_buffers {} {
   report_worst_slack -max
   report_worst_slack -min
   eco_hold_stragglers
+}
+
+# ----------------------------------------------------------------------------
+# New scan-link cells kept out of the crowded pin edge
+# ----------------------------------------------------------------------------
+# The detailed routes of rounds 2 to 4 on R34's line left all their markers
+# (9, 4, 57 and 34) within x = 184.9 to 192.4 um and y = 114.5 to 135.8 um,
+# against the core grid's M3 via pads, beside the pin edge of
+# u_app_memory.g_plane[5]'s SRAM (x = 198.0 um). Each round's hold repair
+# adds buffers there: of R41's 350 new cells, 85 lay in that area, and 80
+# of those sat on scan-chain links into the SI pins of u_app_memory's
+# registers, where the shift path's hold, not its setup, binds and a longer
+# wire costs nothing. The round's new and resized cells are first legalised
+# where they were put; then the new cells of the box whose single-load chain
+# ends at a scan input are legalised again with the box blocked, and every
+# other cell is held. The blockage is taken off again, so that the fill and
+# the later stages see the block as before.
+proc eco_scan_cells_out_of {tag x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}] bx0 by0 bx1 by1
+  set fresh {}
+  set is_fresh [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    lappend fresh $inst
+    dict set is_fresh $name 1
+  }
+  # First legalisation, as the round's own would make it
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_fresh [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  # New cells in the box on a scan link: follow the single load down
+  # buffers to the first other pin.
+  set movers {}
+  foreach inst $fresh {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $bx0 || [$box xMin] >= $bx1 || [$box yMax] <= $by0 || [$box yMin] >= $by1} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set end ""
+    for {set depth 0} {$depth < 20} {incr depth} {
+      set net [$output getNet]
+      if {$net eq "NULL"} break
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} break
+      set load [lindex $loads 0]
+      set master [[$load getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+        set output [[$load getInst] findITerm Y]
+        continue
+      }
+      set end [[$load getMTerm] getName]
+      break
+    }
+    if {$end eq "SI"} {
+      lappend movers $inst
+    }
+  }
+  foreach inst $fresh {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movers} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set blockage [odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1]
+  detailed_placement
+  odb::dbBlockage_destroy $blockage
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set inside 0
+  foreach inst $movers {
+    set box [$inst getBBox]
+    if {!([$box xMax] <= $bx0 || [$box xMin] >= $bx1 || [$box yMax] <= $by0 || [$box yMin] >= $by1)} {
+      incr inside
+    }
+  }
+  if {$inside > 0} {
+    error "ECO $tag: $inside scan-link cells are still inside the box after legalisation"
+  }
+  utl::info FLW 950 "ECO $tag: [llength $fresh] new or changed cells; [llength $movers] on scan links legalised outside x $x0 to $x1, y $y0 to $y1 um."
+  eco_parasitics_after_edits $tag
+  report_worst_slack -max
+  report_worst_slack -min
 }

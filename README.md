@@ -285,8 +285,9 @@ off.
 |---|---|
 | `make place-engine` | synthesis, floorplan and global placement of the engine |
 | `make cts-engine grt-engine route-engine final-engine` | the engine's clock tree, global and detailed routing, and GDS |
-| `make views-engine place-top` | the engine's views (from 6_final, or `ENGINE_VIEW_STAGE=3_place`, `4_cts` or `5_1_grt` before the engine is routed; give the same setting to every later make call of the top), then the top through placement |
-| `make route-top ENGINE_VIEW_ROUND=0` | the top laid out on the views of the engine's own routed database, before its ECO rounds (views in `build/flow/ldpc_engine/views_round0`); give the same setting to every later make call of the top, and `-D views=build/flow/ldpc_engine/views_round0 -D engine=build/flow/ldpc_engine/results` to its sign-off |
+| `make views-engine-layout place-top` | the views that the top's layout reads, from the engine's own database (6_final, or `ENGINE_VIEW_STAGE=3_place`, `4_cts` or `5_1_grt` before the engine is routed; give the same setting to every later make call of the top), then the top through placement |
+| `make route-top`, `make final-top` | the top laid out on the views of the engine's own routed database, before its ECO rounds (`build/flow/ldpc_engine/views_round0`); its 6_final merges that database's GDS |
+| `make eco-top` | the top's ECO round on its routed database with the views of the engine's last round (`build/flow/ldpc_engine/views`, `make views-engine`) and that round's GDS: the result that is signed off (`build/flow/ldpc_dec/eco_5/results`) |
 | `bash tests/scan_shift.sh ldpc_engine` | flushes a pattern through every chain of the placed engine |
 | `make check-engine` | floorplan and scan targets of the placed engine |
 | `python3 tests/cases/gen_cases.py` | regenerates the case files from the model |
