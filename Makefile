@@ -380,9 +380,15 @@ eco_inputs.ldpc_dec.5_views := $(ENGINE_VIEWS)/ldpc_engine.lef \
                                $(addprefix $(ENGINE_VIEWS)/ldpc_engine_,slow.lib typical.lib fast.lib) \
                                $(LAYOUT_VIEWS)/ldpc_engine.lef
 
+# Rounds whose route takes its markers up again (see the route stage below):
+# the last of each level. Rounds 1 to 4 of the engine hand theirs to the
+# next round, which routes their nets again (eco_marker_nets).
+eco_marker_retry.ldpc_engine.5_hold := 1
+eco_marker_retry.ldpc_dec.5_views   := 1
+
 # Files that a round's script sources beyond those of every round
 eco_inputs.ldpc_engine.4_hold := flow/ldpc_engine/eco_late.tcl
-eco_inputs.ldpc_engine.5_hold := flow/ldpc_engine/eco_late.tcl
+eco_inputs.ldpc_engine.5_hold := flow/ldpc_engine/eco_late.tcl flow/ldpc_engine/eco_last.tcl
 
 # $(call eco_stages,LEVEL,ROUND,START_STAMP,START_RESULTS,TIMING)
 # TIMING gives the round's timing source (see flow/common/eco.tcl).
@@ -414,12 +420,30 @@ $(STAMPS)/$(1).eco_$(2)_grt: $(STAMPS)/$(1).eco_$(2)_groute $(STAMPS)/$(1).eco_$
 # A round that keeps the wiring may stop on DRT-1231 at a cell that it did
 # not touch: the nets of each cell named are then routed globally again
 # (tools/eco_release_pins.tcl) and the detailed route runs again, up to
-# ECO_ROUTE_TRIES times in all.
+# ECO_ROUTE_TRIES times in all. A route that ends at its pass limit with
+# markers is taken up the same way from its own database in the rounds that
+# set eco_marker_retry (above): the nets that its DRC report names are routed
+# globally again (tools/eco_release_markers.tcl, the round's global route
+# kept as 5_1_grt_round.odb), and the detailed route runs again on them,
+# every other net keeping its wiring.
 $(STAMPS)/$(1).eco_$(2)_route: $(STAMPS)/$(1).eco_$(2)_grt
 	rm -f $(call eco_dir,$(1),$(2))/results/5_2_* $(call eco_dir,$(1),$(2))/results/5_3_* $(call eco_dir,$(1),$(2))/results/5_route.*
 	start=$$$$(date +%s); \
 	for try in $$$$(seq 1 $(ECO_ROUTE_TRIES)); do \
-	  if $$(call orfs_eco,$(1),$(2)) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) do-5_2_route; then break; fi; \
+	  if $$(call orfs_eco,$(1),$(2)) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) do-5_2_route; then \
+	    if [ -z "$(eco_marker_retry.$(1).$(2))" ] || ! grep -q '^violation type' $(call eco_dir,$(1),$(2))/reports/5_route_drc.rpt || \
+	       [ $$$$try -ge $(ECO_ROUTE_TRIES) ]; then break; fi; \
+	    cp $(call eco_dir,$(1),$(2))/reports/5_route_drc.rpt $(call eco_dir,$(1),$(2))/reports/5_route_drc_try$$$$try.rpt; \
+	    for log in $(call eco_dir,$(1),$(2))/logs/5_2_route.log; do \
+	      if [ -f $$$$log ]; then mv $$$$log $(call eco_dir,$(1),$(2))/logs/5_2_route_try$$$$try.log; fi; \
+	    done; \
+	    if [ ! -f $(call eco_dir,$(1),$(2))/results/5_1_grt_round.odb ]; then \
+	      cp $(call eco_dir,$(1),$(2))/results/5_1_grt.odb $(call eco_dir,$(1),$(2))/results/5_1_grt_round.odb; \
+	    fi; \
+	    $$(call orfs_eco,$(1),$(2)) RUN_SCRIPT=$(CURDIR)/tools/eco_release_markers.tcl RUN_LOG_NAME_STEM=5_1_markers_$$$$try run \
+	      ECO_MARKER_REPORT=$(call eco_dir,$(1),$(2))/reports/5_route_drc_try$$$$try.rpt || exit 1; \
+	    continue; \
+	  fi; \
 	  release=$(call eco_dir,$(1),$(2))/logs/release_$$$$try.txt; \
 	  grep -ho 'DRT-1231\] Pin .* does not have access point' $(call eco_dir,$(1),$(2))/logs/5_2_route*.log \
 	    | sed -e 's/^DRT-1231\] Pin //' -e 's/ does not have access point$$$$//' -e 's|/[^/]*$$$$||' | sort -u > $$$$release; \

@@ -1,37 +1,37 @@
 # ============================================================================
 # eco_5_hold.tcl
-# Engine ECO round 5: the misses of round 4
+# Engine ECO round 5: the last misses of round 4, with few edits
 # ============================================================================
 
 # The round keeps round 4's wiring and reads its final extraction at both
-# corners, and makes the same steps as round 4 (eco_4_hold.tcl) on what
-# that extraction still misses: the marker nets of round 4's route are
-# routed again, the clock misses are taken at their cause, late port
-# registers are connected higher up their own gate's subtree, weak drivers
-# of long wires on paths short of setup are upsized where hold allows,
-# every endpoint under the hold margin gets series buffers before its pin,
-# and slew, setup and hold are repaired on the extraction, with no buffer
-# taken out by the setup repair (eco_repair_keep_buffers). The new cells on
-# scan-chain links are then kept out of the pin edge of
-# u_app_memory.g_plane[5]'s SRAM, where the routes of rounds 2 to 4 left
-# all their markers (eco_scan_cells_out_of).
-#
-# On the line of R20 the round took every endpoint under the 10 ps hold
-# margin, since the route of round 4's edits had moved one register-file
-# input by 10 ps (R30 to R31); eco_hold_stragglers with the margin as its
-# selection does the same here.
+# corners. On R42 (round 4 on R38) that extraction reads:
+#   setup       -54.7, -17.1 and -4.1 ps at SS at load_data_q[199], [83]
+#               and [191]: ld_data's BUFx2 and BUFx3 hold buffers drive the
+#               95 um wire to the register (183 ps on [199])
+#   hold        -30.9, -22.5 and -19.7 ps at FF at the SI pins of three
+#               g_lane app_new registers, whose clock leaf round 4 split
+#               (eco4_leaf_twin_2) and whose routed leaf came out later than
+#               its estimate; -2.5 ps at load_data_q[131]; 41 endpoints
+#               under 5 ps
+#   markers     2, on M3 against VDD beside u_app_memory.g_plane[5]
+# Every round so far has routed again between 1,100 and 1,500 nets: those
+# that its edits touch and those of every cell abutting a new or moved one.
+# Each time the load port's long wires and the rails' M3 pads gave new
+# misses. This round therefore makes only the edits that those misses ask
+# for: the marker nets are routed again; slew and setup are repaired on the
+# extraction, with no buffer taken out; every endpoint under 5 ps of hold
+# gets series buffers before its pin up to 8 ps, as long as its setup stays
+# above the round's floor; and the new cells on scan-chain links are kept
+# out of the SRAM's pin edge. The clock step, the port registers' climb and
+# the repair of hold to the whole margin, which the rounds before made, are
+# left out. The round's route takes its own markers up again
+# (eco_marker_retry, Makefile).
 source $::env(FLOW_COMMON)/eco_clock.tcl
 source [file join [file dirname $::env(ECO_EDITS)] eco_late.tcl]
+source [file join [file dirname $::env(ECO_EDITS)] eco_last.tcl]
 
 eco_marker_nets eco5
-eco_clock_fixes eco5
-eco_late_port_climb eco5
 eco_parasitics_after_edits eco5
-eco_upsize_weak_drivers eco5 15.0 80.0 [expr {$::env(LDPC_ECO_HOLD_MARGIN) + 5.0}]
-eco_hold_stragglers $::env(LDPC_ECO_HOLD_MARGIN) $::env(LDPC_ECO_HOLD_MARGIN)
-
-# The buffers' nets were estimated one by one, which repair_design stops on
-# (EST-0104), so the block is estimated again around the extraction.
-eco_parasitics_after_edits eco5
-eco_repair_keep_buffers
+eco_setup_keep_buffers
+eco_hold_stragglers 8.0 5.0
 eco_scan_cells_out_of eco5 180.0 112.0 198.0 140.0
