@@ -42,8 +42,8 @@ ECO_ROUTE_TRIES        := 4
 # thirty more, the last ones over ten minutes each.
 ECO_ROUTE_PASSES       := 18
 # The top's rounds 1 to 4 (flow/ldpc_dec/eco_1_timing.tcl to eco_4_ndr.tcl)
-# made R33 on the layout of commit fc7dc81, whose Makefile runs them; the
-# current layout takes round 5 alone.
+# made R33 on the layout of commit fc7dc81; the Makefile of commit f3243db
+# runs them. The current layout takes round 5 alone.
 ECO_ROUNDS_ldpc_dec    := 5_views
 
 eco_dir     = $(WORK_HOME)/$(1)/eco_$(firstword $(subst _, ,$(2)))

@@ -55,5 +55,23 @@ Misses on the extraction, read in a timing session on the round's final database
 Round 5 (``flow/ldpc_engine/eco_5_hold.tcl``) was written again on these misses as a round of few
 edits.
 
-A partial sign-off run (clocks, electrical and slack) was started on R42; its result is in the
-README.
+Partial sign-off
+================
+
+``signoff run signoff/ldpc_engine.toml -D final=build/flow/ldpc_engine/eco_4/results --only
+clocks,electrical,slack -j 4`` (not recorded) gives SIGNOFF FAIL:
+
+* slack: setup -55.2 ps at SS (``ld_data[199]`` into ``load_data_q[199]``, 3 endpoints); hold
+  -30.9 ps at FF, -25.2 ps at TT and -13.9 ps at SS, all at the SI pin of
+  ``g_lane[6].u_lane.app_new[5]``, in both modes (4, 3 and 2 endpoints);
+* clocks: port skew 65.2 ps at SS (limit 50 ps) at ``u_app_memory.low_word[40]``, 2 of 472 port
+  registers over; clock slew 127.6 ps at TT (limit 60 ps) at ``u_app_memory.low_word[424]``, 8 of
+  22,687 register pins over. Round 4 had connected ``low_word[424]`` and ``[509]`` straight to
+  the output of their clock gate ``u_app_memory.u_low_gate_clone9``, an ICGx1 that also drives
+  three BUFx16f; ``low_word[40]`` sits on a leaf of the same gate;
+* electrical: 50 pins over the 0.32 ns slew limit at SS, the worst 1.352 ns at
+  ``u_app_memory.block[1450]``'s D pin behind ``_100863_`` (60.9 fF, capacitance limit
+  46.08 fF); 20 at TT and 16 at FF.
+
+The three other clocks items, the 29 other slack items and 1 electrical item pass. The run took
+15:24.

@@ -126,6 +126,9 @@ R40     ldpc_dec     global rt.   40,365     +21.6       0.0         -12.4      
 R41     ldpc_engine  ECO edits    n/a        +5.8        n/a         +6.5       n/a       n/a    n/a
 R41     ldpc_engine  det. route   107,901    -99.9       -5.31       -12.9      0         34     17,131 um2
 R40     ldpc_dec     det. route   40,365     -26.2       -0.65       -13.6      0         6      6,525 um2
+R42     ldpc_engine  ECO edits    n/a        +5.8        n/a         +0.4       n/a       n/a    n/a
+R42     ldpc_engine  det. route   107,901    -54.7       -0.08       -30.9      0         2      17,131 um2
+T38     ldpc_dec     ECO edits    n/a        +14.5       n/a         +10.0      n/a       n/a    n/a
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -200,6 +203,8 @@ Records:
   the wide ``dec_ready`` wires, routed with 6 markers and read on its extraction (R40)
 * ``r41_engine_eco4_on_r38.rst``: the engine's fourth ECO round on R38 without buffer removal,
   34 markers against the core grid's M3 pads beside an SRAM's pin edge (R41)
+* ``r42_engine_eco4_on_r38.rst``: the engine's fourth ECO round on R38 with new scan-link cells
+  kept out of that pin edge, 2 markers, and a partial sign-off run on it (R42)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -241,7 +246,13 @@ after every repair, and their routed rows the stage report on the extraction, wi
 left at the 18-pass limit. R40's row is the global-route stage report after repair, hold not
 repaired at that stage; its overflow column is the count before repair. R40's routed row is the
 final stage's report on its extraction, its DRC column the router's six markers; its route took
-1:09:43 at 38.9 GB.
+1:09:43 at 38.9 GB. R42's edits row is its round's estimate after every edit, with the moved
+cells' nets estimated again; its routed row is the stage report on the extraction, with the 2
+markers left at the 18-pass limit; its route took 1:03:07 at 44.2 GB. T38 is the top's round 5
+(``flow/ldpc_dec/eco_5_views.tcl``) run to the end of its edits on R40 with the engine's round-0
+views in a scratch folder, at four threads; its row is the estimate after the repair (64 setup
+endpoints mended by 5 resized cells, 200 hold buffers, 164 buffers for 105 slew misses, 384
+cells added or changed, 1,111 nets routed again in 17 s).
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.

@@ -47,3 +47,8 @@ eco_parasitics_after_edits eco5
 eco_setup_keep_buffers
 eco_hold_stragglers 8.0 5.0
 eco_scan_cells_out_of eco5 180.0 112.0 198.0 140.0
+# The legalisation moves the repair's new buffers, and their nets read again
+# from placement lost 19 ps of setup in two tries of this round (+6.9 ps to
+# -12.8 ps): setup and hold are repaired once more on the legal placement.
+eco_setup_keep_buffers
+eco_hold_stragglers 8.0 5.0

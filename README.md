@@ -246,12 +246,12 @@ estimates.
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R33's and R31's final netlists (R29's, R27's and R26's, R16's before) | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | **none on the current RTL**: R33 predates the buffer-pressure mend (commit a5f2cef), and R36, laid out on the current RTL, stopped at global route. **OPEN (R33, recorded)**: 28 checks pass, IR open and pending (VSS 1.85%); setup +7.8 ps at SS, hold +3.6 ps at FF, port skew 43.7 ps, clock slew 45.3 ps, worst slew 0.3177 ns, DRC, LVS and routing clean. R32 (without DRC and the RTL-only checks, not recorded): routing failed on 3 Rect Only markers on M2 of `west_rep_84_1_net`. FAIL (R29, recorded): clocks (port skew 51.9 ps at SS on 14 port registers, limit 50), open electrical (15 slew pins up to 0.547 ns) and IR (VSS 1.85%); 26 checks pass. R27: OPEN, setup -15.1 ps at SS on 12, hold -8.1 ps at FF on 5, 20 slew pins, IR, macros, levels. R23 (stopped in its DRC): setup -22.0 ps on 49, hold -21.4 ps on 89, 1,800 supply pins on no net; R16: FAIL | runs R33, R32, R29, R27, R23, R16, `runs/signoff.csv` |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
-| Stage margins (requirement 5) | on the final run, no stage's slack less its margin above the extracted sign-off slack | **missed**: no final run meets it with the global-route stage on its own estimate. The global-route stage report now takes the global-route estimate after repair, and the margins are set from the first routed run on the fitted RC (engine R20 against -8.0 ps: 200, 40, 0 and 0 ps; top R23 against -22.0 ps: 350, 60, 0 and 10 ps). The check has not run on a final run: the top is to be laid out again, and the engine's R20 stage reports and R31 sign-off report are not kept. R34's global-route estimate reads -83.9 ps. Before, the global-route stage was read on the placement estimate (R13: -73.3 ps, where its global-route estimate read about -123.4 ps) against margins that R13 met by construction. Listed in `signoff/pending` | `tools/stage_margins.py`, runs R20, R23, R13 |
+| Stage margins (requirement 5) | on the final run, no stage's slack less its margin above the extracted sign-off slack | **missed**: no final run meets it with the global-route stage on its own estimate after repair, with the margins set from the first routed run on the fitted RC (engine R20 against -8.0 ps: 200, 40, 0 and 0 ps; top R23 against -22.0 ps: 350, 60, 0 and 10 ps). The check has not run on a final run of the current layouts. Listed in `signoff/pending` | `tools/stage_margins.py`, runs R20, R23 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
 | Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.50% (R31 sign-off; R22 0.47% VDD, 0.58% VSS); top 1.85% on VSS, VDD under 1.7% (R33, R29 and R27 sign-off; R16 5.35%, 5.51%) | runs R31, R33, R29, R27, R22 |
-| Top with the channel bay | 0 at sign-off | R21 on R20's views: clock tree -48.7 ps (TNS -1.2 ns), hold +8.3 ps; global route 0 overflow, -21.6 ps after repair; detailed route stopped after six passes at 8,183 violations (R19: 101 overflows); T22 with that channel at 12.96 um: 679 congested gcells at global route; T23 on R22's views at 25.92 um with the clock from M5: clock tree -87.7 ps, global route 0 overflow in 9:55; R23 (T24 routed): clock tree -44.2 ps, global route -13.2 ps, detailed route 0 violations in 45:53 at 41.6 GB, extraction -17.8 ps setup and -21.4 ps hold; R27 (ECO round on R23): global route 0 overflow in 223 s, detailed route 0 violations after 7 passes in 44:07 at 40.9 GB | runs R19, R21, T22, T23, T24, R23, R27 |
-| Flat timing across the levels | 0 | setup -109.4 ps at SS on 42 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold +12.5 ps at SS and -1.1 ps at FF on 1 (R31 and R33 final netlists, with the top's own port budgets). With the budgets taken from the flat design's mean: R31 and R29 -93.5 ps, -14.4 ps, -8.1 ps; R30 and R27: -111.5 ps, -27.0 ps, -14.5 ps; R13 and R16: setup -207.9 ps, hold -94.9 ps. Cause of the setup gap in design review C18 | `make flat-timing`, runs R31, R33 |
-| Hand-off views | reproduce sign-off | engine (R31): all 12 mode and corner sessions within 0.8 ps of sign-off's slack (func slow setup -0.0 ps against +0.45 ps); top (R33): 9 of 12 within 2.5 ps, 3 fail by 38.7 to 52.1 ps on setup at slow and typical (the load port, and `scan_in` into the engines in shift mode), because the hand-off's engine views carry the 150 ps input transition of design review C18 and R33 was signed with the previous ones (`make handoff-views`, this session). R13 and R16: every session within 5 ps | `make handoff-views` |
+| Top with the channel bay | 0 at sign-off | R33 (the last signed layout, before the buffer-pressure mend): setup +7.8 ps at SS, hold +3.6 ps at FF at sign-off. R40 (the current layout): its detailed route cleared the global route's 279 overflows in the centre column | runs R33, R40 |
+| Flat timing across the levels | 0 | setup -109.4 ps at SS on 42 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold +12.5 ps at SS and -1.1 ps at FF on 1, on R31's and R33's final netlists with the top's own port budgets; not run on the current layouts. Cause of the setup gap in design review C18 | `make flat-timing`, runs R31, R33 |
+| Hand-off views | reproduce sign-off | engine (R31): all 12 mode and corner sessions within 0.8 ps of sign-off's slack; top (R33): 9 of 12 within 2.5 ps, 3 fail by 38.7 to 52.1 ps on setup at slow and typical, because the hand-off's engine views carry the 150 ps input transition of design review C18 and R33 was signed with the previous ones. Not run on the current layouts | `make handoff-views` |
 | CI time | 20 minutes aimed at | 22 of 22 in 26.5 minutes (about 1,590 s, from the clone to the log's last line) on a clean clone of a9c1621, beside the engine's final stage for its first minutes; 22 of 22 in 25.7 minutes (1,540 s) on a clean clone of ce009f9, beside R37's partial sign-off run for its first 20 minutes (flow lane 1,456 s); 22 of 22 in 24.2 minutes (about 1,450 s, from the clone to the last line) on a clean clone of c39b8ec, beside the top's global route and the engine's final stage (flow lane 1,373 s); 22 of 22 in 25.2 minutes (1,511 s) on a clean clone of b772af8 and in 21.0 minutes (1,262 s) on a clean clone of cc1997f, each beside the engine's build with its detailed route held (flow lane 1,431 s and 1,170 s); 22 of 22 in 28.4 minutes on a clean clone of 7d026f7, alone on the machine (the engine's placement lane 26.8 minutes); 22 of 22 in 28.8 minutes on a clean clone of 5c41a16, beside the top's R33 sign-off (DRC), trial T34's global-route repair and R33's scan shift; 21 of 21 in 25.0 minutes on a clean clone of fc7dc81, beside the top's round-4 global route; 21 of 21 in 23.6 minutes on a clean clone of ea49fd1, beside the top's sign-off; 21 of 21 in 22.9 minutes on a clean clone of 151e39a, alone on the machine; 21 of 21 in 25.6 minutes on a clean clone of 09bbce3, beside the top's and the engine's ECO global routes; 21 of 21 in 24 minutes on a clean clone of 8fc3778, alone on the machine; 21 of 21 in 27 minutes on a clean clone of fc6afdb, beside the engine's and the top's sign-off runs, and in 31 minutes on a clean clone of 84e11be beside the top's DRC; 21 of 21 in 22 minutes on a clean clone of f3699c0, beside the top's placement and clock tree (991dd2a: 37 minutes beside the top's detailed route) | `.ci/run` |
 
 ## Layout of the repository
