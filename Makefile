@@ -36,7 +36,7 @@ results = $(WORK_HOME)/$(1)/results
 # A level is signed off, viewed and handed off from its last round.
 # Round 2 of the engine (2_extract) was out of the chain after R24, whose
 # sign-off failed on routing and LVS; run again as R26, it routed clean.
-ECO_ROUNDS_ldpc_engine := 1_repair 2_extract 3_port 4_hold 5_hold
+ECO_ROUNDS_ldpc_engine := 1_repair 2_extract 3_port 4_hold 5_hold 6_slew
 ECO_ROUTE_TRIES        := 4
 # R24's route reached two violations after 13 passes and gained nothing in
 # thirty more, the last ones over ten minutes each.
@@ -381,9 +381,11 @@ eco_inputs.ldpc_dec.5_views := $(ENGINE_VIEWS)/ldpc_engine.lef \
                                $(LAYOUT_VIEWS)/ldpc_engine.lef
 
 # Rounds whose route takes its markers up again (see the route stage below):
-# the last of each level. Rounds 1 to 4 of the engine hand theirs to the
-# next round, which routes their nets again (eco_marker_nets).
+# the engine's rounds 5 and 6 and the top's round 5. Rounds 1 to 4 of the
+# engine hand theirs to the next round, which routes their nets again
+# (eco_marker_nets).
 eco_marker_retry.ldpc_engine.5_hold := 1
+eco_marker_retry.ldpc_engine.6_slew := 1
 eco_marker_retry.ldpc_dec.5_views   := 1
 
 # Files that a round's script sources beyond those of every round
@@ -487,18 +489,23 @@ $(eval $(call eco_stages,ldpc_engine,4_hold,$(STAMPS)/ldpc_engine.eco_3_port_fin
 # (flow/ldpc_engine/eco_5_hold.tcl).
 $(eval $(call eco_stages,ldpc_engine,5_hold,$(STAMPS)/ldpc_engine.eco_4_hold_final,$(call eco_dir,ldpc_engine,4_hold)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_engine,4_hold)/results/6_final.spef))
+# Round 6 keeps R43's wiring: the slew pins and hold misses of its sign-off
+# (flow/ldpc_engine/eco_6_slew.tcl).
+$(eval $(call eco_stages,ldpc_engine,6_slew,$(STAMPS)/ldpc_engine.eco_5_hold_final,$(call eco_dir,ldpc_engine,5_hold)/results,\
+  ECO_SPEF=$(call eco_dir,ldpc_engine,5_hold)/results/6_final.spef))
 # The top's round 5 keeps the wiring of its own flow, laid out on the
 # engine's round-0 views, and repairs it on the views of the engine's last
 # round (flow/ldpc_dec/eco_5_views.tcl).
 $(eval $(call eco_stages,ldpc_dec,5_views,$(STAMPS)/ldpc_dec.final,$(call results,ldpc_dec),\
   ECO_SPEF=$(call results,ldpc_dec)/6_final.spef LDPC_LAYOUT_VIEWS=$(LAYOUT_VIEWS)))
 
-.PHONY: eco-engine eco-engine-2 eco-engine-3 eco-engine-4 eco-engine-5 eco-top
+.PHONY: eco-engine eco-engine-2 eco-engine-3 eco-engine-4 eco-engine-5 eco-engine-6 eco-top
 eco-engine: $(call final_stamp,ldpc_engine)
 eco-engine-2: $(STAMPS)/ldpc_engine.eco_2_extract_final
 eco-engine-3: $(STAMPS)/ldpc_engine.eco_3_port_final
 eco-engine-4: $(STAMPS)/ldpc_engine.eco_4_hold_final
 eco-engine-5: $(STAMPS)/ldpc_engine.eco_5_hold_final
+eco-engine-6: $(STAMPS)/ldpc_engine.eco_6_slew_final
 eco-top:    $(call final_stamp,ldpc_dec)
 
 # ============================================================================
