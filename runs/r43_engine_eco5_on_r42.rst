@@ -42,4 +42,21 @@ buffer ``hold21985`` from BUFx2 to BUFx3, which mended
 R42's setup miss there (-17.1 ps) and cost hold: the register's clock arrives 77.8 ps after the
 port's reference at FF. Setup at SS: worst +1.4 ps at ``load_data_q[131]``, then +8.2 ps.
 
-{{SIGNOFF}}
+Sign-off
+========
+
+``signoff run signoff/ldpc_engine.toml -D final=build/flow/ldpc_engine/eco_5/results --record -j
+6`` (51 minutes, beside CI and round 6's edits) gives SIGNOFF FAIL: 26 checks pass and 2 fail.
+
+* slack fails on one endpoint: hold -17.4 ps at FF at ``load_data_q[83]`` in both modes. Setup
+  passes at +3.9 ps at SS.
+* electrical fails on 14 pins over the 0.32 ns slew limit at SS (10 at TT, 9 at FF), the worst
+  ``_068503_/A`` at 0.864 ns behind ``place15776`` (BUFx3) on a two-pin net; 9 of the 14 are on
+  two-pin nets from placement and wire buffers, and the QN net of ``u_app_memory.block[286]``
+  reads 0.404 ns.
+* clocks pass: port skew 44.0 ps at SS (limit 50 ps, 0 of 472 port registers over), clock slew
+  49.6 ps at TT (limit 60 ps). Round 5's clock-gate sizing took R42's two clock misses away.
+* drc, lvs, routing, ir (0.457% on VDD, 0.477% on VSS, limit 0.8%), power (186.0 mW), equiv,
+  rtl, gatesim, bench, coverage, mutants and the other checks pass.
+
+Round 6 (``flow/ldpc_engine/eco_6_slew.tcl``) was written for the two failing checks.

@@ -129,6 +129,12 @@ R40     ldpc_dec     det. route   40,365     -26.2       -0.65       -13.6      
 R42     ldpc_engine  ECO edits    n/a        +5.8        n/a         +0.4       n/a       n/a    n/a
 R42     ldpc_engine  det. route   107,901    -54.7       -0.08       -30.9      0         2      17,131 um2
 T38     ldpc_dec     ECO edits    n/a        +14.5       n/a         +10.0      n/a       n/a    n/a
+R43     ldpc_engine  ECO edits    n/a        +6.9        n/a         +5.0       n/a       n/a    n/a
+R43     ldpc_engine  det. route   107,982    +1.4        0.0         -17.8      0         0      17,139 um2
+R43     ldpc_engine  sign-off     107,982    +3.9        0.0         -17.4      0         0      17,139 um2
+R44     ldpc_dec     ECO edits    n/a        +6.5        n/a         +10.0      n/a       n/a    n/a
+R45     ldpc_engine  ECO edits    n/a        +1.3        n/a         +5.0       n/a       n/a    n/a
+R45     ldpc_engine  det. route   107,998    +1.2        0.0         +4.5       0         0      17,141 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -205,6 +211,11 @@ Records:
   34 markers against the core grid's M3 pads beside an SRAM's pin edge (R41)
 * ``r42_engine_eco4_on_r38.rst``: the engine's fourth ECO round on R38 with new scan-link cells
   kept out of that pin edge, 2 markers, and a partial sign-off run on it (R42)
+* ``r43_engine_eco5_on_r42.rst``: the engine's fifth ECO round on R42, few edits and the clock
+  gates sized up, routed clean, and its sign-off: 26 checks pass, slack and electrical fail
+  (R43)
+* ``r45_engine_eco6_on_r43.rst``: the engine's sixth ECO round on R43, midpoint buffers on the
+  slew nets and series hold buffers, routed clean (R45)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -252,7 +263,14 @@ markers left at the 18-pass limit; its route took 1:03:07 at 44.2 GB. T38 is the
 (``flow/ldpc_dec/eco_5_views.tcl``) run to the end of its edits on R40 with the engine's round-0
 views in a scratch folder, at four threads; its row is the estimate after the repair (64 setup
 endpoints mended by 5 resized cells, 200 hold buffers, 164 buffers for 105 slew misses, 384
-cells added or changed, 1,111 nets routed again in 17 s).
+cells added or changed, 1,111 nets routed again in 17 s). R43's rows are read as R42's, and its sign-off row
+is the sign-off run's (setup at SS, hold at FF); its route took three tries (two stops on
+DRT-1231) and 1:39:58. R44 is the top's round 5 on R40 with the views of the engine's round 5
+(R43), run by make to the end of its global route; its row is the estimate after the repair
+(13 cells resized and 1 buffer for 67 setup endpoints, 200 hold buffers, 162 buffers for 102 slew
+misses, 391 cells added or changed, 1,129 nets routed again in 17 s). Its detailed route was not
+run: the engine's round 6 took the router. R45's rows are read as R43's; its route took 42:25 at
+46.1 GB.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.
