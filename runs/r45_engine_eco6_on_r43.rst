@@ -27,7 +27,10 @@ Sign-off
 ========
 
 ``signoff run signoff/ldpc_engine.toml -D final=build/flow/ldpc_engine/eco_6/results --record -j
-8`` was started at the end of the final stage. When this record was written, slack (36 of 36
-items), electrical (13 of 13), LVS, equivalence, bench, coverage, crossings, structure, size,
-placement, grid, corners, parasitics, macros, design and lock had passed, and clocks, sdc,
-constrained, exceptions, power, routing, IR, rtl, gatesim, DRC and mutants had not reported.
+8`` (40 minutes) gives **SIGNOFF PASS**: all 28 applicable checks pass (frozen, antenna, rebuilt,
+levels, faults and record not applicable). Setup +4.3 ps at SS, hold +4.6 ps at FF; clock slew
+49.6 ps at TT (limit 60 ps), port skew 44.1 ps at SS (limit 50 ps); worst slew 0.314 ns (limit
+0.32 ns); IR 0.457% on VDD and 0.477% on VSS (limit 0.8%); power 186.0 mW; DRC, LVS, routing,
+equivalence, rtl, gatesim, bench, coverage and mutants pass. ``runs/signoff.csv`` holds its
+figures. Timing that touches the fakeram macros rests on their typical-only views and is an
+estimate.

@@ -135,6 +135,7 @@ R43     ldpc_engine  sign-off     107,982    +3.9        0.0         -17.4      
 R44     ldpc_dec     ECO edits    n/a        +6.5        n/a         +10.0      n/a       n/a    n/a
 R45     ldpc_engine  ECO edits    n/a        +1.3        n/a         +5.0       n/a       n/a    n/a
 R45     ldpc_engine  det. route   107,998    +1.2        0.0         +4.5       0         0      17,141 um2
+R45     ldpc_engine  sign-off     107,998    +4.3        0.0         +4.6       0         0      17,141 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -215,7 +216,7 @@ Records:
   gates sized up, routed clean, and its sign-off: 26 checks pass, slack and electrical fail
   (R43)
 * ``r45_engine_eco6_on_r43.rst``: the engine's sixth ECO round on R43, midpoint buffers on the
-  slew nets and series hold buffers, routed clean (R45)
+  slew nets and series hold buffers, routed clean and signed off: SIGNOFF PASS (R45)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after

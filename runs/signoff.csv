@@ -18,15 +18,15 @@ ldpc_dec,wire_length_um,1.9957e+06
 ldpc_engine,bench_avg_iterations,3.824
 ldpc_engine,bench_retired_gbps,13.54
 ldpc_engine,bench_throughput_gbps,13.257
-ldpc_engine,cell_area_um2,17139.4
+ldpc_engine,cell_area_um2,17141.4
 ldpc_engine,core_area_um2,57768.1
 ldpc_engine,die_area_um2,58841.4
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,4
-ldpc_engine,hold_slack_ns,-0.017383
+ldpc_engine,hold_slack_ns,0.004561
 ldpc_engine,period_ns,1
-ldpc_engine,power_mw,186.029
-ldpc_engine,setup_slack_ns,0.00388
+ldpc_engine,power_mw,186.017
+ldpc_engine,setup_slack_ns,0.004257
 ldpc_engine,synth_cells,81217
 ldpc_engine,timed_endpoints,95434
-ldpc_engine,wire_length_um,1.23597e+06
+ldpc_engine,wire_length_um,1.23427e+06

@@ -20,13 +20,12 @@ routed engine of run R31 the same way: ten 256x128 SRAMs along the north edge (y
 
 ## Status
 
-**No level of the current flow is signed off yet.** The engine's sixth ECO round, R45
-(`runs/r45_engine_eco6_on_r43.rst`), routed clean and its whole sign-off run was under way when this
-was written: slack, electrical, LVS, equivalence and the other checks that had reported passed,
-and clocks, power, routing, IR, DRC, gate-level simulation and mutants had not reported. The top
-on the current RTL is routed (R40) and its ECO round has reached global route (R44); it has no
-sign-off. The engine's only SIGNOFF PASS so far, R31, was made by an earlier flow and is not
-rebuilt by this one.
+**The engine `ldpc_engine` of the current flow is signed off: SIGNOFF PASS** (run R45, its
+sixth ECO round, `runs/r45_engine_eco6_on_r43.rst`): all 28 applicable checks pass, setup
++4.3 ps at SS, hold +4.6 ps at FF, clock slew 49.6 ps, port skew 44.1 ps, worst slew 0.314 ns,
+IR 0.48%. **The top `ldpc_dec` on the current RTL has no sign-off**: it is routed (R40) and its
+ECO round has reached global route (R44) on the views of the engine's round 5, and has to run
+again on round 6's.
 
 * **RTL.** Frozen at commit b2d7837 and changed twice since: the decoded output passes a
   two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`, commit d2d0350, design review C13), and
@@ -41,7 +40,8 @@ rebuilt by this one.
   round 4 had hung port registers, routed clean, and its sign-off passed 26 checks and failed
   slack (hold -17.4 ps at FF on one endpoint) and electrical (14 slew pins); round 6 (R45)
   buffered those nets at their midpoints and put series buffers before the hold misses, and its
-  final stage reads setup +1.2 ps at SS and hold +4.5 ps at FF on its extraction.
+  final stage reads setup +1.2 ps at SS and hold +4.5 ps at FF on its extraction; its sign-off
+  passes.
 * **Top.** R40 (`runs/r40_top_grt_on_r36.rst`) is the top from synthesis on the current
   RTL, laid out on the engine's round-0 views: routed with 6 "Rect Only" markers on one widened
   `dec_ready` channel wire, setup -26.2 ps at SS and hold -13.6 ps at FF on its extraction
@@ -81,9 +81,8 @@ extraction (Makefile, "ECO rounds"):
 
 ### Open and weak points
 
-* **No engine of the current flow is signed off.** R31's SIGNOFF PASS was made by an earlier
-  flow and a build of the current commit does not give it back (R34,
-  `runs/r34_engine_clean_build.rst`). R45, round 6 of the current flow, awaits the end of its sign-off run.
+* **The engine's margins are thin**: setup +4.3 ps and hold +4.6 ps at sign-off (R45), after six
+  rounds on the line of R34, whose clean build does not give back the earlier flow's R31.
 * **The top on the current RTL is not signed off.** Its round 5 has to run again on the views of the engine's round 6, then
   be routed, finished with round 6's GDS and signed off; `levels` needs the engine's PASS. The
   top's hold on R40 was left to that round.
@@ -144,8 +143,8 @@ run in `runs/`; figures that rest on the fakeram macros' typical-only Liberty ar
 | Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup -170.9 ps at SS, hold -94.9 ps at FF on its extraction (the stage report as corrected in R16, equal to sign-off's; R13's own report gave +67.7 ps on pin loads only) | runs R13, R16 |
 | Top after its clock tree | 0 | R36 (current RTL, the engine's round-0 views): setup -58.5 ps (TNS -2.56 ns), all on `dec_ready` into the output skid, hold +7.1 ps. R40, R36's tree with the global route of trial T37: 279 overflows after 4 iterations, setup +21.6 ps after repair, hold -12.4 ps not repaired at that stage | runs R36, T37, R40 |
 | Top detailed route | no violations | R40: the global route's 279 overflows cleared, 6 "Rect Only" markers left on M5 of one widened `dec_ready` channel wire after 51 passes (1:09:43, 38.9 GB); setup -26.2 ps at SS, hold -13.6 ps at FF on its extraction (estimates). Its round 5 (R44) gives those wires their rule on M4 and M6 only and has not been routed | runs R40, R44 |
-| Engine ECO round | sign-off | R45 (round 6 on R43): 11 midpoint buffers on slew nets, 5 series hold buffers, 69 nets routed again; detailed route 0 violations after 8 passes (42:25, 46.1 GB), stage report setup +1.2 ps at SS, hold +4.5 ps at FF. R43 (round 5 on R42): 4 clock gates sized up, 62 series hold buffers, 344 nets routed again; route clean on its third try (two DRT-1231 stops), setup +1.4 ps, hold -17.8 ps. R42 (round 4 on R38): 1,511 nets routed again, 2 markers, setup -54.7 ps, hold -30.9 ps. R31 (round 5 of the earlier flow): clean after 6 passes, setup -0.0 ps, hold +6.2 ps | runs R45, R43, R42, R31 |
-| Engine sign-off, whole run | SIGNOFF PASS | **R45: run under way** (slack, electrical and the checks reported so far pass). R43: FAIL, 26 checks pass; slack (hold -17.4 ps at FF at `load_data_q[83]`) and electrical (14 slew pins, worst 0.864 ns) fail; clocks pass (port skew 44.0 ps, clock slew 49.6 ps), IR 0.48%. **PASS (R31)** of the earlier flow, not rebuilt by this one: setup +0.45 ps at SS, hold +6.2 ps at FF, clock slew 51.2 ps, port skew 47.6 ps, IR 0.50% | runs R45, R43, R31, `runs/signoff.csv` |
+| Engine ECO round | sign-off | **met by R45** (round 6 on R43): 11 midpoint buffers on slew nets, 5 series hold buffers, 69 nets routed again; detailed route 0 violations after 8 passes (42:25, 46.1 GB), stage report setup +1.2 ps at SS, hold +4.5 ps at FF. R43 (round 5 on R42): 4 clock gates sized up, 62 series hold buffers, 344 nets routed again; route clean on its third try (two DRT-1231 stops), setup +1.4 ps, hold -17.8 ps. R42 (round 4 on R38): 1,511 nets routed again, 2 markers, setup -54.7 ps, hold -30.9 ps. R31 (round 5 of the earlier flow): clean after 6 passes, setup -0.0 ps, hold +6.2 ps | runs R45, R43, R42, R31 |
+| Engine sign-off, whole run | SIGNOFF PASS | **PASS (R45)**: 28 checks pass, setup +4.3 ps at SS, hold +4.6 ps at FF, clock slew 49.6 ps, port skew 44.1 ps, worst slew 0.314 ns, IR 0.477%. R43: FAIL, 26 checks pass; slack (hold -17.4 ps at FF at `load_data_q[83]`) and electrical (14 slew pins, worst 0.864 ns) fail; clocks pass (port skew 44.0 ps, clock slew 49.6 ps), IR 0.48%. **PASS (R31)** of the earlier flow, not rebuilt by this one: setup +0.45 ps at SS, hold +6.2 ps at FF, clock slew 51.2 ps, port skew 47.6 ps, IR 0.50% | runs R45, R43, R31, `runs/signoff.csv` |
 | Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R33's and R31's final netlists (R29's, R27's and R26's, R16's before) | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | **none on the current RTL**: its round 5 has not been routed. R33 (before the buffer-pressure mend): OPEN, 28 checks pass, IR open and pending (VSS 1.85%); setup +7.8 ps at SS, hold +3.6 ps at FF, port skew 43.7 ps, clock slew 45.3 ps | runs R33, R44 |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
