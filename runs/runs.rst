@@ -136,6 +136,16 @@ R44     ldpc_dec     ECO edits    n/a        +6.5        n/a         +10.0      
 R45     ldpc_engine  ECO edits    n/a        +1.3        n/a         +5.0       n/a       n/a    n/a
 R45     ldpc_engine  det. route   107,998    +1.2        0.0         +4.5       0         0      17,141 um2
 R45     ldpc_engine  sign-off     107,998    +4.3        0.0         +4.6       0         0      17,141 um2
+R46     ldpc_engine  synthesis    81,217     +183.1      0.0         -18.9      n/a       n/a    12,234 um2
+R46     ldpc_engine  placement    84,442     -45.1       -0.82       -12.6      n/a       n/a    14,312 um2
+R46     ldpc_engine  clock tree   98,962     -63.0       -1.33       -20.8      n/a       n/a    16,315 um2
+R46     ldpc_engine  global rt.   100,266    -83.9       -0.08       -91.9      0         n/a    16,519 um2
+R46     ldpc_engine  det. route   100,266    -70.9       -0.09       -51.6      0         0      16,519 um2
+R46     ldpc_dec     synthesis    17,139     +325.7      0.0         -59.1      n/a       n/a    2,650 um2
+R46     ldpc_dec     placement    38,280     -115.6      -25.5       -4.3       n/a       n/a    6,181 um2
+R46     ldpc_dec     clock tree   39,995     -58.5       -2.56       +7.1       n/a       n/a    6,462 um2
+R46     ldpc_dec     global rt.   40,365     +21.6       0.0         -12.4      279       n/a    6,525 um2
+R46     ldpc_engine  det. route   105,855    -25.4       -0.24       -57.4      0         3      16,966 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -217,6 +227,9 @@ Records:
   (R43)
 * ``r45_engine_eco6_on_r43.rst``: the engine's sixth ECO round on R43, midpoint buffers on the
   slew nets and series hold buffers, routed clean and signed off: SIGNOFF PASS (R45)
+* ``r46_rebuild_from_empty.rst``: both levels built again from an empty build folder: the
+  engine's round 0 and round 1 and the top's stages to its global route give back R34, R35,
+  R36 and R40 figure for figure; the rest of the chain did not run in that session (R46)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -271,7 +284,10 @@ DRT-1231) and 1:39:58. R44 is the top's round 5 on R40 with the views of the eng
 (13 cells resized and 1 buffer for 67 setup endpoints, 200 hold buffers, 162 buffers for 102 slew
 misses, 391 cells added or changed, 1,129 nets routed again in 17 s). Its detailed route was not
 run: the engine's round 6 took the router. R45's rows are read as R43's; its route took 42:25 at
-46.1 GB.
+46.1 GB. R46's rows are read as R34's, R35's, R36's and R40's: its engine
+global-route row is the stage report after repair, its top global-route row as R40's (overflow
+before repair), and its last engine row round 1's final report on the extraction, with the route's three
+markers; its routes took 1:21:27 at 42.5 GB (round 0) and 1:37:37 at 43.9 GB (round 1).
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.

@@ -25,7 +25,12 @@ sixth ECO round, `runs/r45_engine_eco6_on_r43.rst`): all 28 applicable checks pa
 +4.3 ps at SS, hold +4.6 ps at FF, clock slew 49.6 ps, port skew 44.1 ps, worst slew 0.314 ns,
 IR 0.48%. **The top `ldpc_dec` on the current RTL has no sign-off**: it is routed (R40) and its
 ECO round has reached global route (R44) on the views of the engine's round 5, and has to run
-again on round 6's.
+again on round 6's. The build folder was empty at the start of R46, which builds both levels
+again from commit 44ad3fd (`runs/r46_rebuild_from_empty.rst`): the engine's round 0 and round
+1 and the top's stages to its global route gave back R34, R35, R36 and R40 figure for figure;
+the engine's rounds 2 to 6, the top's route and its round 5 did not finish in that session. The
+chain from an empty build folder to the top's sign-off takes about 17 hours, one detailed route
+at a time.
 
 * **RTL.** Frozen at commit b2d7837 and changed twice since: the decoded output passes a
   two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`, commit d2d0350, design review C13), and
@@ -42,8 +47,9 @@ again on round 6's.
   buffered those nets at their midpoints and put series buffers before the hold misses, and its
   final stage reads setup +1.2 ps at SS and hold +4.5 ps at FF on its extraction; its sign-off
   passes.
-* **Top.** R40 (`runs/r40_top_grt_on_r36.rst`) is the top from synthesis on the current
-  RTL, laid out on the engine's round-0 views: routed with 6 "Rect Only" markers on one widened
+* **Top.** R40 (`runs/r40_top_grt_on_r36.rst`, the flow of commit 35f3819, which commit
+  44ad3fd gives back to its global route in R46) is the last finished top layout, from
+  synthesis on the current RTL, laid out on the engine's round-0 views: routed with 6 "Rect Only" markers on one widened
   `dec_ready` channel wire, setup -26.2 ps at SS and hold -13.6 ps at FF on its extraction
   (estimates). Its round 5 (R44, on the views of the engine's round 5) estimates setup +6.5 ps
   and hold +10.0 ps after its edits and has not been routed; with round 6 now the engine's last,
@@ -118,8 +124,10 @@ extraction (Makefile, "ECO rounds"):
 * **Requirement 5 and the plain channels are missed**, as the table and `signoff/pending` give.
   Flat timing and the hand-off views have not been run on the current layouts.
 * **CI** takes about 26 minutes, over the 20 aimed at.
-* Only one detailed route runs at a time: the router takes 40 to 45 GB of the machine's 47 at
-  either level, and a sign-off run 12 to 17 GB.
+* Only one detailed route runs at a time: the router takes 39 to 46 GB of the machine's 47 at
+  either level, and a sign-off run 12 to 17 GB. The whole chain, from an empty build folder to
+  the top's sign-off, takes about 17 hours (R46), so it spans more than one session and needs
+  the build folder to be kept between them.
 
 The open items are listed in `signoff/pending` and in the table below. Layout figures name their
 run in `runs/`; figures that rest on the fakeram macros' typical-only Liberty are estimates.
