@@ -98,12 +98,30 @@ global route      40,365 cells, setup +21.6 ps, hold    R40 (at six threads): th
 The top's steps to its global route ran beside the engine's round-1 edits and its route without
 a stop for memory.
 
+The top's detailed route (at eight threads, alone but for round 2's edits) and its final stage
+also equal R40's:
+
+================  ====================================  ====================================
+Step              R46                                   R40
+================  ====================================  ====================================
+detailed route    6 "Rect Only" markers on M5 of        the same six markers after 51
+                  ``west_rep_84_1_net`` at x 95.6 and   passes; 1:09:43, 38.9 GB
+                  191.2 um, y 202.1 um, after 51
+                  passes; 1:26:44, 40.1 GB peak
+final report      40,365 cells; setup -26.2 ps at SS    the same
+                  (TNS -0.65 ns), hold -13.6 ps at FF
+                  on the extraction (estimates)
+================  ====================================  ====================================
+
+Its final stage was stopped twice by the kernel for memory, as the OOM score set it to be, while
+round 2's route ran beside it at 41 to 43 GB, and ran through on its third start.
+
 Not finished
 ============
 
-When this record was committed the top's detailed route (started at 8 threads once round 1's
-route had ended) and round 2's edits were running; the engine's rounds 2 to 6, the last round's
-views, the engine's sign-off, the top's round 5 and its sign-off had not run. Run one after the
+When this record was last committed, round 2's detailed route was running (its first try had
+stopped on DRT-1231 at an untouched scan-enable pin, as R37's did); the engine's rounds 2 to 6,
+the last round's views, the engine's sign-off, the top's round 5 and its sign-off had not run. Run one after the
 other, one detailed route at a time, the chain from an empty build folder to the top's sign-off
 takes about 17 hours: 2:44 for the engine's round 0 here, about 8:15 for the routes of rounds 1
 to 6 as their records give them (R35 to R45) and about 2 hours for the rounds' other stages,

@@ -146,6 +146,7 @@ R46     ldpc_dec     placement    38,280     -115.6      -25.5       -4.3       
 R46     ldpc_dec     clock tree   39,995     -58.5       -2.56       +7.1       n/a       n/a    6,462 um2
 R46     ldpc_dec     global rt.   40,365     +21.6       0.0         -12.4      279       n/a    6,525 um2
 R46     ldpc_engine  det. route   105,855    -25.4       -0.24       -57.4      0         3      16,966 um2
+R46     ldpc_dec     det. route   40,365     -26.2       -0.65       -13.6      0         6      6,525 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:
@@ -228,8 +229,8 @@ Records:
 * ``r45_engine_eco6_on_r43.rst``: the engine's sixth ECO round on R43, midpoint buffers on the
   slew nets and series hold buffers, routed clean and signed off: SIGNOFF PASS (R45)
 * ``r46_rebuild_from_empty.rst``: both levels built again from an empty build folder: the
-  engine's round 0 and round 1 and the top's stages to its global route give back R34, R35,
-  R36 and R40 figure for figure; the rest of the chain did not run in that session (R46)
+  engine's round 0 and round 1 and the top's layout to its 6_final give back R34, R35, R36 and
+  R40 figure for figure; the rest of the chain did not run in that session (R46)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after
@@ -287,7 +288,8 @@ run: the engine's round 6 took the router. R45's rows are read as R43's; its rou
 46.1 GB. R46's rows are read as R34's, R35's, R36's and R40's: its engine
 global-route row is the stage report after repair, its top global-route row as R40's (overflow
 before repair), and its last engine row round 1's final report on the extraction, with the route's three
-markers; its routes took 1:21:27 at 42.5 GB (round 0) and 1:37:37 at 43.9 GB (round 1).
+markers; its routes took 1:21:27 at 42.5 GB (round 0) and 1:37:37 at 43.9 GB (round 1). Its
+top routed row is read as R40's; that route took 1:26:44 at 40.1 GB.
 
 The elapsed time and peak memory of each step come from the flow's logs. These are the figures
 of the last complete run of each level at eight threads.

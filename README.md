@@ -27,8 +27,9 @@ IR 0.48%. **The top `ldpc_dec` on the current RTL has no sign-off**: it is route
 ECO round has reached global route (R44) on the views of the engine's round 5, and has to run
 again on round 6's. The build folder was empty at the start of R46, which builds both levels
 again from commit 44ad3fd (`runs/r46_rebuild_from_empty.rst`): the engine's round 0 and round
-1 and the top's stages to its global route gave back R34, R35, R36 and R40 figure for figure;
-the engine's rounds 2 to 6, the top's route and its round 5 did not finish in that session. The
+1 and the top's layout to its 6_final (6 markers, setup -26.2 ps, hold -13.6 ps) gave back
+R34, R35, R36 and R40 figure for figure; the engine's rounds 2 to 6 and the top's round 5 did
+not finish in that session. The
 chain from an empty build folder to the top's sign-off takes about 17 hours, one detailed route
 at a time.
 
@@ -48,7 +49,7 @@ at a time.
   final stage reads setup +1.2 ps at SS and hold +4.5 ps at FF on its extraction; its sign-off
   passes.
 * **Top.** R40 (`runs/r40_top_grt_on_r36.rst`, the flow of commit 35f3819, which commit
-  44ad3fd gives back to its global route in R46) is the last finished top layout, from
+  44ad3fd gives back in R46) is the last finished top layout, from
   synthesis on the current RTL, laid out on the engine's round-0 views: routed with 6 "Rect Only" markers on one widened
   `dec_ready` channel wire, setup -26.2 ps at SS and hold -13.6 ps at FF on its extraction
   (estimates). Its round 5 (R44, on the views of the engine's round 5) estimates setup +6.5 ps
