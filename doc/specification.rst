@@ -931,6 +931,15 @@ For stops whose timing the model cannot predict (pressure and flush), the model 
 admissible outcome, the CRC-32 of the 228 beats and the status for each number of complete layers,
 and the testbench accepts any listed one.
 
+Every run ends with a scan shift, once its functional checks have ended: 480 cycles of ``shift``
+(section 9), every clock at 100 MHz and all three in phase, ``scan_en`` and ``test_mode`` at 1,
+random bits on every ``scan_in``. Each of the 272 ``scan_out`` bits must either read 0 in every
+cycle, as the RTL's tied-low outputs do, or give back its ``scan_in`` bit after 1 to 400 stages,
+inverted once a stage, in every cycle after those stages, as a stitched chain does. The run
+prints, for the top and for each engine, how many chains were tied low, stitched or neither, and
+fails on any that is neither. The pass-through checker stops for the shift, since in a netlist the
+pass-through flops then carry scan data.
+
 13.2 Model
 ----------
 

@@ -331,6 +331,9 @@ R13's +67.7 ps is wrong: that report timed the extraction without reading it bac
 only. Read back, the same database gives -170.9 ps, sign-off's figure of R15 (see R16). R16's
 routed timing is the corrected report's.
 
+R47 (``runs/r47_scan_shift_bench.rst``) is a testbench run. Its placements of both levels served
+only as stitched netlists for gate simulation, and have no row.
+
 R02 and R04 were placements of the same RTL as R01 with changes to the flow's synthesis and
 placement settings, and are listed for their figures only. R05 was placed in a separate work
 folder (``make place-engine WORK_HOME=build/timing/flow``) from commit b2d7837. Its WNS of

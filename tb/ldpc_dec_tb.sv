@@ -111,6 +111,7 @@ module ldpc_dec_tb;
   // ==========================================================================
   // Pass-through bus
   // ==========================================================================
+  logic shift_clocks;
   int pass_errors;
   int pass_beats;
   int pass_resets;
@@ -125,6 +126,7 @@ module ldpc_dec_tb;
     .ds_out_data      (ds_out_data),
     .ds_out_parity    (ds_out_parity),
     .ds_out_valid     (ds_out_valid),
+    .checking         (!shift_clocks),
     .errors           (pass_errors),
     .beats_checked    (pass_beats),
     .resets_seen      (pass_resets),
@@ -170,6 +172,8 @@ module ldpc_dec_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
+  // The three functional clocks run free until the scan shift that ends a
+  // run sets shift_clocks; from then on scan_shift() drives all three.
   real ds_last_edge;
   real cfg_last_edge;
 
@@ -177,6 +181,7 @@ module ldpc_dec_tb;
     clk_core = 1'b0;
     clk_ds   = 1'b0;
     clk_cfg  = 1'b0;
+    shift_clocks  = 1'b0;
     ds_last_edge  = 0.0;
     cfg_last_edge = 0.0;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
@@ -185,25 +190,35 @@ module ldpc_dec_tb;
     fork
       forever begin
         #(core_period / 2.0);
-        clk_core = ~clk_core;
+        if (!shift_clocks) begin
+          clk_core = ~clk_core;
+        end
       end
       begin
         #(0.37);
         forever begin
-          clk_ds = 1'b1;
-          ds_last_edge = $realtime;
+          if (!shift_clocks) begin
+            clk_ds = 1'b1;
+            ds_last_edge = $realtime;
+          end
           #(DS_PERIOD / 2.0);
-          clk_ds = 1'b0;
+          if (!shift_clocks) begin
+            clk_ds = 1'b0;
+          end
           #(DS_PERIOD / 2.0);
         end
       end
       begin
         #(2.61);
         forever begin
-          clk_cfg = 1'b1;
-          cfg_last_edge = $realtime;
+          if (!shift_clocks) begin
+            clk_cfg = 1'b1;
+            cfg_last_edge = $realtime;
+          end
           #(CFG_PERIOD / 2.0);
-          clk_cfg = 1'b0;
+          if (!shift_clocks) begin
+            clk_cfg = 1'b0;
+          end
           #(CFG_PERIOD / 2.0);
         end
       end
@@ -1468,6 +1483,135 @@ module ldpc_dec_tb;
   endtask
 
   // ==========================================================================
+  // Scan shift at the end of a run
+  // ==========================================================================
+  // The specification's section "Modes and scan": the scan ports stand in the
+  // RTL with their outputs tied low, and once the chains are stitched, chain k
+  // runs from scan_in[k] to scan_out[k] through at most 400 flops of one
+  // clock. The scan flop has only an inverted output, so a pattern comes out
+  // inverted once per flop. In shift every clock runs at 100 MHz, with
+  // scan_en and test_mode at 1.
+  //
+  // Every run ends with SCAN_CYCLES cycles of shift on random scan inputs.
+  // Each chain must read 0 in every cycle (tied low: the RTL, a synthesized
+  // netlist, a hardened block's RTL model), or give back its input after some
+  // number of stages from 1 to SCAN_LONGEST, inverted once a stage, in every
+  // cycle after those stages. In a netlist the shift overwrites every scan
+  // flop, so the functional checks end before it.
+  localparam int  SCAN_LONGEST = 400;
+  localparam int  SCAN_CYCLES  = SCAN_LONGEST + 80;
+  localparam int  TOP_CHAINS   = 16;
+  localparam real SHIFT_PERIOD = 10.0;
+
+  int                     scan_errors;
+  logic [SCAN_CYCLES-1:0] scan_sent [SCAN_WIDTH];
+  logic [SCAN_CYCLES-1:0] scan_seen [SCAN_WIDTH];
+
+  // Output of a stitched chain of the given length for the given input
+  function automatic logic [SCAN_CYCLES-1:0] scan_shifted(input logic [SCAN_CYCLES-1:0] bits, input int length);
+    logic [SCAN_CYCLES-1:0] result;
+    result = bits << length;
+    if (length % 2 == 1) begin
+      result = ~result;
+    end
+    return result;
+  endfunction
+
+  // Cycles in which a stitched chain of the given length gives back its input
+  function automatic logic [SCAN_CYCLES-1:0] scan_window(input int length);
+    return {SCAN_CYCLES{1'b1}} << length;
+  endfunction
+
+  // Stage count at which a chain's output follows its input, or 0
+  function automatic int scan_stages(input int k);
+    for (int length = 1; length <= SCAN_LONGEST; length++) begin
+      if (((scan_seen[k] ^ scan_shifted(scan_sent[k], length)) & scan_window(length)) == '0) begin
+        return length;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic scan_shift();
+    int    tied     [5];
+    int    stitched [5];
+    int    chains   [5];
+    int    shortest;
+    int    longest;
+    int    group;
+    int    length;
+    string name;
+
+    // the free-running clocks stop within a period of the slowest
+    shift_clocks = 1'b1;
+    #(CFG_PERIOD);
+    clk_core  = 1'b0;
+    clk_ds    = 1'b0;
+    clk_cfg   = 1'b0;
+    scan_en   = 1'b1;
+    test_mode = 1'b1;
+
+    // Inputs change and outputs are sampled a quarter period before each
+    // rising edge.
+    for (int t = 0; t < SCAN_CYCLES; t++) begin
+      #(SHIFT_PERIOD / 4.0);
+      for (int k = 0; k < SCAN_WIDTH; k++) begin
+        scan_seen[k][t] = scan_out[k];
+        scan_in[k]      = 1'($urandom);
+        scan_sent[k][t] = scan_in[k];
+      end
+      #(SHIFT_PERIOD / 4.0);
+      clk_core = 1'b1;
+      clk_ds   = 1'b1;
+      clk_cfg  = 1'b1;
+      #(SHIFT_PERIOD / 2.0);
+      clk_core = 1'b0;
+      clk_ds   = 1'b0;
+      clk_cfg  = 1'b0;
+    end
+
+    // Groups: the top's own chains, then each engine's
+    shortest = SCAN_LONGEST + 1;
+    longest  = 0;
+    for (int g = 0; g < 5; g++) begin
+      tied[g]     = 0;
+      stitched[g] = 0;
+      chains[g]   = 0;
+    end
+    for (int k = 0; k < SCAN_WIDTH; k++) begin
+      group = k < TOP_CHAINS ? 0 : 1 + (k - TOP_CHAINS) / 64;
+      chains[group]++;
+      if (scan_seen[k] == '0) begin
+        tied[group]++;
+      end else begin
+        length = scan_stages(k);
+        if (length == 0) begin
+          scan_errors++;
+          if (scan_errors <= 8) begin
+            $display("ERROR scan_out[%0d] is neither tied low nor its chain's input after 1 to %0d stages",
+                     k, SCAN_LONGEST);
+          end
+        end else begin
+          stitched[group]++;
+          shortest = length < shortest ? length : shortest;
+          longest  = length > longest ? length : longest;
+        end
+      end
+    end
+    for (int g = 0; g < 5; g++) begin
+      name = g == 0 ? "top" : $sformatf("u_engine_%0d", g - 1);
+      $display("scan shift %s: %0d chains, %0d tied low, %0d stitched, %0d neither", name, chains[g], tied[g], stitched[g],
+               chains[g] - tied[g] - stitched[g]);
+    end
+    if (longest > 0) begin
+      $display("scan shift: stitched chains of %0d to %0d stages", shortest, longest);
+    end
+    if (scan_errors > 0) begin
+      $display("ERROR %0d scan outputs fail the scan shift", scan_errors);
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   function automatic void scan_script();
@@ -1572,6 +1716,7 @@ module ldpc_dec_tb;
     active_hooks    = 0;
     core_hooks      = 0;
     poll_stop       = 1'b0;
+    scan_errors     = 0;
     reset_registers();
 
     // ports, with all three resets asserted from the start
@@ -1733,10 +1878,21 @@ module ldpc_dec_tb;
     $display("run %s: %0d codewords checked, %0d pass-through beats, %0d register transfers, resets %0d core %0d ds %0d cfg, %0.0f ns",
              test_name, retired, pass_beats, cfg_transfers, core_resets, pass_resets, cfg_resets, $realtime);
     $display("run %s: %0d codewords decoded alone, last beats held %0d cycles", test_name, alone_checked, last_hold);
+
+    // The functional checks end here; the scan shift overwrites the flops
+    // of a netlist.
     if (errors == 0 && pass_errors == 0) begin
+      finished = 1'b1;
+      scan_shift();
+    end
+
+    if (errors == 0 && pass_errors == 0 && scan_errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      if (errors == 0) begin
+      if (scan_errors > 0) begin
+        first_error = "scan shift";
+      end
+      if (errors == 0 && scan_errors == 0) begin
         first_error = "pass-through bus check";
       end
       $display("BENCH FAIL %s: %s", test_name, first_error);

@@ -12,6 +12,7 @@ module ldpc_dec_tb_passthrough (
   input  logic [511:0] ds_out_data,
   input  logic [7:0]   ds_out_parity,
   input  logic         ds_out_valid,
+  input  logic         checking,
   output int           errors,
   output int           beats_checked,
   output int           resets_seen,
@@ -84,11 +85,13 @@ module ldpc_dec_tb_passthrough (
   // Checker
   // ==========================================================================
   // The outputs seen at an edge were set by the edge before, so they are
-  // compared with the reference before it takes this edge.
+  // compared with the reference before it takes this edge. The bench lowers
+  // checking for the scan shift that ends a run, when the pass-through flops
+  // of a netlist carry scan data.
   always @(posedge clk_ds) begin
     logic reset_now;
 
-    if (model_known) begin
+    if (model_known && checking) begin
       if ($isunknown(ds_out_valid)) begin
         fail_message("ds_out_valid is unknown");
       end else if (ds_out_valid !== valid_2) begin

@@ -36,10 +36,15 @@ at a time.
 * **RTL.** Frozen at commit b2d7837 and changed twice since: the decoded output passes a
   two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`, commit d2d0350, design review C13), and
   buffer pressure stops a codeword only once its load has ended (commit a5f2cef, specification
-  7.4; the testbench run `pressure_load` fails without it). The testbench figures come from
-  `signoff run --only lock,design,bench,coverage` and `--only mutants` on commit 8eec2cb: all 12
-  runs pass, coverage 99.3% of lines and 99.4% of branches, mutants 27 of 30 (20 of 20 in control
-  logic).
+  7.4; the testbench run `pressure_load` fails without it). Every testbench run ends with a scan
+  shift (specification 13.1, run R47, `runs/r47_scan_shift_bench.rst`), in which each `scan_out`
+  bit must be tied low, as in the RTL, or give back its chain's input; it fails when the engine's
+  or the top's tied-low scan outputs are tied high. The testbench figures come from
+  `signoff run --only lock,design,bench,coverage,mutants` on the commit of R47: all 12 runs pass,
+  coverage 99.3% of lines and 99.4% of branches, mutants 27 of 30 (20 of 20 in control logic).
+  The engine's R45 sign-off and every top sign-off below ran the testbench before the scan shift;
+  the shift has run in gate simulation on the synthesised and placed netlists of both levels
+  (R47), not on a routed one.
 * **Engine.** R34's line (the flow's own routed database, then six ECO rounds) ends in R45.
   Round 4 (R42) routed with 2 markers (R41, its earlier version: 34) and missed setup, hold,
   clock slew and port skew; round 5 (R43) made few edits, sized up the four clock gates on which
@@ -112,6 +117,10 @@ extraction (Makefile, "ECO rounds"):
 * **Static IR drop of the top** is open: R33's sign-off read 1.85% on `VSS` (limit 1.7%). The
   floorplan now has complete M7 straps over the engines (commit f74691c, design review C6); on
   R40 the flow's own analysis reads 1.14%, which is not sign-off's figure.
+* **The scan shift at the end of each run is new since the last sign-offs.** The engine's R45
+  PASS ran the testbench without it. Its gate simulation has run on the placed netlists of both
+  levels (R47, all 24 items pass at each level), not on R45's routed netlist, which this build
+  does not hold.
 * **Three mutants survive** the extended bench, and no input at the ports was found that tells
   them apart from the design. `request_synced` inverted in the register port's access address
   loads the address on idle cycles, while the master holds it through the transfer (interface
@@ -136,8 +145,8 @@ run in `runs/`; figures that rest on the fakeram macros' typical-only Liberty ar
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, steady state, mean about 4 iterations | at least 12.5 Gb/s | 13.26 Gb/s (3.82 iterations) | testbench workload, `signoff --only bench` |
-| Bit-exact decoding | equal to the model | 12 of 12 runs of the top's bench pass (commit 8eec2cb); the engine's configuration runs the same bench (15 of 15 items on a5f2cef) | `signoff --only bench`, both levels |
-| Mutants | 85% of 30, 70% of 20 control | passed: 27 of 30, 20 of 20 in control logic, with the flush, pressure and reset_core runs extended for three survivors of a5f2cef's draw; 3 survivors left, listed under "Open and weak points" | `signoff --only mutants` |
+| Bit-exact decoding | equal to the model | 12 of 12 runs of the top's bench pass, each ending with the scan shift (R47); the engine's configuration runs the same bench | `signoff --only bench`, both levels |
+| Mutants | 85% of 30, 70% of 20 control | passed: 27 of 30, 20 of 20 in control logic (R47), with the flush, pressure and reset_core runs extended for three survivors of a5f2cef's draw; 3 survivors left, listed under "Open and weak points". `scan_out` of the engine or of the top tied high fails all 12 runs (R47) | `signoff --only mutants`, R47 |
 | Engine cells | 26,000 planned (lock 52,000) | 86,599 at synthesis (67,273 without buffers, run R01), 82,551 placed (run R08), 95,898 after the clock tree with 10,446 hold buffers (run R10) | runs R01, R08, R10 |
 | Placed cells, whole decoder | about 117,000 planned | 416,236 routed (4 x 95,898 engine cells of R13 and 32,644 top cells of R16, as the stage reports count them) | runs R13, R16 |
 | Top cells of its own at synthesis | 13,000 planned (lock 26,000) | 16,774 (13,123 without buffers) | run R03 |
