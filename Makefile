@@ -34,8 +34,6 @@ results = $(WORK_HOME)/$(1)/results
 
 # ECO rounds of each level on its routed database (see "ECO rounds" below).
 # A level is signed off, viewed and handed off from its last round.
-# Round 2 of the engine (2_extract) was out of the chain after R24, whose
-# sign-off failed on routing and LVS; run again as R26, it routed clean.
 ECO_ROUNDS_ldpc_engine := 1_repair 2_extract 3_port 4_hold 5_hold 6_slew
 ECO_ROUTE_TRIES        := 4
 # R24's route reached two violations after 13 passes and gained nothing in
@@ -474,23 +472,23 @@ endef
 # DRT-1231 at untouched scan-enable pins (R20's ECO, and round 1 on R20).
 $(eval $(call eco_stages,ldpc_engine,1_repair,$(STAMPS)/ldpc_engine.final,$(call results,ldpc_engine),\
   ECO_GLOBAL_ROUTE=1))
-# Round 2 keeps R22's wiring and repairs on its extraction
+# Round 2 keeps round 1's wiring and repairs on its extraction
 # (flow/ldpc_engine/eco_2_extract.tcl).
 $(eval $(call eco_stages,ldpc_engine,2_extract,$(STAMPS)/ldpc_engine.eco_1_repair_final,$(call eco_dir,ldpc_engine,1_repair)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_engine,1_repair)/results/6_final.spef))
-# Round 3 keeps R26's wiring: the load port's spare hold buffers and the
-# last misses of R26 (flow/ldpc_engine/eco_3_port.tcl).
+# Round 3 keeps round 2's wiring: the load port's spare hold buffers and the
+# misses of round 2 (flow/ldpc_engine/eco_3_port.tcl).
 $(eval $(call eco_stages,ldpc_engine,3_port,$(STAMPS)/ldpc_engine.eco_2_extract_final,$(call eco_dir,ldpc_engine,2_extract)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_engine,2_extract)/results/6_final.spef))
-# Round 4 keeps R28's wiring: hold on R28's extraction (flow/ldpc_engine/eco_4_hold.tcl).
+# Round 4 keeps round 3's wiring: hold on its extraction (flow/ldpc_engine/eco_4_hold.tcl).
 $(eval $(call eco_stages,ldpc_engine,4_hold,$(STAMPS)/ldpc_engine.eco_3_port_final,$(call eco_dir,ldpc_engine,3_port)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_engine,3_port)/results/6_final.spef))
-# Round 5 keeps R30's wiring: hold under the margin on R30's extraction
+# Round 5 keeps round 4's wiring: hold under the margin on its extraction
 # (flow/ldpc_engine/eco_5_hold.tcl).
 $(eval $(call eco_stages,ldpc_engine,5_hold,$(STAMPS)/ldpc_engine.eco_4_hold_final,$(call eco_dir,ldpc_engine,4_hold)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_engine,4_hold)/results/6_final.spef))
-# Round 6 keeps R43's wiring: the slew pins and hold misses of its sign-off
-# (flow/ldpc_engine/eco_6_slew.tcl).
+# Round 6 keeps round 5's wiring: the slew pins and hold misses of its
+# sign-off (flow/ldpc_engine/eco_6_slew.tcl).
 $(eval $(call eco_stages,ldpc_engine,6_slew,$(STAMPS)/ldpc_engine.eco_5_hold_final,$(call eco_dir,ldpc_engine,5_hold)/results,\
   ECO_SPEF=$(call eco_dir,ldpc_engine,5_hold)/results/6_final.spef))
 # The top's round 5 keeps the wiring of its own flow, laid out on the

@@ -231,6 +231,8 @@ Records:
 * ``r46_rebuild_from_empty.rst``: both levels built again from an empty build folder: the
   engine's round 0 and round 1 and the top's layout to its 6_final give back R34, R35, R36 and
   R40 figure for figure; the rest of the chain did not run in that session (R46)
+* ``r48_chain_from_placement.rst``: the chain again from the placed databases of both levels,
+  one detailed route at a time (R48)
 
 From R18 on, timing before routing is on the fitted layer RC. R18a's global-route figure is the
 flow's estimate before any repair; its stage stopped in the incremental route after

@@ -1,11 +1,12 @@
 # ============================================================================
 # eco_2_extract.tcl
-# Engine ECO round 2: the last misses of R22, on R22's own extraction
+# Engine ECO round 2: the misses of round 1, on round 1's own extraction
 # ============================================================================
 
-# The round keeps R22's wiring (flow/common/eco.tcl with ECO_SPEF) and reads
-# R22's final extraction at both corners, which is the one that its sign-off
-# read. R22's sign-off missed:
+# The round keeps round 1's wiring (flow/common/eco.tcl with ECO_SPEF) and
+# reads round 1's final extraction at both corners, which is the one that
+# its sign-off reads. Its edits answer the misses of R22's sign-off, round 1
+# of an earlier line:
 #   hold        -54.7 ps at FF on 391 endpoints (round 1 repaired hold on the
 #               placement estimate, which the extraction does not bear out)
 #   setup       -6.6 ps at SS on ld_data[83]

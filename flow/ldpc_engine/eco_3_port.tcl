@@ -1,10 +1,11 @@
 # ============================================================================
 # eco_3_port.tcl
-# Engine ECO round 3: the load port and the last misses of R26
+# Engine ECO round 3: the load port and the misses of round 2
 # ============================================================================
 
-# The round keeps R26's wiring and reads R26's final extraction at both
-# corners, the one that its sign-off read. R26's sign-off missed:
+# The round keeps round 2's wiring and reads round 2's final extraction at
+# both corners, the one that its sign-off reads. Its edits answer the misses
+# of R26's sign-off, round 2 of an earlier line:
 #   setup       -33.6 ps at SS on 8 endpoints, ld_data into load_data_q
 #   hold        -8.0 ps at FF on 20 endpoints, register-file and SRAM inputs
 #               and the scan inputs of SRAM read-data registers

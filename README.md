@@ -20,51 +20,36 @@ routed engine of run R31 the same way: ten 256x128 SRAMs along the north edge (y
 
 ## Status
 
-**The engine `ldpc_engine` of the current flow is signed off: SIGNOFF PASS** (run R45, its
-sixth ECO round, `runs/r45_engine_eco6_on_r43.rst`): all 28 applicable checks pass, setup
-+4.3 ps at SS, hold +4.6 ps at FF, clock slew 49.6 ps, port skew 44.1 ps, worst slew 0.314 ns,
-IR 0.48%. **The top `ldpc_dec` on the current RTL has no sign-off**: it is routed (R40) and its
-ECO round has reached global route (R44) on the views of the engine's round 5, and has to run
-again on round 6's. The build folder was empty at the start of R46, which builds both levels
-again from commit 44ad3fd (`runs/r46_rebuild_from_empty.rst`): the engine's round 0 and round
-1 and the top's layout to its 6_final (6 markers, setup -26.2 ps, hold -13.6 ps) gave back
-R34, R35, R36 and R40 figure for figure; the engine's rounds 2 to 6 and the top's round 5 did
-not finish in that session. The
-chain from an empty build folder to the top's sign-off takes about 17 hours, one detailed route
-at a time.
+**The engine `ldpc_engine` is signed off: SIGNOFF PASS in run R45**, its sixth ECO round
+(`runs/r45_engine_eco6_on_r43.rst`): all 28 applicable checks pass, setup +4.3 ps at SS, hold
++4.6 ps at FF, clock slew 49.6 ps, port skew 44.1 ps, worst slew 0.314 ns, IR 0.48%.
+**The top `ldpc_dec` on the current RTL is not signed off.** Its last finished layout is R40
+(`runs/r40_top_grt_on_r36.rst`), made by the flow of commit 35f3819 on the engine's round-0
+views: routed with 6 "Rect Only" markers on one widened `dec_ready` channel wire, setup -26.2 ps
+at SS and hold -13.6 ps at FF on its extraction (estimates), hold not repaired, no sign-off run.
+The last signed top, R33 (SIGNOFF OPEN on IR only, made by the flow of commit fc7dc81), is of
+the RTL before commit a5f2cef, which changed how buffer pressure stops a codeword.
 
-* **RTL.** Frozen at commit b2d7837 and changed twice since: the decoded output passes a
-  two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`, commit d2d0350, design review C13), and
-  buffer pressure stops a codeword only once its load has ended (commit a5f2cef, specification
-  7.4; the testbench run `pressure_load` fails without it). Every testbench run ends with a scan
-  shift (specification 13.1, run R47, `runs/r47_scan_shift_bench.rst`), in which each `scan_out`
-  bit must be tied low, as in the RTL, or give back its chain's input; it fails when the engine's
-  or the top's tied-low scan outputs are tied high. The testbench figures come from
-  `signoff run --only lock,design,bench,coverage,mutants` on the commit of R47: all 12 runs pass,
-  coverage 99.3% of lines and 99.4% of branches, mutants 27 of 30 (20 of 20 in control logic).
-  The engine's R45 sign-off and every top sign-off below ran the testbench before the scan shift;
-  the shift has run in gate simulation on the synthesised and placed netlists of both levels
-  (R47), not on a routed one.
-* **Engine.** R34's line (the flow's own routed database, then six ECO rounds) ends in R45.
-  Round 4 (R42) routed with 2 markers (R41, its earlier version: 34) and missed setup, hold,
-  clock slew and port skew; round 5 (R43) made few edits, sized up the four clock gates on which
-  round 4 had hung port registers, routed clean, and its sign-off passed 26 checks and failed
-  slack (hold -17.4 ps at FF on one endpoint) and electrical (14 slew pins); round 6 (R45)
-  buffered those nets at their midpoints and put series buffers before the hold misses, and its
-  final stage reads setup +1.2 ps at SS and hold +4.5 ps at FF on its extraction; its sign-off
-  passes.
-* **Top.** R40 (`runs/r40_top_grt_on_r36.rst`, the flow of commit 35f3819, which commit
-  44ad3fd gives back in R46) is the last finished top layout, from
-  synthesis on the current RTL, laid out on the engine's round-0 views: routed with 6 "Rect Only" markers on one widened
-  `dec_ready` channel wire, setup -26.2 ps at SS and hold -13.6 ps at FF on its extraction
-  (estimates). Its round 5 (R44, on the views of the engine's round 5) estimates setup +6.5 ps
-  and hold +10.0 ps after its edits and has not been routed; with round 6 now the engine's last,
-  it runs again on round 6's views. The last signed top, R33 (SIGNOFF OPEN, IR only), predates
-  the buffer-pressure mend.
+* **RTL.** The decoded output passes a two-entry skid stage (`rtl/ldpc_dec_output_skid.sv`,
+  design review C13). Buffer pressure stops only a codeword whose load has ended
+  (specification 7.4), and the testbench run `pressure_load` fails without that rule. Every
+  testbench run ends with a scan shift (specification 13.1), in which each `scan_out` bit must
+  be tied low, as in the RTL, or give back its chain's input. The testbench figures come from
+  `signoff run --only lock,design,bench,coverage,mutants` in run R47
+  (`runs/r47_scan_shift_bench.rst`): all 12 runs pass, coverage 99.3% of lines and 99.4% of
+  branches, mutants 27 of 30 (20 of 20 in control logic).
+* **Engine.** The flow's routed database (round 0, the line of R34) and six ECO rounds on it
+  (R35, R37, R38, R42, R43, R45). Round 6 (R45) is what is signed off and what the top's round
+  reads.
+* **Top.** Its ECO round 5 (`flow/ldpc_dec/eco_5_views.tcl`) has run to its global route on
+  the views of the engine's round 5 (R44: setup +6.5 ps and hold +10.0 ps on the estimate after
+  its edits). It has to run on the views of round 6, then be routed, finished with round 6's GDS
+  and signed off.
+* **This build.** Run R48 (`runs/r48_chain_from_placement.rst`) builds the chain again from
+  the placed databases of both levels; the record gives the stages that it finished.
 * **Across the levels.** Flat timing (`make flat-timing`, the project's own check) last ran on
-  R31's and R33's final netlists, before the current layouts: setup -109.4 ps at SS on 42
-  endpoints where the engines' load port meets `u_channel_buffer.load_data`. It has not been run
-  on the current layouts.
+  R31's and R33's final netlists: setup -109.4 ps at SS on 42 endpoints where the engines' load
+  port meets `u_channel_buffer.load_data`. It has not been run on the current layouts.
 
 ### How the layouts are made
 
@@ -84,20 +69,30 @@ extraction (Makefile, "ECO rounds"):
   round's abstract is the same file, reads the last round's views (`build/flow/ldpc_engine/views`),
   gives `dec_ready`'s channel wires their wide rule on M4 and M6 only, and repairs slew, setup and
   hold; its final stage merges the last round's GDS. That round is what is signed off.
-* **Earlier rounds.** The top's rounds 1 to 4 (`flow/ldpc_dec/eco_1_timing.tcl` to
-  `eco_4_ndr.tcl`), which made R33 on the layout before the buffer-pressure mend, stay in the
-  tree outside the build; the Makefile of commit f3243db runs them (`make eco-top`), and R33 was
-  made by the flow of commit fc7dc81. The engine's round 5 as it
-  made R31 (series buffers before every endpoint under the hold margin) is the `eco_5_hold.tcl`
-  of commit 31e6321.
+* **Scripts that no layout of this flow runs** stay in the tree, outside the build and CI:
+  * the top's rounds 1 to 4 (`flow/ldpc_dec/eco_1_timing.tcl`, `eco_2_timing.tcl`,
+    `eco_3_slew.tcl`, `eco_4_ndr.tcl`, the last of them a metal change: `dec_ready`'s channel
+    wires on a wide rule of M3 to M7), which made R33 on the top laid out by the flow of commit
+    fc7dc81. The Makefile of commit f3243db runs them (`make eco-top`).
+  * `tools/port_net_names.tcl`, which gave five scan ports of R22's final engine database
+    their nets' names back. It runs on the databases of commit e5e054d; round 1 keeps the
+    names itself.
+  * the engine's round 5 as it made R31 (series buffers before every endpoint under the hold
+    margin): `flow/ldpc_engine/eco_5_hold.tcl` as it stands at commit 31e6321, whose Makefile
+    runs it. The file of that name in the tree is round 5 of the current line.
 
 ### Open and weak points
 
-* **The engine's margins are thin**: setup +4.3 ps and hold +4.6 ps at sign-off (R45), after six
-  rounds on the line of R34, whose clean build does not give back the earlier flow's R31.
-* **The top on the current RTL is not signed off.** Its round 5 has to run again on the views of the engine's round 6, then
-  be routed, finished with round 6's GDS and signed off; `levels` needs the engine's PASS. The
-  top's hold on R40 was left to that round.
+* **The engine's margins are thin**: setup +4.3 ps and hold +4.6 ps at sign-off (R45).
+* **The top on the current RTL is not signed off** (see "Status"), and `levels` needs the
+  engine's PASS. The top's hold on R40 is left to its round 5.
+* **The scan shift is newer than every sign-off.** The engine's R45 PASS and the top's R33 ran
+  the testbench without it. It has run in gate simulation on the synthesised and placed
+  netlists of both levels (R47, 24 of 24 items pass at each level), not on a routed netlist.
+* **The chain spans sessions.** Only one detailed route runs at a time: the router takes 39 to
+  46 GB of the machine's 47 at either level, and a sign-off run 12 to 17 GB. The chain from an
+  empty build folder to the top's sign-off takes about 17 hours (R46's record), so it needs the
+  build folder to be kept between sessions.
 * **The engine's rounds crowd one place.** Every route of rounds 2 to 5 on R34's line left its
   markers beside the pin edge of `u_app_memory.g_plane[5]`'s SRAM, where the core grid's M3 via
   pads stand every 0.54 um on M5 straps 3.6 um apart and each round's hold repair put buffers
@@ -107,20 +102,16 @@ extraction (Makefile, "ECO rounds"):
 * **Each round disturbs the load port.** A round routes again every net of a cell that abuts a new
   or moved one (1,100 to 1,500 nets in rounds 1 to 4). The `ld_data` inputs reach their
   registers over wires of up to 95 um behind hold buffers, and those wires, routed again, gave a
-  new setup miss in each round (R42: -54.7 ps at `load_data_q[199]`). Round 5 makes few edits
-  for that reason.
+  new setup miss in each round up to round 4 (R42: -54.7 ps at `load_data_q[199]`). Rounds 5
+  and 6 make few edits for that reason.
 * **The top's placement reads altered views.** Its timing-driven global placement stops on an
   OpenROAD fault (after warning RSZ-2007) where the engines' 150 ps pin limit leaves a net no
   buffering option (trials T35 and T36, `runs/t35_top_place_on_placed_views.rst`), so that one
   step reads copies of the views with the limit at 1000 ps; the rest of the flow reads the real
   views.
 * **Static IR drop of the top** is open: R33's sign-off read 1.85% on `VSS` (limit 1.7%). The
-  floorplan now has complete M7 straps over the engines (commit f74691c, design review C6); on
-  R40 the flow's own analysis reads 1.14%, which is not sign-off's figure.
-* **The scan shift at the end of each run is new since the last sign-offs.** The engine's R45
-  PASS ran the testbench without it. Its gate simulation has run on the placed netlists of both
-  levels (R47, all 24 items pass at each level), not on R45's routed netlist, which this build
-  does not hold.
+  floorplan has complete M7 straps over the engines (design review C6); on R40 the flow's own
+  analysis reads 1.14%, which is not sign-off's figure.
 * **Three mutants survive** the extended bench, and no input at the ports was found that tells
   them apart from the design. `request_synced` inverted in the register port's access address
   loads the address on idle cycles, while the master holds it through the transfer (interface
@@ -135,10 +126,6 @@ extraction (Makefile, "ECO rounds"):
   Flat timing and the hand-off views have not been run on the current layouts.
 * **CI** takes 37.5 minutes on this machine (e0003a2), over the 20 aimed at; the flow lane's
   engine placement and top synthesis are most of it.
-* Only one detailed route runs at a time: the router takes 39 to 46 GB of the machine's 47 at
-  either level, and a sign-off run 12 to 17 GB. The whole chain, from an empty build folder to
-  the top's sign-off, takes about 17 hours (R46), so it spans more than one session and needs
-  the build folder to be kept between them.
 
 The open items are listed in `signoff/pending` and in the table below. Layout figures name their
 run in `runs/`; figures that rest on the fakeram macros' typical-only Liberty are estimates.
@@ -147,7 +134,7 @@ run in `runs/`; figures that rest on the fakeram macros' typical-only Liberty ar
 |---|---|---|---|
 | Throughput, steady state, mean about 4 iterations | at least 12.5 Gb/s | 13.26 Gb/s (3.82 iterations) | testbench workload, `signoff --only bench` |
 | Bit-exact decoding | equal to the model | 12 of 12 runs of the top's bench pass, each ending with the scan shift (R47); the engine's configuration runs the same bench | `signoff --only bench`, both levels |
-| Mutants | 85% of 30, 70% of 20 control | passed: 27 of 30, 20 of 20 in control logic (R47), with the flush, pressure and reset_core runs extended for three survivors of a5f2cef's draw; 3 survivors left, listed under "Open and weak points". `scan_out` of the engine or of the top tied high fails all 12 runs (R47) | `signoff --only mutants`, R47 |
+| Mutants | 85% of 30, 70% of 20 control | passed: 27 of 30, 20 of 20 in control logic (R47); 3 survivors, listed under "Open and weak points". `scan_out` of the engine or of the top tied high fails all 12 runs (R47) | `signoff --only mutants`, R47 |
 | Engine cells | 26,000 planned (lock 52,000) | 86,599 at synthesis (67,273 without buffers, run R01), 82,551 placed (run R08), 95,898 after the clock tree with 10,446 hold buffers (run R10) | runs R01, R08, R10 |
 | Placed cells, whole decoder | about 117,000 planned | 416,236 routed (4 x 95,898 engine cells of R13 and 32,644 top cells of R16, as the stage reports count them) | runs R13, R16 |
 | Top cells of its own at synthesis | 13,000 planned (lock 26,000) | 16,774 (13,123 without buffers) | run R03 |
@@ -162,14 +149,14 @@ run in `runs/`; figures that rest on the fakeram macros' typical-only Liberty ar
 | Engine detailed route | no violations | 0 violations, 0 antenna violations, after 7 passes; setup -170.9 ps at SS, hold -94.9 ps at FF on its extraction (the stage report as corrected in R16, equal to sign-off's; R13's own report gave +67.7 ps on pin loads only) | runs R13, R16 |
 | Top after its clock tree | 0 | R36 (current RTL, the engine's round-0 views): setup -58.5 ps (TNS -2.56 ns), all on `dec_ready` into the output skid, hold +7.1 ps. R40, R36's tree with the global route of trial T37: 279 overflows after 4 iterations, setup +21.6 ps after repair, hold -12.4 ps not repaired at that stage | runs R36, T37, R40 |
 | Top detailed route | no violations | R40: the global route's 279 overflows cleared, 6 "Rect Only" markers left on M5 of one widened `dec_ready` channel wire after 51 passes (1:09:43, 38.9 GB); setup -26.2 ps at SS, hold -13.6 ps at FF on its extraction (estimates). Its round 5 (R44) gives those wires their rule on M4 and M6 only and has not been routed | runs R40, R44 |
-| Engine ECO round | sign-off | **met by R45** (round 6 on R43): 11 midpoint buffers on slew nets, 5 series hold buffers, 69 nets routed again; detailed route 0 violations after 8 passes (42:25, 46.1 GB), stage report setup +1.2 ps at SS, hold +4.5 ps at FF. R43 (round 5 on R42): 4 clock gates sized up, 62 series hold buffers, 344 nets routed again; route clean on its third try (two DRT-1231 stops), setup +1.4 ps, hold -17.8 ps. R42 (round 4 on R38): 1,511 nets routed again, 2 markers, setup -54.7 ps, hold -30.9 ps. R31 (round 5 of the earlier flow): clean after 6 passes, setup -0.0 ps, hold +6.2 ps | runs R45, R43, R42, R31 |
-| Engine sign-off, whole run | SIGNOFF PASS | **PASS (R45)**: 28 checks pass, setup +4.3 ps at SS, hold +4.6 ps at FF, clock slew 49.6 ps, port skew 44.1 ps, worst slew 0.314 ns, IR 0.477%. R43: FAIL, 26 checks pass; slack (hold -17.4 ps at FF at `load_data_q[83]`) and electrical (14 slew pins, worst 0.864 ns) fail; clocks pass (port skew 44.0 ps, clock slew 49.6 ps), IR 0.48%. **PASS (R31)** of the earlier flow, not rebuilt by this one: setup +0.45 ps at SS, hold +6.2 ps at FF, clock slew 51.2 ps, port skew 47.6 ps, IR 0.50% | runs R45, R43, R31, `runs/signoff.csv` |
-| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R33's and R31's final netlists (R29's, R27's and R26's, R16's before) | `make signoff-checks` (`scan-shift-top`) |
+| Engine ECO round | sign-off | **met by R45** (round 6 on R43): 11 midpoint buffers on slew nets, 5 series hold buffers, 69 nets routed again; detailed route 0 violations after 8 passes (42:25, 46.1 GB), stage report setup +1.2 ps at SS, hold +4.5 ps at FF on its extraction | run R45 |
+| Engine sign-off, whole run | SIGNOFF PASS | **PASS (R45)**: 28 checks pass, setup +4.3 ps at SS, hold +4.6 ps at FF, clock slew 49.6 ps, port skew 44.1 ps, worst slew 0.314 ns, IR 0.477% | run R45, `runs/signoff.csv` |
+| Top scan shift | every chain shifts | 272 of 272 chains (16 own, 256 through the engines) on R33's and R31's final netlists; not run on the current layouts | `make signoff-checks` (`scan-shift-top`) |
 | Top sign-off, whole run | SIGNOFF PASS | **none on the current RTL**: its round 5 has not been routed. R33 (before the buffer-pressure mend): OPEN, 28 checks pass, IR open and pending (VSS 1.85%); setup +7.8 ps at SS, hold +3.6 ps at FF, port skew 43.7 ps, clock slew 45.3 ps | runs R33, R44 |
 | Layer RC fit (requirement 4) | 95% of the 500 worst paths within 5%, bias under 2%, on the final run | 95.6% within 5%, bias 0.04%, RC in use on R20's global route against its extraction (R13: 93.8%) | `tools/rc_fit.tcl`, run R20 |
 | Stage margins (requirement 5) | on the final run, no stage's slack less its margin above the extracted sign-off slack | **missed**: no final run meets it with the global-route stage on its own estimate after repair, with the margins set from the first routed run on the fitted RC (engine R20 against -8.0 ps: 200, 40, 0 and 0 ps; top R23 against -22.0 ps: 350, 60, 0 and 10 ps). The check has not run on a final run of the current layouts. Listed in `signoff/pending` | `tools/stage_margins.py`, runs R20, R23 |
 | Engine on fitted RC | 0 at sign-off | R20: clock tree -73.6 ps, global route 0 overflow and -38.5 ps after repair, detailed route 0 violations in 1:24 at 44.1 GB, sign-off -7.96 ps | runs R18, R20 |
-| Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.457% on VDD, 0.477% on VSS (R43 sign-off; R31 0.50%); top 1.85% on VSS, VDD under 1.7% (R33 sign-off); R40 1.14% by the flow's own analysis, not sign-off's | runs R43, R31, R33, R40 |
+| Static IR drop | engine 0.8%, top 1.7% per rail | engine 0.457% on VDD, 0.477% on VSS (R45 sign-off); top 1.85% on VSS, VDD under 1.7% (R33 sign-off); R40 1.14% by the flow's own analysis, not sign-off's | runs R45, R33, R40 |
 | Top with the channel bay | 0 at sign-off | R33 (the last signed layout, before the buffer-pressure mend): setup +7.8 ps at SS, hold +3.6 ps at FF at sign-off. R40 (the current layout): its detailed route cleared the global route's 279 overflows in the centre column | runs R33, R40 |
 | Flat timing across the levels | 0 | setup -109.4 ps at SS on 42 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold +12.5 ps at SS and -1.1 ps at FF on 1, on R31's and R33's final netlists with the top's own port budgets; not run on the current layouts. Cause of the setup gap in design review C18 | `make flat-timing`, runs R31, R33 |
 | Hand-off views | reproduce sign-off | engine (R31): all 12 mode and corner sessions within 0.8 ps of sign-off's slack; top (R33): 9 of 12 within 2.5 ps, 3 fail by 38.7 to 52.1 ps on setup at slow and typical, because the hand-off's engine views carry the 150 ps input transition of design review C18 and R33 was signed with the previous ones. Not run on the current layouts | `make handoff-views` |
