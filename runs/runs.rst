@@ -147,6 +147,9 @@ R46     ldpc_dec     clock tree   39,995     -58.5       -2.56       +7.1       
 R46     ldpc_dec     global rt.   40,365     +21.6       0.0         -12.4      279       n/a    6,525 um2
 R46     ldpc_engine  det. route   105,855    -25.4       -0.24       -57.4      0         3      16,966 um2
 R46     ldpc_dec     det. route   40,365     -26.2       -0.65       -13.6      0         6      6,525 um2
+R48     ldpc_engine  clock tree   98,962     -63.0       -1.33       -20.8      n/a       n/a    16,315 um2
+R48     ldpc_engine  global rt.   100,266    -83.9       -0.08       -91.9      0         n/a    16,519 um2
+R48     ldpc_engine  det. route   100,266    -70.9       -0.09       -51.6      0         0      16,519 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:

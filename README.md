@@ -124,7 +124,7 @@ extraction (Makefile, "ECO rounds"):
   them in each run, so a later layout may move the north and south pins by some um.
 * **Requirement 5 and the plain channels are missed**, as the table and `signoff/pending` give.
   Flat timing and the hand-off views have not been run on the current layouts.
-* **CI** takes 37.5 minutes on this machine (e0003a2), over the 20 aimed at; the flow lane's
+* **CI** takes 37.5 to 42 minutes on this machine, over the 20 aimed at; the flow lane's
   engine placement and top synthesis are most of it.
 
 The open items are listed in `signoff/pending` and in the table below. Layout figures name their
@@ -160,7 +160,7 @@ run in `runs/`; figures that rest on the fakeram macros' typical-only Liberty ar
 | Top with the channel bay | 0 at sign-off | R33 (the last signed layout, before the buffer-pressure mend): setup +7.8 ps at SS, hold +3.6 ps at FF at sign-off. R40 (the current layout): its detailed route cleared the global route's 279 overflows in the centre column | runs R33, R40 |
 | Flat timing across the levels | 0 | setup -109.4 ps at SS on 42 endpoints (the engines' load port, from `u_channel_buffer.load_data`), hold +12.5 ps at SS and -1.1 ps at FF on 1, on R31's and R33's final netlists with the top's own port budgets; not run on the current layouts. Cause of the setup gap in design review C18 | `make flat-timing`, runs R31, R33 |
 | Hand-off views | reproduce sign-off | engine (R31): all 12 mode and corner sessions within 0.8 ps of sign-off's slack; top (R33): 9 of 12 within 2.5 ps, 3 fail by 38.7 to 52.1 ps on setup at slow and typical, because the hand-off's engine views carry the 150 ps input transition of design review C18 and R33 was signed with the previous ones. Not run on the current layouts | `make handoff-views` |
-| CI time | 20 minutes aimed at | 22 of 22 in 2,248 s (37.5 minutes) on a clean clone of e0003a2 with an empty HOME, nothing else running; the flow lane's first check (the engine's placement, its CI checks and the top's synthesis) took 2,152 s of it. Earlier: 22 of 22 in 1,633 s on a clean clone of c5be896, beside the engine's sign-off run | `.ci/run` |
+| CI time | 20 minutes aimed at | 22 of 22 in 2,534 s (42 minutes) on a clean clone of abf6fd1 with an empty HOME, beside the engine's clock tree and global route of R48; the flow lane's first check (the engine's placement, its CI checks and the top's synthesis) took 2,416 s of it. Alone on the machine, e0003a2 took 2,248 s | `.ci/run` |
 
 ## Layout of the repository
 
@@ -221,8 +221,9 @@ on a good model and two bad ones (`tests/cases/view_limits_bad.sh`), `signoff --
 and the checks of the second plan review with their bad cases: `tests/model_rules.py`
 (saturation, stop rule, syndrome pass and flush states in the model), `tests/reset_edges.sh` (an
 edge checker on every synchroniser and engine reset register) and `tests/reset_structure.py` (no
-asynchronous clear or set in either synthesised netlist). In a clean clone of commit e0003a2,
-with an empty HOME and nothing else running, it passed 22 of 22 in 2,248 s (37.5 minutes), of
-which the flow lane's engine placement, its CI checks and the top's synthesis took 2,152 s;
-c5be896 took 1,633 s in an earlier session. The 20 minutes aimed at are not reached. A check that runs without being on
+asynchronous clear or set in either synthesised netlist). In a clean clone of commit abf6fd1,
+with an empty HOME and beside the engine's clock tree and global route, it passed 22 of 22 in
+2,534 s (42 minutes), of which the flow lane's engine placement, its CI checks and the top's
+synthesis took 2,416 s; alone on the machine, e0003a2 took 2,248 s. The 20 minutes aimed at are
+not reached. A check that runs without being on
 the summary's list fails the run.
