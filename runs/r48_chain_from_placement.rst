@@ -49,6 +49,30 @@ the rest of the chain takes longer than the 17 hours of R46's estimate.
 
 The round-0 views were written in 7:12, one corner a session.
 
+Gate simulation on the routed engine
+=====================================
+
+``signoff run signoff/ldpc_engine.toml --only gatesim -j 4`` on round 0's 6_final (the
+configuration's default ``final``), with the current testbench, beside the top's steps and the
+engine's round-1 global route: PASS, 24 of 24 items in 2,475 s. In all 48 runs of the routed
+netlist every engine's 64 chains are stitched (322 to 355 stages) and the top's 16 tied low;
+in the 48 runs of the synthesised netlist all 272 read tied low. This is a trial on round 0,
+not the sign-off of round 6.
+
+Top, to its global route
+========================
+
+The top's placement and clock tree on the round-0 views equal R46's and R36's rows:
+
+================  ====================================  ====================================
+Stage             R48                                   R46 and R36
+================  ====================================  ====================================
+placement         38,280 cells, setup -115.6 ps, TNS    the same
+                  -25.5 ns, hold -4.3 ps (9:05)
+clock tree        39,995 cells, setup -58.5 ps, TNS     the same
+                  -2.56 ns, hold +7.1 ps (10:36)
+================  ====================================  ====================================
+
 CI on a clean clone of commit abf6fd1 (empty HOME) ran beside the clock tree and the first half
 of the global route: 22 of 22 in 2,534 s.
 

@@ -150,6 +150,8 @@ R46     ldpc_dec     det. route   40,365     -26.2       -0.65       -13.6      
 R48     ldpc_engine  clock tree   98,962     -63.0       -1.33       -20.8      n/a       n/a    16,315 um2
 R48     ldpc_engine  global rt.   100,266    -83.9       -0.08       -91.9      0         n/a    16,519 um2
 R48     ldpc_engine  det. route   100,266    -70.9       -0.09       -51.6      0         0      16,519 um2
+R48     ldpc_dec     placement    38,280     -115.6      -25.5       -4.3       n/a       n/a    6,181 um2
+R48     ldpc_dec     clock tree   39,995     -58.5       -2.56       +7.1       n/a       n/a    6,462 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:

@@ -45,8 +45,10 @@ the RTL before commit a5f2cef, which changed how buffer pressure stops a codewor
   the views of the engine's round 5 (R44: setup +6.5 ps and hold +10.0 ps on the estimate after
   its edits). It has to run on the views of round 6, then be routed, finished with round 6's GDS
   and signed off.
-* **This build.** Run R48 (`runs/r48_chain_from_placement.rst`) builds the chain again from
-  the placed databases of both levels; the record gives the stages that it finished.
+* **This build.** Run R48 (`runs/r48_chain_from_placement.rst`) built the engine's round 0
+  and the top's placement and clock tree again from placed databases; they equal R46's figures.
+  The engine's rounds 1 to 6, the top's route and round 5, and both sign-off runs are still to
+  run.
 * **Across the levels.** Flat timing (`make flat-timing`, the project's own check) last ran on
   R31's and R33's final netlists: setup -109.4 ps at SS on 42 endpoints where the engines' load
   port meets `u_channel_buffer.load_data`. It has not been run on the current layouts.
@@ -88,11 +90,13 @@ extraction (Makefile, "ECO rounds"):
   engine's PASS. The top's hold on R40 is left to its round 5.
 * **The scan shift is newer than every sign-off.** The engine's R45 PASS and the top's R33 ran
   the testbench without it. It has run in gate simulation on the synthesised and placed
-  netlists of both levels (R47, 24 of 24 items pass at each level), not on a routed netlist.
+  netlists of both levels (R47) and on the engine's routed round 0 (R48), 24 of 24 items each
+  time, not on a signed netlist.
 * **The chain spans sessions.** Only one detailed route runs at a time: the router takes 39 to
   46 GB of the machine's 47 at either level, and a sign-off run 12 to 17 GB. The chain from an
-  empty build folder to the top's sign-off takes about 17 hours (R46's record), so it needs the
-  build folder to be kept between sessions.
+  empty build folder to the top's sign-off takes about 17 hours (R46's record), and longer on a
+  slower machine (R48's round-0 route took 1.8 times R46's), so it needs the build folder to be
+  kept between sessions.
 * **The engine's rounds crowd one place.** Every route of rounds 2 to 5 on R34's line left its
   markers beside the pin edge of `u_app_memory.g_plane[5]`'s SRAM, where the core grid's M3 via
   pads stand every 0.54 um on M5 straps 3.6 um apart and each round's hold repair put buffers
