@@ -62,15 +62,18 @@ not the sign-off of round 6.
 Top, to its global route
 ========================
 
-The top's placement and clock tree on the round-0 views equal R46's and R36's rows:
+The top's stages on the round-0 views equal R46's, R36's and R40's rows:
 
 ================  ====================================  ====================================
-Stage             R48                                   R46 and R36
+Stage             R48                                   R46, R36 and R40
 ================  ====================================  ====================================
 placement         38,280 cells, setup -115.6 ps, TNS    the same
                   -25.5 ns, hold -4.3 ps (9:05)
 clock tree        39,995 cells, setup -58.5 ps, TNS     the same
                   -2.56 ns, hold +7.1 ps (10:36)
+global route      40,365 cells, setup +21.6 ps, hold    R46 and R40: the same
+                  -12.4 ps after repair (about 25
+                  minutes, beside round 1's stage)
 ================  ====================================  ====================================
 
 CI on a clean clone of commit abf6fd1 (empty HOME) ran beside the clock tree and the first half
@@ -81,5 +84,6 @@ Not finished
 
 When this record was last committed, the stages after those above had not finished; the
 Makefile's stamps in the build folder tell which have. The engine's rounds 1 to 6, the last
-round's views, the engine's sign-off with the current testbench, the top's route, final stage
-and round 5 and its sign-off have not run in R48.
+round's views, the engine's sign-off with the current testbench, the top's detailed route,
+final stage and round 5 and its sign-off have not run in R48. Round 1's global route and edits
+were running when the session ended its runs; that stage left no stamp and runs again.

@@ -152,6 +152,7 @@ R48     ldpc_engine  global rt.   100,266    -83.9       -0.08       -91.9      
 R48     ldpc_engine  det. route   100,266    -70.9       -0.09       -51.6      0         0      16,519 um2
 R48     ldpc_dec     placement    38,280     -115.6      -25.5       -4.3       n/a       n/a    6,181 um2
 R48     ldpc_dec     clock tree   39,995     -58.5       -2.56       +7.1       n/a       n/a    6,462 um2
+R48     ldpc_dec     global rt.   40,365     +21.6       0.0         -12.4      279       n/a    6,525 um2
 ======  ===========  ===========  =========  ==========  ==========  =========  ========  =====  ===========
 
 Records:

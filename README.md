@@ -46,7 +46,8 @@ the RTL before commit a5f2cef, which changed how buffer pressure stops a codewor
   its edits). It has to run on the views of round 6, then be routed, finished with round 6's GDS
   and signed off.
 * **This build.** Run R48 (`runs/r48_chain_from_placement.rst`) built the engine's round 0
-  and the top's placement and clock tree again from placed databases; they equal R46's figures.
+  and the top's placement, clock tree and global route again from placed databases; they equal
+  R46's figures.
   The engine's rounds 1 to 6, the top's route and round 5, and both sign-off runs are still to
   run.
 * **Across the levels.** Flat timing (`make flat-timing`, the project's own check) last ran on
